@@ -148,8 +148,8 @@ the word that has ``s_last`` high. Words are counted from the header as word 0.
        in the last word are ignored.
 
 Bits of a header word that the table does not name are ignored. Source width W is 1 to
-2,048, source height H is 1 to 4,096, output width is 1 to 8,192 and output height is
-1 to 8,192.
+2,048, source height H is 1 to 4,096, output width ``out_w`` is 1 to 8,192 and output
+height ``out_h`` is 1 to 8,192.
 
 A packet is malformed when its type is 0 or 4 to 15, when its length is not the one
 above (``s_last`` early, or not on the last word), when a configuration packet's
@@ -178,11 +178,14 @@ it is known that it gives no output.
    * - Frame header while no frame is in progress and the configuration is valid
      - The frame opens. Its sizes hold until it is no longer in progress.
    * - Frame header while no frame is in progress and the configuration is not valid
-     - The frame is dropped: ``st_frame_dropped`` is set, and its line packets are
-       taken and thrown away until the next frame header or configuration packet.
+     - The frame is dropped: ``st_frame_dropped`` is set, and every line packet is
+       taken and thrown away, with no check of its length or number, until the next
+       frame header or configuration packet.
        The frame gives no output and is finished at once.
    * - Frame header or configuration packet while a frame is in progress
-     - If the frame is still open, it ends early (next row). The packet then waits
+     - If the frame is still open, it ends early after the lines already complete.
+       This holds for any header word of type 1 or 2, even one whose packet later
+       proves malformed. The packet then waits
        in the parser, with the stream stalled behind it, until the frame is no
        longer in progress, and is then taken as usual.
    * - Malformed line packet while a frame is open
@@ -251,9 +254,17 @@ valid bit, and frames are accepted only while all five are set (``st_config_vali
 - A configuration packet that is cut, by an early or a missing ``s_last`` or by a
   fabric reset, clears the valid bit of each section that its range overlaps, and
   sets ``st_config_cut`` and, for a wrong length, ``st_malformed``. The words taken
-  before the cut stay written.
+  before the cut stay written. With ``s_last`` early, the word that carries it is
+  written. With ``s_last`` missing, all count words are written and the words after
+  them are dropped up to ``s_last``.
 - A configuration packet whose range ends beyond ``0x17F`` is malformed and is
-  dropped before anything is written. It changes no valid bit.
+  dropped before anything is written. It changes no valid bit and sets only
+  ``st_malformed``.
+- A fabric reset that cuts a frame header opens no frame and sets no status bit. A
+  fabric reset with no packet in flight changes nothing in the pixel domain.
+
+Note that a ``grad_threshold`` above 1,530 turns the edge path off, and the scale
+registers read zero after a pixel reset until the scale section is written.
 
 Output pixels
 -------------
