@@ -368,7 +368,7 @@ the two clocks (104 ns at the functional clocks). Power-on needs both resets.
        status. The stream words in the input FIFO are discarded. The fabric side
        then discards the rest of a packet that was cut, up to its ``s_last``.
      - ``m_valid`` low from the first ``clk_pix`` edge of the reset. ``s_ready`` low
-       within 3 ``clk_fab`` cycles of the assertion, and until the FIFO flush is
+       within 4 ``clk_fab`` cycles of the assertion, and until the FIFO flush is
        over after the release.
    * - ``rst_fab_n`` alone
      - The fabric side of the input FIFO. The words in the FIFO are discarded. The
@@ -410,7 +410,7 @@ Requests that meet
    * - Configuration packet while pixels of a frame are in flight
      - Held until the frame has sent its last beat (see Frames).
    * - Input FIFO full
-     - ``s_ready`` low. It rises again one to three ``clk_fab`` cycles after a word is
+     - ``s_ready`` low. It rises again one to four ``clk_fab`` cycles after a word is
        taken by the pixel side.
    * - Input FIFO empty
      - The parser waits.
