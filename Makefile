@@ -1,0 +1,61 @@
+# Ilhabela-RSC: technology set-up, synthesis and layout
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+PYTHON ?= python3
+PDK_ROOT ?= /opt/pdk
+
+# Sources
+RTL := rtl/rsc_pkg.sv $(filter-out rtl/rsc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/rsc_func.sdc
+SDC_SHIFT := constraints/rsc_shift.sdc
+SDC_ALL := constraints/rsc_common.sdc $(SDC_FUNC) $(SDC_SHIFT)
+
+# Horizontal taps; empty keeps the RTL's default
+H_TAPS ?=
+
+.PHONY: all tech synth clean FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# Content stamps
+# A stamp holds the SHA-256 of a stage's inputs and settings, and is rewritten only when that changes.
+# Its date then moves with the content alone, so a stage is redone for a changed input, not a touched one.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new && echo '$(2)' >> $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+FORCE:
+
+# Technology set-up
+TECH_DIR := $(BUILD)/tech
+KIT := $(PDK_ROOT)/sky130A
+KIT_CELLS := $(KIT)/libs.ref/sky130_fd_sc_hd
+KIT_FILES := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(KIT_CELLS)/lib/sky130_fd_sc_hd__$(corner).lib) \
+	$(KIT_CELLS)/lef/sky130_fd_sc_hd.lef $(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef \
+	$(foreach rc,min nom max,$(KIT)/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre) \
+	$(KIT)/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	$(KIT)/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+TECH_INPUTS := flow/tech/setup.py flow/tech/cell_rules.tsv flow/tech/stage_margins.tsv $(KIT_FILES)
+
+$(STAMPS)/tech.sha256: FORCE
+	$(call content_stamp,$(TECH_INPUTS),PDK_ROOT=$(PDK_ROOT))
+
+$(TECH_DIR)/kit.tcl: $(STAMPS)/tech.sha256
+	$(PYTHON) flow/tech/setup.py --pdk-root $(PDK_ROOT) --out $(TECH_DIR)
+
+tech: $(TECH_DIR)/kit.tcl
+
+# Synthesis, by the rules in tools/
+include tools/tools.mk
+
+synth: $(SYNTH_NETLIST)
+
+# Floorplan, placement and later stages
+-include flow/flow.mk
+
+clean:
+	rm -rf $(STAMPS) $(TECH_DIR) $(SYNTH_DIR)
