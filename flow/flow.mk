@@ -1,0 +1,52 @@
+# Layout stages through detailed placement, included by the top Makefile
+# PNR runs the layout scripts and OPENROAD draws the picture; tools/tools.mk names them.
+
+PNR ?= $(ROUTER)
+OPENROAD ?= openroad
+
+FLOW_BUILD := $(BUILD)/flow
+FLOW_ENV := FLOW_BUILD=$(FLOW_BUILD) TECH_DIR=$(TECH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC_FUNC)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl $(SDC_ALL)
+
+# Stage, script, previous stage
+FLOW_STAGES := \
+	01_floorplan:floorplan: \
+	02_macros:macros:01_floorplan \
+	03_pins:pins:02_macros \
+	04_ties:ties:03_pins \
+	05_scan_swap:scan_swap:04_ties \
+	06_taps:taps:05_scan_swap \
+	07_power_grid:power_grid:06_taps \
+	08_global_place:global_place:07_power_grid \
+	09_scan_stitch:scan_stitch:08_global_place \
+	10_resize:resize:09_scan_stitch \
+	11_placed:detail_place:10_resize
+
+define flow_stage
+$(FLOW_BUILD)/$(1).odb: flow/$(2).tcl $(if $(3),$(FLOW_BUILD)/$(3).odb,$(SYNTH_NETLIST)) $(FLOW_COMMON)
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(FLOW_ENV) $(PNR) -exit flow/$(2).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+# Placed timing, utilization and congestion
+$(FLOW_BUILD)/reports/placed.txt: flow/report_placed.tcl $(FLOW_BUILD)/11_placed.odb $(FLOW_COMMON)
+	@mkdir -p $(FLOW_BUILD)/reports
+	$(FLOW_ENV) $(PNR) -exit flow/report_placed.tcl > $(FLOW_BUILD)/logs/report_placed.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/report_placed.log; exit 1; }
+	grep -h "^Placed setup\|^Starting utilization\|^Design area\|^Total  \|GRT-9011" \
+		$(FLOW_BUILD)/logs/06_taps.log $(FLOW_BUILD)/logs/report_placed.log > $@
+	@cat $@
+
+$(FLOW_BUILD)/placed.png: flow/picture.tcl $(FLOW_BUILD)/11_placed.odb
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
+		> $(FLOW_BUILD)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture.log; exit 1; }
+
+.PHONY: floorplan place flow-check
+floorplan: $(FLOW_BUILD)/07_power_grid.odb
+place: $(FLOW_BUILD)/reports/placed.txt $(FLOW_BUILD)/placed.png
+
+flow-check: $(FLOW_BUILD)/11_placed.odb
+	$(PYTHON) flow/check_floorplan.py --build $(FLOW_BUILD) --tech $(TECH_DIR)

@@ -1,0 +1,67 @@
+# Layout settings by stage, also read by check_floorplan.py
+
+# Run
+set thread_count 8
+set top_module rsc
+
+# Floorplan
+set start_utilization 0.46
+set die_aspect 1.6
+set die_margin 20.0
+set site_name unithd
+
+# Global routing cells are 15 met2 tracks (6.9 um) from the die origin. SRAMs whose
+# top edge lay 0.8 to 1.5 um above a cell boundary routed clean, and 2.5 um did not,
+# so both macro rows keep their top edges in that window.
+set gcell_pitch 6.9
+set macro_top_window {0.65 1.5}
+
+# Macros
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_count 6
+set macro_spacing 60.0
+set macro_west_space 60.0
+set macro_halo 5.0
+set north_orient R0
+set south_orient MX
+
+# Pins
+set pin_hor_layer met3
+set pin_ver_layer met2
+set pin_mid_window 120.0
+
+# Tie cells
+set tie_master sky130_fd_sc_hd__conb_1
+
+# Taps
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Power grid
+set power_net vccd1
+set ground_net vssd1
+set rail_width 0.48
+set met4_width 1.6
+set met4_pitch 27.14
+set met4_offset 13.57
+
+# Met5 straps are segments of the chip grid, so they take its width and pitch.
+set met5_width 1.6
+set met5_pitch 27.2
+set met5_offset 13.6
+
+# Scan
+set chain_count 8
+set fabric_clock clk_fab
+set pixel_clock clk_pix
+set scan_enable_port scan_en
+set scan_mode_port scan_mode
+set scan_in_port scan_in
+set scan_out_port scan_out
+set chain_column_width 40.0
+
+# Placement
+set place_density 0.5
+
+# Global route estimate
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
