@@ -296,9 +296,12 @@ that the port-0 pins on each macro's long edge face a central band that holds al
 logic. Within the band the logic lies in data-flow order from west to east: the input
 unit at the west pins, the write path along the band, the read registers beside each
 macro, the window and filters at the band's centre, segmentation and matching beside
-them, and the output unit at the east pins. Macros stand 60 um apart with their
-control pins facing into the channels, and the westmost macro of each row stands 60
-um from the west core edge.
+them, and the output unit at the east pins. Macros stand at least 60 um apart with their
+control pins facing into the channels, and the westmost macro of each row stands at
+least 60 um from the west core edge. The core is wider than three macros need (about
+2,730 um against 2,050), so the spare width is shared evenly between the west space,
+the two channels and the east end. The band's logic then lies under the whole row
+rather than leaving the east end empty.
 
 The die is 1.6:1, wide, and the core is sized for 46% starting utilization
 (synthesized cells with scan flip-flops, taps and macros over the core area). A 20 um

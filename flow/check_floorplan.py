@@ -294,8 +294,11 @@ def check_macros(report, design, settings, masters, core):
         gaps += [boxes[b][0] - boxes[a][2] for a, b in zip(ordered, ordered[1:])]
     report.check("macro spacing", bool(gaps) and min(gaps) >= spacing,
                  f"narrowest channel {min(gaps) if gaps else 0:.2f} um, at least {spacing}")
-    report.check("west macro space", all(west <= value <= west + 1.0 for value in westmost),
-                 "westmost macros " + ", ".join(f"{value:.2f}" for value in westmost) + f" um from the core edge, {west}")
+    # The spare width is shared evenly, so the west space equals the channels.
+    narrowest = min(gaps) if gaps else 0.0
+    report.check("west macro space", bool(westmost) and all(value >= west and abs(value - narrowest) <= 1.0 for value in westmost),
+                 "westmost macros " + ", ".join(f"{value:.2f}" for value in westmost)
+                 + f" um from the core edge, at least {west} and equal to the channels ({narrowest:.2f})")
 
     halo = float(settings["macro_halo"])
     intruders = []

@@ -24,8 +24,15 @@ set site_width [um [[lindex [$block getRows] 0] getSpacing]]
 # Consecutive lines share a column (0 and 1, 2 and 3, 4 and 5), even lines north.
 # North macros keep port 0 on their south edge and south macros are mirrored, so both
 # rows face the band between them.
-set column_pitch [expr {ceil(($macro_width + $macro_spacing) / $site_width) * $site_width}]
-set first_x [expr {$core_left + ceil($macro_west_space / $site_width) * $site_width}]
+# The core is wider than three macros need. The spare width is shared out evenly
+# between the west space, the two channels and the east end, so that the band's logic
+# spreads under the whole row instead of leaving the east end empty.
+set columns [expr {$sram_count / 2}]
+set spare_width [expr {$core_right - $core_left - $columns * $macro_width}]
+set gap [expr {max($macro_spacing, $macro_west_space, $spare_width / ($columns + 1))}]
+set gap [expr {floor($gap / $site_width) * $site_width}]
+set column_pitch [expr {ceil(($macro_width + $gap) / $site_width) * $site_width}]
+set first_x [expr {$core_left + $gap}]
 foreach inst $macros {
   set index [line_index $inst]
   set column [expr {$index / 2}]
