@@ -1,0 +1,35 @@
+// Line-buffer macro, port 0 only
+module rsc_sram (
+  input  logic        clk,
+  input  logic        scan_mode,
+  input  logic        csb,
+  input  logic        web,
+  input  logic [8:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  // Deselect in test mode so that shifting never writes a line
+  logic select_n;
+
+  assign select_n = csb | scan_mode;
+
+  // Port 1 is unused and tied off, clock included, because the macro samples csb1 on clk1
+  sky130_sram_2kbyte_1rw1r_32x512_8 macro (
+    .clk0   (clk),
+    .csb0   (select_n),
+    .web0   (web),
+    .wmask0 (4'hF),
+    .addr0  (addr),
+    .din0   (wdata),
+    .dout0  (rdata),
+    .clk1   (1'b0),
+    .csb1   (1'b1),
+    .addr1  (9'd0),
+    // Port 1 read data is left open
+    /* verilator lint_off PINCONNECTEMPTY */
+    .dout1  ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+endmodule

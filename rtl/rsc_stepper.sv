@@ -1,0 +1,497 @@
+// Row and column stepper for the window and filters.
+// Per output line we wait until the source rows it needs are complete, map its five
+// window rows to line buffers, then issue two fill steps and one step per beat. Each
+// step advances the window by 0, 1 or 2 source columns and reads a row's next word in
+// the step whose newest column first enters it, so reads arrive just in time. The
+// decisions then travel down a delay pipeline to the unit that uses each of them.
+module rsc_stepper (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Frame
+  input  logic        frame_start,
+  input  logic [11:0] frame_src_w,
+  input  logic [13:0] frame_out_w,
+  input  logic [13:0] frame_out_h,
+  input  logic [12:0] cfg_step_x,
+  input  logic [12:0] cfg_step_y,
+  input  logic        frame_taken,
+  output logic        frame_busy,
+
+  // Line buffer state
+  input  logic [12:0] lines_committed,
+  input  logic        lines_final,
+  input  logic [2:0]  newest_buffer,
+  output logic [13:0] write_limit,
+
+  // Output credits
+  input  logic        credit_return,
+
+  // Read port, taken by the macros at the next edge
+  output logic [8:0]  read_address,
+  output logic [5:0]  read_enable,
+
+  // Rotation and column extraction, cycle 1
+  output logic [14:0] rotate_select,
+  output logic        extract_valid,
+  output logic        extract_read,
+  output logic [1:0]  extract_newest,
+  output logic [2:0]  extract_older,
+  output logic [3:0]  extract_vertical_phase,
+
+  // Window shift, cycle 3
+  output logic        shift_valid,
+  output logic [1:0]  shift_count,
+
+  // Sum shift, lane view and horizontal coefficient select, cycle 4
+  output logic        sum_shift_valid,
+  output logic [1:0]  sum_shift_count,
+  output logic        view_offset,
+  output logic [3:0]  phase0,
+  output logic [3:0]  phase1,
+
+  // Horizontal filter view, cycle 5
+  output logic        filter_offset,
+
+  // Quadrant choice, cycle 6
+  output logic [1:0]  quadrant0,
+  output logic [1:0]  quadrant1,
+
+  // Beat, cycle 8
+  output logic        beat_valid,
+  output logic        beat_last,
+  output logic        beat_frame_last,
+  output logic        beat_pair
+);
+
+  localparam int CREDITS = 16;
+
+  // Pipeline taps, where stage 0 is the address stage and stage n + 1 is cycle n
+  localparam int EXTRACT = 2;
+  localparam int SHIFT = 4;
+  localparam int SUM_SHIFT = 5;
+  localparam int FILTER = 6;
+  localparam int CHOICE = 7;
+  localparam int BEAT = 9;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WAIT,
+    MAP,
+    RUN,
+    DRAIN
+  } state_type;
+
+  state_type state;
+
+  // Frame sizes
+  logic [10:0] width_last;
+  logic [12:0] beats_last;
+  logic [13:0] lines_last;
+  logic        width_odd;
+
+  // Vertical position
+  logic [13:0] line;
+  logic [13:0] row;
+  logic [2:0]  row_buffer;
+  logic [11:0] row_fraction;
+  logic [12:0] row_ahead;
+  logic        rows_ready;
+  logic [4:0]  rows_beyond;
+  logic [14:0] line_select;
+  logic [5:0]  line_mask;
+
+  // Horizontal position
+  logic [1:0]  fill;
+  logic [12:0] beat;
+  logic [12:0] fraction_ahead;
+  logic [4:0]  credits;
+  logic        issue;
+  logic        issue_beat;
+  logic        issue_line_last;
+  logic [1:0]  count_next;
+  logic [10:0] fraction_next;
+
+  // Issue stage
+  logic        issue_valid;
+  logic        issue_first;
+  logic [1:0]  issue_count;
+  logic        issue_is_beat;
+  logic        issue_last;
+  logic        issue_frame_last;
+  logic        issue_pair;
+  logic [10:0] issue_fraction;
+  logic [3:0]  issue_vertical_phase;
+  logic [14:0] issue_select;
+  logic [5:0]  issue_mask;
+  logic signed [14:0] newest;
+  logic signed [14:0] older;
+  logic signed [14:0] newest_plus1;
+  logic signed [14:0] newest_plus2;
+
+  // Address stage
+  logic [4:0]  lane1_position;
+  logic [10:0] newest_clamped;
+  logic [10:0] older_clamped;
+  logic [8:0]  newest_word;
+  logic [8:0]  last_word;
+  logic        word_read;
+
+  // Delay pipeline
+  logic        pipe_valid      [SUM_SHIFT + 1];
+  logic        pipe_read       [EXTRACT + 1];
+  logic [1:0]  pipe_newest     [EXTRACT + 1];
+  logic [2:0]  pipe_older      [EXTRACT + 1];
+  logic [14:0] pipe_select     [EXTRACT + 1];
+  logic [3:0]  pipe_vertical_phase     [EXTRACT + 1];
+  logic [1:0]  pipe_count      [SUM_SHIFT + 1];
+  logic [3:0]  pipe_phase0     [SUM_SHIFT + 1];
+  logic [3:0]  pipe_phase1     [SUM_SHIFT + 1];
+  logic        pipe_offset     [FILTER + 1];
+  logic [2:0]  pipe_quadrant   [CHOICE + 1];
+  logic        pipe_beat       [BEAT + 1];
+  logic        pipe_last       [BEAT + 1];
+  logic        pipe_frame_last [BEAT + 1];
+  logic        pipe_pair       [BEAT + 1];
+
+  // Issue rule
+  assign issue_beat = (state == RUN) && (fill == 2'd2) && (credits != 5'd0);
+  assign issue = ((state == RUN) && (fill != 2'd2)) || issue_beat;
+  assign issue_line_last = issue_beat && (beat == beats_last);
+
+  // Frame and line control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      frame_busy <= 1'b0;
+      fill <= 2'd0;
+      beat <= 13'd0;
+      line <= 14'd0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (frame_start) begin
+            state <= WAIT;
+            frame_busy <= 1'b1;
+            line <= 14'd0;
+          end
+        end
+        WAIT: begin
+          if (lines_final && (lines_committed == 13'd0)) begin
+            state <= IDLE;
+            frame_busy <= 1'b0;
+          end else if (rows_ready) begin
+            state <= MAP;
+          end
+        end
+        MAP: begin
+          state <= RUN;
+          fill <= 2'd0;
+          beat <= 13'd0;
+        end
+        RUN: begin
+          if (issue && (fill != 2'd2)) begin
+            fill <= fill + 2'd1;
+          end
+          if (issue_beat) begin
+            beat <= beat + 13'd1;
+          end
+          if (issue_line_last) begin
+            line <= line + 14'd1;
+            if (line == lines_last) begin
+              state <= DRAIN;
+            end else begin
+              state <= WAIT;
+            end
+          end
+        end
+        DRAIN: begin
+          if (frame_taken) begin
+            state <= IDLE;
+            frame_busy <= 1'b0;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Frame sizes
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) && frame_start) begin
+      width_last <= 11'(frame_src_w - 12'd1);
+      beats_last <= 13'((frame_out_w - 14'd1) >> 1);
+      width_odd <= frame_out_w[0];
+      lines_last <= frame_out_h - 14'd1;
+    end
+  end
+
+  // Vertical position, advanced with the last beat of each line
+  always_ff @(posedge clk) begin
+    row_ahead <= {1'b0, row_fraction} + cfg_step_y;
+    if ((state == IDLE) && frame_start) begin
+      row <= 14'd0;
+      row_buffer <= 3'd0;
+      row_fraction <= 12'd0;
+    end else if (issue_line_last) begin
+      row_fraction <= row_ahead[11:0];
+      if (row_ahead[12]) begin
+        row <= row + 14'd1;
+        if (row_buffer == 3'd5) begin
+          row_buffer <= 3'd0;
+        end else begin
+          row_buffer <= row_buffer + 3'd1;
+        end
+      end
+    end
+  end
+
+  // Source rows of the line, compared while waiting and used by the map a cycle later
+  assign rows_ready = lines_final || ({1'b0, lines_committed} > row + 14'd2);
+
+  always_ff @(posedge clk) begin
+    for (int offset = -2; offset <= 2; offset++) begin
+      rows_beyond[offset + 2] <= (signed'({2'b00, row}) + 16'(offset)) >= signed'({3'b000, lines_committed});
+    end
+  end
+
+  // Rows up to five past the oldest one read may be written. The limit moves in the map
+  // state, no earlier than the edge at which the last read of the line before reaches its
+  // macro, and a write can follow only two edges later, through line_wready and the write
+  // register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_limit <= 14'd5;
+    end else if ((state == IDLE) && frame_start) begin
+      write_limit <= 14'd5;
+    end else if ((state == MAP) && (row >= 14'd2)) begin
+      write_limit <= row + 14'd3;
+    end
+  end
+
+  // Row to buffer map, with replication past the top and bottom rows
+
+  always_ff @(posedge clk) begin
+    if (state == MAP) begin
+      for (int offset = -2; offset <= 2; offset++) begin
+        if ((offset == -2) && (row < 14'd2)) begin
+          line_select[3 * (offset + 2) +: 3] <= 3'd0;
+        end else if ((offset == -1) && (row == 14'd0)) begin
+          line_select[3 * (offset + 2) +: 3] <= 3'd0;
+        end else if (rows_beyond[offset + 2]) begin
+          line_select[3 * (offset + 2) +: 3] <= newest_buffer;
+        end else begin
+          line_select[3 * (offset + 2) +: 3] <= 3'((4'(row_buffer) + 4'(offset + 6)) % 4'd6);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    line_mask = 6'd0;
+    for (int index = 0; index < 5; index++) begin
+      line_mask[line_select[3 * index +: 3]] = 1'b1;
+    end
+  end
+
+  // Credits cover every beat between issue and the output FIFO's read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits <= 5'(CREDITS);
+    end else begin
+      credits <= credits - 5'(issue_beat) + 5'(credit_return);
+    end
+  end
+
+  // Lane 0 sits at an even position, kept in halves of 1/4096 and one beat ahead, so the
+  // step count needs no adder
+  always_comb begin
+    if ((fill != 2'd2) || (beat == 13'd0)) begin
+      count_next = 2'd2;
+      fraction_next = 11'd0;
+    end else begin
+      count_next = fraction_ahead[12:11];
+      fraction_next = fraction_ahead[10:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_beat) begin
+      fraction_ahead <= {2'b00, fraction_next} + cfg_step_x;
+    end
+  end
+
+  // Issue stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_first <= (fill == 2'd0);
+    issue_is_beat <= issue_beat;
+    issue_last <= issue_line_last;
+    issue_frame_last <= issue_line_last && (line == lines_last);
+    issue_pair <= !(issue_line_last && width_odd);
+    issue_vertical_phase <= row_fraction[11:8];
+    issue_select <= line_select;
+    issue_mask <= line_mask;
+    issue_count <= count_next;
+    issue_fraction <= fraction_next;
+  end
+
+  // Newest column in the window and the one before it
+  assign newest_plus1 = newest + 15'sd1;
+  assign newest_plus2 = newest + 15'sd2;
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      if (fill == 2'd0) begin
+        newest <= -15'sd1;
+        older <= -15'sd2;
+      end else begin
+        case (count_next)
+          2'd2: begin
+            newest <= newest_plus2;
+            older <= newest_plus1;
+          end
+          2'd1: begin
+            newest <= newest_plus1;
+            older <= newest;
+          end
+          default: begin
+            older <= newest;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Address stage: clamp to the line and read a new word when the newest column enters it
+  assign lane1_position = 5'(({1'b0, issue_fraction, 1'b0} + cfg_step_x) >> 8);
+
+  always_comb begin
+    if (newest < 15'sd0) begin
+      newest_clamped = 11'd0;
+    end else if (newest > signed'({4'd0, width_last})) begin
+      newest_clamped = width_last;
+    end else begin
+      newest_clamped = newest[10:0];
+    end
+    if (older < 15'sd0) begin
+      older_clamped = 11'd0;
+    end else if (older > signed'({4'd0, width_last})) begin
+      older_clamped = width_last;
+    end else begin
+      older_clamped = older[10:0];
+    end
+  end
+
+  assign newest_word = newest_clamped[10:2];
+  assign word_read = issue_first || (newest_word != last_word);
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      last_word <= newest_word;
+    end
+    read_address <= newest_word;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable <= 6'd0;
+    end else if (issue_valid && word_read) begin
+      read_enable <= issue_mask;
+    end else begin
+      read_enable <= 6'd0;
+    end
+  end
+
+  // Delay pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage <= SUM_SHIFT; stage++) begin
+        pipe_valid[stage] <= 1'b0;
+      end
+      for (int stage = 0; stage <= BEAT; stage++) begin
+        pipe_beat[stage] <= 1'b0;
+      end
+    end else begin
+      pipe_valid[0] <= issue_valid;
+      pipe_beat[0] <= issue_valid && issue_is_beat;
+      for (int stage = 1; stage <= SUM_SHIFT; stage++) begin
+        pipe_valid[stage] <= pipe_valid[stage - 1];
+      end
+      for (int stage = 1; stage <= BEAT; stage++) begin
+        pipe_beat[stage] <= pipe_beat[stage - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_read[0] <= word_read;
+    pipe_newest[0] <= newest_clamped[1:0];
+    pipe_older[0] <= {older_clamped[10:2] == newest_word, older_clamped[1:0]};
+    pipe_select[0] <= issue_select;
+    pipe_vertical_phase[0] <= issue_vertical_phase;
+    pipe_count[0] <= issue_count;
+    pipe_phase0[0] <= issue_fraction[10:7];
+    pipe_phase1[0] <= lane1_position[3:0];
+    pipe_offset[0] <= lane1_position[4];
+    pipe_quadrant[0] <= {issue_vertical_phase[3], lane1_position[3], issue_fraction[10]};
+    pipe_last[0] <= issue_last;
+    pipe_frame_last[0] <= issue_frame_last;
+    pipe_pair[0] <= issue_pair;
+    for (int stage = 1; stage <= EXTRACT; stage++) begin
+      pipe_read[stage] <= pipe_read[stage - 1];
+      pipe_newest[stage] <= pipe_newest[stage - 1];
+      pipe_older[stage] <= pipe_older[stage - 1];
+      pipe_select[stage] <= pipe_select[stage - 1];
+      pipe_vertical_phase[stage] <= pipe_vertical_phase[stage - 1];
+    end
+    for (int stage = 1; stage <= SUM_SHIFT; stage++) begin
+      pipe_count[stage] <= pipe_count[stage - 1];
+      pipe_phase0[stage] <= pipe_phase0[stage - 1];
+      pipe_phase1[stage] <= pipe_phase1[stage - 1];
+    end
+    for (int stage = 1; stage <= FILTER; stage++) begin
+      pipe_offset[stage] <= pipe_offset[stage - 1];
+    end
+    for (int stage = 1; stage <= CHOICE; stage++) begin
+      pipe_quadrant[stage] <= pipe_quadrant[stage - 1];
+    end
+    for (int stage = 1; stage <= BEAT; stage++) begin
+      pipe_last[stage] <= pipe_last[stage - 1];
+      pipe_frame_last[stage] <= pipe_frame_last[stage - 1];
+      pipe_pair[stage] <= pipe_pair[stage - 1];
+    end
+  end
+
+  // Taps, at the stage where each unit uses them
+  assign rotate_select = pipe_select[EXTRACT];
+  assign extract_valid = pipe_valid[EXTRACT];
+  assign extract_read = pipe_read[EXTRACT];
+  assign extract_newest = pipe_newest[EXTRACT];
+  assign extract_older = pipe_older[EXTRACT];
+  assign extract_vertical_phase = pipe_vertical_phase[EXTRACT];
+  assign shift_valid = pipe_valid[SHIFT];
+  assign shift_count = pipe_count[SHIFT];
+  assign sum_shift_valid = pipe_valid[SUM_SHIFT];
+  assign sum_shift_count = pipe_count[SUM_SHIFT];
+  assign view_offset = pipe_offset[SUM_SHIFT];
+  assign phase0 = pipe_phase0[SUM_SHIFT];
+  assign phase1 = pipe_phase1[SUM_SHIFT];
+  assign filter_offset = pipe_offset[FILTER];
+  assign quadrant0 = {pipe_quadrant[CHOICE][2], pipe_quadrant[CHOICE][0]};
+  assign quadrant1 = {pipe_quadrant[CHOICE][2], pipe_quadrant[CHOICE][1]};
+  assign beat_valid = pipe_beat[BEAT];
+  assign beat_last = pipe_last[BEAT];
+  assign beat_frame_last = pipe_frame_last[BEAT];
+  assign beat_pair = pipe_pair[BEAT];
+
+endmodule
