@@ -56,6 +56,7 @@ synth: $(SYNTH_NETLIST)
 
 # Floorplan, placement and later stages
 -include flow/flow.mk
+-include flow/route.mk
 
 clean:
 	rm -rf $(STAMPS) $(TECH_DIR) $(SYNTH_DIR)

@@ -44,9 +44,21 @@ $(FLOW_BUILD)/placed.png: flow/picture.tcl $(FLOW_BUILD)/11_placed.odb
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
 		> $(FLOW_BUILD)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture.log; exit 1; }
 
-.PHONY: floorplan place flow-check
+.PHONY: floorplan place flow-check placed-checks
 floorplan: $(FLOW_BUILD)/07_power_grid.odb
 place: $(FLOW_BUILD)/reports/placed.txt $(FLOW_BUILD)/placed.png
 
 flow-check: $(FLOW_BUILD)/11_placed.odb
 	$(PYTHON) flow/check_floorplan.py --build $(FLOW_BUILD) --tech $(TECH_DIR)
+
+# Landing checks on the placed design; a timer warning for a constraint that matches nothing fails too
+$(FLOW_BUILD)/reports/placed_checks.txt: flow/check_placed.tcl $(FLOW_BUILD)/11_placed.odb $(FLOW_COMMON)
+	@mkdir -p $(FLOW_BUILD)/reports
+	$(FLOW_ENV) $(PNR) -exit flow/check_placed.tcl > $(FLOW_BUILD)/logs/check_placed.log 2>&1 \
+		|| { grep -h "^FAIL\|^Placed design" $(FLOW_BUILD)/logs/check_placed.log; exit 1; }
+	@if grep -h "WARNING STA-.*not found\|matches no\|no objects" $(FLOW_BUILD)/logs/check_placed.log; then \
+		echo "constraints name objects that do not exist"; exit 1; fi
+	grep -h "^check_setup\|^Placed design" $(FLOW_BUILD)/logs/check_placed.log > $@
+	@cat $@
+
+placed-checks: $(FLOW_BUILD)/reports/placed_checks.txt

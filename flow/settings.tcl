@@ -65,3 +65,9 @@ set place_density 0.5
 
 # Global route estimate
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# Global-route estimates
+# Global routes ran 1.41 times the detailed wire length on the first routed run (2,717,712
+# against 1,929,169 um), so global-route RC is scaled by the inverse. The figure and how
+# it was found stand in the correlation record.
+set global_route_rc_scale 0.71

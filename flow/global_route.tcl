@@ -1,0 +1,70 @@
+# Global route on met1 to met4, antenna repair and timing repair on the routes
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] slack.tcl]
+
+open_stage 12_cts
+apply_global_route_rc
+set ::clock_tree_built 1
+read_constraints
+
+set report_dir [file join $flow_build reports]
+file mkdir $report_dir
+
+# Routing capacity
+# Six macros leave the logic one band and four signal layers, so met1 and met2 give up
+# the most capacity for pin access and the upper layers carry the long buses.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set congestion_report [file join $report_dir groute_congestion.rpt]
+file delete -force $congestion_report
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+  -congestion_report_file $congestion_report
+
+estimate_parasitics -global_routing
+timing_summary "Global route"
+
+# Timing repair on the routes where the stage margin or hold is missed
+set setup_margin [format %.3f [expr {$stage_margin(groute) * [shortest_period]}]]
+set hold_margin 0.1
+if {[worst_slack max slow] < $setup_margin || [worst_slack min fast] < 0.0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  repair_design_both_modes global_routing
+  set_placement_padding -masters $tie_master -left 1 -right 1
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+  timing_summary "After repair on the routes"
+}
+
+# Antennas
+# The SRAM views carry gate areas from the set-up, so nets into the macros are repaired too.
+# A margin of 30% keeps the routed ratios clear of the limit after detailed routing.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement
+
+estimate_parasitics -global_routing
+timing_summary "After antenna repair"
+report_design_area
+report_clock_skew -setup -scenes slow
+
+# Overflow is counted against the capacity that the layer adjustments leave, so a few
+# gcells over by one track still route clean in detail. It is reported for the run
+# record, and the router's own violation count after detailed routing decides.
+set overflow 0
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr overflow
+    }
+  }
+  close $report
+}
+puts "Global route overflow: $overflow gcells"
+
+save_stage 13_grt

@@ -1,0 +1,95 @@
+# Layout after placement, GDS, hand-off views and our own checks, after flow/flow.mk
+# CTS_ARGS, the tree builder's skew bound, comes from tools/tools.mk.
+
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+HANDOFF_DIR := $(BUILD)/handoff
+FLOW_REPORTS := $(FLOW_BUILD)/reports
+ROUTE_ENV := $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CTS_ARGS="$(CTS_ARGS)"
+ROUTE_COMMON := $(FLOW_COMMON) flow/slack.tcl
+CORNER_COMMON := flow/corner.tcl flow/settings.tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl
+CORNERS := slow fast
+STAGE_TIME := /usr/bin/time -f "Runtime: %e s wall, %M kB peak"
+MODES := func shift
+
+# Stage, script, previous stage
+ROUTE_STAGES := \
+	12_cts:clock_tree:11_placed \
+	13_grt:global_route:12_cts \
+	14_drt:detail_route:13_grt \
+	final:finish:14_drt
+
+define route_stage
+$(FLOW_BUILD)/$(1).odb: flow/$(2).tcl $(FLOW_BUILD)/$(3).odb $(ROUTE_COMMON)
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(ROUTE_ENV) $(STAGE_TIME) $(PNR) -exit flow/$(2).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+	@grep -h "^Runtime\|^Clock tree:\|^After repair\|^Global route:\|^After antenna\|^Total  \|GRT-9011\|^Router violations\|^Antenna violations\|^Global route overflow" \
+		$(FLOW_BUILD)/logs/$(1).log || true
+endef
+
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb
+
+# GDS
+$(FLOW_BUILD)/final.gds: flow/gds.py $(FLOW_BUILD)/final.def $(TECH_DIR)/kit.tcl
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(FLOW_BUILD)/final.def --tech $(TECH_DIR) \
+		--map $(KIT)/libs.tech/klayout/tech/$(notdir $(KIT)).map --out $@
+
+# Picture of the routed layout
+$(FLOW_BUILD)/final.png: flow/picture_final.tcl $(FLOW_BUILD)/final.def
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture_final.tcl \
+		> $(FLOW_BUILD)/logs/picture_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture_final.log; exit 1; }
+
+# Extracted parasitics, one corner a session
+$(HANDOFF_DIR)/rsc_%.spef: flow/extract.tcl $(FLOW_BUILD)/final.odb $(CORNER_COMMON)
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs
+	$(ROUTE_ENV) CORNER=$* $(PNR) -exit flow/extract.tcl > $(FLOW_BUILD)/logs/extract_$*.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/extract_$*.log; exit 1; }
+
+# Timing views, one corner a session, so that neither corner's delays leak into the other
+$(HANDOFF_DIR)/rsc_%.lib: flow/handoff.tcl $(HANDOFF_DIR)/rsc_%.spef $(SDC_ALL)
+	$(ROUTE_ENV) CORNER=$* $(PNR) -exit flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$*.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/handoff_$*.log; exit 1; }
+
+# Netlists, LEF abstract and the SDC as the tree left it
+$(HANDOFF_DIR)/rsc.v: flow/handoff.tcl $(FLOW_BUILD)/final.odb $(CORNER_COMMON) $(SDC_ALL)
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs
+	$(ROUTE_ENV) $(PNR) -exit flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/handoff.log; exit 1; }
+
+# Constraints as written, for both modes
+$(HANDOFF_DIR)/constraints.stamp: $(SDC_ALL)
+	@mkdir -p $(HANDOFF_DIR)/constraints
+	cp $(SDC_ALL) $(HANDOFF_DIR)/constraints/
+	touch $@
+
+HANDOFF_VIEWS := $(HANDOFF_DIR)/rsc.v $(HANDOFF_DIR)/constraints.stamp \
+	$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/rsc_$(corner).lib $(HANDOFF_DIR)/rsc_$(corner).spef)
+
+# Clock tree slew at each mode and corner
+define clock_slew
+$(FLOW_REPORTS)/clock_slew_$(1)_$(2).txt: flow/clock_slew.tcl $(HANDOFF_DIR)/rsc_$(2).spef $(CORNER_COMMON) $(SDC_ALL)
+	@mkdir -p $(FLOW_REPORTS)
+	$(ROUTE_ENV) MODE=$(1) CORNER=$(2) MODE_SDC=constraints/rsc_$(1).sdc $(PNR) -exit flow/clock_slew.tcl \
+		> $(FLOW_BUILD)/logs/clock_slew_$(1)_$(2).log 2>&1 || { tail -5 $(FLOW_BUILD)/logs/clock_slew_$(1)_$(2).log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/logs/clock_slew_$(1)_$(2).log
+endef
+
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call clock_slew,$(mode),$(corner)))))
+
+CLOCK_SLEW_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW_REPORTS)/clock_slew_$(mode)_$(corner).txt))
+
+# Stage margins and correlation
+$(FLOW_REPORTS)/stage_margins.txt: flow/stage_margins.py flow/stage_slack.tcl $(HANDOFF_DIR)/rsc_slow.spef \
+		$(addprefix $(FLOW_BUILD)/,11_placed.odb 12_cts.odb 13_grt.odb final.odb) $(TECH_DIR)/margins.json
+	$(ROUTE_ENV) $(PYTHON) flow/stage_margins.py --pnr "$(PNR)" --build $(FLOW_BUILD) --tech $(TECH_DIR) \
+		--spef $(HANDOFF_DIR)/rsc_slow.spef --report $@
+
+.PHONY: cts groute route gds handoff route-checks
+cts: $(FLOW_BUILD)/12_cts.odb
+groute: $(FLOW_BUILD)/13_grt.odb
+route: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.png
+gds: $(FLOW_BUILD)/final.gds
+handoff: $(HANDOFF_VIEWS) $(FLOW_BUILD)/final.gds
+route-checks: $(FLOW_REPORTS)/stage_margins.txt $(CLOCK_SLEW_REPORTS)

@@ -1,0 +1,67 @@
+# Slack, period and wire estimate helpers of the stages after placement
+
+proc worst_slack {delay scene} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc total_negative_slack {delay scene} {
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack \
+      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  return $total
+}
+
+proc shortest_period {} {
+  set shortest 1e30
+  foreach clock [all_clocks] {
+    set shortest [expr {min($shortest, [get_property $clock period])}]
+  }
+  return $shortest
+}
+
+# Setup at the slow corner and hold at the fast one, on one line for the run table
+proc timing_summary {label} {
+  puts [format "%s: setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns TNS %.3f ns (fast)" $label \
+    [worst_slack max slow] [total_negative_slack max slow] \
+    [worst_slack min fast] [total_negative_slack min fast]]
+}
+
+# Wire RC for global-route estimates
+# Global routes run from gcell to gcell and come out longer than the detailed wires, so
+# the set-up may give a length factor (global_route_rc_scale) from the correlation record.
+# Without one the set-up's per-layer values stand.
+proc apply_global_route_rc {} {
+  set scale 1.0
+  if {[info exists ::global_route_rc_scale]} {
+    set scale $::global_route_rc_scale
+  }
+  dict for {corner path} $::layer_rc_files {
+    set rc_file [open $path]
+    foreach line [split [read $rc_file] "\n"] {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $line -> layer resistance capacitance]} {
+        set_layer_rc -layer $layer -corner $corner \
+          -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+      }
+    }
+    close $rc_file
+  }
+  puts [format "Global-route estimates at %.2f of the set-up's wire RC" $scale]
+}
+
+# Design-rule repair in both modes
+# The functional SDC holds scan_mode low, which makes the scan outputs constant and leaves
+# their nets without estimates, so the case analysis is lifted and the wires estimated
+# again (placement or global_routing) before the repair.
+proc repair_design_both_modes {estimate} {
+  unset_case_analysis [get_ports $::scan_mode_port]
+  estimate_parasitics -$estimate
+  repair_design
+  read_constraints
+  estimate_parasitics -$estimate
+}
