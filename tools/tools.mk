@@ -5,6 +5,11 @@ ROUTER := laypnr
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
+# The tree builder spends skew on timing unless bounded
+CTS_ARGS := -max_skew 0.3
+PNR := $(ROUTER)
+OPENROAD := openroad
+
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/rsc.v
 SYNTH_STAMP := $(STAMPS)/$(notdir $(SYNTH_DIR)).sha256
@@ -21,3 +26,17 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 		$(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/units.txt
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_LIBS = $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(wildcard $(TECH_DIR)/sram/*.lib)
+
+$(EQUIV_DIR)/placed.v: flow/write_netlist.tcl $(BUILD)/flow/11_placed.odb
+	@mkdir -p $(EQUIV_DIR)
+	STAGE=11_placed NETLIST=$@ FLOW_BUILD=$(BUILD)/flow TECH_DIR=$(TECH_DIR) $(ROUTER) -exit flow/write_netlist.tcl \
+		> $(EQUIV_DIR)/write_netlist.log 2>&1 || { tail -5 $(EQUIV_DIR)/write_netlist.log; exit 1; }
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/placed.v $(SYNTH_NETLIST)
+	$(PYTHON) tools/equiv.py --netlist $< --rtl $(RTL) --libs $(EQUIV_LIBS) \
+		--hints $(SYNTH_DIR)/stages --work $(EQUIV_DIR)/work
