@@ -45,9 +45,6 @@ module rsc_core #(
   input  logic                          m_ready
 );
 
-  // Lowest window column that a horizontal tap reaches
-  localparam int SUMS = 2 - (H_TAPS - 1) / 2;
-
   // Writer state
   logic [13:0]          write_limit;
   logic [12:0]          lines_committed;
@@ -62,9 +59,10 @@ module rsc_core #(
 
   // Step decisions
   logic                 extract_valid;
-  logic                 extract_read;
+  logic                 extract_new;
   logic [1:0]           extract_newest;
-  logic [2:0]           extract_older;
+  logic                 extract_prior;
+  logic [1:0]           extract_older;
   logic [3:0]           extract_vertical_phase;
   logic                 shift_valid;
   logic [1:0]           shift_count;
@@ -90,11 +88,10 @@ module rsc_core #(
   logic [4:1][9:0]      column_sum;
   logic [4:1][8:0]      column_difference;
   logic [3:2][7:0]      column_center;
-  logic [5:SUMS][14:0]  column_vertical;
+  logic [1:0][H_TAPS-1:0][14:0] lane_vertical;
 
   // Lanes
   logic [1:0]           lane_offset;
-  logic [1:0]           lane_filter_offset;
   logic [1:0][3:0]      lane_phase;
   logic [1:0][1:0]      lane_quadrant;
   logic [1:0]           edge_pixel;
@@ -115,6 +112,7 @@ module rsc_core #(
     .scan_mode       (scan_mode),
     .frame_start     (frame_start),
     .frame_end       (frame_end),
+    .frame_src_w     (frame_src_w),
     .frame_src_h     (frame_src_h),
     .line_wvalid     (line_wvalid),
     .line_waddr      (line_waddr),
@@ -152,18 +150,19 @@ module rsc_core #(
     .read_enable            (read_enable),
     .rotate_select          (rotate_select),
     .extract_valid          (extract_valid),
-    .extract_read           (extract_read),
+    .extract_new            (extract_new),
     .extract_newest         (extract_newest),
+    .extract_prior          (extract_prior),
     .extract_older          (extract_older),
     .extract_vertical_phase (extract_vertical_phase),
     .shift_valid            (shift_valid),
     .shift_count            (shift_count),
-    .sum_shift_valid        (sum_shift_valid),
-    .sum_shift_count        (sum_shift_count),
     .view_offset            (view_offset),
     .phase0                 (phase0),
     .phase1                 (phase1),
     .filter_offset          (filter_offset),
+    .sum_shift_valid        (sum_shift_valid),
+    .sum_shift_count        (sum_shift_count),
     .quadrant0              (quadrant0),
     .quadrant1              (quadrant1),
     .beat_valid             (beat_valid),
@@ -179,8 +178,9 @@ module rsc_core #(
     .cfg_bin_thr       (cfg_bin_thr),
     .row_words         (row_words),
     .extract_valid     (extract_valid),
-    .extract_read      (extract_read),
+    .extract_new       (extract_new),
     .extract_newest    (extract_newest),
+    .extract_prior     (extract_prior),
     .extract_older     (extract_older),
     .entering_taps     (entering_taps),
     .entering_sums     (entering_sums),
@@ -188,13 +188,14 @@ module rsc_core #(
     .shift_count       (shift_count),
     .sum_shift_valid   (sum_shift_valid),
     .sum_shift_count   (sum_shift_count),
+    .sum_view_offset   (filter_offset),
     .column_max        (column_max),
     .column_min        (column_min),
     .column_sum        (column_sum),
     .column_difference (column_difference),
     .column_bits       (column_bits),
     .column_center     (column_center),
-    .column_vertical   (column_vertical)
+    .lane_vertical     (lane_vertical)
   );
 
   rsc_vfilter vfilter (
@@ -207,7 +208,6 @@ module rsc_core #(
 
   // Lane 0 views the window at offset 0, lane 1 at 0 or 1
   assign lane_offset = {view_offset, 1'b0};
-  assign lane_filter_offset = {filter_offset, 1'b0};
   assign lane_phase = {phase1, phase0};
   assign lane_quadrant = {quadrant1, quadrant0};
 
@@ -218,8 +218,7 @@ module rsc_core #(
       .clk         (clk),
       .cfg_hc      (cfg_hc),
       .phase       (lane_phase[lane]),
-      .offset      (lane_filter_offset[lane]),
-      .window_sums (column_vertical),
+      .window_sums (lane_vertical[lane]),
       .contone     (contone[lane])
     );
 

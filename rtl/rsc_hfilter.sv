@@ -1,8 +1,6 @@
 // Horizontal polyphase filter for one lane, with rounding and clamping to 8 bits
 module rsc_hfilter #(
-  parameter int H_TAPS = 4,
-  // First tap's window column, where column 2 is the lane's own
-  localparam int FIRST = 2 - (H_TAPS - 1) / 2
+  parameter int H_TAPS = 4
 ) (
   input  logic                         clk,
   input  logic [15:0][H_TAPS-1:0][8:0] cfg_hc,
@@ -10,16 +8,15 @@ module rsc_hfilter #(
   // Lane phase, cycle 4
   input  logic [3:0]                   phase,
 
-  // Window sums and lane offset, cycle 5
-  input  logic                         offset,
-  input  logic [5:FIRST][14:0]         window_sums,
+  // Vertical sums in the lane's view, cycle 6
+  input  logic [H_TAPS-1:0][14:0]      window_sums,
 
-  // Result, cycle 8
+  // Result, cycle 9
   output logic [7:0]                   contone
 );
 
+  logic [H_TAPS-1:0][3:0]  tap_phase;
   logic [H_TAPS-1:0][8:0]  coefficient;
-  logic signed [14:0]      tap_sum      [H_TAPS];
   logic signed [19:0]      product_low  [H_TAPS];
   logic signed [19:0]      product_high [H_TAPS];
   logic signed [21:0]      sum_low_next;
@@ -29,28 +26,31 @@ module rsc_hfilter #(
   logic signed [26:0]      total;
   logic signed [16:0]      scaled;
 
+  // Phase, one copy per tap to keep each select's load small
+  always_ff @(posedge clk) begin
+    for (int tap = 0; tap < H_TAPS; tap++) begin
+      tap_phase[tap] <= phase;
+    end
+  end
+
   // Phase coefficients
   always_ff @(posedge clk) begin
-    coefficient <= cfg_hc[phase];
+    for (int tap = 0; tap < H_TAPS; tap++) begin
+      coefficient[tap] <= cfg_hc[tap_phase[tap]][tap];
+    end
   end
 
   // Products, split at coefficient bit 4 to keep each stage short
-  always_comb begin
-    for (int tap = 0; tap < H_TAPS; tap++) begin
-      tap_sum[tap] = offset ? signed'(window_sums[FIRST + tap + 1]) : signed'(window_sums[FIRST + tap]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int tap = 0; tap < H_TAPS; tap++) begin
-      product_low[tap] <= tap_sum[tap] * signed'({1'b0, coefficient[tap][3:0]});
-      product_high[tap] <= tap_sum[tap] * signed'(coefficient[tap][8:4]);
+      product_low[tap] <= signed'(window_sums[tap]) * signed'({1'b0, coefficient[tap][3:0]});
+      product_high[tap] <= signed'(window_sums[tap]) * signed'(coefficient[tap][8:4]);
     end
   end
 
-  // Partial sums
+  // Partial sums, with the rounding constant in the low one
   always_comb begin
-    sum_low_next = 22'sd0;
+    sum_low_next = 22'sd512;
     sum_high_next = 22'sd0;
     for (int tap = 0; tap < H_TAPS; tap++) begin
       sum_low_next = sum_low_next + 22'(product_low[tap]);
@@ -63,9 +63,9 @@ module rsc_hfilter #(
     sum_high <= sum_high_next;
   end
 
-  // Total with the rounding constant
+  // Total
   always_ff @(posedge clk) begin
-    total <= (27'(sum_high) <<< 4) + 27'(sum_low) + 27'sd512;
+    total <= (27'(sum_high) <<< 4) + 27'(sum_low);
   end
 
   // Scale and clamp

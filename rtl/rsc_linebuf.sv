@@ -11,6 +11,7 @@ module rsc_linebuf (
   // Frame and line writes
   input  logic           frame_start,
   input  logic           frame_end,
+  input  logic [11:0]    frame_src_w,
   input  logic [12:0]    frame_src_h,
   input  logic           line_wvalid,
   input  logic [8:0]     line_waddr,
@@ -38,6 +39,9 @@ module rsc_linebuf (
   logic        lines_ended;
   logic        lines_all;
   logic [12:0] committed_next;
+  logic [8:0]  word_last;
+  logic        line_written;
+  logic        line_done;
   logic        line_free;
 
   logic [5:0]  write_enable;
@@ -51,9 +55,29 @@ module rsc_linebuf (
   // Line allocation
   assign committed_next = lines_committed + 13'(line_commit);
 
-  // A commit counts for the next line from the following cycle
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      word_last <= 9'((frame_src_w - 12'd1) >> 2);
+    end
+  end
+
+  // The parser can send the next line's first word in the cycle of the commit, on the
+  // ready flag of the cycle before. So the flag turns to the next line as soon as the
+  // current line's last word is written, and stays there until the commit is counted.
+  assign line_written = line_wvalid && (line_waddr == word_last);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_done <= 1'b0;
+    end else if (frame_start || line_commit) begin
+      line_done <= 1'b0;
+    end else if (line_written) begin
+      line_done <= 1'b1;
+    end
+  end
+
   always_comb begin
-    if (line_commit) begin
+    if (line_written || line_done || line_commit) begin
       line_free = {1'b0, lines_committed} < write_limit;
     end else begin
       line_free = {1'b0, lines_committed} <= write_limit;

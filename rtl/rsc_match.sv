@@ -6,14 +6,16 @@ module rsc_match (
   input  logic [31:0][3:0]  cfg_tpl_quad,
   input  logic [31:0]       cfg_tpl_en,
 
-  // Window, cycle 4
+  // Lane offset, cycle 3
   input  logic              offset,
+
+  // Window, cycle 4
   input  logic [5:0][4:0]   column_bits,
 
   // Quadrant of the output pixel, cycle 6
   input  logic [1:0]        quadrant,
 
-  // Result, cycle 8
+  // Result, cycle 9
   output logic              hit,
   output logic              ink
 );
@@ -21,6 +23,7 @@ module rsc_match (
   localparam int GROUPS = 4;
   localparam int GROUP_SIZE = 8;
 
+  logic [4:0]                view_offset;
   logic [24:0]               window_bits;
   logic [31:0]               hits;
   logic [GROUPS-1:0]         group_hit_next;
@@ -31,12 +34,18 @@ module rsc_match (
   logic                      earlier_hit;
   logic                      hit_third;
   logic                      ink_third;
+  logic                      hit_fourth;
+  logic                      ink_fourth;
 
-  // Bit 5 * row + column of the lane's view
+  // Bit 5 * row + column of the lane's view, with an offset copy per row
+  always_ff @(posedge clk) begin
+    view_offset <= {5{offset}};
+  end
+
   always_comb begin
     for (int row = 0; row < 5; row++) begin
       for (int column = 0; column < 5; column++) begin
-        if (offset) begin
+        if (view_offset[row]) begin
           window_bits[5 * row + column] = column_bits[column + 1][row];
         end else begin
           window_bits[5 * row + column] = column_bits[column][row];
@@ -88,9 +97,15 @@ module rsc_match (
     ink_third <= quad_next[quadrant];
   end
 
+  // Delay to the contone path's length
   always_ff @(posedge clk) begin
-    hit <= hit_third;
-    ink <= ink_third;
+    hit_fourth <= hit_third;
+    ink_fourth <= ink_third;
+  end
+
+  always_ff @(posedge clk) begin
+    hit <= hit_fourth;
+    ink <= ink_fourth;
   end
 
 endmodule

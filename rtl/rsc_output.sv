@@ -6,7 +6,7 @@ module rsc_output (
   input  logic            clk,
   input  logic            rst_n,
 
-  // Beat, cycle 8
+  // Beat, cycle 9
   input  logic            beat_valid,
   input  logic            beat_last,
   input  logic            beat_frame_last,

@@ -4,20 +4,25 @@ module rsc_segment (
   input  logic [7:0]      cfg_range_thr,
   input  logic [10:0]     cfg_grad_thr,
 
-  // Window, cycle 4
+  // Lane offset, cycle 3
   input  logic            offset,
+
+  // Window, cycle 4
   input  logic [5:0][7:0] column_max,
   input  logic [5:0][7:0] column_min,
   input  logic [4:1][9:0] column_sum,
   input  logic [4:1][8:0] column_difference,
   input  logic [3:2][7:0] column_center,
 
-  // Result, cycle 8
+  // Result, cycle 9
   output logic            edge_pixel,
   output logic [7:0]      ink,
   output logic [7:0]      paper,
   output logic [7:0]      center
 );
+
+  // Offset copies for the five columns, the gradient sums and differences, and the center
+  logic [7:0]         view_offset;
 
   logic [4:0][7:0]    view_max;
   logic [4:0][7:0]    view_min;
@@ -45,8 +50,16 @@ module rsc_segment (
   logic [7:0]         high_third;
   logic [7:0]         low_third;
   logic               range_pass;
-  logic [10:0]        gradient;
+  logic [10:0]        gradient_x_third;
+  logic [10:0]        gradient_y_size;
   logic [7:0]         center_third;
+
+  // Stage 4
+  logic [7:0]         high_fourth;
+  logic [7:0]         low_fourth;
+  logic               range_pass_fourth;
+  logic [10:0]        gradient;
+  logic [7:0]         center_fourth;
 
   // Largest of five maxima, all pairs compared at once, first index on ties
   function automatic logic [7:0] largest (input logic [4:0][7:0] value);
@@ -91,9 +104,13 @@ module rsc_segment (
   endfunction
 
   // Lane view
+  always_ff @(posedge clk) begin
+    view_offset <= {8{offset}};
+  end
+
   always_comb begin
     for (int column = 0; column < 5; column++) begin
-      if (offset) begin
+      if (view_offset[column]) begin
         view_max[column] = column_max[column + 1];
         view_min[column] = column_min[column + 1];
       end else begin
@@ -102,10 +119,10 @@ module rsc_segment (
       end
     end
     for (int column = 0; column < 3; column++) begin
-      view_difference[column] = offset ? column_difference[column + 2] : column_difference[column + 1];
+      view_difference[column] = view_offset[5] ? column_difference[column + 2] : column_difference[column + 1];
     end
-    sum_left = offset ? column_sum[2] : column_sum[1];
-    sum_right = offset ? column_sum[4] : column_sum[3];
+    sum_left = view_offset[6] ? column_sum[2] : column_sum[1];
+    sum_right = view_offset[6] ? column_sum[4] : column_sum[3];
   end
 
   // Extremes and gradient terms
@@ -115,7 +132,7 @@ module rsc_segment (
     gradient_x <= signed'({1'b0, sum_right}) - signed'({1'b0, sum_left});
     gradient_y_pair <= 10'(signed'(view_difference[0])) + 10'(signed'(view_difference[1]));
     gradient_y_last <= signed'(view_difference[2]);
-    center_first <= offset ? column_center[3] : column_center[2];
+    center_first <= view_offset[7] ? column_center[3] : column_center[2];
   end
 
   // Range and gradient sums
@@ -128,21 +145,31 @@ module rsc_segment (
     center_second <= center_first;
   end
 
-  // Range test and gradient magnitude
+  // Range test and vertical gradient size
   always_ff @(posedge clk) begin
     range_pass <= range_second >= cfg_range_thr;
-    gradient <= gradient_x_size + (gradient_y[10] ? 11'(-gradient_y) : 11'(gradient_y));
+    gradient_x_third <= gradient_x_size;
+    gradient_y_size <= gradient_y[10] ? 11'(-gradient_y) : 11'(gradient_y);
     high_third <= high_second;
     low_third <= low_second;
     center_third <= center_second;
   end
 
+  // Gradient magnitude
+  always_ff @(posedge clk) begin
+    gradient <= gradient_x_third + gradient_y_size;
+    range_pass_fourth <= range_pass;
+    high_fourth <= high_third;
+    low_fourth <= low_third;
+    center_fourth <= center_third;
+  end
+
   // Decision
   always_ff @(posedge clk) begin
-    edge_pixel <= range_pass && (gradient >= cfg_grad_thr);
-    ink <= high_third;
-    paper <= low_third;
-    center <= center_third;
+    edge_pixel <= range_pass_fourth && (gradient >= cfg_grad_thr);
+    ink <= high_fourth;
+    paper <= low_fourth;
+    center <= center_fourth;
   end
 
 endmodule

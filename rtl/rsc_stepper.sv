@@ -1,9 +1,9 @@
 // Row and column stepper for the window and filters.
 // Per output line we wait until the source rows it needs are complete, map its five
 // window rows to line buffers, then issue two fill steps and one step per beat. Each
-// step advances the window by 0, 1 or 2 source columns and reads a row's next word in
-// the step whose newest column first enters it, so reads arrive just in time. The
-// decisions then travel down a delay pipeline to the unit that uses each of them.
+// step advances the window by 0, 1 or 2 source columns and reads, in all five rows, the
+// word that holds its newest column, so every step's newest column comes from its own
+// read. The decisions then travel down a delay pipeline to the unit that uses each of them.
 module rsc_stepper (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,30 +34,31 @@ module rsc_stepper (
   // Rotation and column extraction, cycle 1
   output logic [14:0] rotate_select,
   output logic        extract_valid,
-  output logic        extract_read,
+  output logic        extract_new,
   output logic [1:0]  extract_newest,
-  output logic [2:0]  extract_older,
+  output logic        extract_prior,
+  output logic [1:0]  extract_older,
   output logic [3:0]  extract_vertical_phase,
 
-  // Window shift, cycle 3
+  // Window shift, cycle 2
   output logic        shift_valid,
   output logic [1:0]  shift_count,
 
-  // Sum shift, lane view and horizontal coefficient select, cycle 4
-  output logic        sum_shift_valid,
-  output logic [1:0]  sum_shift_count,
+  // Lane view, cycle 3
   output logic        view_offset,
+
+  // Horizontal filter phase and view, and sum shift, cycle 4
   output logic [3:0]  phase0,
   output logic [3:0]  phase1,
-
-  // Horizontal filter view, cycle 5
   output logic        filter_offset,
+  output logic        sum_shift_valid,
+  output logic [1:0]  sum_shift_count,
 
   // Quadrant choice, cycle 6
   output logic [1:0]  quadrant0,
   output logic [1:0]  quadrant1,
 
-  // Beat, cycle 8
+  // Beat, cycle 9
   output logic        beat_valid,
   output logic        beat_last,
   output logic        beat_frame_last,
@@ -69,10 +70,10 @@ module rsc_stepper (
   // Pipeline taps, where stage 0 is the address stage and stage n + 1 is cycle n
   localparam int EXTRACT = 2;
   localparam int SHIFT = 4;
-  localparam int SUM_SHIFT = 5;
-  localparam int FILTER = 6;
+  localparam int FILTER = 5;
+  localparam int SUM_SHIFT = 6;
   localparam int CHOICE = 7;
-  localparam int BEAT = 9;
+  localparam int BEAT = 10;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -135,18 +136,19 @@ module rsc_stepper (
   logic [10:0] older_clamped;
   logic [8:0]  newest_word;
   logic [8:0]  last_word;
-  logic        word_read;
+  logic        word_new;
 
   // Delay pipeline
-  logic        pipe_valid      [SUM_SHIFT + 1];
-  logic        pipe_read       [EXTRACT + 1];
+  logic        pipe_valid      [SUM_SHIFT];
+  logic        pipe_new        [EXTRACT + 1];
   logic [1:0]  pipe_newest     [EXTRACT + 1];
-  logic [2:0]  pipe_older      [EXTRACT + 1];
+  logic        pipe_prior      [EXTRACT + 1];
+  logic [1:0]  pipe_older      [EXTRACT + 1];
   logic [14:0] pipe_select     [EXTRACT + 1];
   logic [3:0]  pipe_vertical_phase     [EXTRACT + 1];
-  logic [1:0]  pipe_count      [SUM_SHIFT + 1];
-  logic [3:0]  pipe_phase0     [SUM_SHIFT + 1];
-  logic [3:0]  pipe_phase1     [SUM_SHIFT + 1];
+  logic [1:0]  pipe_count      [SUM_SHIFT];
+  logic [3:0]  pipe_phase0     [FILTER + 1];
+  logic [3:0]  pipe_phase1     [FILTER + 1];
   logic        pipe_offset     [FILTER + 1];
   logic [2:0]  pipe_quadrant   [CHOICE + 1];
   logic        pipe_beat       [BEAT + 1];
@@ -345,7 +347,8 @@ module rsc_stepper (
     issue_fraction <= fraction_next;
   end
 
-  // Newest column in the window and the one before it
+  // Newest column in the window and the one before it, which the window takes again in
+  // every step, also in a step that does not advance
   assign newest_plus1 = newest + 15'sd1;
   assign newest_plus2 = newest + 15'sd2;
 
@@ -354,25 +357,19 @@ module rsc_stepper (
       if (fill == 2'd0) begin
         newest <= -15'sd1;
         older <= -15'sd2;
-      end else begin
-        case (count_next)
-          2'd2: begin
-            newest <= newest_plus2;
-            older <= newest_plus1;
-          end
-          2'd1: begin
-            newest <= newest_plus1;
-            older <= newest;
-          end
-          default: begin
-            older <= newest;
-          end
-        endcase
+      end else if (count_next == 2'd2) begin
+        newest <= newest_plus2;
+        older <= newest_plus1;
+      end else if (count_next == 2'd1) begin
+        newest <= newest_plus1;
+        older <= newest;
       end
     end
   end
 
-  // Address stage: clamp to the line and read a new word when the newest column enters it
+  // Address stage: clamp to the line and read the newest column's word in every step.
+  // The word is new when the newest column first enters it, and only then does the
+  // window's word history move.
   assign lane1_position = 5'(({1'b0, issue_fraction, 1'b0} + cfg_step_x) >> 8);
 
   always_comb begin
@@ -393,7 +390,7 @@ module rsc_stepper (
   end
 
   assign newest_word = newest_clamped[10:2];
-  assign word_read = issue_first || (newest_word != last_word);
+  assign word_new = issue_first || (newest_word != last_word);
 
   always_ff @(posedge clk) begin
     if (issue_valid) begin
@@ -405,7 +402,7 @@ module rsc_stepper (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable <= 6'd0;
-    end else if (issue_valid && word_read) begin
+    end else if (issue_valid) begin
       read_enable <= issue_mask;
     end else begin
       read_enable <= 6'd0;
@@ -415,7 +412,7 @@ module rsc_stepper (
   // Delay pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage <= SUM_SHIFT; stage++) begin
+      for (int stage = 0; stage < SUM_SHIFT; stage++) begin
         pipe_valid[stage] <= 1'b0;
       end
       for (int stage = 0; stage <= BEAT; stage++) begin
@@ -424,7 +421,7 @@ module rsc_stepper (
     end else begin
       pipe_valid[0] <= issue_valid;
       pipe_beat[0] <= issue_valid && issue_is_beat;
-      for (int stage = 1; stage <= SUM_SHIFT; stage++) begin
+      for (int stage = 1; stage < SUM_SHIFT; stage++) begin
         pipe_valid[stage] <= pipe_valid[stage - 1];
       end
       for (int stage = 1; stage <= BEAT; stage++) begin
@@ -434,9 +431,10 @@ module rsc_stepper (
   end
 
   always_ff @(posedge clk) begin
-    pipe_read[0] <= word_read;
+    pipe_new[0] <= word_new;
     pipe_newest[0] <= newest_clamped[1:0];
-    pipe_older[0] <= {older_clamped[10:2] == newest_word, older_clamped[1:0]};
+    pipe_prior[0] <= older_clamped[10:2] != newest_word;
+    pipe_older[0] <= older_clamped[1:0];
     pipe_select[0] <= issue_select;
     pipe_vertical_phase[0] <= issue_vertical_phase;
     pipe_count[0] <= issue_count;
@@ -448,18 +446,19 @@ module rsc_stepper (
     pipe_frame_last[0] <= issue_frame_last;
     pipe_pair[0] <= issue_pair;
     for (int stage = 1; stage <= EXTRACT; stage++) begin
-      pipe_read[stage] <= pipe_read[stage - 1];
+      pipe_new[stage] <= pipe_new[stage - 1];
       pipe_newest[stage] <= pipe_newest[stage - 1];
+      pipe_prior[stage] <= pipe_prior[stage - 1];
       pipe_older[stage] <= pipe_older[stage - 1];
       pipe_select[stage] <= pipe_select[stage - 1];
       pipe_vertical_phase[stage] <= pipe_vertical_phase[stage - 1];
     end
-    for (int stage = 1; stage <= SUM_SHIFT; stage++) begin
+    for (int stage = 1; stage < SUM_SHIFT; stage++) begin
       pipe_count[stage] <= pipe_count[stage - 1];
-      pipe_phase0[stage] <= pipe_phase0[stage - 1];
-      pipe_phase1[stage] <= pipe_phase1[stage - 1];
     end
     for (int stage = 1; stage <= FILTER; stage++) begin
+      pipe_phase0[stage] <= pipe_phase0[stage - 1];
+      pipe_phase1[stage] <= pipe_phase1[stage - 1];
       pipe_offset[stage] <= pipe_offset[stage - 1];
     end
     for (int stage = 1; stage <= CHOICE; stage++) begin
@@ -472,21 +471,23 @@ module rsc_stepper (
     end
   end
 
-  // Taps, at the stage where each unit uses them
+  // Taps, at the stage where each unit uses them. Units that fan a control out widely
+  // take it one stage early and register their own copies.
   assign rotate_select = pipe_select[EXTRACT];
   assign extract_valid = pipe_valid[EXTRACT];
-  assign extract_read = pipe_read[EXTRACT];
+  assign extract_new = pipe_new[EXTRACT];
   assign extract_newest = pipe_newest[EXTRACT];
+  assign extract_prior = pipe_prior[EXTRACT];
   assign extract_older = pipe_older[EXTRACT];
   assign extract_vertical_phase = pipe_vertical_phase[EXTRACT];
-  assign shift_valid = pipe_valid[SHIFT];
-  assign shift_count = pipe_count[SHIFT];
-  assign sum_shift_valid = pipe_valid[SUM_SHIFT];
-  assign sum_shift_count = pipe_count[SUM_SHIFT];
-  assign view_offset = pipe_offset[SUM_SHIFT];
-  assign phase0 = pipe_phase0[SUM_SHIFT];
-  assign phase1 = pipe_phase1[SUM_SHIFT];
+  assign shift_valid = pipe_valid[SHIFT - 1];
+  assign shift_count = pipe_count[SHIFT - 1];
+  assign view_offset = pipe_offset[SHIFT];
+  assign phase0 = pipe_phase0[FILTER];
+  assign phase1 = pipe_phase1[FILTER];
   assign filter_offset = pipe_offset[FILTER];
+  assign sum_shift_valid = pipe_valid[SUM_SHIFT - 1];
+  assign sum_shift_count = pipe_count[SUM_SHIFT - 1];
   assign quadrant0 = {pipe_quadrant[CHOICE][2], pipe_quadrant[CHOICE][0]};
   assign quadrant1 = {pipe_quadrant[CHOICE][2], pipe_quadrant[CHOICE][1]};
   assign beat_valid = pipe_beat[BEAT];

@@ -1,8 +1,9 @@
 // Source window of five rows by six columns around lane 0's column, shared by both lanes.
-// Each row keeps its last two words, so the one or two columns that enter in a step can
-// be taken from them. A column is reduced as it enters to what the lanes need from it
-// (its largest and smallest pixel, the sums for the gradient, the binarized pixels, the
-// center pixel and the vertical filter sum), and the window holds six such columns.
+// Every step reads the word that holds its newest column, and the window takes its two
+// newest columns again in every step, the newest one always from that read. A column is
+// reduced as it enters to what the lanes need from it (its largest and smallest pixel,
+// the sums for the gradient, the binarized pixels, the center pixel and the vertical
+// filter sum), and the window holds six such columns.
 module rsc_window #(
   parameter int H_TAPS = 4,
   // Lowest window column that a horizontal tap reaches
@@ -14,35 +15,37 @@ module rsc_window #(
   // Rows, cycle 1
   input  logic [4:0][31:0]      row_words,
   input  logic                  extract_valid,
-  input  logic                  extract_read,
+  input  logic                  extract_new,
   input  logic [1:0]            extract_newest,
-  input  logic [2:0]            extract_older,
+  input  logic                  extract_prior,
+  input  logic [1:0]            extract_older,
 
-  // Vertical filter, taps out in cycle 2 and sums back in cycle 4
+  // Vertical filter, taps out in cycle 2 and sums back in cycle 5
   output logic [1:0][3:0][7:0]  entering_taps,
   input  logic [1:0][14:0]      entering_sums,
 
-  // Shift of the pixel columns in cycle 3 and of the sums in cycle 4
+  // Shift of the pixel columns, cycle 2, and of the sums with lane 1's view, cycle 4, one
+  // cycle ahead of use
   input  logic                  shift_valid,
   input  logic [1:0]            shift_count,
   input  logic                  sum_shift_valid,
   input  logic [1:0]            sum_shift_count,
+  input  logic                  sum_view_offset,
 
-  // Window columns in cycle 4, sums in cycle 5
+  // Window columns in cycle 4, each lane's view of the sums in cycle 6
   output logic [5:0][7:0]       column_max,
   output logic [5:0][7:0]       column_min,
   output logic [5:0][4:0]       column_bits,
   output logic [4:1][9:0]       column_sum,
   output logic [4:1][8:0]       column_difference,
   output logic [3:2][7:0]       column_center,
-  output logic [5:SUMS][14:0]   column_vertical
+  output logic [1:0][H_TAPS-1:0][14:0] lane_vertical
 );
 
   // Index 0 is the older entering column, 1 the newest, which always lies in the last word
-  logic [4:0][31:0]     last_word;
-  logic [4:0][31:0]     prior_word;
-  logic [4:0][31:0]     last_now;
-  logic [4:0][31:0]     prior_now;
+  logic [4:0][7:0]      last_byte;
+  logic [4:0][7:0]      prior_byte;
+  logic [4:0][7:0]      prior_now;
   logic [1:0][4:0][7:0] entering;
 
   logic [1:0][7:0]      stage_max;
@@ -56,6 +59,19 @@ module rsc_window #(
   logic [5:1][9:0]      window_sum;
   logic [5:1][8:0]      window_difference;
   logic [5:2][7:0]      window_center;
+
+  // Shift controls, one copy per column
+  logic [3:0]           shift_one;
+  logic [3:0]           shift_two;
+  logic [5:4]           shift_enter;
+  logic [3:SUMS]        sum_shift_one;
+  logic [3:SUMS]        sum_shift_two;
+  logic [5:4]           sum_shift_enter;
+  logic [H_TAPS-1:0]    sum_view;
+
+  // Vertical sums
+  logic [5:SUMS][14:0]  column_vertical;
+  logic [5:SUMS][14:0]  vertical_next;
 
   // Largest and smallest of five, first index on ties
   function automatic logic [15:0] extremes (input logic [4:0][7:0] value);
@@ -88,34 +104,33 @@ module rsc_window #(
     return {high, low};
   endfunction
 
-  // Word history and column extraction
-  always_comb begin
+  // Word history. The older entering column lies in the word before the newest one only
+  // when it is that word's last pixel, so the history keeps byte 3 of the last read and of
+  // the word read before it. The last read is taken every cycle, because the read register
+  // holds between steps and the rotation holds for a whole line.
+  always_ff @(posedge clk) begin
     for (int row = 0; row < 5; row++) begin
-      if (extract_read) begin
-        last_now[row] = row_words[row];
-        prior_now[row] = last_word[row];
-      end else begin
-        last_now[row] = last_word[row];
-        prior_now[row] = prior_word[row];
-      end
+      last_byte[row] <= row_words[row][31:24];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (extract_valid && extract_read) begin
-      last_word <= row_words;
-      prior_word <= last_word;
+    if (extract_valid && extract_new) begin
+      prior_byte <= last_byte;
     end
   end
 
+  assign prior_now = extract_new ? last_byte : prior_byte;
+
+  // Column extraction
   always_ff @(posedge clk) begin
     for (int row = 0; row < 5; row++) begin
-      if (extract_older[2]) begin
-        entering[0][row] <= last_now[row][8 * extract_older[1:0] +: 8];
+      if (extract_prior) begin
+        entering[0][row] <= prior_now[row];
       end else begin
-        entering[0][row] <= prior_now[row][8 * extract_older[1:0] +: 8];
+        entering[0][row] <= row_words[row][8 * extract_older +: 8];
       end
-      entering[1][row] <= last_now[row][8 * extract_newest +: 8];
+      entering[1][row] <= row_words[row][8 * extract_newest +: 8];
     end
   end
 
@@ -141,64 +156,101 @@ module rsc_window #(
     end
   end
 
-  // Window shift by the step's column count
+  // Shift controls
   always_ff @(posedge clk) begin
-    if (shift_valid && (shift_count == 2'd1)) begin
-      for (int column = 0; column < 5; column++) begin
+    for (int column = 0; column < 4; column++) begin
+      shift_one[column] <= shift_valid && (shift_count == 2'd1);
+      shift_two[column] <= shift_valid && (shift_count == 2'd2);
+    end
+    for (int column = 4; column < 6; column++) begin
+      shift_enter[column] <= shift_valid;
+    end
+    for (int column = SUMS; column < 4; column++) begin
+      sum_shift_one[column] <= sum_shift_valid && (sum_shift_count == 2'd1);
+      sum_shift_two[column] <= sum_shift_valid && (sum_shift_count == 2'd2);
+    end
+    for (int column = 4; column < 6; column++) begin
+      sum_shift_enter[column] <= sum_shift_valid;
+    end
+    for (int tap = 0; tap < H_TAPS; tap++) begin
+      sum_view[tap] <= sum_view_offset;
+    end
+  end
+
+  // Window shift by the step's column count. Columns 4 and 5 take the entering columns in
+  // every step, also when the window does not advance.
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < 4; column++) begin
+      if (shift_two[column]) begin
+        column_max[column] <= column_max[column + 2];
+        column_min[column] <= column_min[column + 2];
+        column_bits[column] <= column_bits[column + 2];
+      end else if (shift_one[column]) begin
         column_max[column] <= column_max[column + 1];
         column_min[column] <= column_min[column + 1];
         column_bits[column] <= column_bits[column + 1];
       end
-      for (int column = 1; column < 5; column++) begin
+    end
+    for (int column = 1; column < 4; column++) begin
+      if (shift_two[column]) begin
+        window_sum[column] <= window_sum[column + 2];
+        window_difference[column] <= window_difference[column + 2];
+      end else if (shift_one[column]) begin
         window_sum[column] <= window_sum[column + 1];
         window_difference[column] <= window_difference[column + 1];
       end
-      for (int column = 2; column < 5; column++) begin
+    end
+    for (int column = 2; column < 4; column++) begin
+      if (shift_two[column]) begin
+        window_center[column] <= window_center[column + 2];
+      end else if (shift_one[column]) begin
         window_center[column] <= window_center[column + 1];
       end
-      column_max[5] <= stage_max[1];
-      column_min[5] <= stage_min[1];
-      column_bits[5] <= stage_bits[1];
-      window_sum[5] <= stage_sum[1];
-      window_difference[5] <= stage_difference[1];
-      window_center[5] <= stage_center[1];
-    end else if (shift_valid && (shift_count == 2'd2)) begin
-      for (int column = 0; column < 4; column++) begin
-        column_max[column] <= column_max[column + 2];
-        column_min[column] <= column_min[column + 2];
-        column_bits[column] <= column_bits[column + 2];
-      end
-      for (int column = 1; column < 4; column++) begin
-        window_sum[column] <= window_sum[column + 2];
-        window_difference[column] <= window_difference[column + 2];
-      end
-      for (int column = 2; column < 4; column++) begin
-        window_center[column] <= window_center[column + 2];
-      end
-      for (int column = 0; column < 2; column++) begin
-        column_max[column + 4] <= stage_max[column];
-        column_min[column + 4] <= stage_min[column];
-        column_bits[column + 4] <= stage_bits[column];
-        window_sum[column + 4] <= stage_sum[column];
-        window_difference[column + 4] <= stage_difference[column];
-        window_center[column + 4] <= stage_center[column];
+    end
+    for (int column = 4; column < 6; column++) begin
+      if (shift_enter[column]) begin
+        column_max[column] <= stage_max[column - 4];
+        column_min[column] <= stage_min[column - 4];
+        column_bits[column] <= stage_bits[column - 4];
+        window_sum[column] <= stage_sum[column - 4];
+        window_difference[column] <= stage_difference[column - 4];
+        window_center[column] <= stage_center[column - 4];
       end
     end
   end
 
-  // Sums arrive a cycle after their pixel columns
+  // Sums arrive two cycles after their pixel columns
+  always_comb begin
+    vertical_next = column_vertical;
+    for (int column = SUMS; column < 4; column++) begin
+      if (sum_shift_two[column]) begin
+        vertical_next[column] = column_vertical[column + 2];
+      end else if (sum_shift_one[column]) begin
+        vertical_next[column] = column_vertical[column + 1];
+      end
+    end
+    for (int column = 4; column < 6; column++) begin
+      if (sum_shift_enter[column]) begin
+        vertical_next[column] = entering_sums[column - 4];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (sum_shift_valid && (sum_shift_count == 2'd1)) begin
-      for (int column = SUMS; column < 5; column++) begin
-        column_vertical[column] <= column_vertical[column + 1];
+    column_vertical <= vertical_next;
+  end
+
+  // Lane 0 sees the sums at offset 0. Lane 1's view is selected here from the shifted sums,
+  // so that the offset select stays out of the horizontal filter's product stage.
+  assign lane_vertical[0] = column_vertical[SUMS + H_TAPS - 1:SUMS];
+
+  always_ff @(posedge clk) begin
+    for (int tap = 0; tap < H_TAPS; tap++) begin
+      if (sum_view[tap]) begin
+        lane_vertical[1][tap] <= vertical_next[SUMS + tap + 1];
+      end else begin
+        lane_vertical[1][tap] <= vertical_next[SUMS + tap];
       end
-      column_vertical[5] <= entering_sums[1];
-    end else if (sum_shift_valid && (sum_shift_count == 2'd2)) begin
-      for (int column = SUMS; column < 4; column++) begin
-        column_vertical[column] <= column_vertical[column + 2];
-      end
-      column_vertical[4] <= entering_sums[0];
-      column_vertical[5] <= entering_sums[1];
     end
   end
 
