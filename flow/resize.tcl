@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] load.tcl]
 open_stage 09_scan_stitch
 read_constraints
 
+# Every port that switches gets its own buffer, as sign-off's electrical check asks
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 

@@ -249,6 +249,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set old_net $upstream
   }
 
+  # The gate took scan_in[i] in the RTL and was placed at the west pins. Its chain now
+  # ends in the east, so it moves beside its scan_out pin, for detailed placement to
+  # legalize.
+  set core [$block getCoreArea]
+  set pin_box [[lindex [$out_net getBTerms] 0] getBBox]
+  set gate_x [expr {[$core xMax] - [dbu 10.0]}]
+  set gate_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [dbu 10.0])}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+
   set last [lindex $flops end]
   if {$last in $first_stages} {
     error "chain $chain ends on synchronizer first stage [$last getName]"
