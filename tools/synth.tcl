@@ -25,9 +25,12 @@ read_lef $kit_cell_lef
 read_lef $kit_sram_lef
 flow_source $option(tech)/rc_max.tcl
 
-# Aim short of the period by the placement stage's margin, which placement must still show as slack
+# Aim short of the period by the placement stage's margin and a guard band of 7% more.
+# Synthesis spends all slack beyond its aim on area, so with the margin alone placed slack
+# landed anywhere from 0.82 to 1.33 ns against the 1.04 ns margin from edit to edit.
 source $option(tech)/margins.tcl
-set_layout_estimate -figures [list aim [expr {1.0 - $stage_margin(place)}]]
+set synthesis_guard 0.07
+set_layout_estimate -figures [list aim [expr {1.0 - $stage_margin(place) - $synthesis_guard}]]
 
 set channel [open $option(tech)/dont_use_synthesis.txt]
 set_dont_use [split [string trim [read $channel]]]
