@@ -60,3 +60,30 @@ synth: $(SYNTH_NETLIST)
 
 clean:
 	rm -rf $(STAMPS) $(TECH_DIR) $(SYNTH_DIR)
+
+# Sign-off
+SIGNOFF_CONFIG := signoff/rsc.toml
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci model-test function early signoff
+
+# Reference model's own tests
+model-test:
+	$(PYTHON) -m unittest discover -s model -p "test_*.py"
+
+# Sign-off's function checks on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+
+# Sign-off's constraint and tap checks on the placed design, in both modes
+early: $(FLOW_BUILD)/11_placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/11_placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
+
+# Landing checks: the flow through placement with its checks, equivalence of the placed
+# netlist, and the sign-off runs above
+ci: model-test function place placed-checks flow-check equiv early
+
+# Whole sign-off from a clean checkout, then the checks of our own
+signoff: handoff route-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

@@ -22,8 +22,13 @@ FLOW_STAGES := \
 	10_resize:resize:09_scan_stitch \
 	11_placed:detail_place:10_resize
 
+# A stage depends on a content stamp of its script and the shared files, so that a fresh
+# checkout over a kept build folder redoes only the stages whose inputs changed.
 define flow_stage
-$(FLOW_BUILD)/$(1).odb: flow/$(2).tcl $(if $(3),$(FLOW_BUILD)/$(3).odb,$(SYNTH_NETLIST)) $(FLOW_COMMON)
+$(STAMPS)/flow_$(1).sha256: FORCE
+	$$(call content_stamp,flow/$(2).tcl $(FLOW_COMMON),)
+
+$(FLOW_BUILD)/$(1).odb: $(STAMPS)/flow_$(1).sha256 $(if $(3),$(FLOW_BUILD)/$(3).odb,$(SYNTH_NETLIST))
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(FLOW_ENV) $(PNR) -exit flow/$(2).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }

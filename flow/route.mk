@@ -19,7 +19,10 @@ ROUTE_STAGES := \
 	final:finish:14_drt
 
 define route_stage
-$(FLOW_BUILD)/$(1).odb: flow/$(2).tcl $(FLOW_BUILD)/$(3).odb $(ROUTE_COMMON)
+$(STAMPS)/flow_$(1).sha256: FORCE
+	$$(call content_stamp,flow/$(2).tcl $(ROUTE_COMMON),$(CTS_ARGS))
+
+$(FLOW_BUILD)/$(1).odb: $(STAMPS)/flow_$(1).sha256 $(FLOW_BUILD)/$(3).odb
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(ROUTE_ENV) $(STAGE_TIME) $(PNR) -exit flow/$(2).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
@@ -29,7 +32,8 @@ endef
 
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
 
-$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb
+# The final stage writes the DEF beside the database; the empty recipe makes make look at its date again.
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb ;
 
 # GDS
 $(FLOW_BUILD)/final.gds: flow/gds.py $(FLOW_BUILD)/final.def $(TECH_DIR)/kit.tcl

@@ -1,5 +1,7 @@
 """Stream words (data, last) for rsc packets, and a default configuration."""
 
+import math
+
 
 def packet(header, body):
     data = [header] + list(body)
@@ -108,6 +110,19 @@ def quadratic_weights(t):
     return [t * (t - 1) / 2, (1 - t) * (1 + t), t * (t + 1) / 2]
 
 
+def lanczos_weights(t, lobes=3):
+    """Five taps at columns c - 2 to c + 2 for a source position c + t, Lanczos window, normalized."""
+    def kernel(x):
+        if x == 0:
+            return 1.0
+        if abs(x) >= lobes:
+            return 0.0
+        return lobes * math.sin(math.pi * x) * math.sin(math.pi * x / lobes) / (math.pi * x) ** 2
+    weights = [kernel(tap - 2 - t) for tap in range(5)]
+    total = sum(weights)
+    return [weight / total for weight in weights]
+
+
 def quantize(weights, gain=128):
     values = [round(weight * gain) for weight in weights]
     largest = values.index(max(values))
@@ -128,12 +143,12 @@ def horizontal_coefficients(h_taps=4):
         elif h_taps == 4:
             table.append(quantize(cubic_weights(t)))
         else:
-            table.append([0] + quantize(cubic_weights(t)))
+            table.append(quantize(lanczos_weights(t)))
     return table
 
 
 def default_configuration(step_x=2048, step_y=2048, h_taps=4, thresholds=(128, 64, 192)):
-    """All five sections: Catmull-Rom taps (unity gain 128) and twelve edge templates."""
+    """All five sections: Catmull-Rom taps (Lanczos at five horizontal taps, unity gain 128) and twelve edge templates."""
     templates = []
     for rule, quadrant in DEFAULT_TEMPLATES:
         pattern, care = window_mask(rule)

@@ -2,6 +2,6 @@
 package rsc_pkg;
 
   // Horizontal taps, 3 to 5
-  localparam int H_TAPS_DEFAULT = 4;
+  localparam int H_TAPS_DEFAULT = 5;
 
 endpackage
