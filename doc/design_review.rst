@@ -106,6 +106,22 @@ test or run that covers it. Test names are runs of the top-level testbench
        waits until the previous frame has sent its last beat.
      - ``config`` (frames of different sizes back to back, and a frame one line
        short followed by a header)
+   * - Just-in-time reads do not make latency constant: at 4x a word is read once and
+       its later columns are used up to seven beats after the read, about 16 cycles
+       to the output register. Found while building the core, after the plan's
+       review.
+     - Medium
+     - Every step reads, in all five rows, the word that holds its newest column,
+       and the word history moves only when that word is new. The cost is SRAM read
+       power above 1x.
+     - Latency bench at 1x, 1.5x and 4x (10 cycles, both paths).
+   * - The two synchronizers of a pointer and of the reset indication can resolve a
+       cycle apart, which RTL simulation never shows.
+     - Medium
+     - The side in reset holds its pointer until the other side acknowledges, so no
+       ordering between the two synchronizers matters.
+     - Reasoning in the specification, section Resets. ``reset_fab`` covers only the
+       idle FIFO with pointers away from zero. Listed as a weakness.
    * - Odd output widths leave lane 1 of a line's last beat undefined.
      - Low
      - ``m_keep[1:0]``.

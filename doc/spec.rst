@@ -13,80 +13,82 @@ halftoner which path and level it got. The controller carries four of these bloc
 one for each colorant plane.
 
 The block is one hardened level, ``rsc``, kept flat. The ports, packet formats,
-register map, arithmetic and reset behaviour are in the interface document
-(*Ilhabela-RSC interface*), which is the reference for verification. This document
-explains the design, derives its sizes and margins, and gives the floorplan and
-clocking.
+register map, arithmetic and reset behaviour are in *Ilhabela-RSC interface*, which is
+the reference for verification. This document explains the design, derives its sizes
+and margins, and gives the floorplan and clocking. Figures from the layout are those of
+the run of commit ``daca35c``.
 
 Throughput
 ----------
 
-At 1200 dpi a letter page is 10,200 by 13,200 pixels, 134.6 Mpixel. At 55 pages per
-minute that is 123 Mpixel/s for one plane. Two pixels per cycle at 77 MHz give 154
-Mpixel/s, which leaves 25% for strip and line overhead. Within a frame we allow at
-most 8 cycles of overhead per output line. For the widest line (8,192 output pixels,
-4,096 beats) that is 0.2%, and for a 1,000-pixel line it is 1.6%.
-
-The stream side never limits this rate for the scales we support. The source needs
-at most one word per output beat at 1x (four source pixels make two output beats
-twice), so the pixel side pops at most one word per ``clk_pix`` cycle, 77 Mword/s,
-while the stream can deliver 90 Mword/s.
+At 1200 dpi a letter page is 10,200 by 13,200 pixels, 134.6 Mpixel, so 55 pages per
+minute need 123 Mpixel/s for one plane. Two pixels per cycle at 77 MHz give 154
+Mpixel/s, which leaves 25% for strip and line overhead. Within a frame we allow at most
+8 cycles of overhead per output line, 0.2% of the widest line (4,096 beats). The
+stream never limits the rate: the pixel side takes at most one word per ``clk_pix``
+cycle (77 Mword/s at 1x), and the stream can deliver 90 Mword/s.
 
 Units and data flow
 -------------------
 
+Every unit runs on ``clk_pix`` except the write side of the input FIFO, which runs on
+``clk_fab``. The cell counts are those of the run of ``daca35c`` at ``H_TAPS = 4``
+(see Sizing).
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 72
+   :widths: 12 68 20
 
    * - Unit
-     - Clock
      - Job
+     - Cells (flip-flops)
    * - input
-     - clk_fab, clk_pix
      - Asynchronous FIFO of 16 words of 33 bits (data and ``s_last``) with Gray
        pointers, the reset flush handshake, and the fabric side's in-packet bit.
+     - 1,142 (658)
    * - parser
-     - clk_pix
-     - Packet state machine. Sends configuration writes to the register file,
-       frame sizes and line words to the core, and ends frames early.
+     - Packet state machine. Sends configuration writes to the register file, frame
+       sizes and line words to the core, and ends frames early.
+     - 769 (220)
    * - config
-     - clk_pix
-     - Thresholds, 32 templates, vertical and horizontal coefficients for 16
-       phases, scale, and one valid bit per section. About 3,000 flip-flops behind
-       clock gates.
+     - Thresholds, 32 templates, vertical and horizontal coefficients for 16 phases,
+       scale, and one valid bit per section, behind 65 clock gates.
+     - 6,826 (2,974)
    * - linebuf
-     - clk_pix
-     - Six line buffers of 512 words (2,048 pixels each). Tracks which source row
-       each buffer holds and whether it is being written or read.
+     - Six line buffers of 512 words (2,048 pixels each) behind their wrappers, the
+       writer's allocation, the read registers and the rotation into window rows.
+     - 513 (277)
    * - stepper
-     - clk_pix
-     - Row and column DDA. Decides each cycle how many source columns (0, 1 or 2) the
-       window advances, each lane's column offset and phase, and each output line's
-       vertical phase. Issues the line-buffer reads.
+     - Row and column DDA. Decides each step how many source columns (0, 1 or 2) the
+       window advances, each lane's offset and phase, and each line's vertical phase.
+       Starts the line-buffer reads and holds the output credits.
+     - 1,414 (479)
    * - window
-     - clk_pix
-     - 5 rows by 6 columns of pixels, plus a row of 6 vertical sums. Each lane views
-       5x5 of it at offset 0 or 1.
+     - Six columns of five rows, each kept as the reductions the lanes need, plus a
+       row of vertical sums. Each lane views five columns at offset 0 or 1.
+     - 2,745 (666)
    * - vfilter
-     - clk_pix
-     - Vertical 4-tap pass on the columns that enter the window, shared by the two
-       lanes because they lie on one output line.
+     - Vertical 4-tap pass on the two columns that enter the window in each step,
+       used by both lanes because they lie on one output line.
+     - 2,167 (334)
    * - hfilter
-     - clk_pix
-     - Horizontal ``H_TAPS`` pass per lane on the vertical sums, with rounding and
-       clamping to 8 bits.
+     - Horizontal ``H_TAPS`` pass per lane on the vertical sums, rounded and clamped.
+     - 4,645 (538)
    * - segment
-     - clk_pix
      - Per lane: range and gradient against their thresholds give edge or contone.
+     - 1,700 (448)
    * - match
-     - clk_pix
-     - Per lane: binarize, compare with 32 templates, take the lowest hit, and pick
-       ink or paper for the pixel's quadrant.
+     - Per lane: binarized window against 32 templates, the lowest hit, and ink or
+       paper for the pixel's quadrant.
+     - 3,058 (126)
    * - output
-     - clk_pix
-     - Per-lane path mux and tag, 16-beat output FIFO with credits, and the
+     - Per-lane path mux and tag, 16-beat output FIFO, credit return, and the
        halftoner handshake.
+     - 774 (408)
+   * - top
+     - Scan-output gates, the two reset synchronizers, and cells whose names carry no
+       module path (996 of them inverters), which the count can only place here.
+     - 1,219 (4)
 
 Special cells sit behind wrappers: ``rsc_sram`` (the macro), ``rsc_clock_gate``
 (``sky130_fd_sc_hd__sdlclkp``), ``rsc_sync`` (two-flop synchronizer) and
@@ -95,75 +97,76 @@ Special cells sit behind wrappers: ``rsc_sram`` (the macro), ``rsc_clock_gate``
 Frames and configuration
 ------------------------
 
-The parser accepts a frame header only while no frame is in progress and the
-configuration is valid. Configuration packets are held in the same way, so the
-registers never change under pixels in flight, and shadow registers are not needed
-(they would double the 3,000 configuration flip-flops). While the parser holds a
-packet, the stream stalls behind it, so the gap between frames grows when the
-configuration changes between them.
+The parser accepts a frame header or a configuration packet only while no frame is in
+progress, so the registers never change under pixels in flight and no shadow registers
+are needed (they would double the 2,974 configuration flip-flops). The stream stalls
+behind a held packet, so the gap between frames grows when the configuration changes.
+A frame header, a configuration packet or a malformed line packet that arrives while a
+frame is open ends that frame early, so a frame one line short cannot hang the block.
+A frame that ends with no complete line, or is dropped for an invalid configuration,
+counts as finished at once.
 
-A frame that is one line short must not hang the block. So a frame header or a
-configuration packet that arrives while a frame is still open ends that frame early,
-and so does a malformed line packet. The line buffers are then released as the
-output finishes the rows it has, and the bottom edge is replicated from the last
-complete line. A frame that ends with no complete line, or that is dropped for an
-invalid configuration, counts as finished at once, so a configuration packet behind
-it is never held.
-
-Configuration writes are not atomic: a 64-word template packet passes a 16-word FIFO
-and is written as it arrives. Each of the five sections therefore has a valid bit,
-which a cut packet clears and only a complete packet covering the whole section
-sets. Frames are dropped, with ``st_frame_dropped``, until every section is valid.
-After a pixel reset the firmware must rewrite all five sections.
+Configuration writes are not atomic, because a 64-word template packet passes a 16-word
+FIFO and is written as it arrives. Each of the five sections therefore has a valid bit,
+which a cut packet clears and only a complete packet covering the whole section sets.
+Frames are dropped, with ``st_frame_dropped``, until every section is valid.
 
 Line buffers
 ------------
 
-Only port 0 of each macro is used, and port 1 is tied off. A buffer is owned either
-by the writer or by the readers. A line becomes readable when its last word is
-written with ``s_last``, and a buffer returns to the writer when the stepper starts an
-output line that no longer needs its row. Output line y at source row r needs rows
-r - 2 to r + 2, so five buffers are read while the sixth is written.
+Source row n is written into buffer n mod 6. A row may be written only while it lies at most five rows past
+the oldest row that the stepper still reads (the write limit), so the five rows that
+an output line reads and the row being written always sit in six different buffers,
+and no buffer is read and written in one cycle. The limit moves when the stepper maps
+a new output line, no earlier than the edge at which the last read of the line before
+reaches its macro. A line becomes readable when its last word is written with
+``s_last``.
 
-Row r + 3 must be complete before the output line that moves to row r + 1 can start.
-At 1x vertically each output line moves one row. The writer then has one output line
-time, ``ceil(out_w / 2)`` cycles, to write ``ceil(W / 4)`` words, which it does at
-one word per cycle, so it keeps ahead whenever ``out_w >= W``.
+Output line y at source row r needs rows r - 2 to r + 2, and it starts once row
+r + 2 is complete (or the frame has ended). At 1x vertically each output line moves one
+row. The writer then has one output line, ``ceil(out_w / 2)`` cycles, to write
+``ceil(W / 4)`` words at one word per cycle, so it keeps ahead whenever
+``out_w >= W``.
 
-All five rows read the same word address in the same cycle, because they share the
-window's columns. At the top and bottom of a frame several window rows map to one
-buffer, which is read once and fanned out in the rotation stage.
+All five rows read one word address in a cycle. At the top and bottom of a frame
+several window rows map to one buffer, which is read once and fanned out in the
+rotation.
 
 Column stepper
 --------------
 
 For lane 0 at output column x = 2k, the stepper keeps ``u0 = x * step_x`` and adds
 ``2 * step_x`` per beat. Lane 1 uses ``u0 + step_x``. The window holds columns c0 - 2
-to c0 + 3, where c0 is lane 0's column, and since ``step_x <= 4096`` lane 1's column
-is c0 or c0 + 1. From one beat to the next the window moves 0, 1 or 2 columns.
+to c0 + 3, where c0 is lane 0's column, and since ``step_x <= 4096`` lane 1's column is
+c0 or c0 + 1. From one beat to the next the window moves 0, 1 or 2 columns.
 
-A line starts with three fill steps that load columns -2 to 3, all from word 0, then
-one step per beat. The stepper runs ahead of the window by the read latency and reads
-a row's next word in the cycle its newest column first enters that word. Since a word
-holds four columns and a step brings at most two, each step needs at most one new
-word, and the other column lies in the word read before it. The window therefore
-never waits, at any scale, and the latency from a column's read to the output is the
-same at every scale.
+A line starts with two fill steps, which bring columns -2 to 1 (clamped to column 0),
+and the first beat's step brings columns 2 and 3. Then there is one step per beat.
+Every step reads, in all five rows, the word that holds its newest column, and the
+window takes its two newest columns again in every step, also in a step that does not
+advance. A word holds four columns and a step brings at most two, so the older
+entering column lies either in the same word or, as the last pixel of the word before,
+in the window's word history. That history moves only when the step's word is new.
+The window therefore never waits at any scale, and each step's newest column comes
+from its own read.
 
-The one-cycle loop runs from the phase accumulator through the newest column's word
-index to the read enable. The window shift select reaches the window through delay
-registers, so its fanout is outside the loop.
+The one-cycle loops are the phase accumulator and the newest column's counter. The
+word address is registered from that counter and read in every step, so no read
+decision lies in a loop. The shift select and lane offsets reach the window through
+delay registers, with a registered copy per column or tap, so their fanout is outside
+the loops.
 
 Pipeline and latency
 --------------------
 
-Both paths start from the window register and meet at the output mux, so their
-latencies are equal by construction. Cycle 0 is the cycle in which the read address
-is registered into the macros.
+Both paths start from the same step and meet at the output mux, and delay stages pad
+the edge path to the contone path's length. Cycle 0 begins with the clock edge at
+which the macros take the read address. Each row lists the work done in that cycle,
+whose result is registered at the edge that ends it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 8 46 46
 
    * - Cycle
      - Edge path
@@ -172,155 +175,193 @@ is registered into the macros.
      - line-buffer read (data after the falling edge)
      - same
    * - 1
-     - read data registered beside each macro
-     - same
+     - read registers, rotation into rows, extraction of the two entering columns
+     - same, and vertical coefficients of the line's phase
    * - 2
-     - line rotation, column extraction
-     - same
-   * - 3
-     - entering columns staged
+     - column reduction (largest, smallest, gradient sums, bits, center)
      - vertical products
-   * - 4
+   * - 3
      - window shift
-     - vertical sums enter the window, lane coefficients registered
+     - vertical partial sums
+   * - 4
+     - lane view, extremes of five columns, gradient terms, 32 template compares
+     - vertical scale, lane phase copies
    * - 5
-     - binarize, range tree first half, gradient partial sums
-     - horizontal products
+     - range, horizontal gradient size, first hit in each group of eight
+     - vertical sums enter the window, lane 1's view, horizontal coefficients
    * - 6
-     - template compare, range tree second half, gradient sum
-     - horizontal sum
+     - range test, vertical gradient size, first group, quadrant bit
+     - horizontal products
    * - 7
-     - first-hit priority, classification
-     - round and clamp
+     - gradient sum, delay
+     - horizontal partial sums
    * - 8
-     - ink or paper per quadrant
-     - delay
+     - edge decision, delay
+     - horizontal total
    * - 9
-     - path mux and tag (output register)
+     - path mux and tag, written into the output FIFO
+     - round and clamp, then the same
+   * - 10
+     - beat in the output register (the FIFO entry)
      - same
 
-The latency is 9 cycles against the limit of 13. The four spare cycles are kept for
-stages that timing may need.
+The latency is 10 cycles for both paths at every scale, against the limit of 13. The
+halftoner registers take the beat from the FIFO one cycle later at the earliest, so
+with an empty FIFO and ``m_ready`` high a beat reaches the ports 11 cycles after its
+read.
+
+Latency definition
+------------------
+
+The figure limited to 13 cycles is the fixed pipeline from a step's line-buffer read
+to the output register. It depends neither on scale nor on stalls. A test measures it
+from the cycle in which a step's address enters the macros to the cycle in which its
+beat is in the FIFO entry.
+
+Note that a lane's newest column can be older than its step's read. Lane 0's
+rightmost tap is window column 4, the older entering column, which may lie in the word
+read one step earlier, or two steps earlier above 2x when the step between does not
+advance the window. For example, at 4x the window advances one column every second
+step. When the newest column is the first of a word, lane 0's newest column is the
+last of the word before, read in the previous step, and in the next step it was read
+two steps back. At 1x both entering columns always lie in one word.
+
+Counted from that earlier read, the figure is 11 to 12 cycles at full rate, where a
+step follows in every cycle. After an ``m_ready`` stall the stepper waits for credits
+between two steps, so the count grows with the stall. It stays under 13 only at full
+rate, which is why the specification counts from the step's own read.
 
 Output FIFO and credits
 -----------------------
 
-The stepper issues a beat only while the output FIFO's free entries cover every beat
-already in flight, so ``m_ready`` reaches only the FIFO's read side and the pipeline
-never stalls. A credit returns when the halftoner takes a beat. To sustain one beat
-per cycle with ``m_ready`` high, the credits must cover the loop from issue to the
-taken beat: 9 cycles of pipeline, one of FIFO write and one of output register, 11 in
-all. We use 16 beats, which leaves 5 for the credit return path.
+The stepper starts a beat only while it holds a credit, so ``m_ready`` reaches only the
+FIFO's read side and the pipeline never stalls. There are 16 credits, one per FIFO
+entry, and a credit returns when a beat leaves the FIFO for the halftoner registers.
+
+A credit taken in the cycle a beat starts can be spent again 15 cycles later: three
+cycles to the read (start, step register and address register), ten to the output
+register, one to read the FIFO and register the returned credit, and one to count it
+back. With 16 credits the stepper starts one beat every cycle while ``m_ready`` is
+high, with one credit to spare.
 
 Clocks and modes
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 12 18 20 20
+   :widths: 16 24 24 36
 
    * - Clock
-     - Functional
-     - Shift
+     - Functional period
      - Setup uncertainty
-     - Hold uncertainty
      - Margins (placed, tree, routed)
    * - clk_pix
      - 13.0 ns (77 MHz)
-     - 40 ns
      - 0.39 ns (3%)
-     - 0.05 ns
      - 1.04, 0.65, 0.39 ns
    * - clk_fab
      - 11.111 ns (90 MHz)
-     - 40 ns
      - 0.333 ns (3%)
-     - 0.05 ns
      - 0.889, 0.556, 0.333 ns
 
-The clocks are asynchronous in both modes. Every crossing goes through a
-synchronizer (control) or the Gray-coded FIFO (data), and each carries a maximum
-delay of one period of the receiving clock in the constraints. Modes are ``func``
-(``scan_en`` and ``scan_mode`` low) and ``shift`` (both high). Targets hold at
-ss_100C_1v60 with 5% OCV derates on cells and nets, and 10% on the SRAMs, whose only
-view is typical. Hold also closes at ff_n40C_1v95.
-
-The stream's input delay of 5.0 ns leaves 5.8 ns after uncertainty, and ``s_data``
-goes straight into the FIFO's write register. The halftoner's 5.2 ns output and input
-delays leave 7.4 ns, and every ``m_`` output comes from a register.
+Both clocks run at 40 ns (25 MHz) in scan shift, and hold uncertainty is 50 ps. The
+clocks are asynchronous, and every crossing goes through a synchronizer or the
+Gray-coded FIFO, bounded by the shorter period. Modes are ``func`` (``scan_en`` and
+``scan_mode`` low) and ``shift`` (both high). Targets hold at ss_100C_1v60 with 5% OCV
+derates, 10% on the SRAMs, and hold also closes at ff_n40C_1v95. The stream's 5.0 ns
+input delay leaves 5.8 ns after uncertainty, and the halftoner's 5.2 ns leave 7.4 ns.
 
 Resets
 ------
 
-Each reset asserts asynchronously in its own domain and is released through that
-domain's synchronizer. It reaches the other domain only through a synchronizer
-there, so ``s_ready`` always falls on a ``clk_fab`` edge and the pixel side of the FIFO
-is flushed on a ``clk_pix`` edge. The flush is a four-phase handshake. The side in
-reset raises a request and holds its pointer. The other side stops, clears its own
-pointer and acknowledges. Only then does the side in reset clear its pointer, so the
-running side never sees the other pointer jump (a jump from 10 to 0 would read as
-ten stale words). The request falls when the reset is released, and both sides resume
-when the acknowledge falls.
+Each reset asserts asynchronously in its own domain, is released through that domain's
+synchronizer, and reaches the other domain only through a synchronizer there. The FIFO
+flush handshake lets the side in reset clear its pointer only after the other side has
+stopped and cleared its own, so the running side never sees a pointer jump (a jump
+from 10 to 0 would read as ten stale words).
 
 The minimum reset length is 8 cycles of the slower clock, 104 ns in functional mode.
-Two cycles let the reset synchronizer capture the reset and four more let the request
-cross and return, and two are margin. The clocks must keep running after the release
-until the handshake is over, about 12 cycles.
-
-A pixel reset alone clears the configuration, so the firmware must rewrite it. The
-fabric side keeps an in-packet bit, reset only by ``rst_fab_n``, so the rest of a
-packet cut by a pixel reset is thrown away up to its ``s_last`` and the parser
-restarts on a header.
+Two cycles let the reset synchronizer capture the reset, four more let the request
+cross and return, and two are margin. Both clocks must keep running for 16 cycles of
+each after the release, which covers the handshake. What each reset clears is given in
+*Ilhabela-RSC interface*, section Resets.
 
 Memories
 --------
 
-The line buffers are six ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, 683.1 by
-416.54 um each. Read data follows the falling edge, so cycle 0 leaves about 5 ns for
-the read data to reach its register beside the macro. Port 1 is not used: ``csb1``
-is tied high, ``clk1`` low and ``addr1`` to zero. While ``scan_mode`` is high every
-``csb0`` is high, so shifting never writes a line, and the read registers hold their
-value, so no unknown from a macro enters a chain.
-
-The macros have only a typical Liberty view, so their timing is an estimate, held
-with a 10% derate. Their address and mask pins carry a 0.04 ns slew limit that no
-cell meets. The flow uses a run-time copy of the view without that limit, and the
-constraints hold those pins to their own limit.
+The line buffers are six ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, 683.1 by 416.54
+um each, and the five buffers of an output line are read in every step. Read data
+follows the falling edge, which leaves about 5 ns to the read register beside the
+macro. Port 1 is not used: ``csb1`` is tied high, ``clk1`` low and ``addr1`` to zero.
+While ``scan_mode`` is high every ``csb0`` is high, so shifting never writes a line,
+and the read registers hold, so no unknown from a macro enters a chain. The macros
+have only a typical Liberty view, so their timing is an estimate, held with a 10%
+derate. Their address and mask pins carry a 0.04 ns slew limit that no cell meets, so
+the flow uses a run-time copy of the view without it and the constraints hold those
+pins to the design limit of 0.75 ns.
 
 Floorplan
 ---------
 
-The outline follows from the data flow. The six macros stand in two rows of three,
-flush with the north and south core edges, north macros R0 and south macros MX, so
-that the port-0 pins on each macro's long edge face a central band that holds all
-logic. Within the band the logic lies in data-flow order from west to east: the input
-unit at the west pins, the write path along the band, the read registers beside each
-macro, the window and filters at the band's centre, segmentation and matching beside
-them, and the output unit at the east pins. Macros stand at least 60 um apart with their
-control pins facing into the channels, and the westmost macro of each row stands at
-least 60 um from the west core edge. The core is wider than three macros need (about
-2,730 um against 2,050), so the spare width is shared evenly between the west space,
-the two channels and the east end. The band's logic then lies under the whole row
-rather than leaving the east end empty.
+The six macros stand in two rows of three, flush with the north and south core edges,
+north macros R0 and south macros MX, so that the port-0 pins on each macro's long edge
+face a central band that holds all logic. Within the band the logic lies in data-flow
+order from west to east: the input unit at the west pins, the write path along the
+band, the read registers beside each macro, the window and filters at the centre,
+segmentation and matching beside them, and the output unit at the east pins.
 
-The die is 1.6:1, wide, and the core is sized for 46% starting utilization
-(synthesized cells with scan flip-flops, taps and macros over the core area). A 20 um
-margin between die and core carries the port-1 tie wires and the pins. The outline's
-figures are derived from the synthesized netlist in the run records.
+The outline is derived from the synthesized netlist. The cells, counted with every
+flip-flop as its scan twin, take 372,028 um2 (7,132 flip-flops) and the macros
+1,707,231 um2. Taps take 1.64% of the rows outside the macros. For 46% starting
+utilization the core needs 4,624,309 um2. Rows are 2.72 um high and sites 0.46 um wide,
+and both macro rows keep their top edges 0.65 to 1.5 um above a 6.9 um routing-cell
+edge, the window in which the macros' pins were seen to route clean. That rule sets
+the bottom margin to 32.64 um (12 rows) and the row count to 620. The west margin is
+20.24 um (whole sites), and the east and north margins are 20 um. The results:
 
-Pins are placed by edge: stream, ``clk_fab``, ``rst_fab_n`` and scan inputs on the
-west edge, halftoner and scan outputs on the east edge, and ``clk_pix``,
-``rst_pix_n`` and status on the west edge near mid-height.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Die
+     - 2,782.30 by 1,739.04 um (1.600:1)
+   * - Core
+     - 20.24, 32.64 to 2,762.30, 1,719.04 um (2,742.06 by 1,686.40 um, 620 rows)
+   * - Starting utilization
+     - 46.00% (cells with scan flip-flops, taps and macros over the core)
+   * - Macro top edges
+     - 449.18 and 1,719.04 um, 0.68 and 0.94 um above a routing-cell edge
+   * - Band between the macro rows
+     - 449.18 to 1,302.50 um, 853.32 um high
+
+Three macros take 2,049.30 um of the 2,742.06 um core width. The 692.76 um to spare is
+spread evenly, a quarter rounded down to the site (172.96 um) to the west space and to
+each channel, and the rest (173.88 um) to the east end, so the band's logic lies under
+the whole row and every gap stays above the 60 um that the control pins need. Column k
+holds line 2k in the north row (R0, y 1,302.50 um) and line 2k + 1 in the south row
+(MX, y 32.64 um), at x 193.20, 1,049.26 and 1,905.32 um for k = 0, 1 and 2.
+
+Each macro has a 5 um keep-out, and soft blockages keep placed logic out of the
+channels and the west space while repair buffers may still go there. Pins are placed
+on met3: scan inputs, then ``clk_pix``, ``rst_pix_n`` and status in a 120 um window at
+the band's mid-height, then the stream, ``clk_fab`` and ``rst_fab_n``, all on the
+west edge from south to north. On the east edge the scan outputs lie below the
+window and the halftoner interface above its lower edge. The 20 um margin carries the
+port-1 tie wires and the pins.
 
 Power grid
 ----------
 
-Signals route on met1 to met4 only. The block's grid is met1 rails, vertical met4
-straps, and horizontal met5 straps at the chip grid's pitch and width, so that they
-are segments of the chip grid and meet it unchanged. The SRAMs' supply stripes are
-sealed on met3 and met4 by the macros' obstructions and can be reached only by a via4
-from met5. The met5 straps are the block's power pins, where the drop analysis feeds
-it.
+Signals route on met1 to met4 only. The block's grid is met1 rails (0.48 um) along the
+rows, vertical met4 straps 1.6 um wide at a pitch of 27.14 um (offset 13.57 um), and
+horizontal met5 straps at the chip grid's width of 1.6 um and pitch of 27.2 um, the
+first (``vssd1``) 13.6 um above the core's lower edge. The met5 straps run across the whole die, so that
+they are segments of the chip grid and meet it unchanged. Each net has 62 of them, and
+``vccd1`` and ``vssd1`` alternate every 13.6 um. The SRAMs' supply stripes are sealed
+on met3 and met4 by the macros' obstructions and can be reached only by a via4 from
+met5. The met5 straps are the block's power pins, where the drop analysis feeds it.
 
 The static drop limit is 2% of the supply on each rail, 36 mV at 1.80 V, with 8 mW for
 each SRAM.
@@ -329,34 +370,34 @@ Test
 ----
 
 Full scan with eight chains. Chain 0 holds the ``clk_fab`` flip-flops and chains 1 to
-7 share the ``clk_pix`` flip-flops evenly, so no chain mixes clocks and no lockup
-latch is needed. Flip-flops are swapped to their scan twins after the floorplan and
-stitched by location after global placement, west to east, and no chain ends on a
-synchronizer's first stage. Clock gates are ``sdlclkp`` cells with their test enable
-on ``scan_en``. ``scan_out`` is gated by ``scan_mode``, so it is constant in
-functional mode.
+7 share the ``clk_pix`` flip-flops evenly, so no chain mixes clocks and no lockup latch
+is needed. Flip-flops are swapped to their scan twins after the floorplan and stitched
+by location after global placement, west to east, and no chain ends on a
+synchronizer's first stage. In the run of ``daca35c`` chain 0 has 598 flip-flops and
+chains 1 to 7 have 933 or 934. Clock gates are ``sdlclkp`` cells with their test enable
+on ``scan_en``. ``scan_out`` is gated by ``scan_mode``, so it is constant in functional
+mode.
 
 Sizing
 ------
 
-``H_TAPS`` is 3, 4 or 5. It is set after the first synthesis to the value whose cell
-count comes nearest the planned 38,000 cells. One more tap adds a multiplier per lane
-and 16 coefficients of 9 bits.
+``H_TAPS`` may be 3, 4 or 5, and the RTL's default is 4. At 4 the run of ``daca35c``
+synthesizes to 26,978 cells (6 of them the macros) and 7,132 flip-flops, divided among
+the units as the table in Units and data flow shows. The configuration registers, the
+filters and the matchers take 62% of the cells.
+
+The plan of 38,000 cells does not hold. One more tap adds a product pair per lane and
+16 coefficients of 9 bits, which by the horizontal filters' share per tap comes to
+roughly 1,500 cells, so even ``H_TAPS = 5`` stays about 25% under. The planned size is
+corrected to about 27,000 cells at ``H_TAPS = 4`` and recorded here. Nothing is added
+to reach the old figure and no function is cut.
 
 Flow and margins
 ----------------
 
-Synthesis, then our own Tcl stages: technology set-up, floorplan, macros and pins,
-power grid, taps, scan swap, global placement, chain stitch, repair, detailed
-placement, clock tree, repair, global route, detailed route, antenna repair, fill,
-final reports, GDS merge and hand-off views.
-
-The technology set-up is made by script from the installed kit at build time. It
-writes the cell list (with a reason for each excluded cell), the routing layers, the
-per-layer R and C for pre-route estimates from the kit's extraction rules, and the
-stage margins. It only tightens or removes, so the kit's decks apply unchanged.
-
-Setup slack at the slow corner must be at least 8% of the period after placement, 5%
-after the clock tree and 3% after global routing. After global routing the 500 worst
-endpoints' estimated slack must lie within 4% of the period (0.52 ns) of the
+Synthesis is followed by our own layout stages, and the technology set-up is made from
+the installed kit at build time. Both are described in *Ilhabela-RSC flow*. Setup slack
+at the slow corner must be at least 8% of the period after placement, 5% after the
+clock tree and 3% after global routing. After global routing the 500 worst endpoints'
+estimated slack must lie within 4% of the period (0.52 ns on ``clk_pix``) of the
 extracted slack, and the total wire capacitance within 5%.

@@ -1,0 +1,66 @@
+Runs
+====
+
+One row for each run that decided something. Setup WNS is clk_pix at ss_100C_1v60 with
+OCV (the worst clock), hold WNS at ff_n40C_1v95. Overflow is the global router's count of
+overflowed gcells, DRC the router's violation count after detailed routing. Records of
+the runs that changed the design or the flow are beside this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 10 8 10 10 8 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells, area
+   * - Trial placement, packed macros (``01_trial_placement``)
+     - ``a4e9df7``
+     - placement
+     - 0.897 ns
+     - 0
+     -
+     - 2 / 1
+     -
+     - 26,879
+   * - Trial placement, spread macros (``01_trial_placement``)
+     - ``72b149e``
+     - placement
+     - 0.969 ns
+     - 0
+     -
+     - 0 / 1
+     -
+     - 26,879
+   * - First routed layout (``02_first_route``)
+     - ``f9a9224``
+     - GDS
+     - 0.585 ns (global route)
+     - 0
+     - 0.124 ns
+     - 0
+     - 0
+     - 26,879
+   * - Core read-every-step, synthesis guard band
+     - ``daca35c``
+     - GDS
+     - 1.317 ns (global route), 1.797 ns sign-off
+     - 0
+     - 0.097 ns sign-off
+     - 10
+     - 0
+     - 26,972, 432,900 um2
+   * - Five horizontal taps
+     - ``e11312d``
+     - GDS
+     - 1.151 ns placed, 1.613 ns tree, 1.773 ns global route
+     - 0
+     - 0.098 ns (global route)
+     - 5
+     - 0
+     - 28,490
