@@ -1014,7 +1014,7 @@ module rsc_tb;
   endtask
 
   task automatic run_config();
-    need_vectors(8, 8);
+    need_vectors(9, 9);
     scan_flush();
     power_on();
     send(0);
@@ -1041,12 +1041,16 @@ module rsc_tb;
     check_group_status(5, "the 32 templates");
     send(6);
     expect_group(6);
-    wait_done("template 3 disabled by a packet that covers part of the section");
-    check_group_status(6, "template 3 disabled");
+    wait_done("a sharpening kernel with negative outer taps at every phase");
+    check_group_status(6, "the sharpening kernel");
     send(7);
     expect_group(7);
+    wait_done("template 3 disabled by a packet that covers part of the section");
+    check_group_status(7, "template 3 disabled");
+    send(8);
+    expect_group(8);
     wait_done("writes to unnamed addresses and unused taps, and ranges that end on 0x17F and on 0x180");
-    check_group_status(7, "the configuration ranges that end on 0x17F and on 0x180");
+    check_group_status(8, "the configuration ranges that end on 0x17F and on 0x180");
   endtask
 
   task automatic run_config_cut();

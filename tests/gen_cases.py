@@ -340,10 +340,26 @@ def config_run():
     case.segment(words)
     case.group()
 
+    # A sharpening kernel puts negative weights on the outer taps of every phase,
+    # so the sign bit of every coefficient register carries a one once.
+    sharpen_horizontal = {3: [-24, 176, -24], 4: [-12, 76, 76, -12], 5: [-6, -14, 168, -14, -6]}[H_TAPS]
+    sharpen_vertical = [-10, 74, 74, -10]
+    horizontal = []
+    for phase in range(16):
+        horizontal.extend([value & 0x1FF for value in sharpen_horizontal] + [0] * (8 - H_TAPS))
+    vertical = [value & 0x1FF for phase in range(16) for value in sharpen_vertical]
+    words = packets.words([packets.config_packet(0x080, vertical), packets.config_packet(0x100, horizontal)])
+    words += frame(every, 55, 10)
+    case.segment(words)
+    case.group()
+
     # Packets that cover part of a section disable template 3 alone and
-    # change tap 1 of vertical phase 9 alone.
+    # change tap 1 of vertical phase 9 alone, after the default coefficients are back.
+    defaults = packets.default_configuration(odd_step, odd_step, H_TAPS)
     pattern, care_word = templates[7][0], templates[8][0]
     words = packets.words([
+        defaults[2],
+        defaults[3],
         packets.config_packet(0x016, [pattern, care_word & 0x7FFFFFFF]),
         packets.config_packet(0x080 + 4 * 9 + 1, [0x070]),
     ])
