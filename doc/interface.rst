@@ -342,10 +342,13 @@ after the first of a frame. The gap between frames is not bounded: a frame heade
 waits until the previous frame has sent its last beat, and the first output line then
 waits for the first three source lines.
 
-Latency from the line-buffer read that brings the newest source column an output
-pixel depends on to the output register is the same for both paths and every scale,
-and at most 13 ``clk_pix`` cycles. The output holds 16 beats, so ``m_ready`` may stay
-low for any time without loss.
+Every beat is made by one step of the window, and every step reads the line buffers
+once, for the word that holds its newest column. Latency counts from that read to the
+output register (the output FIFO's entry). It is 10 ``clk_pix`` cycles for both paths
+at every scale, against the limit of 13. A lane's own newest column can lie in the word
+read one or two steps earlier, and counted from that read the figure is 11 or 12 cycles
+at full rate and grows while ``m_ready`` stalls the steps. The output holds 16 beats,
+so ``m_ready`` may stay low for any time without loss.
 
 Resets
 ------
