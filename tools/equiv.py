@@ -60,6 +60,7 @@ def main():
         "coarse_cells: true",
         "clock: ['clk_pix', 'clk_fab']",
         "reset: {rst_pix_n: 0, rst_fab_n: 0}",
+        "reset_cycles: 4",
         "constants: {scan_en: 0, scan_mode: 0}",
         "control_rule: off",
         f"hints: ['{arguments.hints.resolve()}']",

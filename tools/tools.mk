@@ -40,3 +40,69 @@ $(EQUIV_DIR)/placed.v: flow/write_netlist.tcl $(BUILD)/flow/11_placed.odb
 equiv: $(EQUIV_DIR)/placed.v $(SYNTH_NETLIST)
 	$(PYTHON) tools/equiv.py --netlist $< --rtl $(RTL) --libs $(EQUIV_LIBS) \
 		--hints $(SYNTH_DIR)/stages --work $(EQUIV_DIR)/work
+
+# ---------------------------------------------------------------------------
+# Latency, scan shift and four-state benches in the simulator
+# Each run's log is in $(BENCH_DIR); a run passes only when the simulator exits 0
+# and the log holds BENCH PASS and no BENCH FAIL.
+
+BENCH_DIR := $(BUILD)/benches
+KIT_VERILOG := $(KIT_CELLS)/verilog
+CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v
+SRAM_MODEL := tb/sram_model.sv
+SIM_RUN = $(SIMULATOR) sim $(CELL_MODELS) --seed 1
+
+# $(1) log, $(2) lines to show from it
+define bench_verdict
+	@grep -v "warning" $(1) | grep -E "$(2)" || true
+	@grep -q "^BENCH PASS$$" $(1) && ! grep -q "BENCH FAIL" $(1) || { echo "$(1): no BENCH PASS"; exit 1; }
+endef
+
+LATENCY_VECTORS := tests/cases/latency_stream.hex tests/cases/latency_expect.hex
+
+$(LATENCY_VECTORS) &: tests/gen_latency_cases.py tests/gen_cases.py model/rsc_model.py model/packets.py
+	$(PYTHON) tests/gen_latency_cases.py
+
+.PHONY: latency scan-sim xprop xprop-final
+# With the halftoner always ready, then with random ready stalls
+latency: $(RTL) tb/rsc_latency_tb.sv $(SRAM_MODEL) $(LATENCY_VECTORS)
+	@mkdir -p $(BENCH_DIR)
+	$(SIM_RUN) tb/rsc_latency_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_latency_tb > $(BENCH_DIR)/latency.log 2>&1 \
+		|| { grep -v "warning" $(BENCH_DIR)/latency.log | tail -20; exit 1; }
+	$(call bench_verdict,$(BENCH_DIR)/latency.log,^[0-9.]+x|path outputs|newest column|FIGURE|BENCH)
+	$(SIM_RUN) tb/rsc_latency_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_latency_tb +stalls \
+		> $(BENCH_DIR)/latency_stalls.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/latency_stalls.log | tail -20; exit 1; }
+	$(call bench_verdict,$(BENCH_DIR)/latency_stalls.log,credit|newest column|FIGURE|BENCH)
+
+# Scan shift on the routed netlist, with the chain lengths traced from it
+SCAN_DIR := $(BUILD)/scan_sim
+SCAN_NETLIST ?= $(SCAN_DIR)/final.v
+
+$(SCAN_DIR)/final.v: flow/write_netlist.tcl $(BUILD)/flow/final.odb
+	@mkdir -p $(SCAN_DIR)
+	STAGE=final NETLIST=$@ FLOW_BUILD=$(BUILD)/flow TECH_DIR=$(TECH_DIR) $(ROUTER) -exit flow/write_netlist.tcl \
+		> $(SCAN_DIR)/write_netlist.log 2>&1 || { tail -5 $(SCAN_DIR)/write_netlist.log; exit 1; }
+
+scan-sim: flow/scan_chains.py $(SCAN_NETLIST) tb/rsc_scan_tb.sv $(SRAM_MODEL)
+	@mkdir -p $(BENCH_DIR)
+	$(PYTHON) flow/scan_chains.py $(SCAN_NETLIST) --out $(BENCH_DIR)/scan_chains.hex
+	$(SIM_RUN) -nospecify tb/rsc_scan_tb.sv $(SRAM_MODEL) $(SCAN_NETLIST) --top rsc_scan_tb \
+		+chains=$(BENCH_DIR)/scan_chains.hex > $(BENCH_DIR)/scan_sim.log 2>&1 \
+		|| { grep -v "warning" $(BENCH_DIR)/scan_sim.log | tail -30; exit 1; }
+	$(call bench_verdict,$(BENCH_DIR)/scan_sim.log,^chain|shifted|BENCH)
+
+# Four-state start of the RTL and of the synthesized netlist, and of the routed one
+xprop: $(RTL) $(SYNTH_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) tests/cases/sizes_stream.hex
+	@mkdir -p $(BENCH_DIR)
+	$(SIM_RUN) tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_xprop_tb > $(BENCH_DIR)/xprop_rtl.log 2>&1 \
+		|| { grep -v "warning" $(BENCH_DIR)/xprop_rtl.log | tail -30; exit 1; }
+	$(call bench_verdict,$(BENCH_DIR)/xprop_rtl.log,taken|BENCH)
+	$(SIM_RUN) -nospecify tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(SYNTH_NETLIST) --top rsc_xprop_tb \
+		> $(BENCH_DIR)/xprop_synth.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/xprop_synth.log | tail -30; exit 1; }
+	$(call bench_verdict,$(BENCH_DIR)/xprop_synth.log,taken|BENCH)
+
+xprop-final: $(SCAN_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) tests/cases/sizes_stream.hex
+	@mkdir -p $(BENCH_DIR)
+	$(SIM_RUN) -nospecify tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(SCAN_NETLIST) --top rsc_xprop_tb \
+		> $(BENCH_DIR)/xprop_final.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/xprop_final.log | tail -30; exit 1; }
+	$(call bench_verdict,$(BENCH_DIR)/xprop_final.log,taken|BENCH)
