@@ -84,6 +84,14 @@ early: $(FLOW_BUILD)/11_placed.odb
 # netlist, and the sign-off runs above
 ci: model-test function place placed-checks flow-check equiv early
 
-# Whole sign-off from a clean checkout, then the checks of our own
-signoff: handoff route-checks
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# Whole sign-off from a clean checkout: the layout to GDS and hand-off views, the checks
+# of our own (stage margins and correlation, clock-tree slew, floorplan and scan
+# targets, latency, scan shift, four-state start), then the sign-off command
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := route-checks flow-check placed-checks latency scan-sim xprop xprop-final
+
+signoff: handoff
+	status=0; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status

@@ -120,6 +120,12 @@ the kit meets and which would stop the flow's repair. The constraints hold those
 to the design limit instead. The LEF copy gives each of the macro's 59 input pins a
 gate area of 0.06 um2, so that antenna repair also protects the nets into the macros.
 
+A run-time copy of the cell LEF leaves out the antenna diode's gate area. The kit gives
+``sky130_fd_sc_hd__diode_2`` an ``ANTENNAGATEAREA`` as large as its diffusion, so the
+router counted each diode as a gate and read a protected net's ratios up to 4.45 times
+lower than sign-off, which reads the cells without it (see the run record of the
+antenna ECO). Taking the line out only tightens the check.
+
 Stages
 ------
 
@@ -168,6 +174,10 @@ cells, layer RC, routing layers) and saves its own database and DEF in
        a margin is missed, and antenna repair with a 30% ratio margin.
    * - ``14_drt``
      - Detailed route, the router's violation count and the antenna check.
+   * - ``15_antenna``
+     - Antenna ECO: the antenna check lists every gate pin over a limit, diodes are
+       placed on those pins with every other cell locked, and the touched nets are
+       routed again. The flow stops if the check still lists a pin afterwards.
    * - ``final``
      - Fill, supply connections of every cell, final database and DEF.
 

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-open_stage 14_drt
+open_stage 15_antenna
 
 # Plain fill only: decap cells placed after routing can break spacing to the wires
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

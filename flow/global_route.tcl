@@ -43,9 +43,10 @@ if {[worst_slack max slow] < $setup_margin || [worst_slack min fast] < 0.0} {
 
 # Antennas
 # The SRAM views carry gate areas from the set-up, so nets into the macros are repaired too.
-# Sign-off's antenna check read four met4 nets 1 to 2% over the limit where the router's
-# own check read them at a third of it, so the repair keeps a margin of 70%.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 70
+# The set-up's cell views leave out the antenna diode's gate area, so the repair reads
+# the ratios that sign-off reads, and a margin of 30% keeps them clear after detailed
+# routing.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement
 
 estimate_parasitics -global_routing

@@ -14,3 +14,10 @@ save_image -resolution 2.0 \
   -display_option {Nets/Ground false} \
   -display_option {{Instances/Physical/Fill cell} false} \
   [file join $::env(FLOW_BUILD) final.png]
+
+# A small copy for the README, at twice the scale
+save_image -resolution 4.0 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  [file join $::env(FLOW_BUILD) final_small.png]

@@ -16,7 +16,8 @@ ROUTE_STAGES := \
 	12_cts:clock_tree:11_placed \
 	13_grt:global_route:12_cts \
 	14_drt:detail_route:13_grt \
-	final:finish:14_drt
+	15_antenna:antenna_eco:14_drt \
+	final:finish:15_antenna
 
 define route_stage
 $(STAMPS)/flow_$(1).sha256: FORCE
@@ -26,11 +27,36 @@ $(FLOW_BUILD)/$(1).odb: $(STAMPS)/flow_$(1).sha256 $(FLOW_BUILD)/$(3).odb
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(ROUTE_ENV) $(STAGE_TIME) $(PNR) -exit flow/$(2).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
-	@grep -h "^Runtime\|^Clock tree:\|^After repair\|^Global route:\|^After antenna\|^Total  \|GRT-9011\|^Router violations\|^Antenna violations\|^Global route overflow" \
+	@grep -h "^Runtime\|^Clock tree:\|^After repair\|^Global route:\|^After antenna\|^Total  \|GRT-9011\|^Router violations\|^Antenna violations\|^Global route overflow\|^Before antenna ECO\|^Antenna ECO" \
 		$(FLOW_BUILD)/logs/$(1).log || true
 endef
 
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+# Antenna check on a routed stage's DEF, in OpenROAD
+ANTENNA_CHECK_FILES := flow/antenna_check.tcl flow/settings.tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl
+
+$(STAMPS)/flow_antenna_check.sha256: FORCE
+	$(call content_stamp,$(ANTENNA_CHECK_FILES),)
+
+define antenna_check
+	$(FLOW_ENV) STAGE=$(1) $(PNR) -exit flow/antenna_check.tcl > $(FLOW_BUILD)/logs/antenna_check_$(1).log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/antenna_check_$(1).log; exit 1; }
+	@grep -h "^Antenna check" $(FLOW_BUILD)/logs/antenna_check_$(1).log
+endef
+
+# The ECO works from the check of the detailed route, and its own result is checked again.
+# Any gate pin still over the limit stops the flow.
+$(FLOW_REPORTS)/antenna_14_drt.txt: $(STAMPS)/flow_antenna_check.sha256 $(FLOW_BUILD)/14_drt.odb
+	$(call antenna_check,14_drt)
+
+$(FLOW_BUILD)/15_antenna.odb: $(FLOW_REPORTS)/antenna_14_drt.txt
+
+$(FLOW_REPORTS)/antenna_15_antenna.txt: $(STAMPS)/flow_antenna_check.sha256 $(FLOW_BUILD)/15_antenna.odb
+	$(call antenna_check,15_antenna)
+	@if [ -s $@ ]; then cat $@; echo "antenna violations remain after the ECO"; exit 1; fi
+
+$(FLOW_BUILD)/final.odb: $(FLOW_REPORTS)/antenna_15_antenna.txt
 
 # The final stage writes the DEF beside the database; the empty recipe makes make look at its date again.
 $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb ;

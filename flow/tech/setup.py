@@ -223,6 +223,33 @@ def sram_lef(source, target):
     return added
 
 
+def cell_lef(source, target):
+    """The cell views less the antenna cells' gate area.
+
+    The kit gives each antenna diode an ANTENNAGATEAREA as large as its diffusion, so the
+    router counted a diode as a gate and read the ratios of a protected net up to 4.45
+    times lower than sign-off, which reads the cells without it. Removing the line only
+    tightens the check.
+    """
+    result = []
+    removed = 0
+    antenna_cell = False
+    for line in source.read_text().splitlines(keepends=True):
+        words = line.split()
+        if words[:1] == ["MACRO"]:
+            antenna_cell = False
+        elif words[:3] == ["CLASS", "CORE", "ANTENNACELL"]:
+            antenna_cell = True
+        elif antenna_cell and words[:1] == ["ANTENNAGATEAREA"]:
+            removed += 1
+            continue
+        result.append(line)
+    if removed == 0:
+        raise SetupError(f"no antenna cell with a gate area in {source}")
+    target.write_text("".join(result))
+    return removed
+
+
 def tcl_list(values):
     return "{" + " ".join(values) + "}"
 
@@ -345,15 +372,18 @@ def write_setup(args, views, work):
             tcl.write(f"set stage_margin({stage}) {margins[stage]['share']}\n")
     (work / "margins.json").write_text(json.dumps(margins, indent=2) + "\n")
 
-    # SRAM views for the flow
+    # SRAM and cell views for the flow
     removed = sram_liberty(views["sram_lib"], work / "sram" / views["sram_lib"].name)
     added = sram_lef(views["sram_lef"], work / "sram" / views["sram_lef"].name)
+    (work / "cells").mkdir(exist_ok=True)
+    antenna_removed = cell_lef(views["cell_lef"], work / "cells" / views["cell_lef"].name)
 
     # Paths for the flow and synthesis
     final = args.out.resolve()
     paths = {
         "liberty_slow": liberty_files["slow"], "liberty_typical": liberty_files["typical"],
-        "liberty_fast": liberty_files["fast"], "tech_lef": tech_lef, "cell_lef": views["cell_lef"],
+        "liberty_fast": liberty_files["fast"], "tech_lef": tech_lef, "cell_lef": final / "cells" / views["cell_lef"].name,
+        "cell_gds": views["cell_lef"].parent.parent / "gds" / (views["cell_lef"].stem + ".gds"),
         "sram_liberty": final / "sram" / views["sram_lib"].name, "sram_lef": final / "sram" / views["sram_lef"].name,
         "sram_gds": views["sram_gds"],
     }
@@ -372,6 +402,7 @@ def write_setup(args, views, work):
         print(f"rc {row[0]:8} {row[1]}: {row[4]:.4f} ohm/um {row[5]:.4f} fF/um")
     print("margins: " + ", ".join(f"{stage} {margins[stage]['share']:.0%}" for stage in STAGES))
     print(f"sram: {removed} pin slew limits of 0.04 ns removed, {added} input pins given ANTENNAGATEAREA")
+    print(f"cells: {antenna_removed} antenna cell gate areas left out of the cell views")
 
 
 if __name__ == "__main__":
