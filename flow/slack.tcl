@@ -33,25 +33,26 @@ proc timing_summary {label} {
 }
 
 # Wire RC for global-route estimates
-# Global routes run from gcell to gcell and come out longer than the detailed wires, so
-# the set-up may give a length factor (global_route_rc_scale) from the correlation record.
-# Without one the set-up's per-layer values stand.
+# An estimate from global routes adds a gcell to every wire, which weighs most on the
+# short nets that lie on met1 and met2, while long nets on met3 and met4 come out a
+# little short. The correlation record fits one factor a layer (global_route_rc_scale),
+# and a layer that it leaves out keeps the set-up's values.
 proc apply_global_route_rc {} {
-  set scale 1.0
-  if {[info exists ::global_route_rc_scale]} {
-    set scale $::global_route_rc_scale
-  }
   dict for {corner path} $::layer_rc_files {
     set rc_file [open $path]
     foreach line [split [read $rc_file] "\n"] {
       if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $line -> layer resistance capacitance]} {
+        set scale 1.0
+        if {[info exists ::global_route_rc_scale] && [dict exists $::global_route_rc_scale $layer]} {
+          set scale [dict get $::global_route_rc_scale $layer]
+        }
         set_layer_rc -layer $layer -corner $corner \
           -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
       }
     }
     close $rc_file
   }
-  puts [format "Global-route estimates at %.2f of the set-up's wire RC" $scale]
+  puts "Global-route estimates scaled by layer: $::global_route_rc_scale"
 }
 
 # Design-rule repair in both modes
