@@ -25,7 +25,7 @@ FLOW_STAGES := \
 # A stage depends on a content stamp of its script and the shared files, so that a fresh
 # checkout over a kept build folder redoes only the stages whose inputs changed.
 define flow_stage
-$(STAMPS)/flow_$(1).sha256: FORCE
+$(STAMPS)/flow_$(1).sha256: FORCE $(TECH_DIR)/kit.tcl
 	$$(call content_stamp,flow/$(2).tcl $(FLOW_COMMON),)
 
 $(FLOW_BUILD)/$(1).odb: $(STAMPS)/flow_$(1).sha256 $(if $(3),$(FLOW_BUILD)/$(3).odb,$(SYNTH_NETLIST))

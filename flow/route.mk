@@ -20,7 +20,7 @@ ROUTE_STAGES := \
 	final:finish:15_antenna
 
 define route_stage
-$(STAMPS)/flow_$(1).sha256: FORCE
+$(STAMPS)/flow_$(1).sha256: FORCE $(TECH_DIR)/kit.tcl
 	$$(call content_stamp,flow/$(2).tcl $(ROUTE_COMMON),$(CTS_ARGS))
 
 $(FLOW_BUILD)/$(1).odb: $(STAMPS)/flow_$(1).sha256 $(FLOW_BUILD)/$(3).odb
@@ -36,7 +36,7 @@ $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(word 1,$(subst :, ,$
 # Antenna check on a routed stage's DEF, in OpenROAD
 ANTENNA_CHECK_FILES := flow/antenna_check.tcl flow/settings.tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl
 
-$(STAMPS)/flow_antenna_check.sha256: FORCE
+$(STAMPS)/flow_antenna_check.sha256: FORCE $(TECH_DIR)/kit.tcl
 	$(call content_stamp,$(ANTENNA_CHECK_FILES),)
 
 define antenna_check
