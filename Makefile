@@ -74,7 +74,7 @@ model-test:
 
 # Sign-off's function checks on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 # Sign-off's constraint and tap checks on the placed design, in both modes
 early: $(FLOW_BUILD)/11_placed.odb
