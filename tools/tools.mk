@@ -106,3 +106,17 @@ xprop-final: $(SCAN_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) tests/cases/sizes_
 	$(SIM_RUN) -nospecify tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(SCAN_NETLIST) --top rsc_xprop_tb \
 		> $(BENCH_DIR)/xprop_final.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/xprop_final.log | tail -30; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/xprop_final.log,taken|BENCH)
+
+# The top-level bench's runs in the simulator, four-state, as signoff runs them in Verilator
+BENCH_RUNS := workload reset_pix reset_fab reset_both config config_cut malformed sizes stalls
+
+.PHONY: bench-sim
+bench-sim: $(RTL) tb/rsc_tb.sv $(SRAM_MODEL)
+	@mkdir -p $(BENCH_DIR)
+	@for run in $(BENCH_RUNS); do \
+		$(SIM_RUN) tb/rsc_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_tb +test=$$run +period_ns=13.0 \
+			> $(BENCH_DIR)/bench_$$run.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/bench_$$run.log | tail -20; exit 1; }; \
+		grep -q "^BENCH PASS$$" $(BENCH_DIR)/bench_$$run.log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/bench_$$run.log \
+			|| { echo "$$run: no BENCH PASS"; exit 1; }; \
+		echo "$$run: BENCH PASS"; \
+	done
