@@ -247,37 +247,45 @@ The set-up's per-um values match extraction well, but global routes run from gce
 gcell and come out longer than the detailed wires. On the first routed layout (run
 record *First routed layout*) the global routes were 2,717,712 um against 1,929,169 um
 of detailed wire, 1.41 times as long. Estimated wire capacitance was then 39.3% over
-the extracted, and 282 of the 500 endpoints lay outside the slack limit. We therefore
-scale the set-up's R and C by the inverse, 0.71, for estimates on the global routes
-only (``global_route_rc_scale`` in ``flow/settings.tcl``). Placement and the clock
-tree keep the set-up's values.
+the extracted, and 282 of the 500 endpoints lay outside the slack limit.
+
+One factor for every layer, 0.71, matched the total but not the paths. With five taps
+(run record *First whole sign-off*) 9 endpoints lay up to 0.717 ns pessimistic, all at
+the ends of chains of short nets. The router measures a global route by adding a gcell
+(6.9 um) to every wire, so a short net reads about twice its drawn length, while long
+nets come out a little short. Short nets lie mostly on met1 and met2 and long ones on
+met3 and met4, so the flow now scales the set-up's R and C by layer, for estimates on
+the global routes only (``global_route_rc_scale`` in ``flow/settings.tcl``). Placement
+and the clock tree keep the set-up's values. The run record *Correlation after global
+routing* lists the six estimates that were tried.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
-     - First routed layout, scale 1.0
-     - Run of ``daca35c``, scale 0.71
-   * - Global to detailed wire length
-     - 1.41
-     - 1.40 (2,686,418 against 1,923,573 um)
+     - First routed layout, no scale
+     - ``614dc30``, 0.71 on every layer
+     - ``2a53731``, met1 0.5, met2 0.55, met3 1.05, met4 1.15
    * - Wire capacitance, estimate against extracted
      - +39.3%
-     - -1.4% (366.9 against 371.9 pF)
+     - -2.7% (397.1 against 408.0 pF)
+     - -3.3% (394.6 against 408.0 pF)
    * - Endpoints outside 4% of the period
      - 282 of 500
+     - 9 of 500
      - 0 of 500
    * - Largest slack gap, estimate less extracted
      -
-     - -0.441 ns (limit 0.52 ns)
+     - -0.717 ns
+     - -0.325 ns (limit 0.52 ns)
 
-The scale is a property of the block's wiring rather than of the kit. It depends on
-how far the global routes detour around macros and congestion, on the layer
-adjustments and on the gcell size. The next block should start from 0.71 and refit it
-after its first routed run: take the total global-route wire length from the global
-route log and the detailed length from the detailed route log, set the scale to their
-ratio's inverse, and confirm with ``make route-checks`` that the capacitance lies
-within 5% and no endpoint lies outside the slack limit. Where the capacitance agrees
-but slack does not, the difference lies in the clock or the repair, and the scale
-should not be bent to hide it.
+The factors were fitted on the layout of ``614dc30`` and the run of ``2a53731`` routed
+the same layout again, so the last column is not an independent check yet. They are a
+property of the block's wiring rather than of the kit: they depend on net lengths, the
+layer adjustments and the gcell size. The next block should start from these factors
+and refit them after its first routed run. Run ``make route-checks``, compare the
+estimated and extracted slack of the worst endpoints along with the capacitance, and
+move the met1 and met2 factors for short-net paths and the met3 and met4 factors for
+the total. Where the capacitance agrees but the slack does not, the difference lies in
+the clock or the repair, and the factors should not be bent to hide it.

@@ -32,7 +32,7 @@ Units and data flow
 -------------------
 
 Every unit runs on ``clk_pix`` except the write side of the input FIFO, which runs on
-``clk_fab``. The cell counts are those of the run of ``daca35c`` at ``H_TAPS = 4``
+``clk_fab``. The cell counts are those of the run of ``e11312d`` at ``H_TAPS = 5``
 (see Sizing).
 
 .. list-table::
@@ -45,50 +45,50 @@ Every unit runs on ``clk_pix`` except the write side of the input FIFO, which ru
    * - input
      - Asynchronous FIFO of 16 words of 33 bits (data and ``s_last``) with Gray
        pointers, the reset flush handshake, and the fabric side's in-packet bit.
-     - 1,142 (658)
+     - 1,137 (658)
    * - parser
      - Packet state machine. Sends configuration writes to the register file, frame
        sizes and line words to the core, and ends frames early.
-     - 769 (220)
+     - 737 (220)
    * - config
      - Thresholds, 32 templates, vertical and horizontal coefficients for 16 phases,
        scale, and one valid bit per section, behind 65 clock gates.
-     - 6,826 (2,974)
+     - 7,137 (3,118)
    * - linebuf
      - Six line buffers of 512 words (2,048 pixels each) behind their wrappers, the
        writer's allocation, the read registers and the rotation into window rows.
-     - 513 (277)
+     - 482 (277)
    * - stepper
      - Row and column DDA. Decides each step how many source columns (0, 1 or 2) the
        window advances, each lane's offset and phase, and each line's vertical phase.
        Starts the line-buffer reads and holds the output credits.
-     - 1,414 (479)
+     - 1,444 (479)
    * - window
      - Six columns of five rows, each kept as the reductions the lanes need, plus a
        row of vertical sums. Each lane views five columns at offset 0 or 1.
-     - 2,745 (666)
+     - 2,722 (699)
    * - vfilter
      - Vertical 4-tap pass on the two columns that enter the window in each step,
        used by both lanes because they lie on one output line.
-     - 2,167 (334)
+     - 2,225 (334)
    * - hfilter
      - Horizontal ``H_TAPS`` pass per lane on the vertical sums, rounded and clamped.
-     - 4,645 (538)
+     - 5,804 (644)
    * - segment
      - Per lane: range and gradient against their thresholds give edge or contone.
-     - 1,700 (448)
+     - 1,688 (448)
    * - match
      - Per lane: binarized window against 32 templates, the lowest hit, and ink or
        paper for the pixel's quadrant.
-     - 3,058 (126)
+     - 2,985 (126)
    * - output
      - Per-lane path mux and tag, 16-beat output FIFO, credit return, and the
        halftoner handshake.
-     - 774 (408)
+     - 778 (408)
    * - top
      - Scan-output gates, the two reset synchronizers, and cells whose names carry no
        module path (996 of them inverters), which the count can only place here.
-     - 1,219 (4)
+     - 1,351 (4)
 
 Special cells sit behind wrappers: ``rsc_sram`` (the macro), ``rsc_clock_gate``
 (``sky130_fd_sc_hd__sdlclkp``), ``rsc_sync`` (two-flop synchronizer) and
@@ -381,16 +381,17 @@ mode.
 Sizing
 ------
 
-``H_TAPS`` may be 3, 4 or 5, and the RTL's default is 4. At 4 the run of ``daca35c``
-synthesizes to 26,978 cells (6 of them the macros) and 7,132 flip-flops, divided among
-the units as the table in Units and data flow shows. The configuration registers, the
-filters and the matchers take 62% of the cells.
+``H_TAPS`` may be 3, 4 or 5. At 4 the run of ``daca35c`` synthesized to 26,972
+standard cells and 7,132 flip-flops. One more tap adds a product pair per lane and 16
+coefficients of 9 bits, and at 5 the run of ``e11312d`` gives 28,490 standard cells and
+7,415 flip-flops, divided among the units as the table in Units and data flow shows.
+Five is therefore the setting nearest the planned 38,000 cells, and the RTL's default.
+The configuration registers, the filters and the matchers take 61% of the cells.
 
-The plan of 38,000 cells does not hold. One more tap adds a product pair per lane and
-16 coefficients of 9 bits, which by the horizontal filters' share per tap comes to
-roughly 1,500 cells, so even ``H_TAPS = 5`` stays about 25% under. The planned size is
-corrected to about 27,000 cells at ``H_TAPS = 4`` and recorded here. Nothing is added
-to reach the old figure and no function is cut.
+The plan of 38,000 cells does not hold even at five taps, which stay 25% under. The
+planned size is corrected to about 28,500 synthesized cells and recorded here. Nothing
+is added to reach the old figure and no function is cut. After scan, taps, repair and
+the clock tree the layout holds 37,454 cells.
 
 Flow and margins
 ----------------
