@@ -82,13 +82,13 @@ early: $(FLOW_BUILD)/11_placed.odb
 
 # Landing checks: the flow through placement with its checks, equivalence of the placed
 # netlist, and the sign-off runs above
-ci: model-test function place placed-checks flow-check equiv early
+ci: model-test function bench-sim place placed-checks flow-check equiv early
 
 # Whole sign-off from a clean checkout: the layout to GDS and hand-off views, the checks
 # of our own (stage margins and correlation, clock-tree slew, floorplan and scan
 # targets, latency, scan shift, four-state start), then the sign-off command
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := route-checks flow-check placed-checks latency scan-sim xprop xprop-final
+OWN_CHECKS := route-checks flow-check placed-checks bench-sim latency scan-sim xprop xprop-final
 
 signoff: handoff
 	status=0; \

@@ -64,3 +64,24 @@ the runs that changed the design or the flow are beside this file.
      - 5
      - 0
      - 28,490
+   * - Antenna fix, first whole sign-off (``05_first_signoff``)
+     - ``614dc30``
+     - sign-off
+     - 2.127 ns sign-off
+     - 0
+     - 0.104 ns sign-off
+     - 5
+     - 0
+     - 28,490, 467,198 um2
+   * - Correlation factors by layer, second whole sign-off (``06_second_signoff``)
+     - ``2a53731``
+     - sign-off
+     - 2.127 ns sign-off, 1.983 ns global route
+     - 0
+     - 0.104 ns sign-off
+     - 5
+     - 0
+     - 28,490, 467,198 um2
+
+``layout.png`` is the routed layout drawn by ``flow/picture_final.tcl`` (the small copy
+that ``make route`` writes), from the run of the last row.
