@@ -49,3 +49,13 @@ they feed passed sign-off's random runs.
 Still open: the mutant bar (see ``signoff/pending``). Not judged here: an independent
 layout for the correlation factors, timing views for shift mode in the hand-off, and
 the chip grid's own share of the IR drop.
+
+From a clean checkout
+---------------------
+
+The same ``make signoff`` ran in a fresh clone of commit ``777e6be`` with an empty build
+folder: synthesis, every layout stage, the hand-off views, our own checks and the
+sign-off command took 28.5 minutes in all. Every figure came out as above (the
+correlation gap of -0.325 ns and -3.3%, setup 2.127 ns, hold 0.104 ns, 28 checks
+passed, mutants open). That commit did not yet hold ``runs/signoff.csv``, so its record
+check stopped with "runs/signoff.csv has no row for rsc"; the file is committed since.
