@@ -76,25 +76,10 @@ foreach net [lsort -unique $touched_nets] {
 }
 global_route -end_incremental
 
-set drc_report [file join $report_dir antenna_eco_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-
-set violations 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $report
-}
-puts "Router violations: $violations"
+detailed_route_counted [file join $report_dir antenna_eco_drc.rpt]
 
 # Supplies of the new diodes
-add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power
-add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
-global_connect
+connect_supplies
 
 estimate_parasitics -global_routing
 timing_summary "After antenna ECO"

@@ -1,6 +1,7 @@
 # Fill, supply connections, and the final database and DEF
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] slack.tcl]
 
 open_stage 15_antenna
 
@@ -9,9 +10,7 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 check_placement
 
 # Supplies of every cell, the fill, diodes and new buffers included
-add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power
-add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
-global_connect
+connect_supplies
 
 set unconnected 0
 foreach inst [[ord::get_db_block] getInsts] {

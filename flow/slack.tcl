@@ -1,4 +1,4 @@
-# Slack, period and wire estimate helpers of the stages after placement
+# Slack, wire estimate, routing and supply helpers of the stages after placement
 
 proc worst_slack {delay scene} {
   set worst 1e30
@@ -65,4 +65,28 @@ proc repair_design_both_modes {estimate} {
   repair_design
   read_constraints
   estimate_parasitics -$estimate
+}
+
+# Detailed route, then the count of violations the router left, one marker each in its report
+proc detailed_route_counted {drc_report} {
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    foreach line [split [read $report] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $report
+  }
+  puts "Router violations: $violations"
+  return $violations
+}
+
+# Supply pins of every cell onto the block's nets, new cells included
+proc connect_supplies {} {
+  add_global_connection -net $::power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+  add_global_connection -net $::ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+  global_connect
 }
