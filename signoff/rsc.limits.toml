@@ -68,3 +68,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_line_overhead_cycles"
 max = 8
+
+# outline at 46% starting utilization, 1.6:1 wide (2,794 x 1,753 um at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+min = 4850000
+max = 4950000
