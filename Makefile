@@ -14,6 +14,13 @@ SDC_ALL := constraints/rsc_common.sdc $(SDC_FUNC) $(SDC_SHIFT)
 # Horizontal taps; empty keeps the RTL's default
 H_TAPS ?=
 
+# Layout variant: outline aspect ratio, starting utilization and the line parity of the
+# north macro row (even or odd). Empty keeps flow/settings.tcl, and a variant needs its
+# own BUILD folder.
+DIE_ASPECT ?=
+START_UTILIZATION ?=
+NORTH_LINES ?=
+
 .PHONY: all tech synth clean FORCE
 .DELETE_ON_ERROR:
 

@@ -2,6 +2,7 @@
 """Hold the placed layout and the flow settings to the floorplan and scan targets."""
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -13,14 +14,21 @@ MID_PORTS = ("clk_pix", "rst_pix_n", "st_")
 EAST_PORTS = ("m_", "scan_out")
 
 
-def tcl_settings(path):
+def tcl_settings(path, variant=None):
+    """Plain set commands, with a variant_setting taken from the environment as in Tcl."""
     values = {}
     for line in Path(path).read_text().splitlines():
         match = re.match(r"\s*set\s+(\S+)\s+(.+?)\s*$", line)
         if not match:
             continue
         value = match.group(2)
-        if value.startswith("{") and value.endswith("}"):
+        setting = re.fullmatch(r"\[variant_setting\s+(\w+)\s+(\S+)\]", value)
+        if setting:
+            name, default = setting.groups()
+            value = os.environ.get(name) or default
+            if os.environ.get(name) and variant is not None:
+                variant[name] = value
+        elif value.startswith("{") and value.endswith("}"):
             value = value[1:-1].split()
         values[match.group(1)] = value
     return values
@@ -275,13 +283,16 @@ def check_macros(report, design, settings, masters, core):
                  "offsets above a routing cell edge " + ", ".join(sorted({f"{v:.2f}" for v in offsets.values()}))
                  + f" um, window {low} to {high}")
 
-    order_ok = True
+    north_lines = settings["north_lines"]
+    north_parity = {"even": 0, "odd": 1}.get(north_lines)
+    order_ok = north_parity is not None
     for name in macros:
         index = int(re.search(r"\[(\d+)\]", name).group(1)) if re.search(r"\[(\d+)\]", name) else -1
         column = sorted({round(b[0], 2) for b in boxes.values()}).index(round(boxes[name][0], 2))
-        if column != index // 2 or (name in north) != (index % 2 == 0):
+        if column != index // 2 or (name in north) != (index % 2 == north_parity):
             order_ok = False
-    report.check("macro order", order_ok, "line 2k north and 2k+1 south in column k, west to east")
+    report.check("macro order", order_ok,
+                 f"lines 2k and 2k+1 in column k, west to east, {north_lines} lines in the north row")
 
     spacing = float(settings["macro_spacing"])
     west = float(settings["macro_west_space"])
@@ -474,7 +485,11 @@ def main():
 
     report = Report()
     try:
-        settings = tcl_settings(FLOW_DIR / "settings.tcl")
+        variant = {}
+        settings = tcl_settings(FLOW_DIR / "settings.tcl", variant)
+        if variant:
+            print("Layout variant " + " ".join(f"{name}={value}" for name, value in sorted(variant.items()))
+                  + ": utilization, aspect ratio and macro order are held to the variant's settings")
         layers = tcl_settings(Path(args.tech) / "layers.tcl")
         kit = tcl_settings(Path(args.tech) / "kit.tcl")
         masters = read_lef([kit["kit_cell_lef"], kit["kit_sram_lef"]])

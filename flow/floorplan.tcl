@@ -2,6 +2,14 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
+# A variant's outline comes from the environment, so it is checked before use
+if {![string is double -strict $die_aspect] || $die_aspect <= 0} {
+  error "die aspect ratio '$die_aspect' is not a positive number"
+}
+if {![string is double -strict $start_utilization] || $start_utilization <= 0 || $start_utilization >= 1} {
+  error "starting utilization '$start_utilization' is not a fraction between 0 and 1"
+}
+
 read_physical_views
 read_timing_views
 read_verilog $::env(SYNTH_NETLIST)

@@ -5,7 +5,17 @@ PNR ?= $(ROUTER)
 OPENROAD ?= openroad
 
 FLOW_BUILD := $(BUILD)/flow
-FLOW_ENV := FLOW_BUILD=$(FLOW_BUILD) TECH_DIR=$(TECH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC_FUNC)
+
+# Variant settings that are set, as NAME=VALUE, for the environment and the stage stamps.
+# H_TAPS reaches the stages through the netlist.
+FLOW_VARIANT := $(strip $(foreach name,DIE_ASPECT START_UTILIZATION NORTH_LINES,$(if $($(name)),$(name)=$($(name)))))
+ifneq ($(FLOW_VARIANT),)
+ifeq ($(abspath $(BUILD)),$(abspath build))
+$(error $(FLOW_VARIANT) needs its own BUILD folder, not the main layout's)
+endif
+endif
+
+FLOW_ENV := $(strip FLOW_BUILD=$(FLOW_BUILD) TECH_DIR=$(TECH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC_FUNC) $(FLOW_VARIANT))
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl $(SDC_ALL)
 
 # Stage, script, previous stage
@@ -26,7 +36,7 @@ FLOW_STAGES := \
 # checkout over a kept build folder redoes only the stages whose inputs changed.
 define flow_stage
 $(STAMPS)/flow_$(1).sha256: FORCE $(TECH_DIR)/kit.tcl
-	$$(call content_stamp,flow/$(2).tcl $(FLOW_COMMON),)
+	$$(call content_stamp,flow/$(2).tcl $(FLOW_COMMON),$(FLOW_VARIANT))
 
 $(FLOW_BUILD)/$(1).odb: $(STAMPS)/flow_$(1).sha256 $(if $(3),$(FLOW_BUILD)/$(3).odb,$(SYNTH_NETLIST))
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -54,7 +64,7 @@ floorplan: $(FLOW_BUILD)/07_power_grid.odb
 place: $(FLOW_BUILD)/reports/placed.txt $(FLOW_BUILD)/placed.png
 
 flow-check: $(FLOW_BUILD)/11_placed.odb
-	$(PYTHON) flow/check_floorplan.py --build $(FLOW_BUILD) --tech $(TECH_DIR)
+	$(FLOW_VARIANT) $(PYTHON) flow/check_floorplan.py --build $(FLOW_BUILD) --tech $(TECH_DIR)
 
 # Landing checks on the placed design; a timer warning for a constraint that matches nothing fails too
 $(FLOW_BUILD)/reports/placed_checks.txt: flow/check_placed.tcl $(FLOW_BUILD)/11_placed.odb $(FLOW_COMMON)

@@ -16,14 +16,20 @@ if {[llength $macros] != $sram_count} {
   error "found [llength $macros] instances of $sram_master, expected $sram_count"
 }
 
+switch -- $north_lines {
+  even {set north_parity 0}
+  odd {set north_parity 1}
+  default {error "north_lines is '$north_lines', not even or odd"}
+}
+
 set master [[lindex $macros 0] getMaster]
 set macro_width [um [$master getWidth]]
 set macro_height [um [$master getHeight]]
 set site_width [um [[lindex [$block getRows] 0] getSpacing]]
 
-# Consecutive lines share a column (0 and 1, 2 and 3, 4 and 5), even lines north.
-# North macros keep port 0 on their south edge and south macros are mirrored, so both
-# rows face the band between them.
+# Consecutive lines share a column (0 and 1, 2 and 3, 4 and 5), even lines north
+# unless north_lines is odd. North macros keep port 0 on their south edge and south
+# macros are mirrored, so both rows face the band between them.
 # The core is wider than three macros need. The spare width is shared out evenly
 # between the west space, the two channels and the east end, so that the band's logic
 # spreads under the whole row instead of leaving the east end empty.
@@ -33,11 +39,15 @@ set gap [expr {max($macro_spacing, $macro_west_space, $spare_width / ($columns +
 set gap [expr {floor($gap / $site_width) * $site_width}]
 set column_pitch [expr {ceil(($macro_width + $gap) / $site_width) * $site_width}]
 set first_x [expr {$core_left + $gap}]
+set last_right [expr {$first_x + ($columns - 1) * $column_pitch + $macro_width}]
+if {$last_right > $core_right} {
+  error [format "%d macro columns end at %.2f um, beyond the core's east edge at %.2f um" $columns $last_right $core_right]
+}
 foreach inst $macros {
   set index [line_index $inst]
   set column [expr {$index / 2}]
   set x [expr {$first_x + $column * $column_pitch}]
-  if {$index % 2 == 0} {
+  if {$index % 2 == $north_parity} {
     set y [expr {$core_top - $macro_height}]
     set orient $north_orient
   } else {

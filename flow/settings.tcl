@@ -5,8 +5,17 @@ set thread_count 8
 set top_module rsc
 
 # Floorplan
-set start_utilization 0.46
-set die_aspect 1.6
+# A layout variant sets these from the environment (make DIE_ASPECT=1.3 and so on).
+# check_floorplan.py reads them the same way.
+proc variant_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set start_utilization [variant_setting START_UTILIZATION 0.46]
+set die_aspect [variant_setting DIE_ASPECT 1.6]
 set die_margin 20.0
 set site_name unithd
 
@@ -19,6 +28,7 @@ set macro_top_window {0.65 1.5}
 # Macros
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_count 6
+set north_lines [variant_setting NORTH_LINES even]
 set macro_spacing 60.0
 set macro_west_space 60.0
 set macro_halo 5.0
