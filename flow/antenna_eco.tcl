@@ -49,6 +49,25 @@ foreach entry $entries {
 }
 puts "Antenna ECO: [llength $new_diodes] diodes on [llength $entries] gate pins"
 
+# Decap fills the rows before detailed routing, so room for each diode is made by taking
+# out the decap cells beside its pin. Plain fill closes what is left in the final stage.
+set freed 0
+set reach [dbu 6.0]
+foreach cell $new_diodes {
+  lassign [$cell getLocation] x y
+  foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach && [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
+      odb::dbInst_destroy $inst
+      incr freed
+    }
+  }
+}
+puts "Antenna ECO: $freed decap cells taken out for diodes"
+
 # Legalize the new diodes alone
 # Every other placed cell is locked for the legalizer and set back to placed after it.
 set locked {}

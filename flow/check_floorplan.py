@@ -383,6 +383,14 @@ def check_chains(report, design, settings, netlist):
 
     flops = [name for name, comp in design["components"].items()
              if comp["master"] in netlist.masters and netlist.is_scan_flop(name)]
+
+    # Spare flops hold scan enable on a tie cell until an ECO takes them, so they stay off the chains
+    def tied_enable(flop):
+        origin = netlist.source(netlist.pin_net.get((flop, "SCE")))
+        return origin is not None and origin[0] != "PIN" and design["components"][origin[0]]["master"] == tie_master
+
+    spares = [flop for flop in flops if tied_enable(flop)]
+    flops = [flop for flop in flops if flop not in spares]
     clocks = {flop: netlist.clock_port(flop) for flop in flops}
 
     def first_stage(flop, gate):
@@ -450,7 +458,7 @@ def check_chains(report, design, settings, netlist):
 
     stitched = {flop for chain in chains for flop in chain}
     report.check("scan coverage", stitched == set(flops),
-                 f"{len(stitched)} of {len(flops)} scan flops in a chain")
+                 f"{len(stitched)} of {len(flops)} scan flops in a chain, {len(spares)} spare flops left out")
 
     enable = settings["scan_enable_port"]
     enable_net = design["pins"].get(enable, [{}])[0].get("net")

@@ -1,8 +1,133 @@
-# Legal placement
+# Spare cells and legal placement
 
 source [file join [file dirname [info script]] load.tcl]
 
 open_stage 10_resize
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Spare cells for metal-only ECOs
+# Each cluster holds ten cells on one tie cell. Gates get dont_touch so that repair
+# leaves them alone. The flip-flops stay free of it, because the tree builder must
+# connect their clocks to the pixel tree.
+set spare_kinds {
+  inv_a sky130_fd_sc_hd__inv_2
+  inv_b sky130_fd_sc_hd__inv_2
+  nand2_a sky130_fd_sc_hd__nand2_2
+  nand2_b sky130_fd_sc_hd__nand2_2
+  nor2_a sky130_fd_sc_hd__nor2_2
+  nor2_b sky130_fd_sc_hd__nor2_2
+  mux2 sky130_fd_sc_hd__mux2_2
+  buf sky130_fd_sc_hd__buf_4
+  flop_reset sky130_fd_sc_hd__sdfrtp_1
+  flop sky130_fd_sc_hd__sdfxtp_1
+}
+set spare_columns 8
+set spare_rows 4
+set spare_near_units {core.output_unit. core.stepper.}
+set spare_near_count 3
+set spare_near_offset 30.0
+
+# Logic band between the two macro rows
+set band_low ""
+set band_high ""
+foreach macro [srams] {
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq $north_orient} {
+    if {$band_high eq "" || [$box yMin] < $band_high} {
+      set band_high [$box yMin]
+    }
+  } else {
+    if {$band_low eq "" || [$box yMax] > $band_low} {
+      set band_low [$box yMax]
+    }
+  }
+}
+set core [$block getCoreArea]
+set band_low [expr {$band_low + [dbu $macro_halo]}]
+set band_high [expr {$band_high - [dbu $macro_halo]}]
+
+# Cluster centres: an even grid over the band, then a few round each named unit
+set spare_sites {}
+for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    set x [expr {[$core xMin] + ($column + 0.5) * ([$core xMax] - [$core xMin]) / $spare_columns}]
+    set y [expr {$band_low + ($row + 0.5) * ($band_high - $band_low) / $spare_rows}]
+    lappend spare_sites [list band [expr {round($x)}] [expr {round($y)}]]
+  }
+}
+
+foreach prefix $spare_near_units {
+  set count 0
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0} {
+      lassign [$inst getLocation] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no cells of $prefix to place spares near"
+  }
+  set unit [string trimright [lindex [split $prefix .] end-1] .]
+  for {set index 0} {$index < $spare_near_count} {incr index} {
+    set angle [expr {2.0 * 3.14159265 * $index / $spare_near_count}]
+    set x [expr {round($x_sum / $count + [dbu $spare_near_offset] * cos($angle))}]
+    set y [expr {round($y_sum / $count + [dbu $spare_near_offset] * sin($angle))}]
+    set y [expr {min(max($y, $band_low), $band_high)}]
+    lappend spare_sites [list $unit $x $y]
+  }
+}
+
+# Inputs low, resets inactive, clocks on the pixel clock's root
+set pixel_clock_net [[$block findBTerm $pixel_clock] getNet]
+set tie [$db findMaster $tie_master]
+set cluster 0
+foreach site $spare_sites {
+  lassign $site area x y
+  set name [format spare_%02d $cluster]
+  set tie_inst [odb::dbInst_create $block $tie ${name}_tie]
+  set low_net [odb::dbNet_create $block ${name}_low]
+  set high_net [odb::dbNet_create $block ${name}_high]
+  [$tie_inst findITerm LO] connect $low_net
+  [$tie_inst findITerm HI] connect $high_net
+  $tie_inst setLocation $x $y
+  $tie_inst setPlacementStatus PLACED
+  set step 0
+  foreach {kind master_name} $spare_kinds {
+    set master [$db findMaster $master_name]
+    set inst [odb::dbInst_create $block $master ${name}_$kind]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$mterm getName]
+      if {$pin eq "CLK"} {
+        $iterm connect $pixel_clock_net
+      } elseif {$pin eq "RESET_B"} {
+        $iterm connect $high_net
+      } else {
+        $iterm connect $low_net
+      }
+    }
+    # Cells side by side in the cluster's row, to be legalized below
+    incr step
+    $inst setLocation [expr {$x + $step * [dbu 3.0]}] $y
+    $inst setPlacementStatus PLACED
+    if {![string match flop* $kind]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  $tie_inst setDoNotTouch 1
+  puts [format "Spare cluster %s (%s) at %.1f %.1f um" $name $area [um $x] [um $y]]
+  incr cluster
+}
+puts "Spare cells: [expr {$cluster * [llength $spare_kinds] / 2}] in $cluster clusters"
 
 # A tie cell abutting some cells breaks the kit's npc.2 rule
 set_placement_padding -masters $tie_master -left 1 -right 1

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] slack.tcl]
 
 open_stage 15_antenna
 
-# Plain fill only: decap cells placed after routing can break spacing to the wires
+# Plain fill in the gaps that decap left: cells placed after routing can break spacing to the wires
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement
 

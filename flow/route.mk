@@ -5,7 +5,7 @@ KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 HANDOFF_DIR := $(BUILD)/handoff
 FLOW_REPORTS := $(FLOW_BUILD)/reports
 ROUTE_ENV := $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CTS_ARGS="$(CTS_ARGS)"
-ROUTE_COMMON := $(FLOW_COMMON) flow/slack.tcl
+ROUTE_COMMON := $(FLOW_COMMON) flow/slack.tcl $(TECH_DIR)/decap.tsv
 CORNER_COMMON := flow/corner.tcl flow/settings.tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl
 CORNERS := slow fast
 STAGE_TIME := /usr/bin/time -f "Runtime: %e s wall, %M kB peak"
@@ -32,6 +32,18 @@ $(FLOW_BUILD)/$(1).odb: $(STAMPS)/flow_$(1).sha256 $(FLOW_BUILD)/$(3).odb
 endef
 
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+# Decap capacitance by cell, simulated from the kit's netlists
+DECAP_INPUTS := flow/tech/decap_cap.py $(KIT_CELLS)/spice/sky130_fd_sc_hd.spice $(KIT)/libs.tech/combined/sky130.lib.spice
+
+$(STAMPS)/decap.sha256: FORCE
+	$(call content_stamp,$(DECAP_INPUTS),PDK_ROOT=$(PDK_ROOT))
+
+$(TECH_DIR)/decap.tsv: $(STAMPS)/decap.sha256
+	@mkdir -p $(TECH_DIR)
+	$(PYTHON) flow/tech/decap_cap.py --pdk-root $(PDK_ROOT) --out $@
+
+$(foreach stage,$(ROUTE_STAGES),$(STAMPS)/flow_$(word 1,$(subst :, ,$(stage))).sha256): $(TECH_DIR)/decap.tsv
 
 # Antenna check on a routed stage's DEF, in OpenROAD
 ANTENNA_CHECK_FILES := flow/antenna_check.tcl flow/settings.tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl

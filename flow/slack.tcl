@@ -90,3 +90,38 @@ proc connect_supplies {} {
   add_global_connection -net $::ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
   global_connect
 }
+
+# Decap count and capacitance on each supply net, from the set-up's table
+proc report_decap {capacitance_table report_file} {
+  set cells 0
+  set rails [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $capacitance_table $master]} {
+      continue
+    }
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      if {$net eq "NULL"} {
+        error "[$inst getName] has an unconnected supply pin"
+      }
+      if {[[$iterm getMTerm] getName] in {VPWR VGND}} {
+        set rail [$net getName]
+        set sum [expr {[dict exists $rails $rail] ? [dict get $rails $rail] : 0.0}]
+        dict set rails $rail [expr {$sum + [dict get $capacitance_table $master]}]
+      }
+    }
+  }
+  set report [open $report_file w]
+  puts $report "Decap cells: $cells"
+  dict for {rail capacitance} $rails {
+    puts $report [format "Decap on %s: %.1f pF" $rail [expr {$capacitance / 1000.0}]]
+  }
+  close $report
+  puts -nonewline [exec cat $report_file]
+  puts ""
+}
