@@ -197,10 +197,12 @@ Own checks
      - What it holds
    * - ``flow/check_floorplan.py``
      - The placed DEF and the settings against the floorplan and scan targets:
-       starting utilization within 1 point of 46%, aspect ratio, die margins, macro
-       count, rows, orientation, order, top edges, spacing and west space, keep-outs,
-       channel blockages, pin sides, chain count, chain 0 on ``clk_fab``, balanced
-       pixel chains, full scan coverage, the scan enable tree and the routing layers.
+       starting utilization within 1 point of 46%, aspect ratio within 3% of 1.6,
+       die margins, macro count, rows, orientation, order, top edges, spacing and
+       west space, keep-outs, channel blockages, pin sides, chain count, chain 0 on
+       ``clk_fab``, balanced pixel chains, full scan coverage, the scan enable tree
+       and the routing layers. A layout variant is held to its own utilization,
+       aspect ratio and macro order, which the check prints first.
    * - ``flow/check_placed.tcl``
      - The placed design against the landing rules: no unconstrained endpoint, no
        constraint that matches nothing, legal macros, every supply pin on its net and
@@ -228,6 +230,113 @@ The checks that landing runs on the placed design::
 Make rebuilds a stage when its inputs change, and every stage writes its log to
 ``build/flow/logs``.
 
+Layout variants
+~~~~~~~~~~~~~~~
+
+A variant of the layout is built from the same scripts by make variables, in a build
+folder of its own. We use variants to judge the global-route estimate on layouts that
+had no part in fitting it. Make refuses a variant in the main folder, ``build``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Variable
+     - Unset
+     - Meaning
+   * - ``H_TAPS``
+     - the RTL's, 5
+     - Horizontal taps, given to synthesis. The stages see it through the netlist.
+   * - ``DIE_ASPECT``
+     - 1.6
+     - Die width over height.
+   * - ``START_UTILIZATION``
+     - 0.46
+     - Starting utilization as a fraction, from which the core area is sized.
+   * - ``NORTH_LINES``
+     - ``even``
+     - The line buffers whose SRAMs form the north row, ``even`` or ``odd``. Each
+       column keeps one pair of consecutive lines, and both rows still face the band.
+
+The variables that are set reach the stages in their environment and are written into
+each stage's stamp, so a changed value reruns the stages. Every make call on a variant
+folder must give the same variables, because a call without them puts the committed
+settings back and redoes the stages. For example::
+
+   make BUILD=build/var_h3 H_TAPS=3 DIE_ASPECT=1.3 tech synth place route route-checks
+   make BUILD=build/var_h3 H_TAPS=3 DIE_ASPECT=1.3 flow-check
+
+The floorplan stage stops on an aspect ratio that is not a positive number or a
+utilization outside 0 to 1 (46 instead of 0.46), and the macro stage stops where the
+three macro columns no longer fit across the core. With five taps at 46% they fit at
+1.06:1 and not at 1.04:1 (the floorplan and macro stages of ``b24f09a`` alone).
+
+The three variants below were built from commit ``b24f09a``. Slack is the worst
+``clk_pix`` setup slack at the slow corner, from ``stage_margins.py`` for the estimated
+stages and from its extracted table (``margins/final.tsv``) for the routed layout.
+Every variant held the floorplan check with its own targets and the landing checks on
+the placed design, and routed with no router violation and no antenna violation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Figure
+     - ``var_h3``
+     - ``var_b``
+     - ``var_rows``
+   * - Variables
+     - ``H_TAPS=3 DIE_ASPECT=1.3``
+     - ``H_TAPS=5 START_UTILIZATION=0.40``
+     - ``NORTH_LINES=odd``
+   * - Cells after synthesis
+     - 25,532
+     - 28,490
+     - 28,490
+   * - Die (um), aspect ratio
+     - 2,494.80 x 1,918.56, 1.300
+     - 3,000.34 x 1,891.36, 1.586
+     - 2,794.26 x 1,752.64, 1.594
+   * - Starting utilization
+     - 46.00%
+     - 39.67%
+     - 45.85%
+   * - Slack after placement (margin 1.040 ns)
+     - 2.140 ns
+     - 0.956 ns, misses
+     - 1.162 ns
+   * - After the clock tree (0.650 ns)
+     - 2.199 ns
+     - 0.900 ns
+     - 1.596 ns
+   * - After global routing (0.390 ns)
+     - 2.307 ns
+     - 1.131 ns
+     - 1.497 ns
+   * - Routed and extracted
+     - 2.291 ns
+     - 0.867 ns
+     - 1.566 ns
+   * - Global-route overflow
+     - 1 gcell
+     - 6 gcells
+     - 2 gcells
+   * - Detailed wire
+     - 1,874,619 um
+     - 2,118,028 um
+     - 2,062,908 um
+   * - Correlation, 500 worst endpoints
+     - 1 outside 4%, largest gap +0.537 ns, capacitance -1.8%
+     - 0 outside, -0.416 ns, -1.5%
+     - 0 outside, -0.432 ns, -2.4%
+
+In ``var_b`` a single path (``parser.malformed`` at 0.956 ns, the next at 1.116 ns)
+missed the placement margin, because the wider core at 40% stretches the parser's wires.
+Both that miss and the one endpoint of ``var_h3`` beyond the correlation limit (a
+line-buffer read register, where the estimate was 0.537 ns optimistic against a limit
+of 0.52 ns) make ``route-checks`` fail on those folders. They are results about the
+variants, not faults of the flow, and the layouts were kept as routed.
+
 Results
 -------
 
@@ -236,6 +345,199 @@ set-up), and paths without a clock kept more than 9.5 ns. The placed design held
 left 10 gcells over capacity, which detailed routing cleared with no violation, in
 1,923,573 um of wire. The worst clock slew was 0.387 ns at the slow corner in both
 modes, against the design limit of 0.75 ns.
+
+Using the flow for another block
+--------------------------------
+
+The flow is meant to carry the next block on sky130_fd_sc_hd. Its stages are written
+for a flat block with one row of macros along each long edge and the logic in the band
+between them, and a block of that shape keeps most of them. It brings its own RTL,
+constraints, settings and macro list, and rewrites the few scripts that know its port
+names and macro arrangement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - What the block provides
+   * - ``rtl/*.sv`` and ``RTL`` in the Makefile
+     - The sources, with the package first in the list.
+   * - ``constraints/``, and ``SDC_FUNC``, ``SDC_SHIFT`` and ``SDC_ALL`` in the
+       Makefile
+     - Constraints by mode. Synthesis and the layout stages read the functional
+       file, and the checks after routing time both modes.
+   * - ``flow/settings.tcl``
+     - ``top_module`` and the block's values in the Floorplan, Macros, Pins, Scan and
+       Power grid sections. The outline (aspect ratio, starting utilization, die
+       margin) is in Floorplan, and the macro master, count, spacing, halo and row
+       orientations are in Macros.
+   * - ``SRAM`` in ``flow/tech/setup.py``, and the macro views in ``KIT_FILES`` in
+       the Makefile
+     - The macro list, that is the kit's macro whose Liberty and LEF the set-up
+       copies.
+   * - ``flow/macros.tcl``, ``flow/pins.tcl`` and ``flow/ties.tcl``
+     - The macro arrangement, the port groups by edge and the ties of the unused
+       SRAM port. These are written for this block and are rewritten for another.
+   * - ``flow/check_floorplan.py``
+     - The port groups by edge (``WEST_PORTS``, ``MID_PORTS``, ``EAST_PORTS``) and
+       the row rules of its macro checks.
+   * - The synthesis script in ``tools/``, the hand-off names and ``signoff/``
+     - The top name ``rsc`` appears in the synthesis script and the netlist name
+       (``build/synth/rsc.v``), in the names of the SPEF and hand-off files
+       (``flow/corner.tcl``, ``flow/handoff.tcl``, ``flow/route.mk``) and in the
+       sign-off configuration.
+
+Everything else stays as it is: the set-up's rules (``flow/tech/cell_rules.tsv`` and
+``flow/tech/stage_margins.tsv``), ``flow/load.tcl`` and ``flow/tech_files.tcl``, the
+make files ``flow/flow.mk`` and ``flow/route.mk``, the stage scripts from the
+floorplan to extraction, and the checks ``check_placed.tcl``, ``stage_margins.py`` and
+``clock_slew.tcl``. Three kept scripts still follow this block's structure and need
+an edit where a block differs. ``scan_stitch.tcl`` puts chain 0 on the fabric clock
+and the rest on the pixel clock (``fabric_clock`` and ``pixel_clock`` in the
+settings), ``line_index`` in ``load.tcl`` reads a macro's line number from its
+instance name, and ``clock_tree.tcl`` hangs each SRAM's ``clk0`` pin on the register
+tree. The global-route RC factors belong to this block's wiring, as the correlation
+record below explains.
+
+Make, Python 3 and the tools that the *Tools* document in ``tools/`` lists must be on
+the path. The kit is read from ``/opt/pdk/sky130A`` unless ``PDK_ROOT`` names another
+folder, and results go to ``build``, which may be a link to a larger disk. From a
+clean checkout, the set-up, synthesis and placement with the landing checks are::
+
+   make tech synth place placed-checks flow-check
+
+and routing, extraction at both corners and the checks after routing follow with::
+
+   make route route-checks
+
+The table gives each stage's inputs, besides the previous stage's database and the
+set-up, and what it writes besides its database and DEF in ``build/flow`` and its log
+in ``build/flow/logs``. Times are in seconds on 8 threads, from the runs of ``var_h3``
+and ``var_b`` of ``b24f09a`` (see Layout variants). For the stages after placement
+they are the ``Runtime`` lines of the stage logs, and for the others the wall time of
+each make call. No stage took more than 1 GB (987 MB in ``14_drt`` of ``var_b``), and
+the whole flow from the set-up to ``route-checks`` took 87 s for ``var_h3`` and 113 s
+for ``var_b``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 33 32 8 8
+
+   * - Stage (make target)
+     - Reads
+     - Writes
+     - ``var_h3``
+     - ``var_b``
+   * - Set-up (``tech``)
+     - The kit's Liberty, LEF, extraction rules and SRAM views, ``flow/tech/``
+     - ``build/tech``: ``kit.tcl``, ``layers.tcl``, ``rc_*.tcl``, ``margins.tcl``,
+       ``cells.tsv``, the exclusion lists and the run-time copies of the views
+     - 1.1
+     - 1.1
+   * - Synthesis (``synth``)
+     - RTL, constraints, the set-up
+     - ``build/synth``: ``rsc.v``, cell and path reports
+     - 6.6
+     - 7.4
+   * - ``01_floorplan``
+     - The synthesized netlist, the functional constraints, Floorplan settings
+     -
+     - 0.4
+     - 0.6
+   * - ``02_macros``
+     - Macros settings
+     -
+     - 0.3
+     - 0.4
+   * - ``03_pins``
+     - Pins settings
+     -
+     - 0.9
+     - 1.2
+   * - ``04_ties``
+     - Tie cells settings
+     -
+     - 0.4
+     - 0.5
+   * - ``05_scan_swap``
+     - Scan settings
+     -
+     - 0.5
+     - 0.6
+   * - ``06_taps``
+     - Taps settings
+     - Starting utilization in the log
+     - 0.5
+     - 0.7
+   * - ``07_power_grid`` (``floorplan``)
+     - Power grid settings
+     -
+     - 0.9
+     - 1.1
+   * - ``08_global_place``
+     - Placement settings
+     -
+     - 7.0
+     - 7.6
+   * - ``09_scan_stitch``
+     - Scan settings
+     -
+     - 0.8
+     - 1.0
+   * - ``10_resize``
+     -
+     -
+     - 2.0
+     - 2.2
+   * - ``11_placed``
+     -
+     -
+     - 1.0
+     - 1.0
+   * - Placed reports (``place``)
+     - ``11_placed``, ``06_taps`` log
+     - ``reports/placed.txt`` and the placed timing, design rule and congestion
+       reports, ``placed.png``
+     - 4.4
+     - 7.3
+   * - ``12_cts`` (``cts``)
+     - ``slack.tcl``, the tree's skew bound
+     -
+     - 14.8
+     - 14.6
+   * - ``13_grt`` (``groute``)
+     - ``slack.tcl``, the global route estimate settings
+     - ``reports/groute_congestion.rpt``
+     - 2.6
+     - 4.1
+   * - ``14_drt``
+     -
+     - ``reports/route_drc.rpt``, ``route_antennas.rpt``, then the antenna check's
+       ``antenna_14_drt.rpt`` and ``.txt``
+     - 5.8
+     - 8.9
+   * - ``15_antenna``
+     - ``reports/antenna_14_drt.txt``
+     - ``reports/antenna_eco_drc.rpt``, then ``antenna_15_antenna.rpt`` and ``.txt``
+     - 2.9
+     - 5.3
+   * - ``final`` (``route``)
+     -
+     - ``final.odb``, ``final.def``, ``final.png``
+     - 0.9
+     - 2.2
+   * - Extraction, per corner
+     - ``final.odb``
+     - ``build/handoff/rsc_slow.spef``, ``rsc_fast.spef``
+     - 2.4
+     - 3.9
+   * - Checks after routing (``route-checks``)
+     - ``11_placed``, ``12_cts``, ``13_grt``, ``final``, both SPEF files
+     - ``reports/stage_margins.txt`` with its tables in ``margins/``, and
+       ``reports/clock_slew_*.txt``
+     - 8.5
+     - 12.2
 
 Correlation record
 ------------------
