@@ -64,6 +64,7 @@ synth: $(SYNTH_NETLIST)
 # Floorplan, placement and later stages
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/handoff.mk
 
 clean:
 	rm -rf $(STAMPS) $(TECH_DIR) $(SYNTH_DIR)

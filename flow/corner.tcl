@@ -9,9 +9,9 @@ set flow_build $::env(FLOW_BUILD)
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
 
-# Slow cells with the extraction rules' maximum, fast cells with their minimum
-array set corner_liberty [list slow $slow_cell_lib fast $fast_cell_lib]
-array set corner_rules {slow max fast min}
+# Slow cells with the extraction rules' maximum, typical with their nominal, fast with their minimum
+array set corner_liberty [list slow $slow_cell_lib typical $kit_liberty_typical fast $fast_cell_lib]
+array set corner_rules {slow max typical nom fast min}
 
 proc open_corner {stage corner} {
   read_liberty $::corner_liberty($corner)

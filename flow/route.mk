@@ -1,4 +1,4 @@
-# Layout after placement, GDS, hand-off views and our own checks, after flow/flow.mk
+# Layout after placement, GDS and our own checks, after flow/flow.mk
 # CTS_ARGS, the tree builder's skew bound, comes from tools/tools.mk.
 
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -83,32 +83,6 @@ $(FLOW_BUILD)/final.png: flow/picture_final.tcl $(FLOW_BUILD)/final.def
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture_final.tcl \
 		> $(FLOW_BUILD)/logs/picture_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture_final.log; exit 1; }
 
-# Extracted parasitics, one corner a session
-$(HANDOFF_DIR)/rsc_%.spef: flow/extract.tcl $(FLOW_BUILD)/final.odb $(CORNER_COMMON)
-	@mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs
-	$(ROUTE_ENV) CORNER=$* $(PNR) -exit flow/extract.tcl > $(FLOW_BUILD)/logs/extract_$*.log 2>&1 \
-		|| { tail -20 $(FLOW_BUILD)/logs/extract_$*.log; exit 1; }
-
-# Timing views, one corner a session, so that neither corner's delays leak into the other
-$(HANDOFF_DIR)/rsc_%.lib: flow/handoff.tcl $(HANDOFF_DIR)/rsc_%.spef $(SDC_ALL)
-	$(ROUTE_ENV) CORNER=$* $(PNR) -exit flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$*.log 2>&1 \
-		|| { tail -20 $(FLOW_BUILD)/logs/handoff_$*.log; exit 1; }
-
-# Netlists, LEF abstract and the SDC as the tree left it
-$(HANDOFF_DIR)/rsc.v: flow/handoff.tcl $(FLOW_BUILD)/final.odb $(CORNER_COMMON) $(SDC_ALL)
-	@mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs
-	$(ROUTE_ENV) $(PNR) -exit flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff.log 2>&1 \
-		|| { tail -20 $(FLOW_BUILD)/logs/handoff.log; exit 1; }
-
-# Constraints as written, for both modes
-$(HANDOFF_DIR)/constraints.stamp: $(SDC_ALL)
-	@mkdir -p $(HANDOFF_DIR)/constraints
-	cp $(SDC_ALL) $(HANDOFF_DIR)/constraints/
-	touch $@
-
-HANDOFF_VIEWS := $(HANDOFF_DIR)/rsc.v $(HANDOFF_DIR)/constraints.stamp \
-	$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/rsc_$(corner).lib $(HANDOFF_DIR)/rsc_$(corner).spef)
-
 # Clock tree slew at each mode and corner
 define clock_slew
 $(FLOW_REPORTS)/clock_slew_$(1)_$(2).txt: flow/clock_slew.tcl $(HANDOFF_DIR)/rsc_$(2).spef $(CORNER_COMMON) $(SDC_ALL)
@@ -128,10 +102,9 @@ $(FLOW_REPORTS)/stage_margins.txt: flow/stage_margins.py flow/stage_slack.tcl $(
 	$(ROUTE_ENV) $(PYTHON) flow/stage_margins.py --pnr "$(PNR)" --build $(FLOW_BUILD) --tech $(TECH_DIR) \
 		--spef $(HANDOFF_DIR)/rsc_slow.spef --report $@
 
-.PHONY: cts groute route gds handoff route-checks
+.PHONY: cts groute route gds route-checks
 cts: $(FLOW_BUILD)/12_cts.odb
 groute: $(FLOW_BUILD)/13_grt.odb
 route: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.png
 gds: $(FLOW_BUILD)/final.gds
-handoff: $(HANDOFF_VIEWS) $(FLOW_BUILD)/final.gds
 route-checks: $(FLOW_REPORTS)/stage_margins.txt $(CLOCK_SLEW_REPORTS)
