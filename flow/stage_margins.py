@@ -3,6 +3,7 @@ extracted parasitics. Exits 1 on a miss or on anything it cannot measure."""
 
 import argparse
 import json
+import math
 import os
 import re
 import shlex
@@ -21,6 +22,8 @@ EXTRACTED = ("routed, extracted", "final", "extracted")
 WORST_ENDPOINTS = 500
 SLACK_SHARE = 0.04
 CAPACITANCE_SHARE = 0.05
+GAP_SHARES = (0.01, 0.02, 0.04)
+LENGTH_CLASSES = ((0.0, 20.0), (20.0, 100.0), (100.0, 500.0), (500.0, math.inf))
 
 SPEF_UNITS = {"FF": 1e-15, "PF": 1e-12, "NF": 1e-9, "UF": 1e-6}
 
@@ -43,7 +46,10 @@ def read_slacks(path):
         if fields[0] == "clock" and len(fields) == 3:
             periods[fields[1]] = float(fields[2])
         elif fields[0] == "endpoint" and len(fields) == 4:
-            endpoints[fields[1]] = (fields[2], float(fields[3]))
+            # An endpoint timed in two path groups is listed twice, and its worse path counts.
+            slack = float(fields[3])
+            if fields[1] not in endpoints or slack < endpoints[fields[1]][1]:
+                endpoints[fields[1]] = (fields[2], slack)
         else:
             raise RuntimeError(f"{path}: unparsed line {line!r}")
     if not periods or not endpoints:
@@ -51,21 +57,97 @@ def read_slacks(path):
     return periods, endpoints
 
 
-def total_capacitance(path):
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def net_capacitances(path):
     unit = None
-    total = 0.0
-    nets = 0
+    names = {}
+    nets = {}
+    in_map = False
     with path.open() as spef:
         for line in spef:
             if line.startswith("*C_UNIT"):
                 number, name = line.split()[1:3]
                 unit = float(number) * SPEF_UNITS[name.upper()]
+            elif line.startswith("*NAME_MAP"):
+                in_map = True
             elif line.startswith("*D_NET"):
-                total += float(line.split()[2])
-                nets += 1
-    if unit is None or nets == 0:
+                in_map = False
+                key, capacitance = line.split()[1:3]
+                nets[unescape(names.get(key, key))] = float(capacitance)
+            elif in_map:
+                entry = re.match(r"^(\*\d+)\s+(\S+)\s*$", line)
+                if entry:
+                    names[entry.group(1)] = entry.group(2)
+                elif line.strip():
+                    in_map = False
+    if unit is None or not nets:
         raise RuntimeError(f"{path}: no *C_UNIT or no nets")
-    return total * unit, nets
+    return {net: capacitance * unit for net, capacitance in nets.items()}
+
+
+def drawn_lengths(path):
+    lines = path.read_text().splitlines()
+    if not lines:
+        raise RuntimeError(f"{path}: empty")
+    header = lines[0].split()
+    if header[:3] != ["tool", "net", "total_wl"]:
+        raise RuntimeError(f"{path}: unexpected header {lines[0]!r}")
+    layer_columns = [(index, name[:-3]) for index, name in enumerate(header) if name.endswith("_wl") and index > 2]
+    lengths = {}
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) != len(header) or fields[0] != "drt:":
+            raise RuntimeError(f"{path}: unparsed line {line!r}")
+        layers = {layer: float(fields[index]) for index, layer in layer_columns}
+        lengths[unescape(fields[1])] = (float(fields[2]), layers)
+    if not lengths:
+        raise RuntimeError(f"{path}: no nets")
+    return lengths
+
+
+def class_name(low, high):
+    if low == 0.0:
+        return f"under {high:.0f} um"
+    if math.isinf(high):
+        return f"over {low:.0f} um"
+    return f"{low:.0f} to {high:.0f} um"
+
+
+# Capacitance of the nets in both files, by drawn length and by the layer that carries
+# most of each net's drawn wire
+def capacitance_breakdown(estimate, extracted, lengths):
+    unmeasured = [net for net in extracted if net not in lengths]
+    if unmeasured:
+        raise RuntimeError(f"{len(unmeasured)} extracted nets without a drawn length, such as {unmeasured[0]}")
+    by_class = {bounds: [0, 0.0, 0.0] for bounds in LENGTH_CLASSES}
+    by_layer = {}
+    only_extracted = 0
+    for net, capacitance in extracted.items():
+        if net not in estimate:
+            only_extracted += 1
+            continue
+        total, layers = lengths[net]
+        bounds = next(bounds for bounds in LENGTH_CLASSES if bounds[0] <= total < bounds[1])
+        layer = max(layers, key=layers.get) if total > 0.0 else "no wire"
+        for row in (by_class[bounds], by_layer.setdefault(layer, [0, 0.0, 0.0])):
+            row[0] += 1
+            row[1] += estimate[net]
+            row[2] += capacitance
+    only_estimated = sum(net not in extracted for net in estimate)
+    rows = [(class_name(*bounds), *by_class[bounds]) for bounds in LENGTH_CLASSES]
+    layer_rows = [(layer, *by_layer[layer]) for layer in sorted(by_layer)]
+    return rows, layer_rows, only_extracted, only_estimated
+
+
+def breakdown_lines(title, rows):
+    lines = [f"  {title:30} {'nets':>6} {'estimate':>10} {'extracted':>10} {'difference':>10}"]
+    for name, nets, estimate, extracted in rows:
+        difference = f"{estimate / extracted - 1.0:+.1%}" if extracted > 0.0 else "-"
+        lines.append(f"    {name:28} {nets:6d} {estimate * 1e12:7.1f} pF {extracted * 1e12:7.1f} pF {difference:>10}")
+    return lines
 
 
 def estimate_spef(prefix):
@@ -127,33 +209,50 @@ def main():
     ranked = sorted(estimated.items(), key=lambda item: item[1][1])[:WORST_ENDPOINTS]
     outside = []
     missing = []
-    largest = (0.0, "")
+    gaps = []
     for endpoint, (clock, slack) in ranked:
         if endpoint not in extracted:
             missing.append(endpoint)
             continue
         period = periods.get(clock, shortest)
         gap = slack - extracted[endpoint][1]
-        if abs(gap) > abs(largest[0]):
-            largest = (gap, endpoint)
+        gaps.append((gap, gap / period, endpoint))
         if abs(gap) > SLACK_SHARE * period:
             outside.append(endpoint)
     lines.append("")
     lines.append(f"Correlation after global routing, {len(ranked)} worst endpoints")
-    lines.append(f"  largest gap, estimate less extracted: {largest[0]:.3f} ns at {largest[1]}")
+    if not gaps:
+        raise RuntimeError("no endpoint of the global-route stage was found extracted")
+    pessimistic = min(gaps)
+    optimistic = max(gaps)
+    mean = sum(gap for gap, _, _ in gaps) / len(gaps)
+    lines.append(f"  slack gap, estimate less extracted: mean {mean:+.3f} ns")
+    lines.append(f"    most pessimistic {pessimistic[0]:+.3f} ns at {pessimistic[2]}")
+    lines.append(f"    most optimistic {optimistic[0]:+.3f} ns at {optimistic[2]}")
+    within = ", ".join(f"{sum(abs(share) <= limit for _, share, _ in gaps)} within {limit:.0%}" for limit in GAP_SHARES)
+    lines.append(f"    of the period: {within}")
     lines.append(f"  outside {SLACK_SHARE:.0%} of the period: {len(outside)}, not found extracted: {len(missing)}")
     if len(ranked) < min(WORST_ENDPOINTS, len(estimated)) or outside or missing:
         failures.append(f"slack correlation: {len(outside)} endpoints outside, {len(missing)} not found")
     for endpoint in (outside + missing)[:10]:
         lines.append(f"    {endpoint}")
 
-    estimate_total, estimate_nets = total_capacitance(estimate_spef(work / "13_grt"))
-    extracted_total, extracted_nets = total_capacitance(Path(args.spef))
+    estimate_nets = net_capacitances(estimate_spef(work / "13_grt"))
+    extracted_nets = net_capacitances(Path(args.spef))
+    estimate_total = sum(estimate_nets.values())
+    extracted_total = sum(extracted_nets.values())
     difference = estimate_total / extracted_total - 1.0
-    lines.append(f"  wire capacitance: estimate {estimate_total * 1e12:.1f} pF on {estimate_nets} nets, "
-                 f"extracted {extracted_total * 1e12:.1f} pF on {extracted_nets} nets, {difference:+.1%}")
+    lines.append(f"  wire capacitance: estimate {estimate_total * 1e12:.1f} pF on {len(estimate_nets)} nets, "
+                 f"extracted {extracted_total * 1e12:.1f} pF on {len(extracted_nets)} nets, {difference:+.1%}")
     if abs(difference) > CAPACITANCE_SHARE:
         failures.append(f"wire capacitance {difference:+.1%} from extraction")
+
+    class_rows, layer_rows, only_extracted, only_estimated = capacitance_breakdown(
+        estimate_nets, extracted_nets, drawn_lengths(work / "final.lengths"))
+    lines.extend(breakdown_lines("by drawn length", class_rows))
+    lines.extend(breakdown_lines("by layer with most drawn wire", layer_rows))
+    lines.append(f"  left out above: {only_extracted} extracted nets without an estimate, "
+                 f"{only_estimated} estimated nets not extracted")
 
     lines.append("")
     lines.extend(["FAIL " + failure for failure in failures] or ["PASS every stage margin and correlation figure"])

@@ -1,4 +1,4 @@
-# Setup slack of every endpoint at the slow corner, for stage_margins.py
+# Setup slack of every endpoint at the slow corner, and drawn net lengths, for stage_margins.py
 
 source [file join [file dirname [info script]] corner.tcl]
 
@@ -11,6 +11,7 @@ set out $::env(SLACK_OUT)
 if {$parasitics eq "extracted"} {
   open_corner $stage slow
   read_spef [corner_spef slow]
+  report_wire_length -net [get_nets *] -detailed_route -verbose -file $out.lengths
   set scene_option {}
 } else {
   source [file join [file dirname [info script]] load.tcl]
