@@ -127,7 +127,10 @@ def main():
         if cut_layer is not None:
             cut_shapes += sum(1 for _ in top.begin_shapes_rec(cut_layer).each())
 
-    layout.write(args.out)
+    # No dates in the library and cell headers, so that the same DEF gives the same bytes
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"GDS {args.out}: {len(found)} cell layouts merged, {copied} pin shapes copied to "
           f"datatype {DRAWING_DATATYPE}, {placed_vias} vias placed for {expected_vias} in the DEF, "
           f"{cut_shapes} cut shapes")
