@@ -99,3 +99,23 @@ load_ff = 10
 name = "*"
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
+
+# Committed hand-off views and set-up files against the ones just built
+[vars]
+handoff = "build/handoff"
+
+[[rebuilt]]
+committed = "handoff/rsc.lef"
+built = "$handoff/rsc.lef"
+
+[[rebuilt]]
+committed = "handoff/lib/*.lib"
+built = "$handoff/lib/*.lib"
+
+[[rebuilt]]
+committed = "handoff/sdc/*.sdc"
+built = "$handoff/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/tech/*"
+built = "$handoff/tech/*"
