@@ -77,10 +77,6 @@ set place_density 0.5
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
 # Global-route estimates
-# Global routes add a gcell to every wire, so short nets on met1 and met2 came out about
-# twice as long as drawn, and long nets on met3 and met4 a little short. One factor for
-# all layers (0.71, the ratio of drawn to global length) matched the total capacitance but
-# left 9 of the 500 worst endpoints up to 0.72 ns pessimistic. These factors by layer,
-# fitted on the same routed layout, leave every one of them within 0.33 ns and the total
-# within 3.4%. The correlation record gives the runs.
-set global_route_rc_scale {met1 0.5 met2 0.55 met3 1.05 met4 1.15}
+# Estimates on global routes take the kit's worst-case extraction rules, which the slow
+# corner is extracted with. The correlation record gives the figures.
+set global_route_rules max

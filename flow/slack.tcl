@@ -33,26 +33,21 @@ proc timing_summary {label} {
 }
 
 # Wire RC for global-route estimates
-# An estimate from global routes adds a gcell to every wire, which weighs most on the
-# short nets that lie on met1 and met2, while long nets on met3 and met4 come out a
-# little short. The correlation record fits one factor a layer (global_route_rc_scale),
-# and a layer that it leaves out keeps the set-up's values.
+# With the set-up's layer values the router measures a global route from gcell centre to
+# gcell centre, which adds a gcell (6.9 um) to every wire and doubles the short nets.
+# Once the kit's extraction rules are read it follows taut wires along the global routes
+# and prices them by the rules that extraction uses. The rules replace the set-up's
+# values for every corner of the session, so the fast corner is estimated with the slow
+# corner's rules (global_route_rules).
 proc apply_global_route_rc {} {
-  dict for {corner path} $::layer_rc_files {
-    set rc_file [open $path]
-    foreach line [split [read $rc_file] "\n"] {
-      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $line -> layer resistance capacitance]} {
-        set scale 1.0
-        if {[info exists ::global_route_rc_scale] && [dict exists $::global_route_rc_scale $layer]} {
-          set scale [dict get $::global_route_rc_scale $layer]
-        }
-        set_layer_rc -layer $layer -corner $corner \
-          -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
-      }
-    }
-    close $rc_file
+  set kit_root [file dirname [file dirname [file dirname [file dirname $::kit_tech_lef]]]]
+  set rules [file join $kit_root libs.tech openlane \
+    rules.openrcx.[file tail $kit_root].$::global_route_rules.calibre]
+  if {![file readable $rules]} {
+    error "no extraction rules for global-route estimates at $rules"
   }
-  puts "Global-route estimates scaled by layer: $::global_route_rc_scale"
+  set_extraction_rules_file $rules
+  puts "Global-route estimates from [file tail $rules]"
 }
 
 # Design-rule repair in both modes
