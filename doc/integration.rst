@@ -14,8 +14,10 @@ Views
 -----
 
 ``make handoff`` builds every view from a clean checkout and the installed tools, after
-the stages that it needs. The timing views are written in functional mode, one corner
-per session, so that neither corner's delays reach the other's view.
+the stages that it needs, into ``build/handoff``. The small views are also committed
+under ``handoff/``, and sign-off checks that the ones just built equal them. The same
+layout gives the same bytes in every view, and ``build/handoff/manifest.tsv`` lists each
+view with its size and SHA-256 for the release notes.
 
 .. list-table::
    :header-rows: 1
@@ -25,31 +27,43 @@ per session, so that neither corner's delays reach the other's view.
      - File
      - Content
    * - GDS
-     - ``build/flow/final.gds``
-     - The routed block merged with the kit's cell and SRAM layouts (``make gds``).
+     - ``rsc.gds``
+     - The routed block merged with the kit's cell and SRAM layouts, without dates
+       in its headers.
    * - LEF
-     - ``build/handoff/rsc.lef``
+     - ``rsc.lef`` (committed)
      - Abstract with the pins, the met5 supply straps and the obstructions of every
        layer the block uses.
    * - Liberty
-     - ``build/handoff/rsc_slow.lib``, ``rsc_fast.lib``
-     - Timing models at ss_100C_1v60 with the maximum extraction rules and at
-       ff_n40C_1v95 with the minimum ones, without the block's own port drivers.
+     - ``lib/rsc_MODE_CORNER.lib`` (committed)
+     - Timing models of the functional (``func``) and scan shift (``shift``) modes
+       at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, without the block's own port
+       drivers.
    * - Netlist
-     - ``build/handoff/rsc.v``, ``rsc_pg.v``
+     - ``rsc.v``, ``rsc_pg.v``
      - Final netlist without fill, and the same with supply connections for LVS.
    * - SPEF
-     - ``build/handoff/rsc_slow.spef``, ``rsc_fast.spef``
-     - Parasitics of the final layout at the two corners.
+     - ``rsc_slow.spef``, ``rsc_typical.spef``, ``rsc_fast.spef``
+     - Parasitics of the final layout by the kit's maximum, nominal and minimum
+       extraction rules.
    * - SDC
-     - ``build/handoff/constraints/``, ``rsc_func_written.sdc``
-     - The block's constraints for both modes as written, and the functional
-       constraints as the timer holds them on the built clock tree.
+     - ``sdc/rsc_func.sdc``, ``sdc/rsc_shift.sdc`` (committed)
+     - Each mode's constraints, standalone, on the built clock tree.
+   * - Set-up
+     - ``tech/`` (committed)
+     - Cell list, routing layers, layer RC at each corner and stage margins, as the
+       technology set-up writes them.
 
-The constraints as written take the mean clock arrival from the sign-off
-installation's SDC helpers. ``rsc_func_written.sdc`` has those arrivals resolved into
-reference pins and reads without them. The SRAM timing in every view rests on the
-macro's typical view and is an estimate.
+Each timing model is written in a session of its own, with one corner's cells and
+parasitics loaded, so that no other corner's delays reach it. The model writer leaves out exceptions with ``-to``, here the
+bounds and hold exceptions between the two clocks, so the models can be tighter than
+the block.
+
+The constraints in ``constraints/`` take the mean clock arrival from the sign-off
+installation's SDC helpers and read only where it is installed. The standalone copies
+have those arrivals resolved on the final layout into reference pins, chosen at the slow
+corner, and read without the helpers. The SRAM timing in every view rests on the macro's
+typical view and is an estimate.
 
 Ports and pin sides
 -------------------
