@@ -258,10 +258,13 @@ had no part in fitting it. Make refuses a variant in the main folder, ``build``.
      - The line buffers whose SRAMs form the north row, ``even`` or ``odd``. Each
        column keeps one pair of consecutive lines, and both rows still face the band.
 
-The variables that are set reach the stages in their environment and are written into
-each stage's stamp, so a changed value reruns the stages. Every make call on a variant
-folder must give the same variables, because a call without them puts the committed
-settings back and redoes the stages. For example::
+A variant's set-up, netlist, databases, logs and reports all lie under its folder, so
+the paths of this document read with the folder in place of ``build`` (for example
+``build/var_h3/flow/reports/placed.txt``). The variables that are set reach the stages
+in their environment and are written into each stage's stamp, so a changed value reruns
+the stages. Every make call on a variant folder must give the same variables, because
+a call without them puts the committed settings back and redoes the stages. For
+example::
 
    make BUILD=build/var_h3 H_TAPS=3 DIE_ASPECT=1.3 tech synth place route route-checks
    make BUILD=build/var_h3 H_TAPS=3 DIE_ASPECT=1.3 flow-check
@@ -390,7 +393,7 @@ names and macro arrangement.
 
 Everything else stays as it is: the set-up's rules (``flow/tech/cell_rules.tsv`` and
 ``flow/tech/stage_margins.tsv``), ``flow/load.tcl`` and ``flow/tech_files.tcl``, the
-make files ``flow/flow.mk`` and ``flow/route.mk``, the stage scripts from the
+make files ``flow/flow.mk`` and ``flow/route.mk``, the other stage scripts from the
 floorplan to extraction, and the checks ``check_placed.tcl``, ``stage_margins.py`` and
 ``clock_slew.tcl``. Three kept scripts still follow this block's structure and need
 an edit where a block differs. ``scan_stitch.tcl`` puts chain 0 on the fabric clock
@@ -402,8 +405,11 @@ record below explains.
 
 Make, Python 3 and the tools that the *Tools* document in ``tools/`` lists must be on
 the path. The kit is read from ``/opt/pdk/sky130A`` unless ``PDK_ROOT`` names another
-folder, and results go to ``build``, which may be a link to a larger disk. From a
-clean checkout, the set-up, synthesis and placement with the landing checks are::
+folder, and results go to ``build``, which make creates and which may be a link to a
+larger disk. Synthesis and every stage run on 8 threads (``thread_count`` in the Run
+section of the settings, and the synthesis script), so runs on a shared machine go one
+at a time. From a clean checkout, the set-up, synthesis and placement with the landing
+checks are::
 
    make tech synth place placed-checks flow-check
 
