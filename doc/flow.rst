@@ -234,8 +234,8 @@ Layout variants
 ~~~~~~~~~~~~~~~
 
 A variant of the layout is built from the same scripts by make variables, in a build
-folder of its own. We use variants to judge the global-route estimate on layouts that
-had no part in fitting it. Make refuses a variant in the main folder, ``build``.
+folder of its own. We use variants to check the global-route estimate on layouts other
+than the main one. Make refuses a variant in the main folder, ``build``.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +328,7 @@ the placed design, and routed with no router violation and no antenna violation.
      - 1,874,619 um
      - 2,118,028 um
      - 2,062,908 um
-   * - Correlation, 500 worst endpoints
+   * - Correlation, 500 worst endpoints, with the layer factors of ``b24f09a``
      - 1 outside 4%, largest gap +0.537 ns, capacitance -1.8%
      - 0 outside, -0.416 ns, -1.5%
      - 0 outside, -0.432 ns, -2.4%
@@ -388,20 +388,20 @@ names and macro arrangement.
    * - The synthesis script in ``tools/``, the hand-off names and ``signoff/``
      - The top name ``rsc`` appears in the synthesis script and the netlist name
        (``build/synth/rsc.v``), in the names of the SPEF and hand-off files
-       (``flow/corner.tcl``, ``flow/handoff.tcl``, ``flow/route.mk``) and in the
-       sign-off configuration.
+       (``flow/corner.tcl``, ``flow/handoff.tcl``, ``flow/handoff.mk``,
+       ``flow/route.mk``) and in the sign-off configuration.
 
 Everything else stays as it is: the set-up's rules (``flow/tech/cell_rules.tsv`` and
 ``flow/tech/stage_margins.tsv``), ``flow/load.tcl`` and ``flow/tech_files.tcl``, the
-make files ``flow/flow.mk`` and ``flow/route.mk``, the other stage scripts from the
-floorplan to extraction, and the checks ``check_placed.tcl``, ``stage_margins.py`` and
-``clock_slew.tcl``. Three kept scripts still follow this block's structure and need
-an edit where a block differs. ``scan_stitch.tcl`` puts chain 0 on the fabric clock
-and the rest on the pixel clock (``fabric_clock`` and ``pixel_clock`` in the
-settings), ``line_index`` in ``load.tcl`` reads a macro's line number from its
-instance name, and ``clock_tree.tcl`` hangs each SRAM's ``clk0`` pin on the register
-tree. The global-route RC factors belong to this block's wiring, as the correlation
-record below explains.
+make files ``flow/flow.mk``, ``flow/route.mk`` and ``flow/handoff.mk``, the other
+stage scripts from the floorplan to extraction, and the checks ``check_placed.tcl``,
+``stage_margins.py`` and ``clock_slew.tcl``. Three kept scripts still follow this
+block's structure and need an edit where a block differs. ``scan_stitch.tcl`` puts
+chain 0 on the fabric clock and the rest on the pixel clock (``fabric_clock`` and
+``pixel_clock`` in the settings), ``line_index`` in ``load.tcl`` reads a macro's line
+number from its instance name, and ``clock_tree.tcl`` hangs each SRAM's ``clk0`` pin
+on the register tree. The correlation of the global-route estimate with extraction is
+checked again on the block's first routed layout, with ``make route-checks``.
 
 Make, Python 3 and the tools that the *Tools* document in ``tools/`` lists must be on
 the path. The kit is read from ``/opt/pdk/sky130A`` unless ``PDK_ROOT`` names another
@@ -548,52 +548,7 @@ for ``var_b``.
 Correlation record
 ------------------
 
-After global routing, the 500 worst endpoints' estimated setup slack must lie within
-4% of the period of the extracted slack, and the total wire capacitance within 5%.
-
-The set-up's per-um values match extraction well, but global routes run from gcell to
-gcell and come out longer than the detailed wires. On the first routed layout (run
-record *First routed layout*) the global routes were 2,717,712 um against 1,929,169 um
-of detailed wire, 1.41 times as long. Estimated wire capacitance was then 39.3% over
-the extracted, and 282 of the 500 endpoints lay outside the slack limit.
-
-One factor for every layer, 0.71, matched the total but not the paths. With five taps
-(run record *First whole sign-off*) 9 endpoints lay up to 0.717 ns pessimistic, all at
-the ends of chains of short nets. The router measures a global route by adding a gcell
-(6.9 um) to every wire, so a short net reads about twice its drawn length, while long
-nets come out a little short. Short nets lie mostly on met1 and met2 and long ones on
-met3 and met4, so the flow now scales the set-up's R and C by layer, for estimates on
-the global routes only (``global_route_rc_scale`` in ``flow/settings.tcl``). Placement
-and the clock tree keep the set-up's values. The run record *Correlation after global
-routing* lists the six estimates that were tried.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - Figure
-     - First routed layout, no scale
-     - ``614dc30``, 0.71 on every layer
-     - ``2a53731``, met1 0.5, met2 0.55, met3 1.05, met4 1.15
-   * - Wire capacitance, estimate against extracted
-     - +39.3%
-     - -2.7% (397.1 against 408.0 pF)
-     - -3.3% (394.6 against 408.0 pF)
-   * - Endpoints outside 4% of the period
-     - 282 of 500
-     - 9 of 500
-     - 0 of 500
-   * - Largest slack gap, estimate less extracted
-     -
-     - -0.717 ns
-     - -0.325 ns (limit 0.52 ns)
-
-The factors were fitted on the layout of ``614dc30`` and the run of ``2a53731`` routed
-the same layout again, so the last column is not an independent check yet. They are a
-property of the block's wiring rather than of the kit: they depend on net lengths, the
-layer adjustments and the gcell size. The next block should start from these factors
-and refit them after its first routed run. Run ``make route-checks``, compare the
-estimated and extracted slack of the worst endpoints along with the capacitance, and
-move the met1 and met2 factors for short-net paths and the met3 and met4 factors for
-the total. Where the capacitance agrees but the slack does not, the difference lies in
-the clock or the repair, and the factors should not be bent to hide it.
+The wires after global routing are estimated from the kit's extraction rules, with no
+factor. The *Ilhabela-RSC correlation record* gives the method, the figures of the main
+layout and of the variants that judged it, and the steps by which the next block judges
+it again.
