@@ -82,6 +82,15 @@ the runs that changed the design or the flow are beside this file.
      - 5
      - 0
      - 28,490, 467,198 um2
+   * - Global-route estimate from the kit's rules, stage run again (``07_estimate_at_cause``)
+     - ``86bfde9``
+     - global route
+     - 2.047 ns global route (clk_fab 1.929 ns)
+     - 0
+     - 0.099 ns global route
+     - 5
+     -
+     - 28,490
 
 ``layout.png`` is the routed layout drawn by ``flow/picture_final.tcl`` (the small copy
-that ``make route`` writes), from the run of the last row.
+that ``make route`` writes), from the run of the second whole sign-off.
