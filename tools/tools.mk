@@ -8,6 +8,9 @@ EQUIVALENCE := eqcheck
 # The tree builder spends skew on timing unless bounded
 CTS_ARGS := -max_skew 0.3
 PNR := $(ROUTER)
+
+# Commands of the router's own that the layout scripts call through procs
+ROUTER_HOOKS := tools/router_hooks.tcl
 OPENROAD := openroad
 
 SYNTH_DIR := $(BUILD)/synth
