@@ -128,6 +128,7 @@ foreach site $spare_sites {
   incr cluster
 }
 puts "Spare cells: [expr {$cluster * [llength $spare_kinds] / 2}] in $cluster clusters"
+connect_supplies
 
 # A tie cell abutting some cells breaks the kit's npc.2 rule
 set_placement_padding -masters $tie_master -left 1 -right 1

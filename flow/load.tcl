@@ -109,3 +109,10 @@ proc line_index {inst} {
   }
   error "no line-buffer index in $name"
 }
+
+# Supply pins of every cell onto the block's nets, new cells included
+proc connect_supplies {} {
+  add_global_connection -net $::power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+  add_global_connection -net $::ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+  global_connect
+}

@@ -4,9 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 open_stage 06_taps
 
-add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power
-add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -power $power_net -ground $ground_net
 
 # The met5 straps reach the die edge and are the block's supply pins

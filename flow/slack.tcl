@@ -46,7 +46,8 @@ proc apply_global_route_rc {} {
   if {![file readable $rules]} {
     error "no extraction rules for global-route estimates at $rules"
   }
-  set_extraction_rules_file $rules
+  source $::env(ROUTER_HOOKS)
+  read_estimate_rules $rules
   puts "Global-route estimates from [file tail $rules]"
 }
 
@@ -77,13 +78,6 @@ proc detailed_route_counted {drc_report} {
   }
   puts "Router violations: $violations"
   return $violations
-}
-
-# Supply pins of every cell onto the block's nets, new cells included
-proc connect_supplies {} {
-  add_global_connection -net $::power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power
-  add_global_connection -net $::ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
-  global_connect
 }
 
 # Decap count and capacitance on each supply net, from the set-up's table
