@@ -208,7 +208,9 @@ Configuration
 
 The configuration registers are written only by configuration packets, and only
 while no frame is in progress. A write to an address that the map does not name is
-ignored. After a pixel reset every register is zero.
+ignored. After a pixel reset every register below is zero and every valid bit is
+clear. A section becomes valid only through a complete packet that rewrites all of it,
+so no frame ever uses a reset value, and the reset values cannot be seen at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -371,16 +373,17 @@ the two clocks (104 ns at the functional clocks). Power-on needs both resets.
        status. The stream words in the input FIFO are discarded. The fabric side
        then discards the rest of a packet that was cut, up to its ``s_last``.
      - ``m_valid`` low from the first ``clk_pix`` edge of the reset. ``s_ready`` low
-       within 4 ``clk_fab`` cycles of the assertion, and until the FIFO flush is
-       over after the release.
+       from the third ``clk_fab`` edge after the assertion until the FIFO flush is
+       over after the release (see Flush timing).
    * - ``rst_fab_n`` alone
      - The fabric side of the input FIFO. The words in the FIFO are discarded. The
        pixel side takes the packet in flight as cut: a line ends the frame early,
        and a configuration packet clears the valid bits it overlaps. The
        configuration is otherwise kept, and the output sends every beat of the rows
        that are complete.
-     - ``s_ready`` low from the assertion, and until the FIFO flush is over after
-       the release. The output keeps running.
+     - ``s_ready`` low from the assertion until the FIFO flush is over after the
+       release, 11 or 12 ``clk_fab`` edges after it (see Flush timing). The output
+       keeps running.
    * - Both
      - Everything.
      - ``s_ready`` and ``m_valid`` low.
@@ -397,6 +400,68 @@ reset has been released. The other side drops its acknowledge and resumes, and t
 side that was in reset resumes when it sees the acknowledge fall. When both resets are
 asserted, both sides play both parts. Neither side ever sees the other's pointer change
 while it is moving words.
+
+Flush timing
+~~~~~~~~~~~~
+
+The flush runs in whole cycles of the two clocks, so the edge after which ``s_ready``
+returns follows from the times of the reset pins and the clock edges alone. Each side
+keeps three bits: request, flushed and acknowledge. Its reset sets request and clears the other two at once.
+After the release of its reset pin a side acts from the third edge of its own clock,
+because its reset synchronizer holds the logic until the second. Each side sees the
+other side's request and acknowledge through two flops, so a bit that changes at an
+edge of one clock is acted on at the third edge of the other clock after the change.
+Where edges of the two clocks fall at the same time, each side takes the other's bits
+as they were before that time. At every edge, with "seen" naming the other side's bit
+as it leaves the two flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Bit
+     - Rises
+     - Falls
+   * - request
+     - at the reset
+     - at the edge after the one where flushed rises
+   * - flushed
+     - while request is high, at an edge where the seen acknowledge is high (the
+       side clears its pointer)
+     - while request is low, at an edge where the seen acknowledge is low
+   * - acknowledge
+     - at an edge where the seen request is high (the side stops and clears its
+       pointer)
+     - at an edge where the seen request is low
+
+A side also drops its acknowledge only once the other side's pointer reads zero
+through its synchronizer. That pointer is cleared an edge before the other side's
+request falls, so this never adds a cycle.
+
+``s_ready`` is a register. It is low while the fabric side is held in reset and after
+every ``clk_fab`` edge after which one of the fabric side's three bits is high. After the
+first edge at which all three are low again it is high, because the FIFO is then empty,
+and from then on it follows the FIFO's fill level.
+
+A fabric reset alone, with the pixel side running, gives a fixed sequence. We call the
+``clk_fab`` edges after the release of ``rst_fab_n`` f1, f2 and so on. The fabric side
+acts from f3, sees at f4 the acknowledge that the pixel side raised during the reset,
+raises flushed at f5 and drops request at f6. The pixel side drops its acknowledge at
+the third ``clk_pix`` edge after f6, which we call p3, and ``s_ready`` is high after the
+third ``clk_fab`` edge after p3. That edge is f11 or f12, depending on the phase of the
+clocks. For example, with ``clk_fab`` rising at 1 + 11.111k ns, ``clk_pix`` rising at
+6.5 + 13k ns and the release at 510 ns, f6 is at 567.66 ns, p3 at 604.5 ns, and
+``s_ready`` is high after the edge at 634.33 ns, which is f12.
+
+A pixel reset alone drops ``s_ready`` at the third ``clk_fab`` edge after the assertion,
+where the fabric side raises its acknowledge. The same rules give the edge after which
+``s_ready`` returns when both resets are applied, and when one reset lands in the
+middle of the flush that the other started.
+
+In silicon a synchronizer can resolve one cycle late, so each release and each crossing
+can take one edge more than the rules give. In simulation, where flops have no delay,
+the edges are exact, and the testbench checks ``s_ready`` against these rules at every
+``clk_fab`` edge.
 
 Requests that meet
 ------------------

@@ -300,6 +300,19 @@ derate. Their address and mask pins carry a 0.04 ns slew limit that no cell meet
 the flow uses a run-time copy of the view without it and the constraints hold those
 pins to the design limit of 0.75 ns.
 
+A macro is selected (``csb0`` low) only in a cycle in which it is read or written,
+because every select costs a read's or a write's energy in the macro. The writer
+selects the buffer of the line being received once for each of its words. Each step of
+an output line selects every buffer that holds one of the line's five rows once, and a
+line has two fill steps and one step per beat, so each of its buffers is read
+``ceil(out_w / 2) + 2`` times. No macro is selected between frames, while the stepper
+waits for rows or credits, while ``rst_pix_n`` is asserted or while ``scan_mode`` is
+high. For example, output line 0 of a 2,048-pixel frame at 1x needs rows 0 to 2 (row 0
+stands in for rows -2 and -1), so it reads buffers 0, 1 and 2 in each of 1,026 steps,
+and row 3 costs 512 writes to buffer 3. The reference model gives these counts for
+every line, and the testbench compares them with the counts of each macro's model,
+line by line.
+
 Floorplan
 ---------
 

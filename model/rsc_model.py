@@ -23,6 +23,7 @@ TYPE_LINE = 3
 TEMPLATE_COUNT = 32
 PHASES = 16
 VERTICAL_TAPS = 4
+LINE_BUFFERS = 6
 
 
 def clamp(value, low, high):
@@ -316,6 +317,24 @@ def render_frame(frame, cfg):
     return beats
 
 
+def line_reads(frame, cfg):
+    """(buffer mask, steps) of each output line's line-buffer reads.
+
+    Source row n sits in buffer n mod 6. Every step of a line reads each buffer that
+    holds one of its five window rows once, and a line has two fill steps and one
+    step per beat.
+    """
+    reads = []
+    steps = (frame.out_width + 1) // 2 + 2
+    for y in range(frame.out_height):
+        r = (y * cfg.step_y) >> 12
+        mask = 0
+        for a in range(-2, 3):
+            mask |= 1 << (clamp(r + a, 0, frame.height - 1) % LINE_BUFFERS)
+        reads.append((mask, steps))
+    return reads
+
+
 def lines_ready(frame, cfg, complete_rows):
     """Output lines, from the first, whose windows reach only complete source rows."""
     count = 0
@@ -345,6 +364,9 @@ class RscModel:
         self.beats = []
         self.frames = []
         self.resets = []
+        # Line-buffer writes [buffer, words] per line packet, reads (mask, steps) per output line
+        self.line_writes = []
+        self.line_reads = []
         self._clear_pixel_domain()
 
     def _clear_pixel_domain(self):
@@ -479,6 +501,7 @@ class RscModel:
                 return
             self.line_pixels = []
             self.line_words = (self.open_frame.width + 3) // 4
+            self.line_writes.append([number % LINE_BUFFERS, 0])
             self.state = LINE_DATA
         else:
             self._malformed(last)
@@ -530,6 +553,7 @@ class RscModel:
         self.state = IDLE
 
     def _line_data(self, data, last):
+        self.line_writes[-1][1] += 1
         for shift in (0, 8, 16, 24):
             self.line_pixels.append((data >> shift) & 0xFF)
         complete = len(self.line_pixels) >= 4 * self.line_words
@@ -562,6 +586,7 @@ class RscModel:
     def _close_frame(self, frame):
         first = len(self.beats)
         self.beats.extend(render_frame(frame, self.frame_config))
+        self.line_reads.extend(line_reads(frame, self.frame_config))
         self.frames.append({"frame": frame, "config": self.frame_config, "first_beat": first})
         self.open_frame = None
         self.frame_config = None

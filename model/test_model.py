@@ -417,5 +417,39 @@ class Resets(unittest.TestCase):
         self.assertEqual(len(model.beats), 12)
 
 
+class LineBufferSelects(unittest.TestCase):
+
+    def test_wide_line_at_1x(self):
+        model = configured()
+        model.feed(words(frame_packets(flat(7, 2048, 8), 2048, 8)))
+        self.assertEqual(model.line_writes, [[row % 6, 512] for row in range(8)])
+        self.assertEqual(model.line_reads[0], (0b000111, 1026))
+        self.assertEqual(model.line_reads[3], (0b111110, 1026))
+        self.assertEqual(model.line_reads[7], (0b000011 | 0b100000, 1026))
+
+    def test_early_end_reads_the_last_row_again(self):
+        model = configured(step_x=2048, step_y=2048)
+        stream = frame_packets(flat(5, 8, 6), 16, 12)
+        model.feed(words(stream[:4]))
+        model.feed(config_packet(0x000, [thresholds_word(128, 64, 192)]))
+        self.assertEqual(len(model.line_reads), 12)
+        self.assertEqual(model.line_reads[0], (0b000111, 10))
+        self.assertEqual(model.line_reads[7], (0b000110, 10))
+        self.assertEqual(model.line_reads[11], (0b000100, 10))
+
+    def test_cut_line_and_dropped_frame(self):
+        model = configured()
+        stream = frame_packets(flat(5, 12, 3), 12, 3)
+        model.feed(words(stream[:2]))
+        model.feed(stream[2][:2])
+        model.fabric_reset_cut()
+        self.assertEqual(model.line_writes, [[0, 3], [1, 1]])
+        self.assertEqual(model.line_reads, [(0b000001, 8)] * 3)
+
+        dropped = RscModel(4)
+        dropped.feed(words(frame_packets(flat(5, 12, 3), 12, 3)))
+        self.assertEqual((dropped.line_writes, dropped.line_reads), ([], []))
+
+
 if __name__ == "__main__":
     unittest.main()
