@@ -65,6 +65,7 @@ synth: $(SYNTH_NETLIST)
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/handoff.mk
+-include flow/reports.mk
 
 clean:
 	rm -rf $(STAMPS) $(TECH_DIR) $(SYNTH_DIR)
@@ -96,10 +97,11 @@ ci: model-test function bench-sim place placed-checks flow-check equiv early
 # of our own (stage margins and correlation, clock-tree slew, floorplan and scan
 # targets, latency, scan shift, four-state start), then the sign-off command
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := route-checks flow-check placed-checks bench-sim latency scan-sim xprop xprop-final
+OWN_CHECKS := route-checks flow-check placed-checks bench-sim latency scan-sim xprop xprop-final clock-reports
 
 signoff: handoff
 	status=0; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) run-excerpts || status=1; \
 	exit $$status

@@ -25,6 +25,9 @@ $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(eval $(call clock_r
 
 CLOCK_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(FLOW_REPORTS)/clock_$(mode)_$(corner).txt))
 
+.PHONY: clock-reports
+clock-reports: $(CLOCK_REPORTS)
+
 # Worst setup paths at the slow corner and hold paths at the fast one, by class
 define path_excerpts
 $(FLOW_REPORTS)/paths_$(1)_$(2).txt: flow/path_excerpts.tcl $(SIGNOFF_RUN)/timing/$(1)/$(3)/sta.tcl $(SIGNOFF_RUN)/timing/$(1)/$(3)/sta.tsv
@@ -65,3 +68,8 @@ $(FLOW_REPORTS)/run_excerpts.rst: flow/path_excerpts.py $(RUN_EXCERPTS)
 
 .PHONY: run-excerpts
 run-excerpts: $(FLOW_REPORTS)/run_excerpts.rst
+
+# Pin table of the integration notes, committed as doc/pins.rst
+.PHONY: pin-table
+pin-table: flow/pin_table.py $(FLOW_BUILD)/final.def
+	$(PYTHON) flow/pin_table.py --def $(FLOW_BUILD)/final.def --out doc/pins.rst --source "final layout"
