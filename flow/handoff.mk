@@ -68,3 +68,10 @@ $(HANDOFF_DIR)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/manifest.tsv
+
+# Committed copies of the small views, which sign-off's rebuilt check compares with these
+COMMITTED_VIEWS := rsc.lef $(filter lib/% sdc/% tech/%,$(HANDOFF_VIEWS))
+
+.PHONY: handoff-copies
+handoff-copies: $(HANDOFF_DIR)/manifest.tsv
+	for view in $(COMMITTED_VIEWS); do mkdir -p handoff/$$(dirname $$view); cp $(HANDOFF_DIR)/$$view handoff/$$view; done
