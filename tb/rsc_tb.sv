@@ -9,6 +9,8 @@ module rsc_tb;
   localparam int EXPECT_BEATS = 65536;
   localparam int MAX_SEGMENTS = 64;
   localparam int MAX_GROUPS = 64;
+  localparam int SELECT_LINES = 4096;
+  localparam int MACROS = 6;
   localparam int FIFO_WORDS = 16;
   localparam real RESET_NS = 104.0;
   localparam real PIX_HALF_NS = 6.5;
@@ -83,6 +85,11 @@ module rsc_tb;
   int group_length [0:MAX_GROUPS-1];
   int group_status [0:MAX_GROUPS-1];
   int group_count = 0;
+  logic [31:0] select_memory [0:SELECT_LINES-1];
+  int select_start [0:MAX_SEGMENTS-1];
+  int select_length [0:MAX_SEGMENTS-1];
+  bit select_unknown [0:MAX_SEGMENTS-1];
+  int select_segments = 0;
 
   // Run state
   bit failed = 1'b0;
@@ -132,19 +139,25 @@ module rsc_tb;
   task automatic load_vectors();
     string stream_file;
     string expect_file;
+    string select_file;
     int index;
     int start;
 
     stream_file = {"tests/cases/", test_name, "_stream.hex"};
     expect_file = {"tests/cases/", test_name, "_expect.hex"};
+    select_file = {"tests/cases/", test_name, "_selects.hex"};
     for (int i = 0; i < STREAM_WORDS; i++) begin
       stream_memory[i] = '0;
     end
     for (int i = 0; i < EXPECT_BEATS; i++) begin
       expect_memory[i] = '0;
     end
+    for (int i = 0; i < SELECT_LINES; i++) begin
+      select_memory[i] = '0;
+    end
     $readmemh(stream_file, stream_memory);
     $readmemh(expect_file, expect_memory);
+    $readmemh(select_file, select_memory);
 
     index = 0;
     start = 0;
@@ -192,13 +205,38 @@ module rsc_tb;
       end
       index++;
     end
-    $display("loaded %0d stream segments and %0d expected groups for run %s", segment_count, group_count, test_name);
+
+    index = 0;
+    start = 0;
+    while (1) begin
+      if (index >= SELECT_LINES || select_memory[index][31:28] == 0 || select_memory[index][31:28] > 4) begin
+        fail({"no end marker in ", select_file, " (missing, too long or a bad line)"});
+        return;
+      end
+      if (select_memory[index][31:28] == 4) begin
+        break;
+      end
+      if (select_memory[index][31:28] == 3) begin
+        if (select_memory[index][15:0] != select_segments) begin
+          fail({"segment numbers out of order in ", select_file});
+          return;
+        end
+        select_start[select_segments] = start;
+        select_length[select_segments] = index - start;
+        select_unknown[select_segments] = select_memory[index][16];
+        select_segments++;
+        start = index + 1;
+      end
+      index++;
+    end
+    $display("loaded %0d stream segments, %0d expected groups and the selects of %0d segments for run %s",
+             segment_count, group_count, select_segments, test_name);
   endtask
 
   function automatic void need_vectors(int segments, int groups);
-    if (segment_count != segments || group_count != groups) begin
-      fail($sformatf("vector files of run %s hold %0d segments and %0d groups, the run needs %0d and %0d",
-                     test_name, segment_count, group_count, segments, groups));
+    if (segment_count != segments || group_count != groups || select_segments != segments) begin
+      fail($sformatf("vector files of run %s hold %0d segments, %0d groups and %0d select segments, the run needs %0d, %0d and %0d",
+                     test_name, segment_count, group_count, select_segments, segments, groups, segments));
     end
   endfunction
 
@@ -251,6 +289,7 @@ module rsc_tb;
   endfunction
 
   always @(posedge clk_fab) begin
+    fab_edge_model();
     if (checking) begin
       if (!rst_fab_n) begin
         fab_edges_in_fab_reset++;
@@ -291,6 +330,223 @@ module rsc_tb;
       present_next();
     end
   end
+
+  // Flush handshake model
+  //
+  // Each side holds request, flushed and acknowledge, leaves reset at the second
+  // edge of its clock after the release, and sees the other side's request and
+  // acknowledge through two flops. At an edge where both clocks rise, each side
+  // samples the other's bits as they were before that edge.
+
+  bit flush_model_on = 1'b0;
+  bit [1:0] fab_release_stages = '0;
+  bit [1:0] pix_release_stages = '0;
+  bit fab_request_model = 1'b1;
+  bit fab_flushed_model = 1'b0;
+  bit fab_acknowledge_model = 1'b0;
+  bit pix_request_model = 1'b1;
+  bit pix_flushed_model = 1'b0;
+  bit pix_acknowledge_model = 1'b0;
+  bit [1:0] fab_sees_request = '0;
+  bit [1:0] fab_sees_acknowledge = '0;
+  bit [1:0] pix_sees_request = '0;
+  bit [1:0] pix_sees_acknowledge = '0;
+  bit fab_request_before = 1'b1;
+  bit fab_acknowledge_before = 1'b0;
+  bit pix_request_before = 1'b1;
+  bit pix_acknowledge_before = 1'b0;
+  realtime fab_bits_time = -1.0;
+  realtime pix_bits_time = -1.0;
+
+  // What s_ready must be after the last clk_fab edge
+  localparam int READY_LOW = 0;
+  localparam int READY_HIGH = 1;
+  localparam int READY_FREE = 2;
+  int ready_rule = READY_LOW;
+
+  // Edges from each release of rst_fab_n to the edge that raises s_ready
+  bit fab_release_pending = 1'b0;
+  int fab_edges_since_release = 0;
+  int fab_releases_timed = 0;
+  int ready_edges_least = 0;
+  int ready_edges_most = 0;
+  int ready_edges_last = 0;
+
+  function automatic void set_fab_bits(bit request, bit flushed, bit acknowledge);
+    if (request != fab_request_model || acknowledge != fab_acknowledge_model) begin
+      fab_request_before = fab_request_model;
+      fab_acknowledge_before = fab_acknowledge_model;
+      fab_bits_time = $realtime;
+    end
+    fab_request_model = request;
+    fab_flushed_model = flushed;
+    fab_acknowledge_model = acknowledge;
+  endfunction
+
+  function automatic void set_pix_bits(bit request, bit flushed, bit acknowledge);
+    if (request != pix_request_model || acknowledge != pix_acknowledge_model) begin
+      pix_request_before = pix_request_model;
+      pix_acknowledge_before = pix_acknowledge_model;
+      pix_bits_time = $realtime;
+    end
+    pix_request_model = request;
+    pix_flushed_model = flushed;
+    pix_acknowledge_model = acknowledge;
+  endfunction
+
+  function automatic bit [1:0] fab_bits_seen();
+    return (fab_bits_time == $realtime) ? {fab_request_before, fab_acknowledge_before}
+                                        : {fab_request_model, fab_acknowledge_model};
+  endfunction
+
+  function automatic bit [1:0] pix_bits_seen();
+    return (pix_bits_time == $realtime) ? {pix_request_before, pix_acknowledge_before}
+                                        : {pix_request_model, pix_acknowledge_model};
+  endfunction
+
+  function automatic void reset_fab_model();
+    fab_release_stages = '0;
+    fab_sees_request = '0;
+    fab_sees_acknowledge = '0;
+    set_fab_bits(1'b1, 1'b0, 1'b0);
+    ready_rule = READY_LOW;
+    fab_release_pending = 1'b0;
+  endfunction
+
+  function automatic void reset_pix_model();
+    pix_release_stages = '0;
+    pix_sees_request = '0;
+    pix_sees_acknowledge = '0;
+    set_pix_bits(1'b1, 1'b0, 1'b0);
+  endfunction
+
+  // One clk_fab edge: check s_ready against the rule of the edge before, then step
+  function automatic void fab_edge_model();
+    bit active;
+    bit [1:0] pixel_bits;
+    bit seen_request;
+    bit seen_acknowledge;
+    bit request_next;
+    bit flushed_next;
+    bit acknowledge_next;
+    if (!flush_model_on) begin
+      return;
+    end
+    if (!(power_on_reset && fab_edges_in_fab_reset < 1)) begin
+      if (ready_rule == READY_LOW && s_ready !== 1'b0) begin
+        fail($sformatf("s_ready is high while the fabric side is in reset or in a flush (%0d clk_fab edges after the last release)",
+                       fab_edges_since_release));
+      end
+      else if (ready_rule == READY_HIGH && s_ready !== 1'b1) begin
+        fail($sformatf("s_ready is low after clk_fab edge %0d from the release of rst_fab_n, where the flush is over",
+                       fab_edges_since_release));
+      end
+    end
+    if (!rst_fab_n) begin
+      return;
+    end
+
+    fab_edges_since_release++;
+    active = fab_release_stages[1];
+    fab_release_stages = {fab_release_stages[0], 1'b1};
+    if (!active) begin
+      ready_rule = READY_LOW;
+      return;
+    end
+    seen_request = fab_sees_request[1];
+    seen_acknowledge = fab_sees_acknowledge[1];
+    pixel_bits = pix_bits_seen();
+    fab_sees_request = {fab_sees_request[0], pixel_bits[1]};
+    fab_sees_acknowledge = {fab_sees_acknowledge[0], pixel_bits[0]};
+    request_next = fab_request_model && !fab_flushed_model;
+    flushed_next = fab_request_model ? (fab_flushed_model || seen_acknowledge) : (fab_flushed_model && seen_acknowledge);
+    acknowledge_next = seen_request;
+    set_fab_bits(request_next, flushed_next, acknowledge_next);
+    if (request_next || flushed_next || acknowledge_next) begin
+      ready_rule = READY_LOW;
+    end
+    else if (ready_rule == READY_LOW) begin
+      ready_rule = READY_HIGH;
+      if (fab_release_pending) begin
+        fab_release_pending = 1'b0;
+        ready_edges_last = fab_edges_since_release;
+        $display("  s_ready high after clk_fab edge %0d from the release of rst_fab_n", fab_edges_since_release);
+        if (fab_releases_timed == 0 || fab_edges_since_release < ready_edges_least) begin
+          ready_edges_least = fab_edges_since_release;
+        end
+        if (fab_releases_timed == 0 || fab_edges_since_release > ready_edges_most) begin
+          ready_edges_most = fab_edges_since_release;
+        end
+        fab_releases_timed++;
+      end
+    end
+    else begin
+      ready_rule = READY_FREE;
+    end
+  endfunction
+
+  function automatic void pix_edge_model();
+    bit active;
+    bit [1:0] fabric_bits;
+    bit seen_request;
+    bit seen_acknowledge;
+    bit request_next;
+    bit flushed_next;
+    if (!flush_model_on || !rst_pix_n) begin
+      return;
+    end
+    active = pix_release_stages[1];
+    pix_release_stages = {pix_release_stages[0], 1'b1};
+    if (!active) begin
+      return;
+    end
+    seen_request = pix_sees_request[1];
+    seen_acknowledge = pix_sees_acknowledge[1];
+    fabric_bits = fab_bits_seen();
+    pix_sees_request = {pix_sees_request[0], fabric_bits[1]};
+    pix_sees_acknowledge = {pix_sees_acknowledge[0], fabric_bits[0]};
+    request_next = pix_request_model && !pix_flushed_model;
+    flushed_next = pix_request_model ? (pix_flushed_model || seen_acknowledge) : (pix_flushed_model && seen_acknowledge);
+    set_pix_bits(request_next, flushed_next, seen_request);
+  endfunction
+
+  always @(negedge rst_fab_n) begin
+    reset_fab_model();
+  end
+
+  always @(negedge rst_pix_n) begin
+    reset_pix_model();
+  end
+
+  // Rising edges of clk_pix at 6.5 + 13k ns and of clk_fab at 0.001 + phase + 11.111k ns
+  int fab_phase_ps = 0;
+
+  function automatic realtime next_edge(bit pixel_clock);
+    longint ps;
+    longint period;
+    longint first;
+    ps = longint'($realtime * 1000.0);
+    period = pixel_clock ? 13000 : 11111;
+    first = pixel_clock ? 6500 : 1 + fab_phase_ps;
+    if (ps < first) begin
+      return 0.001 * first;
+    end
+    return 0.001 * (first + ((ps - first) / period + 1) * period);
+  endfunction
+
+  // A reset pin never moves in the time step of a clock edge, where the order of
+  // the two would be up to the simulator
+  function automatic bit on_clock_edge();
+    longint ps;
+    ps = longint'($realtime * 1000.0);
+    return (ps % 13000 == 6500) || (ps > fab_phase_ps && (ps - 1 - fab_phase_ps) % 11111 == 0);
+  endfunction
+
+  task automatic clear_of_edges();
+    while (on_clock_edge()) begin
+      #0.003;
+    end
+  endtask
 
   // Scoreboard and output monitor (clk_pix)
 
@@ -510,6 +766,7 @@ module rsc_tb;
 
   always @(posedge clk_pix) begin
     logic [23:0] beat;
+    pix_edge_model();
     pix_cycle++;
     beat = {m_frame_last, m_last, m_keep, m_tag, m_data};
 
@@ -571,6 +828,219 @@ module rsc_tb;
     m_ready <= next_ready();
   end
 
+  // Line-buffer selects
+  //
+  // Every macro model counts its own reads and writes. A segment's selects are
+  // matched exactly once its first line word is written after the last reset
+  // was released. Until then, and through a segment that a reset cuts, they
+  // are only counted, and no macro may be read after a pixel reset before a
+  // line is written again.
+
+  int write_buffer_expected [$];
+  int write_words_expected [$];
+  int read_mask_expected [$];
+  int read_steps_expected [$];
+  bit selects_exact = 1'b0;
+  bit selects_armed = 1'b0;
+  bit pipeline_empty = 1'b0;
+  realtime armed_time = 0.0;
+  realtime empty_time = 0.0;
+  bit select_snapshot = 1'b0;
+  int macro_buffer [MACROS];
+  int buffer_macro [MACROS];
+  longint unsigned reads_before [MACROS];
+  longint unsigned writes_before [MACROS];
+  longint write_lines_matched = 0;
+  longint read_lines_matched = 0;
+  longint selects_matched = 0;
+  longint selects_unmatched = 0;
+
+  function automatic void forget_selects(bit pixel_reset);
+    write_buffer_expected.delete();
+    write_words_expected.delete();
+    read_mask_expected.delete();
+    read_steps_expected.delete();
+    selects_exact = 1'b0;
+    selects_armed = 1'b0;
+    if (pixel_reset) begin
+      pipeline_empty = 1'b1;
+      empty_time = $realtime;
+    end
+  endfunction
+
+  function automatic void arm_selects();
+    selects_armed = 1'b1;
+    armed_time = $realtime;
+  endfunction
+
+  function automatic void expect_selects(int segment);
+    logic [31:0] record;
+    if (select_unknown[segment]) begin
+      if (write_words_expected.size() > 0 || read_steps_expected.size() > 0) begin
+        fail($sformatf("segment %0d, whose selects are not known, was queued behind selects still expected", segment));
+      end
+      forget_selects(1'b0);
+      pipeline_empty = 1'b0;
+      return;
+    end
+    for (int i = 0; i < select_length[segment]; i++) begin
+      record = select_memory[select_start[segment] + i];
+      if (record[31:28] == 1) begin
+        write_buffer_expected.push_back(record[18:16]);
+        write_words_expected.push_back(record[11:0]);
+      end
+      else begin
+        read_mask_expected.push_back(record[21:16]);
+        read_steps_expected.push_back(record[15:0]);
+      end
+    end
+  endfunction
+
+  function automatic string mask_text(int mask);
+    string text = "";
+    for (int buffer = 0; buffer < MACROS; buffer++) begin
+      if (mask[buffer]) begin
+        text = {text, $sformatf(" %0d", buffer)};
+      end
+    end
+    return text == "" ? " none" : text;
+  endfunction
+
+  function automatic void check_write(int macro);
+    int buffer;
+    if (write_words_expected.size() == 0) begin
+      fail($sformatf("line-buffer macro %s is written where the model writes no line", sram_activity::names[macro]));
+      return;
+    end
+    buffer = write_buffer_expected[0];
+    if (macro_buffer[macro] < 0 && buffer_macro[buffer] < 0) begin
+      macro_buffer[macro] = buffer;
+      buffer_macro[buffer] = macro;
+      $display("%0.1f ns: line buffer %0d is macro %s", $realtime, buffer, sram_activity::names[macro]);
+    end
+    if (macro_buffer[macro] != buffer) begin
+      fail($sformatf("a word of a line for buffer %0d is written into macro %s, which holds buffer %0d",
+                     buffer, sram_activity::names[macro], macro_buffer[macro]));
+      return;
+    end
+    write_words_expected[0]--;
+    if (write_words_expected[0] == 0) begin
+      void'(write_buffer_expected.pop_front());
+      void'(write_words_expected.pop_front());
+      write_lines_matched++;
+    end
+  endfunction
+
+  function automatic void check_reads(int macros_read);
+    int mask = 0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (macros_read[macro]) begin
+        if (macro_buffer[macro] < 0) begin
+          fail($sformatf("macro %s is read before any line of the frame is written into it", sram_activity::names[macro]));
+          return;
+        end
+        mask |= 1 << macro_buffer[macro];
+      end
+    end
+    if (read_steps_expected.size() == 0) begin
+      fail($sformatf("line buffers%s are read where the model reads none", mask_text(mask)));
+      return;
+    end
+    if (mask != read_mask_expected[0]) begin
+      fail($sformatf("a step reads line buffers%s where the model reads%s (%0d steps left in the output line)",
+                     mask_text(mask), mask_text(read_mask_expected[0]), read_steps_expected[0]));
+      return;
+    end
+    read_steps_expected[0]--;
+    if (read_steps_expected[0] == 0) begin
+      void'(read_mask_expected.pop_front());
+      void'(read_steps_expected.pop_front());
+      read_lines_matched++;
+    end
+  endfunction
+
+  // The models count at the rising edge, and the counts are read at the falling one
+  always @(negedge clk_pix) begin
+    int macros_read;
+    int macros_written;
+    int written;
+    longint unsigned reads_now;
+    longint unsigned writes_now;
+    bit was_exact;
+    realtime rise_time;
+    rise_time = $realtime - PIX_HALF_NS;
+    if (sram_activity::names.size() != MACROS) begin
+      if (checking) begin
+        fail($sformatf("%0d line-buffer macro models count their selects, not %0d", sram_activity::names.size(), MACROS));
+      end
+    end
+    else begin
+      macros_read = 0;
+      macros_written = 0;
+      written = -1;
+      for (int macro = 0; macro < MACROS; macro++) begin
+        reads_now = sram_activity::reads[macro];
+        writes_now = sram_activity::writes[macro];
+        if (select_snapshot && reads_now != reads_before[macro]) begin
+          macros_read |= 1 << macro;
+        end
+        if (select_snapshot && writes_now != writes_before[macro]) begin
+          macros_written |= 1 << macro;
+          written = macro;
+        end
+        reads_before[macro] = reads_now;
+        writes_before[macro] = writes_now;
+      end
+      select_snapshot = 1'b1;
+
+      // Scan shifting before the power-on reset is judged too
+      if (scan_mode && (macros_read != 0 || macros_written != 0)) begin
+        fail("a line-buffer macro is selected while scan_mode is high");
+      end
+      if (checking && (macros_read != 0 || macros_written != 0)) begin
+        if (!rst_pix_n && pix_edges_in_reset > 1) begin
+          fail("a line-buffer macro is selected while rst_pix_n is asserted");
+        end
+        if ($countones(macros_written) > 1) begin
+          fail($sformatf("%0d line-buffer macros are written in one cycle", $countones(macros_written)));
+        end
+        was_exact = selects_exact;
+        if (written >= 0 && !selects_exact && selects_armed && rise_time > armed_time) begin
+          selects_exact = 1'b1;
+          pipeline_empty = 1'b0;
+        end
+        if (written >= 0 && selects_exact) begin
+          check_write(written);
+          selects_matched++;
+        end
+        else if (written >= 0) begin
+          selects_unmatched++;
+        end
+        if (macros_read != 0 && was_exact) begin
+          check_reads(macros_read);
+          selects_matched += $countones(macros_read);
+        end
+        else if (macros_read != 0) begin
+          if (pipeline_empty && rise_time > empty_time) begin
+            fail("a line buffer is read after a pixel reset before any line is written");
+          end
+          selects_unmatched += $countones(macros_read);
+        end
+      end
+    end
+  end
+
+  function automatic void check_selects_done(string what);
+    if (selects_exact && (write_words_expected.size() > 0 || read_steps_expected.size() > 0)) begin
+      fail($sformatf("after %s the model still expects %0d line writes and %0d output lines of reads (next: %0d words into buffer %0d, %0d steps reading buffers%s)",
+                     what, write_words_expected.size(), read_steps_expected.size(),
+                     write_words_expected.size() > 0 ? write_words_expected[0] : 0,
+                     write_buffer_expected.size() > 0 ? write_buffer_expected[0] : 0,
+                     read_steps_expected.size() > 0 ? read_steps_expected[0] : 0,
+                     mask_text(read_mask_expected.size() > 0 ? read_mask_expected[0] : 0)));
+    end
+  endfunction
+
   // Sequence helpers
 
   function automatic void send(int segment);
@@ -578,6 +1048,7 @@ module rsc_tb;
       fail($sformatf("segment %0d is not in the vector file", segment));
     end
     drive_queue.push_back(segment);
+    expect_selects(segment);
   endfunction
 
   function automatic bit driver_idle();
@@ -599,6 +1070,7 @@ module rsc_tb;
     if (slot_first.size() != 0) begin
       fail({"beats expected after the quiet period of ", what});
     end
+    check_selects_done(what);
     $display("%0.1f ns: %s done, %0d beats and %0d words so far", $realtime, what, beats_taken, words_taken);
   endtask
 
@@ -629,8 +1101,11 @@ module rsc_tb;
   // for their minimum length in functional mode.
   task automatic power_on();
     #0.5;
+    clear_of_edges();
     rst_pix_n = 1'b0;
     rst_fab_n = 1'b0;
+    flush_model_on = 1'b1;
+    forget_selects(1'b1);
     checking = 1'b1;
     power_on_reset = 1'b1;
     pix_reset_active = 1'b1;
@@ -649,9 +1124,13 @@ module rsc_tb;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     #(RESET_NS);
+    clear_of_edges();
     check_status(4'b1111, 0, "power-on reset, before release");
     rst_pix_n = 1'b1;
     rst_fab_n = 1'b1;
+    fab_edges_since_release = 0;
+    fab_release_pending = 1'b1;
+    arm_selects();
     pix_reset_active = 1'b0;
     power_on_reset = 1'b0;
     m_ready <= 1'b1;
@@ -729,6 +1208,7 @@ module rsc_tb;
   // it finishes the packet it has begun.
   function automatic void assert_fab(int variant_first, int variant_count);
     rst_fab_n = 1'b0;
+    forget_selects(1'b0);
     fab_edges_in_fab_reset = 0;
     if (variant_count > 0) begin
       bound_variants(variant_first, variant_count);
@@ -744,6 +1224,7 @@ module rsc_tb;
 
   function automatic void assert_pix();
     rst_pix_n = 1'b0;
+    forget_selects(1'b1);
     if (in_packet || presenting) begin
       finish_packet = 1'b1;
     end
@@ -762,9 +1243,14 @@ module rsc_tb;
   function automatic void release_fab(int after_segment);
     gap_percent = 0;
     if (after_segment >= 0) begin
-      drive_queue.push_back(after_segment);
+      send(after_segment);
+    end
+    if (!rst_fab_n) begin
+      fab_edges_since_release = 0;
+      fab_release_pending = 1'b1;
     end
     rst_fab_n = 1'b1;
+    arm_selects();
     words_since_flush = 0;
     if (!presenting) begin
       present_next();
@@ -775,6 +1261,7 @@ module rsc_tb;
   function automatic void release_pix(int after_segment);
     check_status(4'b1111, 0, "the pixel reset, before release");
     rst_pix_n = 1'b1;
+    arm_selects();
     pix_reset_active = 1'b0;
     m_ready <= 1'b1;
     if (after_segment >= 0) begin
@@ -790,38 +1277,48 @@ module rsc_tb;
                              real length_ns = RESET_NS, real stagger_ns = 0.0);
     real lag;
     lag = stagger_ns < 0.0 ? -stagger_ns : stagger_ns;
+    clear_of_edges();
     if (kind == RESET_FAB) begin
       assert_fab(variant_first, variant_count);
       #(length_ns);
+      clear_of_edges();
       release_fab(after_segment);
     end
     else if (kind == RESET_PIX) begin
       assert_pix();
       #(length_ns);
+      clear_of_edges();
       release_pix(after_segment);
     end
     else if (stagger_ns > 0.0) begin
       assert_pix();
       #(lag);
+      clear_of_edges();
       assert_fab(0, 0);
       #(length_ns - lag);
+      clear_of_edges();
       release_pix(-1);
       #(lag);
+      clear_of_edges();
       release_fab(after_segment);
     end
     else if (stagger_ns < 0.0) begin
       assert_fab(0, 0);
       #(lag);
+      clear_of_edges();
       assert_pix();
       #(length_ns - lag);
+      clear_of_edges();
       release_fab(after_segment);
       #(lag);
+      clear_of_edges();
       release_pix(-1);
     end
     else begin
       assert_pix();
       assert_fab(0, 0);
       #(length_ns);
+      clear_of_edges();
       release_pix(-1);
       release_fab(after_segment);
     end
@@ -854,6 +1351,135 @@ module rsc_tb;
     if (worst_overhead > OVERHEAD_LIMIT) begin
       fail($sformatf("line overhead of %0d cycles is over the limit of %0d", worst_overhead, OVERHEAD_LIMIT));
     end
+  endtask
+
+  // Steps of the flush that one reset starts, where the other reset then lands.
+  // The side whose reset comes first is the first side.
+  function automatic bit at_flush_step(bit pixel_first, int step);
+    bit [1:0] stages;
+    bit request;
+    bit flushed;
+    bit other_acknowledge;
+    stages = pixel_first ? pix_release_stages : fab_release_stages;
+    request = pixel_first ? pix_request_model : fab_request_model;
+    flushed = pixel_first ? pix_flushed_model : fab_flushed_model;
+    other_acknowledge = pixel_first ? fab_acknowledge_model : pix_acknowledge_model;
+    case (step)
+      0: return !other_acknowledge;
+      1: return other_acknowledge;
+      2: return !stages[1];
+      3: return stages[1] && request && !flushed;
+      4: return request && flushed;
+      5: return !request && flushed && other_acknowledge;
+      default: return !request && flushed && !other_acknowledge;
+    endcase
+  endfunction
+
+  task automatic wait_flush_step(bit pixel_first, int step);
+    int edges = 0;
+    #0.5;
+    while (!at_flush_step(pixel_first, step)) begin
+      @(posedge clk_pix or posedge clk_fab);
+      #0.5;
+      edges++;
+      if (edges > 200) begin
+        fail($sformatf("the flush of the %s reset never reached step %0d", pixel_first ? "pixel" : "fabric", step));
+      end
+    end
+  endtask
+
+  task automatic flush_step_resets();
+    string names [0:6];
+    string first_side;
+    string placement;
+    real first_time;
+    real second_time;
+    real second_length;
+    realtime edge_time;
+    bit pixel_first;
+    bit late;
+    int cases = 0;
+    names[0] = "before the other side acknowledges";
+    names[1] = "acknowledged, first side still in reset";
+    names[2] = "first reset released, not yet through its synchronizer";
+    names[3] = "first side out of reset, waiting for the acknowledge";
+    names[4] = "first side flushed, request still high";
+    names[5] = "request dropped, acknowledge still high";
+    names[6] = "acknowledge dropped, first side not yet resumed";
+
+    // The second reset lands either just after the step is reached, or just
+    // before the next edge of the first side, which then samples the second
+    // side's bits as its reset left them. The late one is repeated with the
+    // second reset longer by up to seven periods of its own clock, which moves
+    // its release against the other clock in steps of 1.889 ns, so the flush
+    // after it meets every phase of the two clocks.
+    for (int order = 0; order < 4; order++) begin
+      pixel_first = order % 2 == 0;
+      late = order >= 2;
+      for (int step = 0; step < 7; step++) begin
+        for (int longer = 0; longer < (late ? 8 : 1); longer++) begin
+          wait_pix(20);
+          clear_of_edges();
+          first_time = $realtime;
+          if (pixel_first) assert_pix();
+          else assert_fab(0, 0);
+          if (step >= 2) begin
+            #(RESET_NS);
+            clear_of_edges();
+            if (pixel_first) release_pix(-1);
+            else release_fab(-1);
+          end
+          wait_flush_step(pixel_first, step);
+          if (late) begin
+            edge_time = next_edge(pixel_first);
+            if (edge_time - $realtime < 0.4) begin
+              edge_time = edge_time + (pixel_first ? 13.0 : 11.111);
+            end
+            #(edge_time - 0.3 - $realtime);
+          end
+          clear_of_edges();
+          if (!at_flush_step(pixel_first, step)) begin
+            fail($sformatf("the flush left step %0d before the second reset", step));
+          end
+          second_time = $realtime;
+          second_length = RESET_NS + longer * (pixel_first ? 11.111 : 13.0);
+          if (pixel_first) assert_fab(0, 0);
+          else assert_pix();
+          if (step < 2) begin
+            #(first_time + RESET_NS - $realtime);
+            clear_of_edges();
+            if (pixel_first) release_pix(-1);
+            else release_fab(-1);
+          end
+          #(second_time + second_length - $realtime);
+          clear_of_edges();
+          if (pixel_first) release_fab(-1);
+          else release_pix(-1);
+          wait_pix(60);
+          cases++;
+          first_side = "fabric";
+          placement = "";
+          if (pixel_first) first_side = "pixel";
+          if (late) placement = ", before an edge of the first side,";
+          $display("%0.1f ns: %s reset first, the other at flush step %0d (%s), %0.1f ns later%s for %0.3f ns; s_ready high after clk_fab edge %0d",
+                   $realtime, first_side, step, names[step], second_time - first_time,
+                   placement, second_length, ready_edges_last);
+
+          // The full outcome once per step and placement
+          if (longer == 0) begin
+            send(2);
+            expect_group(9);
+            wait_done("a frame alone after the second reset");
+            check_group_status(9, "a frame alone after the second reset");
+            send(0);
+            expect_group(0);
+            wait_done("configuration and frame B after the second reset");
+            check_status(4'b1111, 4'b1100, "configuration and frame B after the second reset");
+          end
+        end
+      end
+    end
+    $display("%0d resets at the steps of a flush", cases);
   endtask
 
   // Reset runs. Segment 0 is a full configuration and frame B, segment 1 a
@@ -899,6 +1525,9 @@ module rsc_tb;
       expect_group(0);
       wait_done("configuration and frame B again");
       check_status(4'b1111, 4'b1100, "configuration and frame B after the dropped frame");
+    end
+    if (kind == RESET_BOTH) begin
+      flush_step_resets();
     end
 
     find_line_ends(1);
@@ -1187,7 +1816,12 @@ module rsc_tb;
     ready_random = ready_random ^ (seed * 32'h85eb_ca6b);
     if (drive_random == 0) drive_random = 1;
     if (ready_random == 0) ready_random = 1;
-    fab_phase_ns = 0.001 * ((seed * 7919) % 11000);
+    fab_phase_ps = (seed * 7919) % 11000;
+    fab_phase_ns = 0.001 * fab_phase_ps;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      macro_buffer[macro] = -1;
+      buffer_macro[macro] = -1;
+    end
     for (int g = 0; g < MAX_GROUPS; g++) begin
       worst_overhead_by_group[g] = -1000000;
     end
@@ -1216,6 +1850,13 @@ module rsc_tb;
 
     if (!failed) begin
       $display("%0d beats checked, %0d words sent, %0d clk_pix cycles", beats_taken, words_taken, pix_cycle);
+      $display("%0d fabric resets timed: s_ready high after clk_fab edge %0d to %0d from the release",
+               fab_releases_timed, ready_edges_least, ready_edges_most);
+      $display("line-buffer selects: %0d matched to the model in %0d written lines and %0d output lines, %0d counted through resets",
+               selects_matched, write_lines_matched, read_lines_matched, selects_unmatched);
+      if (fab_releases_timed == 0 || read_lines_matched == 0 || write_lines_matched == 0) begin
+        fail("the run timed no fabric reset or matched no line-buffer selects");
+      end
       $display("FIGURE cycles %0d", pix_cycle);
       $display("BENCH PASS");
     end

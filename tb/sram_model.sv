@@ -2,6 +2,32 @@
 
 `timescale 1ns / 1ps
 
+// Select counts of every macro model, read by the testbench, which cannot see
+// inside the design. Each model enrolls under its own instance path.
+package sram_activity;
+
+  string names [$];
+  longint unsigned reads [$];
+  longint unsigned writes [$];
+
+  function automatic int enroll(string name);
+    names.push_back(name);
+    reads.push_back(0);
+    writes.push_back(0);
+    return names.size() - 1;
+  endfunction
+
+  function automatic void count(int index, bit write);
+    if (write) begin
+      writes[index]++;
+    end
+    else begin
+      reads[index]++;
+    end
+  endfunction
+
+endpackage
+
 // The read delay follows the typical Liberty view (0.38 to 0.53 ns after the
 // falling edge). The output turns unknown 1 ns after the rising edge, as in
 // the kit's behavioural model.
@@ -35,11 +61,19 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 #(
   logic [31:0] din0_reg;
   logic csb1_reg;
   logic [8:0] addr1_reg;
+  int activity_index;
+
+  initial begin
+    activity_index = sram_activity::enroll($sformatf("%m"));
+  end
 
   // Port 0 inputs are taken on the rising edge, and the output is unknown
   // from shortly after that edge until the read word arrives after the
   // falling edge.
   always @(posedge clk0) begin
+    if (csb0 === 1'b0) begin
+      sram_activity::count(activity_index, web0 !== 1'b1);
+    end
     csb0_reg = csb0;
     web0_reg = web0;
     wmask0_reg = wmask0;

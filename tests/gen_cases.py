@@ -140,6 +140,7 @@ class Case:
         self.taken = 0
         self.segments = []
         self.groups = []
+        self.selects = []
 
     def restart_model(self):
         """A pixel reset: the configuration and every state start again from zero."""
@@ -147,11 +148,24 @@ class Case:
         self.taken = 0
 
     def segment(self, words, feed=True):
+        """Add a segment. Without feed, its line-buffer selects are unknown until
+        feed_segment gives them, and a segment left so is cut by a reset in its run."""
         words = list(words)
         self.segments.append(words)
+        self.selects.append(None)
         if feed:
-            self.model.feed(words)
+            self.feed_segment(len(self.segments) - 1, words)
         return len(self.segments) - 1
+
+    def feed_segment(self, number, words):
+        """Feed words to the model and give their line-buffer selects to segment number."""
+        writes = len(self.model.line_writes)
+        reads = len(self.model.line_reads)
+        self.model.feed(words)
+        self.selects[number] = (
+            [tuple(record) for record in self.model.line_writes[writes:]],
+            list(self.model.line_reads[reads:]),
+        )
 
     def group(self):
         """Close a group with the beats that the model gave since the last one."""
@@ -161,7 +175,7 @@ class Case:
         return len(self.groups) - 1
 
     def write(self):
-        """Write RUN_stream.hex and RUN_expect.hex for $readmemh.
+        """Write RUN_stream.hex, RUN_expect.hex and RUN_selects.hex for $readmemh.
 
         A stream line is {marker (bit 35), end of file (34), s_last (32), s_data}.
         A marker line closes a segment and carries its number. An expected line is
@@ -169,6 +183,11 @@ class Case:
         m_keep (21:20), m_tag (19:16), m_data (15:0)}. A marker line closes a group
         and carries its number in bits 15:0 and the model's status after it in
         bits 19:16 (st_config_valid, st_frame_dropped, st_config_cut, st_malformed).
+        A select line is {kind (31:28), fields}. Kind 1 gives a line packet's writes,
+        with the buffer in bits 18:16 and the word count in 11:0. Kind 2 gives an
+        output line's reads, with the buffer mask in 21:16 and the step count in 15:0.
+        Kind 3 closes a segment and carries its number in 15:0, with bit 16 set when
+        its selects are not known because a reset cuts it. Kind 4 ends the file.
         The testbench relies on the order of segments and groups of each run.
         """
         stream_lines = [BANNER]
@@ -191,10 +210,22 @@ class Case:
             expect_lines.append("%07x\n" % ((1 << 27) | (code << 16) | number))
         expect_lines.append("%07x\n" % ((1 << 27) | (1 << 26)))
 
+        select_lines = [BANNER]
+        for number, selects in enumerate(self.selects):
+            writes, reads = selects if selects is not None else ([], [])
+            for buffer, count in writes:
+                select_lines.append("%08x\n" % ((1 << 28) | (buffer << 16) | count))
+            for mask, steps in reads:
+                select_lines.append("%08x\n" % ((2 << 28) | (mask << 16) | steps))
+            select_lines.append("%08x\n" % ((3 << 28) | (int(selects is None) << 16) | number))
+        select_lines.append("%08x\n" % (4 << 28))
+
         with open(os.path.join(CASES, self.name + "_stream.hex"), "w") as handle:
             handle.writelines(stream_lines)
         with open(os.path.join(CASES, self.name + "_expect.hex"), "w") as handle:
             handle.writelines(expect_lines)
+        with open(os.path.join(CASES, self.name + "_selects.hex"), "w") as handle:
+            handle.writelines(select_lines)
         beats = sum(len(beats) for beats, _ in self.groups)
         words = sum(len(words) for words in self.segments)
         print("%-12s %3d segments %6d words %3d groups %6d beats" % (
@@ -295,7 +326,7 @@ def reset_case(name, pixel_side):
         case.restart_model()
     else:
         case.model.fabric_reset_cut()
-    case.model.feed(alone)
+    case.feed_segment(2, alone)
     case.group()
     return case
 
