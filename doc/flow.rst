@@ -165,7 +165,11 @@ cells, layer RC, routing layers) and saves its own database and DEF in
      - A buffer on every port, then slew, capacitance and fanout repair, which also
        builds the scan enable tree.
    * - ``11_placed``
-     - Detailed placement.
+     - Spare cells, then detailed placement. 38 clusters of ten spare cells (two
+       inverters, two NAND2, two NOR2, a MUX2, a buffer and two scan flip-flops, on
+       one tie cell) are placed on an even grid over the logic band and round the
+       output unit and the stepper. The gates keep dont_touch, and the flip-flops are
+       left free of it so that the tree builder clocks them.
    * - ``12_cts``
      - Clock trees with a skew bound, SRAM clock pins hung on the register tree,
        the constraints read again on the built tree, then setup and hold repair.
@@ -173,13 +177,19 @@ cells, layer RC, routing layers) and saves its own database and DEF in
      - Global route on met1 to met4 with layer adjustments, repair on the routes where
        a margin is missed, and antenna repair with a 30% ratio margin.
    * - ``14_drt``
-     - Detailed route, the router's violation count and the antenna check.
+     - Decap in every free gap of three sites or more, then detailed route, the
+       router's violation count and the antenna check. The decap capacitance of each
+       cell comes from an AC simulation of the kit's cell netlist at 1.8 V
+       (``flow/tech/decap_cap.py``), and ``reports/decap.txt`` gives the total on each
+       rail.
    * - ``15_antenna``
      - Antenna ECO: the antenna check lists every gate pin over a limit, diodes are
-       placed on those pins with every other cell locked, and the touched nets are
-       routed again. The flow stops if the check still lists a pin afterwards.
+       placed on those pins with every other cell locked, after the decap cells
+       beside each pin are taken out, and the touched nets are routed again. The flow
+       stops if the check still lists a pin afterwards.
    * - ``final``
-     - Fill, supply connections of every cell, final database and DEF.
+     - Plain fill in the gaps that decap left, supply connections of every cell,
+       final database and DEF.
 
 After the stages, the GDS is merged from the final DEF with the kit's cell and SRAM
 layouts, the routed layout is drawn, parasitics are extracted at the slow and fast
@@ -215,6 +225,18 @@ Own checks
    * - ``flow/clock_slew.tcl``
      - Slew at every pin of the clock trees on the final layout, for each mode at each
        corner, against the SDC's clock-path limit or else its design limit.
+   * - ``flow/clock_report.tcl``
+     - Clock insertion delay and skew of both clocks at every register and SRAM clock
+       pin, for each mode at each corner, from the hand-off parasitics. It fails on a
+       clock without sinks and on a pin without an arrival.
+
+After a sign-off run, ``make run-excerpts`` writes the excerpts for its run record into
+``build/flow/reports``: the clock reports above, the five worst setup paths at
+ss_100C_1v60 and hold paths at ff_n40C_1v95 of each path class, timed again from
+sign-off's own inputs and held to its endpoint slacks (``flow/path_excerpts.tcl``), the
+worst IR-drop points and the DRC and LVS counts from sign-off's report, and the
+placement density picture. The record text is refused if the layout is not the one that
+sign-off checked. ``make signoff`` runs it last.
 
 How to run
 ----------
