@@ -118,10 +118,14 @@ def main():
     scan_flops = {name for name, (cell, pins) in instances.items() if "SCD" in pins}
     problems = []
 
-    # Every scan enable pin hangs on the scan enable port, through buffers only
+    # Every scan enable pin hangs on the scan enable port, through buffers only. Spare
+    # flops hold theirs low on a tie cell until an ECO takes them, and stay off the chains.
+    spares = set()
     for name in sorted(scan_flops):
-        kind, source, _, inversions = tracer.back(instances[name][1]["SCE"])
-        if kind != "port" or source != args.scan_enable or inversions % 2:
+        kind, source, pin, inversions = tracer.back(instances[name][1]["SCE"])
+        if kind == "cell" and re.search(r"__conb_", instances[source][0]) and pin == "LO" and inversions % 2 == 0:
+            spares.add(name)
+        elif kind != "port" or source != args.scan_enable or inversions % 2:
             problems.append("%s: SCE comes from %s %s" % (name, kind, source))
 
     # Each chain, from its scan output back to its scan input
@@ -156,6 +160,9 @@ def main():
             if source not in scan_flops or pin not in ("Q", "Q_N"):
                 problems.append("chain %d reaches %s.%s, which is not a scan flop output" % (chain, source, pin))
                 break
+            if source in spares:
+                problems.append("chain %d reaches spare flop %s" % (chain, source))
+                break
             if source in chained:
                 problems.append("flop %s is in chains %d and %d" % (source, chained[source], chain))
                 break
@@ -171,7 +178,7 @@ def main():
         flops.reverse()
         records.append((chain, len(flops), parity % 2, flops))
 
-    unchained = sorted(scan_flops - set(chained))
+    unchained = sorted(scan_flops - set(chained) - spares)
     for name in unchained[:10]:
         problems.append("scan flop %s is in no chain" % name)
     if len(unchained) > 10:
@@ -186,7 +193,7 @@ def main():
         first = flops[0] if flops else "-"
         last = flops[-1] if flops else "-"
         print("chain %d: %5d flops%s, %s to %s" % (chain, length, ", inverting" if parity else "", first, last))
-    print("%d scan flops, %d in chains" % (len(scan_flops), len(chained)))
+    print("%d scan flops, %d in chains, %d spares with scan enable tied low" % (len(scan_flops), len(chained), len(spares)))
     for problem in problems:
         print("error: %s" % problem)
     if problems:
