@@ -2,16 +2,16 @@ name,figure,value
 rsc,bench_cycles,52583
 rsc,bench_frame_gap_cycles,773
 rsc,bench_line_overhead_cycles,4
-rsc,cell_area_um2,467198
+rsc,cell_area_um2,458904
 rsc,core_area_um2,4.68183e+06
 rsc,die_area_um2,4.89733e+06
 rsc,excepted_endpoints,7084
 rsc,exceptions,8
-rsc,hold_slack_ns,0.104034
+rsc,hold_slack_ns,0.098682
 rsc,max_delays_ns,51.111
 rsc,period_ns,13
-rsc,power_mw,95.1729
-rsc,setup_slack_ns,2.12718
+rsc,power_mw,95.8696
+rsc,setup_slack_ns,1.72763
 rsc,synth_cells,28490
 rsc,timed_endpoints,40276
-rsc,wire_length_um,2.09263e+06
+rsc,wire_length_um,2.0851e+06
