@@ -99,7 +99,7 @@ ci: model-test function bench-sim place placed-checks flow-check equiv early
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := route-checks flow-check placed-checks bench-sim latency scan-sim xprop xprop-final clock-reports
 
-signoff: handoff
+signoff: handoff $(FLOW_BUILD)/final.png
 	status=0; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
