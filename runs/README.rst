@@ -91,6 +91,43 @@ the runs that changed the design or the flow are beside this file.
      - 5
      -
      - 28,490
+   * - Layout variant ``var_h3``: three taps, 1.3:1 (correlation record)
+     - ``b24f09a``
+     - extraction
+     - 2.140 ns placed, 2.307 ns global route, 2.291 ns extracted
+     - 0
+     -
+     - 1
+     - 0
+     - 25,532
+   * - Layout variant ``var_b``: 40% starting utilization (correlation record)
+     - ``b24f09a``
+     - extraction
+     - 0.956 ns placed (margin 1.040 missed), 1.131 ns global route, 0.867 ns extracted
+     - 0
+     -
+     - 6
+     - 0
+     - 28,490
+   * - Layout variant ``var_rows``: odd line buffers north (correlation record)
+     - ``b24f09a``
+     - extraction
+     - 1.162 ns placed, 1.497 ns global route, 1.566 ns extracted
+     - 0
+     -
+     - 2
+     - 0
+     - 28,490
+   * - Spares, decap, estimate from the kit's rules, closing sign-off (``08_closing_signoff``)
+     - ``b1682df``
+     - sign-off, SIGNOFF PASS
+     - 1.728 ns sign-off, 1.577 ns global route
+     - 0
+     - 0.099 ns sign-off
+     - 8
+     - 0
+     - 28,490, 458,904 um2
 
 ``layout.png`` is the routed layout drawn by ``flow/picture_final.tcl`` (the small copy
-that ``make route`` writes), from the run of the second whole sign-off.
+that ``make route`` writes), and ``placement_density.png`` the placement density with
+the macros (``flow/picture_density.tcl``), both from the closing sign-off run.
