@@ -250,6 +250,27 @@ layout), because the check then kept the last of two listings of an endpoint, wh
 a scan enable pin was its better path. The run
 record *Global-route estimate at its cause* gives the details.
 
+Closing layout
+--------------
+
+The closing sign-off run (commit ``b1682df``) judged the same estimate on the layout
+with spare cells and decap, which had no part in the method either. Every endpoint
+stayed inside the limit, and the total moved from -0.1% to -2.3%.
+
+.. code-block:: text
+
+   slack gap, estimate less extracted: -0.083 to +0.127 ns, mean +0.026 ns
+   outside 4% of the period: 0, not found extracted: 0
+   wire capacitance: estimate 403.7 pF on 38448 nets, extracted 413.3 pF on 38461 nets, -2.3%
+   by drawn length      under 20 um -4.4%, 20 to 100 um -2.0%, 100 to 500 um -2.0%, over 500 um -2.8%
+   by main layer        met1 -4.6%, met2 -1.2%, met3 -0.4%, met4 -2.1%
+
+The extracted total rose from 408.0 to 413.3 pF while the estimate fell from 407.7 to
+403.7 pF, and the shift is largest on short nets and on met1. Decap now fills the
+rows beside the cells' pins, and the layout has fewer nets than before (38,461 extracted
+against 39,168), but we have not traced what moves the extraction. The figures still meet the specification
+with room, and the next judgement should watch the short and met1 classes first.
+
 Limits
 ------
 

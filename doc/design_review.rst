@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and had only
 the requirements and the plan. A second reading of the plan added four cases on resets,
-configuration validity and frame sequencing. Each finding below was worked through
+configuration validity and frame sequencing. The last rows come from the first whole
+sign-off: the mutants that the bench did not catch, the register comparison's
+exception, the estimate after global routing, and the missing decap and spare cells. Each finding below was worked through
 step by step and holds for the plan as it was then. The table gives the fix and the
 test or run that covers it. Test names are runs of the top-level testbench
 (``+test=NAME``) unless another bench is named.
@@ -140,3 +142,67 @@ test or run that covers it. Test names are runs of the top-level testbench
      - The planned size is corrected after the first synthesis, without padding or
        cutting function.
      - Synthesis run record.
+   * - Mutant: the fabric reset synchronizer releases one cycle early, and no test
+       notices, because the specification gave no cycle count from the release of
+       ``rst_fab_n`` to ``s_ready``.
+     - Medium
+     - *Ilhabela-RSC interface*, section Resets, gives the flush edge by edge:
+       ``s_ready`` returns 11 or 12 ``clk_fab`` edges after a fabric reset alone.
+     - Every run checks ``s_ready`` at every ``clk_fab`` edge against the bench's
+       model of the handshake. The mutant is caught in ``config_cut``.
+   * - Mutant: ``fab_acknowledge`` is never reset, and a reset that lands inside a
+       flush goes unseen.
+     - Medium
+     - The same flush timing, with the outcome of a second reset at each step.
+     - ``reset_both`` lands the second reset at each of 7 handshake steps, at 8
+       clock phases, 126 cases. The mutant is caught there, in a narrow phase window
+       that the default seed covers.
+   * - Mutant: line buffer 4 stays selected while idle, which costs SRAM power and
+       changes no port.
+     - Low
+     - *Ilhabela-RSC specification*, section Memories: a macro is selected only in a
+       cycle that reads or writes it, with the reads and writes of each line.
+     - The SRAM model counts its own selects, and every run matches them per macro
+       and per line against the reference model. The mutant is caught in
+       ``config_cut`` (a select with ``scan_mode`` high).
+   * - Mutants: the reset values of ``cfg_grad_thr`` and
+       ``templates[17].quadrant`` are lost, and ``parser.commit_pending`` is never
+       reset.
+     - Low
+     - None. A configuration section is used only after a complete packet has
+       rewritten all of it, and a stray line commit after a pixel reset only moves
+       counters that the next frame start reloads, so no port can show them. The
+       interface says that reset values never reach the ports.
+     - Listed as survivors of the mutant check (28 of 30 and 19 of 20 caught, bars
+       26 and 14). The bench cannot reach inside the design in netlist runs.
+   * - The register comparison excepted the whole output unit and the stepper's beat
+       pipeline by wildcard.
+     - Low
+     - The exception lists the twelve registers that the comparison reports as
+       different, by name. Their netlist logic was traced and equals the RTL's (the
+       beat pipeline is a plain shift register), and the same registers are reported
+       on the synthesized netlist, so no synthesis step was found to cause it. The
+       cause is not known.
+     - Sign-off's rtl check with the narrowed list, and the equivalence check from
+       reset on the placed netlist.
+   * - The global-route estimate was corrected by per-layer factors that were fitted
+       and judged on one layout. Judged again with the worse of two paths kept for
+       each endpoint, 326 of the 500 worst endpoints lay outside 4% of the period.
+     - Medium
+     - The estimate prices taut wires along the global routes by the kit's
+       extraction rules, with no factor. The correlation check keeps the worse path.
+     - *Ilhabela-RSC correlation record*: the block and three layouts that had no
+       part in the method, 0 of 500 outside and capacitance within 0.2% on each.
+   * - The layout held plain fill only, so the rails had no decoupling capacitance
+       beyond the cells' own.
+     - Medium
+     - Decap in every free gap of three sites or more before detailed routing, with
+       its capacitance simulated from the kit's netlists.
+     - The closing sign-off run: decap report, DRC, LVS, routing and IR.
+   * - The layout had no spare cells, so a late fix would need new placement.
+     - Low
+     - 380 spare cells in 38 clusters over the logic band and round the output unit
+       and the stepper, inputs tied, gates under dont_touch, flip-flops on the clock
+       tree.
+     - The closing sign-off run: LVS, equivalence, rtl, structure and the scan chain
+       trace (spare flops off the chains).

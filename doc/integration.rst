@@ -1,14 +1,15 @@
 Ilhabela-RSC integration notes
 ==============================
 
-``rsc`` is a hard block of 2,782.30 by 1,739.04 um with six line-buffer SRAMs in two
+``rsc`` is a hard block of 2,794.26 by 1,752.64 um with six line-buffer SRAMs in two
 rows of three and all logic in the band between them. Signals use met1 to met4 only,
 and the block's met5 straps are segments of the chip grid. The stream from the strip
 DMA enters on the west edge and the halftoner interface leaves on the east edge. This
 document gives what the chip team needs to place, supply, clock, reset and test the
 block. The behaviour at the ports is in *Ilhabela-RSC interface*, and the reasons
-behind the figures are in *Ilhabela-RSC specification*. Layout figures are from the
-run of commit ``daca35c``.
+behind the figures are in *Ilhabela-RSC specification*. Layout and timing figures are
+from the closing sign-off run (*Closing sign-off* in the run records) unless another
+run is named.
 
 Views
 -----
@@ -68,39 +69,14 @@ typical view and is an estimate.
 Ports and pin sides
 -------------------
 
-Every pin is on met3. The pins stand in windows of the band between the macro rows,
-which runs from 449.18 to 1,302.50 um, with a 120 um window at its mid-height.
+Every signal pin is on met3, in the band between the macro rows. On the west edge the
+scan inputs come lowest, then the pixel clock, its reset and the status outputs, then
+the stream from the strip DMA with the fabric clock and its reset. On the east edge the
+scan outputs come lowest and the halftoner interface above them. The table below is
+generated from the final DEF by ``make pin-table``, and positions are the pins' origins
+in block coordinates.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 38 12 24 26
-
-   * - Ports
-     - Edge
-     - y (um)
-     - Clock
-   * - ``scan_in[7:0]``, ``scan_en``, ``scan_mode``
-     - west
-     - 449.18 to 815.84
-     - both
-   * - ``clk_pix``, ``rst_pix_n``, ``st_*``
-     - west
-     - 815.84 to 935.84
-     - clk_pix
-   * - ``s_data[31:0]``, ``s_valid``, ``s_last``, ``s_ready``, ``clk_fab``,
-       ``rst_fab_n``
-     - west
-     - 935.84 to 1,302.50
-     - clk_fab
-   * - ``scan_out[7:0]``
-     - east
-     - 449.18 to 815.84
-     - both
-   * - ``m_data[15:0]``, ``m_tag[3:0]``, ``m_keep[1:0]``, ``m_valid``, ``m_last``,
-       ``m_frame_last``, ``m_ready``
-     - east
-     - 815.84 to 1,302.50
-     - clk_pix
+.. include:: pins.rst
 
 Every input and every functional output has its own buffer inside the block, and each
 ``scan_out`` is driven by the gate that holds it low outside test. The budgets assume a
@@ -164,10 +140,59 @@ The two clocks are asynchronous, and the block synchronizes every crossing itsel
 The same budgets hold in both modes, so at 25 MHz the scan ports get 10 ns. They count
 from the mean clock arrival at the block's registers, which the views carry as
 reference pins, so the chip's timer sees the block's own clock insertion delay. The
-``clk_pix`` tree of the run of ``daca35c`` reached its registers 2.38 to 3.99 ns after
-the pin at the slow corner, and the chip's tree must balance against that. The
+chip's tree must balance against the insertion delays below. The
 ``st_*`` outputs are quasi-static and take the halftoner's budget only because their
 reader is not specified.
+
+Insertion delay and skew are measured by ``flow/clock_report.tcl`` at every register
+and SRAM clock pin, with the extracted parasitics of each corner, as late rising-edge
+arrivals after the clock pin. Shift mode gives the same figures. The ``clk_pix``
+registers include the 76 spare flip-flops, which take the earliest arrivals (without
+them the skew at ss_100C_1v60 is 0.276 ns).
+
+.. list-table:: Clock insertion delay and skew, closing sign-off run
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - Clock
+     - Corner
+     - Registers, min to max (mean)
+     - Registers, skew
+     - SRAM clock pins, min to max
+   * - clk_pix
+     - ss_100C_1v60
+     - 3.080 to 3.428 ns (3.297)
+     - 0.348 ns
+     - 3.152 to 3.268 ns
+   * - clk_pix
+     - tt_025C_1v80
+     - 1.709 to 1.881 ns (1.817)
+     - 0.172 ns
+     - 1.751 to 1.807 ns
+   * - clk_pix
+     - ff_n40C_1v95
+     - 1.145 to 1.252 ns (1.214)
+     - 0.106 ns
+     - 1.175 to 1.210 ns
+   * - clk_fab
+     - ss_100C_1v60
+     - 1.567 to 1.609 ns (1.598)
+     - 0.042 ns
+     - none
+   * - clk_fab
+     - tt_025C_1v80
+     - 0.879 to 0.907 ns (0.900)
+     - 0.028 ns
+     - none
+   * - clk_fab
+     - ff_n40C_1v95
+     - 0.594 to 0.615 ns (0.610)
+     - 0.021 ns
+     - none
+
+Paths through the SRAMs are timed from the macro's only view, which is typical, with
+twice the cells' derate (0.90 early, 1.10 late, against 0.95 and 1.05). Every SRAM read
+and address path is therefore an estimate, at every corner.
 
 Power
 -----
@@ -187,11 +212,12 @@ the SRAMs' stripes are reached from met5 only.
    * - Width and pitch (each net)
      - 1.6 um and 27.2 um, the chip grid's
    * - Straps
-     - 62 of ``vssd1`` and 62 of ``vccd1``, alternating every 13.6 um
+     - 63 of ``vssd1`` and 62 of ``vccd1``, alternating every 13.6 um
    * - Centres in block coordinates
-     - ``vssd1`` at 46.24 + 27.2k um, ``vccd1`` at 59.84 + 27.2k um, k = 0 to 61
+     - ``vssd1`` at 46.24 + 27.2k um (k = 0 to 62), ``vccd1`` at 59.84 + 27.2k um
+       (k = 0 to 61)
    * - Length
-     - 0 to 2,782.30 um
+     - 0 to 2,794.26 um
 
 The block is therefore placed at a y offset that puts 46.24 um on one of the chip's
 ``vssd1`` strap centres. The chip must not route signals on met5 over the block,
@@ -202,8 +228,15 @@ SRAM taken at 8 mW. The drop analysis feeds the block at its met5 straps, so the
 covers the drop from the straps to the cells. In a hierarchy the drops of the levels
 add, so the limit is divided between them: the chip's grid must bring the supply to
 the block's straps within its own share, and the block's share and the chip's together
-must not exceed the chip's limit. The static drop of the run of ``daca35c`` has not
-been measured yet.
+must not exceed the chip's limit. In the closing run the block's own drop was
+0.049% (0.883 mV) on each rail, worst at the SRAMs, which leaves nearly all of the 2% to the
+chip's grid. The chip grid's own share was not analysed here.
+
+Decap fills every free gap of three sites or more: 199,949 cells with
+7,900 pF between ``vccd1`` and ``vssd1``, from the kit's cell netlists simulated
+at 1.8 V and 1 MHz. Power at the workload run, at the typical corner, is 95.9 mW,
+of which 61.0 mW in the SRAMs. The SRAM figures rest on their typical Liberty and
+the 8 mW each that the specification assumes, so power and IR drop are estimates.
 
 SRAM port 1
 -----------
@@ -225,23 +258,89 @@ asserted and for 16 cycles of each clock after its release. Either reset may als
 asserted alone, in mid-traffic.
 
 A reset of either domain starts a flush of the input FIFO, a four-phase handshake
-between the two sides, and ``s_ready`` stays low until it is over. While the pixel
-domain is in reset ``m_valid`` is low, and ``s_ready`` falls within 4 ``clk_fab``
-cycles. What each reset clears, and what the ports do during and after it, is given in
+between the two sides, and ``s_ready`` stays low until it is over. After a fabric
+reset alone ``s_ready`` returns 11 or 12 ``clk_fab`` edges after the release, and a
+crossing in silicon can add one edge. While the pixel domain is in reset ``m_valid`` is
+low, and ``s_ready`` falls within 4 ``clk_fab`` cycles. What each reset clears, and what the ports do during and after it, is given in
 *Ilhabela-RSC interface*, section Resets. With ``scan_mode`` high the reset pins drive
 the flip-flops directly, so that the tester controls them.
 
 Scan
 ----
 
-Full scan with eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the 598
-``clk_fab`` flip-flops and chains 1 to 7 hold 933 or 934 ``clk_pix`` flip-flops each,
-so no chain crosses between the clocks. The tester drives ``scan_mode`` and
-``scan_en`` high while it shifts at 25 MHz on both clocks. ``scan_en`` opens every
-clock gate and selects the scan inputs. ``scan_mode`` deselects every SRAM, so
-shifting never writes a line, holds the SRAM read registers, bypasses the reset
-synchronizers and lets the chain ends out on ``scan_out``, which is held low while
-``scan_mode`` is low.
+Full scan with eight chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by location
+after global placement. Every chain has one clock, so no chain crosses between the
+clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0
+     - ``clk_fab``
+     - 598
+   * - 1 to 7
+     - ``clk_pix``
+     - 974 each, except chain 4 with 973
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Use
+   * - Functional
+     - 0
+     - 0
+     - Normal operation. ``scan_out`` is held low.
+   * - Scan shift
+     - 1
+     - 1
+     - The tester shifts at up to 25 MHz on both clocks. Every clock gate is open and
+       every flip-flop takes its scan input.
+   * - Capture
+     - 1
+     - 0
+     - One functional clock edge. The SRAMs stay deselected and their read
+       registers hold, so the macros never drive unknowns into the chains.
+
+With ``scan_mode`` high every SRAM is deselected, so shifting never writes a line, the
+reset synchronizers are bypassed so that the reset pins drive the flip-flops directly,
+and the chain ends reach ``scan_out``. The 76 spare flip-flops are not on the chains.
+The chains were shifted through end to end on the routed netlist (``make scan-sim``);
+no test patterns were generated.
+
+Spare cells
+-----------
+
+Spare cells for metal-only fixes are placed after global placement in 38 clusters. Each
+cluster holds two ``inv_2``, two ``nand2_2``, two ``nor2_2``, a ``mux2_2``, a
+``buf_4``, an ``sdfrtp_1`` and an ``sdfxtp_1``, with every input on the cluster's tie
+cell (data, scan data and scan enable low, reset high), 380 cells in all. The
+flip-flops are clocked by the ``clk_pix`` tree. The gates and tie cells are under
+dont_touch. Instance names are ``spare_NN_KIND``, where ``NN`` is the cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Clusters
+     - Placed round (um)
+   * - 00 to 31
+     - An even grid over the logic band: x = 192.4, 536.6, 880.9, 1,225.1, 1,569.4,
+       1,913.6, 2,257.9 and 2,602.1, at y = 561.3, 775.5, 989.8 and 1,204.0, west to
+       east and then south to north.
+   * - 32 to 34
+     - The output unit: (2,063.5, 855.2), (2,018.5, 881.2), (2,018.5, 829.2).
+   * - 35 to 37
+     - The stepper: (1,084.1, 696.7), (1,039.1, 722.6), (1,039.1, 670.7).
+
+Detailed placement moves each cell to a legal site near its cluster's point.
 
 Tie-offs
 --------
@@ -263,3 +362,15 @@ Tie-offs
      - May be left open if the firmware does not read them.
    * - ``m_ready``
      - Driven by the halftoner. Holding it low stops the output without loss.
+
+Not judged here
+---------------
+
+- The chip grid's own share of the IR drop, and dynamic drop.
+- SRAM timing and power beyond the macro's typical view, which is derated instead.
+- The timing models leave out exceptions with ``-to``, here the bounds and hold
+  exceptions between the two clocks, so they can be tighter than the block.
+- Test patterns and fault coverage. Only the chains' shift was simulated.
+- Hold after global routing is not correlated with extraction at the fast corner,
+  because the estimate there uses the slow corner's extraction rules (see the
+  *Ilhabela-RSC correlation record*).
