@@ -127,6 +127,15 @@ the runs that changed the design or the flow are beside this file.
      - 8
      - 0
      - 28,490, 458,904 um2
+   * - Release run from a clean checkout (``09_release_run``)
+     - ``de299cd``
+     - sign-off, SIGNOFF PASS with --release
+     - 1.728 ns sign-off, same as the closing run
+     - 0
+     - 0.099 ns sign-off
+     - 8
+     - 0
+     - 28,490, 458,904 um2
 
 ``layout.png`` is the routed layout drawn by ``flow/picture_final.tcl`` (the small copy
 that ``make route`` writes), and ``placement_density.png`` the placement density with
