@@ -6,7 +6,7 @@ one database per stage, all driven by make. Before either runs, a technology set
 written from the installed sky130A kit into ``build/tech``. The set-up only tightens or
 removes what the kit gives, so the kit's own decks apply unchanged, and later blocks are
 meant to reuse it with the stages. Figures below are from the run of commit
-``daca35c`` unless another run is named.
+``b1682df`` (the closing sign-off) unless another run is named.
 
 Technology set-up
 -----------------
@@ -91,7 +91,7 @@ maximum rules and the fast corner the minimum ones.
 The stage margins are written in ``flow/tech/stage_margins.tsv`` as shares of each
 period and turned into ``margins.tcl`` and ``margins.json``. They shrink as the
 estimate firms up. The table also gives the worst setup slack at the slow corner in the
-run of ``daca35c``, as ``stage_margins.txt`` reports it:
+closing sign-off run of ``b1682df``, as ``stage_margins.txt`` reports it:
 
 .. list-table::
    :header-rows: 1
@@ -103,16 +103,16 @@ run of ``daca35c``, as ``stage_margins.txt`` reports it:
      - clk_fab margin, WNS
    * - after placement
      - 8%
-     - 1.040 ns, 1.556 ns
-     - 0.889 ns, 2.736 ns
+     - 1.040 ns, 1.151 ns
+     - 0.889 ns, 3.006 ns
    * - after the clock tree
      - 5%
-     - 0.650 ns, 1.541 ns
-     - 0.556 ns, 2.437 ns
+     - 0.650 ns, 1.528 ns
+     - 0.556 ns, 1.798 ns
    * - after global routing
      - 3%
-     - 0.390 ns, 1.317 ns
-     - 0.333 ns, 2.231 ns
+     - 0.390 ns, 1.577 ns
+     - 0.333 ns, 2.177 ns
 
 Two run-time copies of the SRAM views complete the set-up. The Liberty copy drops the
 0.04 ns slew limit on the address and mask buses (three statements), which no cell of
@@ -192,8 +192,8 @@ cells, layer RC, routing layers) and saves its own database and DEF in
        final database and DEF.
 
 After the stages, the GDS is merged from the final DEF with the kit's cell and SRAM
-layouts, the routed layout is drawn, parasitics are extracted at the slow and fast
-corners (one corner per session), and the hand-off views are written. The
+layouts, the routed layout is drawn, parasitics are extracted at the slow, typical and
+fast corners (one corner per session), and the hand-off views are written. The
 *Ilhabela-RSC integration notes* list those views.
 
 Own checks
@@ -365,11 +365,12 @@ variants, not faults of the flow, and the layouts were kept as routed.
 Results
 -------
 
-Every stage margin held in the run of ``daca35c`` (see the table in Technology
-set-up), and paths without a clock kept more than 9.5 ns. The placed design held the floorplan and landing checks (0 failures). Global routing
-left 10 gcells over capacity, which detailed routing cleared with no violation, in
-1,923,573 um of wire. The worst clock slew was 0.387 ns at the slow corner in both
-modes, against the design limit of 0.75 ns.
+Every stage margin held in the closing sign-off run of ``b1682df`` (see the table in
+Technology set-up), and paths without a clock kept more than 10 ns. The placed design
+held the floorplan and landing checks (0 failures). Global routing left 8 gcells over
+capacity, which detailed routing cleared with no violation, in 2,085,103 um of wire.
+The worst clock slew was 0.324 ns at the slow corner in both modes, against the design
+limit of 0.75 ns.
 
 Using the flow for another block
 --------------------------------
