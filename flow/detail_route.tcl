@@ -21,16 +21,10 @@ foreach line [split [read $decap_table] "\n"] {
   }
 }
 close $decap_table
-set decap_masters [lsort -decreasing -command {apply {{a b} {
-  expr {[dict get $::decap_capacitance $a] < [dict get $::decap_capacitance $b] ? -1 : 1}
-}}} [dict keys $decap_capacitance]]
-if {[llength $decap_masters] == 0} {
+if {[dict size $decap_capacitance] == 0} {
   error "no decap cells in the set-up's decap table"
 }
-set decap_cells {}
-foreach master $decap_masters {
-  lappend decap_cells $master [dict get $decap_capacitance $master]
-}
+set decap_cells [lsort -stride 2 -index 1 -real -decreasing $decap_capacitance]
 analyze_power_grid -net $power_net -corner slow
 insert_decap -target_cap 1e9 -cells $decap_cells -net $power_net
 connect_supplies

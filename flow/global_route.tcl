@@ -57,16 +57,6 @@ report_clock_skew -setup -scenes slow
 # Overflow is counted against the capacity that the layer adjustments leave, so a few
 # gcells over by one track still route clean in detail. It is reported for the run
 # record, and the router's own violation count after detailed routing decides.
-set overflow 0
-if {[file exists $congestion_report]} {
-  set report [open $congestion_report]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr overflow
-    }
-  }
-  close $report
-}
-puts "Global route overflow: $overflow gcells"
+puts "Global route overflow: [count_report_markers $congestion_report] gcells"
 
 save_stage 13_grt

@@ -63,19 +63,25 @@ proc repair_design_both_modes {estimate} {
   estimate_parasitics -$estimate
 }
 
-# Detailed route, then the count of violations the router left, one marker each in its report
-proc detailed_route_counted {drc_report} {
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  set violations 0
-  if {[file exists $drc_report]} {
-    set report [open $drc_report]
+# Markers in a router report, one "violation type" line each; no report means none
+proc count_report_markers {report_file} {
+  set markers 0
+  if {[file exists $report_file]} {
+    set report [open $report_file]
     foreach line [split [read $report] "\n"] {
       if {[string match "violation type:*" [string trim $line]]} {
-        incr violations
+        incr markers
       }
     }
     close $report
   }
+  return $markers
+}
+
+# Detailed route, then the count of violations the router left
+proc detailed_route_counted {drc_report} {
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set violations [count_report_markers $drc_report]
   puts "Router violations: $violations"
   return $violations
 }
@@ -105,12 +111,12 @@ proc report_decap {capacitance_table report_file} {
       }
     }
   }
-  set report [open $report_file w]
-  puts $report "Decap cells: $cells"
+  set lines [list "Decap cells: $cells"]
   dict for {rail capacitance} $rails {
-    puts $report [format "Decap on %s: %.1f pF" $rail [expr {$capacitance / 1000.0}]]
+    lappend lines [format "Decap on %s: %.1f pF" $rail [expr {$capacitance / 1000.0}]]
   }
+  set report [open $report_file w]
+  puts $report [join $lines "\n"]
   close $report
-  puts -nonewline [exec cat $report_file]
-  puts ""
+  puts [join $lines "\n"]
 }
