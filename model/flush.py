@@ -13,13 +13,7 @@ class Side:
     the other side's request and acknowledge."""
 
     def __init__(self):
-        self.held = True
-        self.stages = [0, 0]
-        self.request = 1
-        self.flushed = 0
-        self.acknowledge = 0
-        self.seen_request = [0, 0]
-        self.seen_acknowledge = [0, 0]
+        self.reset()
 
     def reset(self):
         self.held = True
