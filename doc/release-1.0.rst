@@ -6,7 +6,11 @@ signed off: the closing ``make signoff`` run of commit ``b1682df`` ended in SIGN
 PASS with every check of our own passing in the same run, and a second run from a clean
 checkout of commit ``de299cd``, with an empty build folder, reproduced it (run records
 *Closing sign-off* and *Release run from a clean checkout*). The commits after
-``de299cd`` change documents and run records only. The figures below are those of the
+``de299cd`` change documents and run records, and two refactors that keep behaviour: a
+shared proc for the router's report counts with a simpler decap sort (the stages from
+the clock tree on were run again and gave a byte-identical final DEF and the same
+hand-off manifest), and the flush model's constructor (the model tests and the
+generated vectors are unchanged). The figures below are those of the
 closing run.
 
 Contents
