@@ -65,7 +65,8 @@
    "+test=config_cut",
    "+test=malformed",
    "+test=sizes",
-   "+test=stalls"
+   "+test=stalls",
+   "+test=unmatched"
   ]
  },
  "spec": "doc/spec.rst",

@@ -222,7 +222,7 @@ so no frame ever uses a reset value, and the reset values cannot be seen at the 
    * - ``0x000``
      - thresholds
      - Bits 7:0 ``bin_threshold``, bits 15:8 ``range_threshold``, bits 26:16
-       ``grad_threshold``.
+       ``grad_threshold``, bit 31 ``unmatched_interp``.
    * - ``0x001``
      - scale
      - Bits 12:0 ``step_x``, bits 28:16 ``step_y``. Source pixels per output pixel
@@ -320,15 +320,26 @@ the lower right.
    * - Not an edge pixel
      - 0
      - ``contone``
-   * - Edge pixel, no template hits
+   * - Edge pixel, no template hits, ``unmatched_interp`` is 0
      - 1
      - ``P(r, c)``
+   * - Edge pixel, no template hits, ``unmatched_interp`` is 1
+     - 1
+     - ``contone``
    * - Edge pixel, hit, bit q of the template's ``quadrant`` is 0
      - 2
      - ``min`` (paper level)
    * - Edge pixel, hit, bit q of the template's ``quadrant`` is 1
      - 3
      - ``max`` (ink level)
+
+Above 1x, ``P(r, c)`` repeats one source pixel over every output pixel that falls in
+it. Setting ``unmatched_interp`` lets firmware choose the interpolated value for edge
+pixels that no template hits instead. The tag stays 1 either way, and the other
+cases, the latency and the rate do not change. With the bit clear every output is
+that of release 1.0. At 1x only phase 0 is used, and when its coefficients are 128 on
+the taps of row r and column c and 0 on the others, ``contone`` equals ``P(r, c)``, so
+the setting then makes no difference.
 
 Beats carry output columns 2k (lane 0) and 2k + 1 (lane 1). On the last beat of a line
 of odd width, lane 1 holds no pixel: ``m_keep`` is ``2'b01`` and lane 1's data and

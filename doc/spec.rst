@@ -231,6 +231,25 @@ step follows in every cycle. After an ``m_ready`` stall the stepper waits for cr
 between two steps, so the count grows with the stall. It stays under 13 only at full
 rate, which is why the specification counts from the step's own read.
 
+Path choice
+-----------
+
+In cycle 9 each lane's mux picks the output value by the segmentation and the
+matcher's result. A contone pixel takes the interpolated value (tag 0), and an edge
+pixel that a template hits takes the window's paper or ink level for its quadrant
+(tag 2 or 3). An edge pixel that no template hits gets tag 1, and its value depends on
+``unmatched_interp``, bit 31 of the thresholds register at ``0x000``. With the bit
+clear it takes the centre pixel ``P(r, c)``, as in release 1.0. With the bit set it
+takes the interpolated value that the contone path made for the same output pixel.
+
+Above 1x the centre pixel is repeated over a block of output pixels, up to 4 by 4 at
+4x, and the bit lets firmware choose interpolated values on unmatched edges at these
+scales. At 1x with unity taps at phase 0 the two values are equal. Both values reach
+the mux in the same cycle, so the choice adds no stage and the latency stays at 10
+cycles on both paths. The bit belongs to the thresholds section, so a complete packet
+that covers ``0x000`` rewrites it together with the three thresholds, and a pixel
+reset clears it.
+
 Output FIFO and credits
 -----------------------
 

@@ -45,8 +45,8 @@ def frame_packets(image, out_width, out_height):
 
 # Register words
 
-def thresholds_word(bin_threshold, range_threshold, grad_threshold):
-    return bin_threshold | (range_threshold << 8) | (grad_threshold << 16)
+def thresholds_word(bin_threshold, range_threshold, grad_threshold, unmatched_interp=0):
+    return bin_threshold | (range_threshold << 8) | (grad_threshold << 16) | (int(unmatched_interp) << 31)
 
 
 def scale_word(step_x, step_y):

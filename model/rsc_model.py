@@ -43,6 +43,7 @@ class Config:
         self.bin_threshold = 0
         self.range_threshold = 0
         self.grad_threshold = 0
+        self.unmatched_interp = 0
         self.step_x = 0
         self.step_y = 0
         self.pattern = [0] * TEMPLATE_COUNT
@@ -57,6 +58,7 @@ class Config:
         other.bin_threshold = self.bin_threshold
         other.range_threshold = self.range_threshold
         other.grad_threshold = self.grad_threshold
+        other.unmatched_interp = self.unmatched_interp
         other.step_x = self.step_x
         other.step_y = self.step_y
         other.pattern = list(self.pattern)
@@ -73,6 +75,7 @@ class Config:
             self.bin_threshold = word & 0xFF
             self.range_threshold = (word >> 8) & 0xFF
             self.grad_threshold = (word >> 16) & 0x7FF
+            self.unmatched_interp = (word >> 31) & 1
         elif address == 0x001:
             self.step_x = clamp(word & 0x1FFF, 1024, 4096)
             self.step_y = clamp((word >> 16) & 0x1FFF, 1024, 4096)
@@ -177,6 +180,8 @@ def output_pixel(frame, cfg, x, y):
         return contone_value(frame, cfg, r, c, pv, ph), 0
     template = template_hit(frame, cfg, r, c)
     if template is None:
+        if cfg.unmatched_interp:
+            return contone_value(frame, cfg, r, c, pv, ph), 1
         return source_pixel(frame, r, c), 1
     q = 2 * (pv >> 3) + (ph >> 3)
     if (cfg.quadrant[template] >> q) & 1:
@@ -291,6 +296,8 @@ class _LineTables:
         if not edge:
             return self.contone(c, ph), 0
         if template is None:
+            if self.cfg.unmatched_interp:
+                return self.contone(c, ph), 1
             return self.center[self.column(c)], 1
         q = 2 * (self.pv >> 3) + (ph >> 3)
         if (self.cfg.quadrant[template] >> q) & 1:

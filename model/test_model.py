@@ -129,6 +129,48 @@ class OutputPixels(unittest.TestCase):
         self.assertEqual(model.beats[2], (77, 0b01, 0b01, True, False))
         self.assertEqual(model.beats[5], (77, 0b01, 0b01, True, True))
 
+    def test_unmatched_edge_value(self):
+        # a lone bright dot on a ramp binarizes to a window that no template takes
+        image = [[30 + 6 * x for x in range(8)] for _ in range(6)]
+        image[2][3] = 220
+        beats = []
+        for setting in (0, 1):
+            model = configured(step_x=2048, step_y=2048, thresholds=(128, 0, 0, setting))
+            model.feed(words(frame_packets(image, 16, 12)))
+            self.assertEqual(model.frames[0]["config"].unmatched_interp, setting)
+            beats.append(model.beats)
+
+        # output (5, 3) sits at r 1, c 2, both phases 8: P(1, 2) is 42, and the
+        # cubic taps over columns 1 to 4 and rows 0 to 3 give 101,808 >> 10 = 99
+        self.assertEqual(lanes(beats[0][3 * 8 + 2])[1], (42, 1))
+        self.assertEqual(lanes(beats[1][3 * 8 + 2])[1], (99, 1))
+
+        # at phase 0 on both axes the interpolated value is P(r, c) itself
+        self.assertEqual(lanes(beats[0][4 * 8 + 3])[0], (220, 1))
+        self.assertEqual(lanes(beats[1][4 * 8 + 3])[0], (220, 1))
+
+    def test_unmatched_setting_leaves_other_tags(self):
+        image = [[30 + 6 * x if x < 8 else 240 for x in range(12)] for _ in range(7)]
+        image[3][3] = 220
+        beats = []
+        for setting in (0, 1):
+            model = configured(step_x=2048, step_y=2048, thresholds=(128, 64, 192, setting))
+            model.feed(words(frame_packets(image, 24, 14)))
+            beats.append(model.beats)
+
+        tags = [0, 0, 0, 0]
+        changed = 0
+        for clear, interpolated in zip(*beats):
+            self.assertEqual(clear.tag, interpolated.tag)
+            for lane in range(2):
+                tag = (clear.tag >> (2 * lane)) & 3
+                tags[tag] += 1
+                if (clear.data >> (8 * lane)) & 0xFF != (interpolated.data >> (8 * lane)) & 0xFF:
+                    self.assertEqual(tag, 1)
+                    changed += 1
+        self.assertTrue(all(tags))
+        self.assertGreater(changed, 0)
+
     def test_fast_render_matches_literal(self):
         generator = random.Random(5)
         for h_taps in (3, 4, 5):
@@ -271,6 +313,22 @@ class Configuration(unittest.TestCase):
         self.assertEqual(model.config.vc[1], [0, 0, 0, 0])
         self.assertEqual(model.config.vc[2], [0, 123, 12, -1])
         self.assertEqual(model.config.vc[3], [-8, 118, 20, -2])
+
+    def test_thresholds_packet_rewrites_unmatched_interp(self):
+        model = configured(thresholds=(128, 64, 192, 1))
+        self.assertEqual(model.config.unmatched_interp, 1)
+        self.assertEqual(model.config.grad_threshold, 192)
+        model.feed(words(frame_packets(flat(40, 4, 1), 4, 1)))
+        model.feed(config_packet(0x000, [thresholds_word(128, 64, 192)]))
+        self.assertEqual(model.frames[0]["config"].unmatched_interp, 1)
+        self.assertEqual(model.config.unmatched_interp, 0)
+
+        # bits 30:27 are not named and leave the setting alone
+        model.feed(config_packet(0x000, [0x78000000 | thresholds_word(128, 64, 192, 1)]))
+        self.assertEqual(model.config.unmatched_interp, 1)
+        self.assertEqual(model.config.grad_threshold, 192)
+        model.pixel_reset()
+        self.assertEqual(model.config.unmatched_interp, 0)
 
     def test_partial_section_and_clamp(self):
         model = RscModel()

@@ -24,6 +24,11 @@ module rsc_tb;
   int unsigned seed = 1;
   real period_ns = 13.0;
 
+  // With +report_mismatches a differing beat of a group that has one candidate is
+  // counted and the run goes on, so that every differing group shows. The run
+  // still fails at its end.
+  bit report_mismatches = 1'b0;
+
   // Clocks and ports
   logic clk_pix = 1'b0;
   logic clk_fab = 1'b0;
@@ -585,6 +590,9 @@ module rsc_tb;
   string frame_gaps = "";
   longint previous_beat_cycle = 0;
   longint worst_overhead_by_group [0:MAX_GROUPS-1];
+  longint mismatches = 0;
+  int mismatches_by_group [0:MAX_GROUPS-1];
+  int control_mismatches_by_group [0:MAX_GROUPS-1];
 
   function automatic void expect_group(int group);
     if (group >= group_count) begin
@@ -638,6 +646,7 @@ module rsc_tb;
   function automatic void check_beat(logic [23:0] beat);
     int alive;
     int group;
+    logic [23:0] expected;
     while (1) begin
       if (slot_first.size() == 0) begin
         fail($sformatf("beat %0d is not given by the model: seen %s", beats_taken, beat_text(beat)));
@@ -673,6 +682,25 @@ module rsc_tb;
       if (slot_position == 0 && slot_optional[0]) begin
         pop_slot();
         continue;
+      end
+      group = slot_first[0];
+      if (report_mismatches && slot_count[0] == 1 && slot_position < group_length[group]) begin
+        expected = expect_memory[group_start[group] + slot_position][23:0];
+        if (mismatches_by_group[group] == 0) begin
+          $display("first mismatch at %s", place_text(group, slot_position));
+          $display("  expected %s", beat_text(expected));
+          $display("  seen     %s", beat_text(beat));
+        end
+        mismatches++;
+        mismatches_by_group[group]++;
+        if (expected[23:16] != beat[23:16]) begin
+          control_mismatches_by_group[group]++;
+        end
+        slot_position++;
+        if (slot_position == group_length[group]) begin
+          pop_slot();
+        end
+        return;
       end
       for (int c = 0; c < slot_count[0]; c++) begin
         if (slot_alive[c]) begin
@@ -1805,6 +1833,29 @@ module rsc_tb;
     check_group_status(4, "the stalled frames");
   endtask
 
+  // Frames with unmatched_interp set (groups 0, 2, 4 and 6) and clear (1, 3, 5
+  // and 7) at 1x, 2x, 4x and 1.5x, each setting written by a complete thresholds
+  // packet. A pixel reset comes before group 7. Run unmatched_clear sends the
+  // same stream with the bit clear throughout.
+  task automatic run_unmatched();
+    need_vectors(8, 8);
+    power_on();
+    for (int g = 0; g < 7; g++) begin
+      send(g);
+      expect_group(g);
+    end
+    wait_done("frames with unmatched_interp set and cleared at 1x, 2x, 4x and 1.5x");
+    check_group_status(6, "the frames with unmatched_interp set and cleared");
+
+    wait_pix(20);
+    reset_pulse(RESET_PIX, -1, 0, 0);
+    wait_pix(40);
+    send(7);
+    expect_group(7);
+    wait_done("the default configuration and a frame after a pixel reset");
+    check_group_status(7, "the frame after the pixel reset");
+  endtask
+
   // Main
 
   initial begin
@@ -1812,6 +1863,7 @@ module rsc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    report_mismatches = $test$plusargs("report_mismatches");
     drive_random = drive_random ^ (seed * 32'h9e37_79b9);
     ready_random = ready_random ^ (seed * 32'h85eb_ca6b);
     if (drive_random == 0) drive_random = 1;
@@ -1824,6 +1876,8 @@ module rsc_tb;
     end
     for (int g = 0; g < MAX_GROUPS; g++) begin
       worst_overhead_by_group[g] = -1000000;
+      mismatches_by_group[g] = 0;
+      control_mismatches_by_group[g] = 0;
     end
     $display("run %s, seed %0d, clk_pix 13.0 ns, clk_fab 11.111 ns from %0.3f ns (+period_ns=%0.3f is not used)",
              test_name, seed, fab_phase_ns, period_ns);
@@ -1846,7 +1900,18 @@ module rsc_tb;
     else if (test_name == "malformed") run_malformed();
     else if (test_name == "sizes") run_sizes();
     else if (test_name == "stalls") run_stalls();
+    else if (test_name == "unmatched" || test_name == "unmatched_clear") run_unmatched();
     else fail({"unknown run ", test_name});
+
+    if (mismatches > 0) begin
+      for (int g = 0; g < group_count; g++) begin
+        if (mismatches_by_group[g] > 0) begin
+          $display("group %0d: %0d beats differ from the model, %0d of them outside m_data",
+                   g, mismatches_by_group[g], control_mismatches_by_group[g]);
+        end
+      end
+      fail($sformatf("%0d output beats differ from the model", mismatches));
+    end
 
     if (!failed) begin
       $display("%0d beats checked, %0d words sent, %0d clk_pix cycles", beats_taken, words_taken, pix_cycle);

@@ -228,7 +228,7 @@ class Case:
             handle.writelines(select_lines)
         beats = sum(len(beats) for beats, _ in self.groups)
         words = sum(len(words) for words in self.segments)
-        print("%-12s %3d segments %6d words %3d groups %6d beats" % (
+        print("%-15s %3d segments %6d words %3d groups %6d beats" % (
             self.name, len(self.segments), words, len(self.groups), beats))
 
 
@@ -589,6 +589,92 @@ def stalls_run():
     return case
 
 
+def unmatched_run(name, interpolate):
+    """Unmatched edge pixels with unmatched_interp set and clear, at 1x, 2x, 4x and 1.5x.
+
+    Groups 0, 2, 4 and 6 are made with the bit set when interpolate is true, and
+    groups 1, 3, 5 and 7 with it clear, each by a complete thresholds packet. A
+    pixel reset comes between groups 6 and 7. With interpolate false every group
+    has the bit clear, which is what release 1.0 gives for the same stream."""
+    case = Case(name)
+    interpolated = []
+
+    def thresholds(setting):
+        return (128, 64, 192, int(interpolate and setting))
+
+    def add(words, setting):
+        case.segment(words)
+        case.group()
+        if setting:
+            interpolated.append(len(case.groups) - 1)
+
+    # At 1x only phase 0 is used, where the default taps give P(r, c) itself, so a
+    # soft kernel makes the interpolated value differ from the centre pixel.
+    soft_vertical = [32, 64, 32, 0] * 16
+    soft_horizontal = {3: [32, 64, 32], 4: [32, 64, 32, 0], 5: [0, 32, 64, 32, 0]}[H_TAPS]
+    horizontal = (soft_horizontal + [0] * (8 - H_TAPS)) * 16
+    soft = packets.words([packets.config_packet(0x080, soft_vertical), packets.config_packet(0x100, horizontal)])
+    defaults = packets.default_configuration(SCALE_2X, SCALE_2X, H_TAPS)
+
+    # 1x, set and then cleared by a thresholds packet alone
+    first = image(48, 6, 80)
+    add(configuration(SCALE_1X, SCALE_1X, thresholds(1)) + soft + frame(first, 48, 6), True)
+    clear = packets.words([packets.config_packet(0x000, [packets.thresholds_word(*thresholds(0))])])
+    add(clear + frame(first, 48, 6), False)
+
+    # 2x and 4x with the default taps
+    second = image(24, 5, 81)
+    add(packets.words([defaults[2], defaults[3], thresholds_and_scale(SCALE_2X, SCALE_2X, thresholds(1))])
+        + frame(second, 48, 10), True)
+    add(packets.words([thresholds_and_scale(SCALE_2X, SCALE_2X, thresholds(0))]) + frame(second, 48, 10), False)
+    third = image(12, 4, 82)
+    add(packets.words([thresholds_and_scale(SCALE_4X, SCALE_4X, thresholds(1))]) + frame(third, 48, 16), True)
+    add(packets.words([thresholds_and_scale(SCALE_4X, SCALE_4X, thresholds(0))]) + frame(third, 48, 16), False)
+
+    # 1.5x with an odd output width, then a pixel reset and the default configuration
+    fourth = image(30, 5, 83)
+    add(packets.words([thresholds_and_scale(SCALE_1_5X, SCALE_1_5X, thresholds(1))]) + frame(fourth, 45, 7), True)
+    case.restart_model()
+    add(configuration(SCALE_1_5X, SCALE_1_5X, thresholds(0)) + frame(fourth, 45, 7), False)
+    return case, interpolated
+
+
+def lane_pixels(beats):
+    pixels = []
+    for beat in beats:
+        for lane in range(2):
+            if beat.keep >> lane & 1:
+                pixels.append((lane, (beat.data >> (8 * lane)) & 0xFF, (beat.tag >> (2 * lane)) & 3))
+    return pixels
+
+
+def check_unmatched(interpolating, clear, interpolated):
+    """Every group with the bit set must differ from the bit-clear model on the same
+    stream, in both lanes and in tag-1 pixels alone, and every other group must not."""
+    assert interpolated == [0, 2, 4, 6], interpolated
+    assert len(interpolating.segments) == len(clear.segments) == len(interpolating.groups) == len(clear.groups)
+    for number in range(len(interpolating.groups)):
+        beats, status = interpolating.groups[number]
+        clear_beats, clear_status = clear.groups[number]
+        assert status == clear_status and len(beats) == len(clear_beats), number
+        assert [(beat.keep, beat.tag, beat.last, beat.frame_last) for beat in beats] == \
+            [(beat.keep, beat.tag, beat.last, beat.frame_last) for beat in clear_beats], number
+        changed = [0, 0]
+        unmatched = 0
+        for (lane, value, tag), (_, clear_value, _) in zip(lane_pixels(beats), lane_pixels(clear_beats)):
+            unmatched += tag == 1
+            if value != clear_value:
+                assert tag == 1, "group %d: a pixel of tag %d changed" % (number, tag)
+                changed[lane] += 1
+        if number in interpolated:
+            assert min(changed) > 0, "group %d: unmatched_interp changes lanes %s of %d unmatched pixels" % (
+                number, changed, unmatched)
+        else:
+            assert changed == [0, 0], "group %d has the bit clear but differs" % number
+        print("%-15s group %d: %4d unmatched edge pixels, %3d and %3d changed in lanes 0 and 1" % (
+            interpolating.name, number, unmatched, changed[0], changed[1]))
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     cases = [
@@ -602,6 +688,10 @@ def main():
         sizes_run(),
         stalls_run(),
     ]
+    interpolating, interpolated = unmatched_run("unmatched", True)
+    clear, _ = unmatched_run("unmatched_clear", False)
+    check_unmatched(interpolating, clear, interpolated)
+    cases += [interpolating, clear]
     for case in cases:
         case.write()
 
