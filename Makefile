@@ -7,6 +7,10 @@ PDK_ROOT ?= /opt/pdk
 
 # Sources
 RTL := rtl/rsc_pkg.sv $(filter-out rtl/rsc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Release 1.0's RTL, from which the layout base is built: the files that release 1.1
+# changed are kept as they were in rtl/release_1_0
+BASE_RTL := $(foreach file,$(RTL),$(or $(wildcard rtl/release_1_0/$(notdir $(file))),$(file)))
+
 SDC_FUNC := constraints/rsc_func.sdc
 SDC_SHIFT := constraints/rsc_shift.sdc
 SDC_ALL := constraints/rsc_common.sdc $(SDC_FUNC) $(SDC_SHIFT)
@@ -105,3 +109,32 @@ signoff: handoff $(FLOW_BUILD)/final.png
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) run-excerpts || status=1; \
 	exit $$status
+
+# Release 1.0's RTL on the unmatched_interp vectors
+# Release 1.0 ignores bit 31 of the thresholds word, so it must pass the run with the bit
+# clear throughout and fail the run with it set, in m_data alone and in exactly the
+# groups made with the bit set.
+UNMATCHED_SET_GROUPS := 0 2 4 6
+UNMATCHED_VECTORS := $(foreach run,unmatched unmatched_clear,$(foreach part,stream expect selects,tests/cases/$(run)_$(part).hex))
+
+.PHONY: bench-release-1.0
+bench-release-1.0: $(BASE_RTL) tb/rsc_tb.sv $(SRAM_MODEL) $(UNMATCHED_VECTORS)
+	@mkdir -p $(BENCH_DIR)
+	$(SIM_RUN) tb/rsc_tb.sv $(SRAM_MODEL) $(BASE_RTL) --top rsc_tb +test=unmatched_clear +period_ns=13.0 \
+		> $(BENCH_DIR)/release_1_0_unmatched_clear.log 2>&1 \
+		|| { grep -v "warning" $(BENCH_DIR)/release_1_0_unmatched_clear.log | tail -20; exit 1; }
+	$(call bench_verdict,$(BENCH_DIR)/release_1_0_unmatched_clear.log,^BENCH)
+	@log=$(BENCH_DIR)/release_1_0_unmatched.log; \
+	$(SIM_RUN) tb/rsc_tb.sv $(SRAM_MODEL) $(BASE_RTL) --top rsc_tb +test=unmatched +report_mismatches +period_ns=13.0 \
+		> $$log 2>&1; status=$$?; \
+	grep -v "warning" $$log | grep -E "^group [0-9]+:|BENCH" || true; \
+	groups=$$(sed -n -E 's/^group ([0-9]+): [0-9]+ beats differ from the model, 0 of them outside m_data$$/\1/p' $$log | xargs); \
+	others=$$(grep -E "^group [0-9]+:" $$log | grep -vc " 0 of them outside m_data$$"); \
+	if [ $$status != 0 ] && [ "$$groups" = "$(UNMATCHED_SET_GROUPS)" ] && [ "$$others" = 0 ] \
+		&& [ "$$(grep -c "BENCH FAIL" $$log)" = 1 ] && grep -q "^BENCH FAIL: [0-9]* output beats differ from the model$$" $$log \
+		&& ! grep -q "BENCH PASS" $$log; then \
+		echo "release 1.0: unmatched_clear passes, unmatched fails in m_data of groups $$groups"; \
+	else \
+		echo "release 1.0: unmatched must fail in m_data of groups $(UNMATCHED_SET_GROUPS) alone (differing groups: $${groups:-none})"; \
+		exit 1; \
+	fi

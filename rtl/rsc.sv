@@ -135,6 +135,7 @@ module rsc #(
   logic [7:0]                   cfg_bin_thr;
   logic [7:0]                   cfg_range_thr;
   logic [10:0]                  cfg_grad_thr;
+  logic                         cfg_unmatched_interp;
   logic [12:0]                  cfg_step_x;
   logic [12:0]                  cfg_step_y;
   logic [31:0][24:0]            cfg_tpl_pattern;
@@ -160,6 +161,7 @@ module rsc #(
     .cfg_bin_thr      (cfg_bin_thr),
     .cfg_range_thr    (cfg_range_thr),
     .cfg_grad_thr     (cfg_grad_thr),
+    .cfg_unmatched_interp (cfg_unmatched_interp),
     .cfg_step_x       (cfg_step_x),
     .cfg_step_y       (cfg_step_y),
     .cfg_tpl_pattern  (cfg_tpl_pattern),
@@ -192,6 +194,7 @@ module rsc #(
     .cfg_bin_thr     (cfg_bin_thr),
     .cfg_range_thr   (cfg_range_thr),
     .cfg_grad_thr    (cfg_grad_thr),
+    .cfg_unmatched_interp (cfg_unmatched_interp),
     .cfg_step_x      (cfg_step_x),
     .cfg_step_y      (cfg_step_y),
     .cfg_tpl_pattern (cfg_tpl_pattern),

@@ -28,6 +28,7 @@ module rsc_config #(
   output logic [7:0]                    cfg_bin_thr,
   output logic [7:0]                    cfg_range_thr,
   output logic [10:0]                   cfg_grad_thr,
+  output logic                          cfg_unmatched_interp,
   output logic [12:0]                   cfg_step_x,
   output logic [12:0]                   cfg_step_y,
   output logic [31:0][24:0]             cfg_tpl_pattern,
@@ -92,6 +93,7 @@ module rsc_config #(
       cfg_bin_thr <= '0;
       cfg_range_thr <= '0;
       cfg_grad_thr <= '0;
+      cfg_unmatched_interp <= 1'b0;
       cfg_step_x <= '0;
       cfg_step_y <= '0;
     end else if (config_write & hit_global) begin
@@ -102,6 +104,7 @@ module rsc_config #(
         cfg_bin_thr <= config_data[7:0];
         cfg_range_thr <= config_data[15:8];
         cfg_grad_thr <= config_data[26:16];
+        cfg_unmatched_interp <= config_data[31];
       end
     end
   end

@@ -18,6 +18,8 @@ module rsc_output (
   input  logic [1:0][7:0] level_paper,
   input  logic [1:0][7:0] level_center,
   input  logic [1:0][7:0] contone,
+  // An unmatched edge pixel takes the interpolated value when set
+  input  logic            unmatched_interp,
 
   // Halftoner
   output logic [15:0]     m_data,
@@ -56,7 +58,7 @@ module rsc_output (
         value[lane] = contone[lane];
       end else if (!hit[lane]) begin
         tag[lane] = 2'd1;
-        value[lane] = level_center[lane];
+        value[lane] = unmatched_interp ? contone[lane] : level_center[lane];
       end else if (!ink[lane]) begin
         tag[lane] = 2'd2;
         value[lane] = level_paper[lane];
