@@ -13,24 +13,33 @@ PNR := $(ROUTER)
 ROUTER_HOOKS := tools/router_hooks.tcl
 OPENROAD := openroad
 
+# Two syntheses: release 1.0's RTL for the layout base, whose masks below metal are kept,
+# and the current RTL as the reference for equivalence with the ECO layout
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/rsc.v
-SYNTH_STAMP := $(STAMPS)/$(notdir $(SYNTH_DIR)).sha256
-SYNTH_INPUTS := $(RTL) $(SDC_ALL) tools/synth.tcl $(addprefix $(TECH_DIR)/,kit.tcl rc_max.tcl margins.tcl dont_use_synthesis.txt) \
+REF_SYNTH_DIR := $(BUILD)/synth_ref
+REF_NETLIST := $(REF_SYNTH_DIR)/rsc.v
+SYNTH_COMMON := $(SDC_ALL) tools/synth.tcl $(addprefix $(TECH_DIR)/,kit.tcl rc_max.tcl margins.tcl dont_use_synthesis.txt) \
 	$(TECH_DIR)/sram/*.lib $(TECH_DIR)/sram/*.lef
 
-$(SYNTH_STAMP): $(TECH_DIR)/kit.tcl FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),H_TAPS=$(H_TAPS) $(shell $(SYNTHESIS) --version))
+# $(1) folder, $(2) sources
+define synthesis
+$(STAMPS)/$(notdir $(1)).sha256: $(TECH_DIR)/kit.tcl FORCE
+	$$(call content_stamp,$(2) $(SYNTH_COMMON),H_TAPS=$(H_TAPS) $$(shell $(SYNTHESIS) --version))
 
-$(SYNTH_NETLIST): $(SYNTH_STAMP)
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIS) tools/synth.tcl tech=$(TECH_DIR) out=$(SYNTH_DIR) sdc=$(SDC_FUNC) $(if $(H_TAPS),H_TAPS=$(H_TAPS)) \
-		$(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
-	@cat $(SYNTH_DIR)/units.txt
+$(1)/rsc.v: $(STAMPS)/$(notdir $(1)).sha256
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(SYNTHESIS) tools/synth.tcl tech=$(TECH_DIR) out=$(1) sdc=$(SDC_FUNC) $(if $(H_TAPS),H_TAPS=$(H_TAPS)) \
+		$(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(1)/synth.log
+	@cat $(1)/units.txt
+endef
 
-# Equivalence of the placed netlist with the RTL
+$(eval $(call synthesis,$(SYNTH_DIR),$(BASE_RTL)))
+$(eval $(call synthesis,$(REF_SYNTH_DIR),$(RTL)))
+
+# Equivalence of the base's placed netlist with release 1.0's RTL
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_LIBS = $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(wildcard $(TECH_DIR)/sram/*.lib)
 
@@ -41,7 +50,7 @@ $(EQUIV_DIR)/placed.v: flow/write_netlist.tcl $(BUILD)/flow/11_placed.odb
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/placed.v $(SYNTH_NETLIST)
-	$(PYTHON) tools/equiv.py --netlist $< --rtl $(RTL) --libs $(EQUIV_LIBS) \
+	$(PYTHON) tools/equiv.py --netlist $< --rtl $(BASE_RTL) --libs $(EQUIV_LIBS) \
 		--hints $(SYNTH_DIR)/stages --work $(EQUIV_DIR)/work
 
 # ---------------------------------------------------------------------------
@@ -77,13 +86,13 @@ latency: $(RTL) tb/rsc_latency_tb.sv $(SRAM_MODEL) $(LATENCY_VECTORS)
 		> $(BENCH_DIR)/latency_stalls.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/latency_stalls.log | tail -20; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/latency_stalls.log,credit|newest column|FIGURE|BENCH)
 
-# Scan shift on the routed netlist, with the chain lengths traced from it
+# Scan shift on the released layout's netlist, with the chain lengths traced from it
 SCAN_DIR := $(BUILD)/scan_sim
 SCAN_NETLIST ?= $(SCAN_DIR)/final.v
 
-$(SCAN_DIR)/final.v: flow/write_netlist.tcl $(BUILD)/flow/final.odb
+$(SCAN_DIR)/final.v: flow/write_netlist.tcl $(LAYOUT_BUILD)/final.odb
 	@mkdir -p $(SCAN_DIR)
-	STAGE=final NETLIST=$@ FLOW_BUILD=$(BUILD)/flow TECH_DIR=$(TECH_DIR) $(ROUTER) -exit flow/write_netlist.tcl \
+	STAGE=final NETLIST=$@ FLOW_BUILD=$(LAYOUT_BUILD) TECH_DIR=$(TECH_DIR) $(ROUTER) -exit flow/write_netlist.tcl \
 		> $(SCAN_DIR)/write_netlist.log 2>&1 || { tail -5 $(SCAN_DIR)/write_netlist.log; exit 1; }
 
 scan-sim: flow/scan_chains.py $(SCAN_NETLIST) tb/rsc_scan_tb.sv $(SRAM_MODEL)
@@ -94,13 +103,13 @@ scan-sim: flow/scan_chains.py $(SCAN_NETLIST) tb/rsc_scan_tb.sv $(SRAM_MODEL)
 		|| { grep -v "warning" $(BENCH_DIR)/scan_sim.log | tail -30; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/scan_sim.log,^chain|shifted|BENCH)
 
-# Four-state start of the RTL and of the synthesized netlist, and of the routed one
-xprop: $(RTL) $(SYNTH_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) tests/cases/sizes_stream.hex
+# Four-state start of the RTL and of its synthesized netlist, and of the released layout's
+xprop: $(RTL) $(REF_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) tests/cases/sizes_stream.hex
 	@mkdir -p $(BENCH_DIR)
 	$(SIM_RUN) tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_xprop_tb > $(BENCH_DIR)/xprop_rtl.log 2>&1 \
 		|| { grep -v "warning" $(BENCH_DIR)/xprop_rtl.log | tail -30; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/xprop_rtl.log,taken|BENCH)
-	$(SIM_RUN) -nospecify tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(SYNTH_NETLIST) --top rsc_xprop_tb \
+	$(SIM_RUN) -nospecify tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(REF_NETLIST) --top rsc_xprop_tb \
 		> $(BENCH_DIR)/xprop_synth.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/xprop_synth.log | tail -30; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/xprop_synth.log,taken|BENCH)
 
@@ -111,7 +120,7 @@ xprop-final: $(SCAN_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) tests/cases/sizes_
 	$(call bench_verdict,$(BENCH_DIR)/xprop_final.log,taken|BENCH)
 
 # The top-level bench's runs in the simulator, four-state, as signoff runs them in Verilator
-BENCH_RUNS := workload reset_pix reset_fab reset_both config config_cut malformed sizes stalls
+BENCH_RUNS := workload reset_pix reset_fab reset_both config config_cut malformed sizes stalls unmatched
 
 .PHONY: bench-sim
 bench-sim: $(RTL) tb/rsc_tb.sv $(SRAM_MODEL)
