@@ -63,16 +63,17 @@ tech: $(TECH_DIR)/kit.tcl
 # Synthesis, by the rules in tools/
 include tools/tools.mk
 
-synth: $(SYNTH_NETLIST)
+synth: $(SYNTH_NETLIST) $(REF_NETLIST)
 
 # Floorplan, placement and later stages
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/handoff.mk
 -include flow/reports.mk
+-include flow/eco.mk
 
 clean:
-	rm -rf $(STAMPS) $(TECH_DIR) $(SYNTH_DIR)
+	rm -rf $(STAMPS) $(TECH_DIR) $(SYNTH_DIR) $(REF_SYNTH_DIR)
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/rsc.toml
@@ -103,7 +104,7 @@ ci: model-test function bench-sim place placed-checks flow-check equiv early
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := route-checks flow-check placed-checks bench-sim latency scan-sim xprop xprop-final clock-reports
 
-signoff: handoff $(FLOW_BUILD)/final.png
+signoff: handoff $(LAYOUT_BUILD)/final.png
 	status=0; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -1,6 +1,6 @@
-# Hand-off views of the final layout, after flow/route.mk, which names HANDOFF_DIR
+# Hand-off views of the released layout, after flow/route.mk, which names HANDOFF_DIR and LAYOUT_BUILD
 
-HANDOFF_WORK := $(FLOW_BUILD)/handoff
+HANDOFF_WORK := $(LAYOUT_BUILD)/handoff
 HANDOFF_COMMON := flow/handoff.tcl $(CORNER_COMMON)
 
 # Corner, and the kit's name for it
@@ -17,21 +17,21 @@ HANDOFF_VIEWS := rsc.gds rsc.lef rsc.v rsc_pg.v \
 	$(addprefix tech/,$(TECH_VIEWS))
 
 # Parasitics, one corner a session
-$(HANDOFF_DIR)/rsc_%.spef: flow/extract.tcl $(FLOW_BUILD)/final.odb $(CORNER_COMMON)
-	@mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs
-	$(ROUTE_ENV) CORNER=$* $(PNR) -exit flow/extract.tcl > $(FLOW_BUILD)/logs/extract_$*.log 2>&1 \
-		|| { tail -20 $(FLOW_BUILD)/logs/extract_$*.log; exit 1; }
+$(HANDOFF_DIR)/rsc_%.spef: flow/extract.tcl $(LAYOUT_BUILD)/final.odb $(CORNER_COMMON)
+	@mkdir -p $(HANDOFF_DIR) $(LAYOUT_BUILD)/logs
+	$(LAYOUT_ENV) CORNER=$* $(PNR) -exit flow/extract.tcl > $(LAYOUT_BUILD)/logs/extract_$*.log 2>&1 \
+		|| { tail -20 $(LAYOUT_BUILD)/logs/extract_$*.log; exit 1; }
 
 # Abstract and netlists
-$(HANDOFF_DIR)/rsc.lef $(HANDOFF_DIR)/rsc.v $(HANDOFF_DIR)/rsc_pg.v &: $(HANDOFF_COMMON) $(FLOW_BUILD)/final.odb
-	@mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs
-	$(ROUTE_ENV) VIEW=abstract $(PNR) -exit flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_abstract.log 2>&1 \
-		|| { tail -20 $(FLOW_BUILD)/logs/handoff_abstract.log; exit 1; }
+$(HANDOFF_DIR)/rsc.lef $(HANDOFF_DIR)/rsc.v $(HANDOFF_DIR)/rsc_pg.v &: $(HANDOFF_COMMON) $(LAYOUT_BUILD)/final.odb
+	@mkdir -p $(HANDOFF_DIR) $(LAYOUT_BUILD)/logs
+	$(LAYOUT_ENV) VIEW=abstract $(PNR) -exit flow/handoff.tcl > $(LAYOUT_BUILD)/logs/handoff_abstract.log 2>&1 \
+		|| { tail -20 $(LAYOUT_BUILD)/logs/handoff_abstract.log; exit 1; }
 
 # Constraints of each mode, standalone, with the port budgets' clock arrivals resolved on this layout
 $(HANDOFF_DIR)/sdc/rsc_%.sdc: $(HANDOFF_COMMON) $(SDC_ALL) $(HANDOFF_DIR)/rsc_slow.spef
-	$(ROUTE_ENV) VIEW=constraints MODE=$* MODE_SDC=constraints/rsc_$*.sdc $(PNR) -exit flow/handoff.tcl \
-		> $(FLOW_BUILD)/logs/handoff_sdc_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/handoff_sdc_$*.log; exit 1; }
+	$(LAYOUT_ENV) VIEW=constraints MODE=$* MODE_SDC=constraints/rsc_$*.sdc $(PNR) -exit flow/handoff.tcl \
+		> $(LAYOUT_BUILD)/logs/handoff_sdc_$*.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/logs/handoff_sdc_$*.log; exit 1; }
 
 # The same without port drivers, for the timing models
 $(HANDOFF_WORK)/rsc_%_model.sdc: $(HANDOFF_DIR)/sdc/rsc_%.sdc
@@ -42,16 +42,16 @@ $(HANDOFF_WORK)/rsc_%_model.sdc: $(HANDOFF_DIR)/sdc/rsc_%.sdc
 # model would get the slow corner's clock-to-output.
 define timing_model
 $(HANDOFF_DIR)/lib/rsc_$(1)_$(3).lib: $(HANDOFF_COMMON) $(HANDOFF_DIR)/rsc_$(2).spef $(HANDOFF_WORK)/rsc_$(1)_model.sdc
-	$(ROUTE_ENV) VIEW=model CORNER=$(2) MODEL_SDC=$(HANDOFF_WORK)/rsc_$(1)_model.sdc LIBERTY=$$@ \
-		$(PNR) -exit flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$(1)_$(2).log 2>&1 \
-		|| { tail -20 $(FLOW_BUILD)/logs/handoff_$(1)_$(2).log; exit 1; }
+	$(LAYOUT_ENV) VIEW=model CORNER=$(2) MODEL_SDC=$(HANDOFF_WORK)/rsc_$(1)_model.sdc LIBERTY=$$@ \
+		$(PNR) -exit flow/handoff.tcl > $(LAYOUT_BUILD)/logs/handoff_$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(LAYOUT_BUILD)/logs/handoff_$(1)_$(2).log; exit 1; }
 endef
 
 $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call timing_model,$(mode),$(call corner_of,$(corner)),$(call kit_name_of,$(corner))))))
 
 # GDS and the technology set-up's files
-$(HANDOFF_DIR)/rsc.gds: $(FLOW_BUILD)/final.gds
+$(HANDOFF_DIR)/rsc.gds: $(LAYOUT_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -3,19 +3,19 @@
 # IR drop and DRC and LVS counts come from the sign-off run in SIGNOFF_RUN.
 
 SIGNOFF_RUN ?= $(BUILD)/signoff/rsc
-SIGNOFF_LAYOUT ?= $(FLOW_BUILD)/final.def
+SIGNOFF_LAYOUT ?= $(LAYOUT_BUILD)/final.def
 REPORT_CORNERS := slow typical fast
 SETUP_CORNER := ss_100C_1v60
 HOLD_CORNER := ff_n40C_1v95
-REPORT_LOGS = $(FLOW_REPORTS)/logs
+REPORT_LOGS = $(LAYOUT_REPORTS)/logs
 
 $(foreach corner,$(REPORT_CORNERS),$(eval REPORT_SPEF_$(corner) ?= $(HANDOFF_DIR)/rsc_$(corner).spef))
 
 # Clock insertion delay and skew at each mode and corner
 define clock_report
-$(FLOW_REPORTS)/clock_$(1)_$(2).txt: flow/clock_report.tcl $(FLOW_BUILD)/final.odb $(REPORT_SPEF_$(2)) $(CORNER_COMMON) $(SDC_ALL)
+$(LAYOUT_REPORTS)/clock_$(1)_$(2).txt: flow/clock_report.tcl $(LAYOUT_BUILD)/final.odb $(REPORT_SPEF_$(2)) $(CORNER_COMMON) $(SDC_ALL)
 	@mkdir -p $(REPORT_LOGS)
-	$(ROUTE_ENV) MODE=$(1) CORNER=$(2) MODE_SDC=constraints/rsc_$(1).sdc SPEF=$(REPORT_SPEF_$(2)) REPORT=$$@ \
+	$(LAYOUT_ENV) MODE=$(1) CORNER=$(2) MODE_SDC=constraints/rsc_$(1).sdc SPEF=$(REPORT_SPEF_$(2)) REPORT=$$@ \
 		$(PNR) -exit flow/clock_report.tcl > $(REPORT_LOGS)/clock_$(1)_$(2).log 2>&1 \
 		|| { tail -5 $(REPORT_LOGS)/clock_$(1)_$(2).log; exit 1; }
 	@grep -h "^Clock report" $(REPORT_LOGS)/clock_$(1)_$(2).log
@@ -23,14 +23,14 @@ endef
 
 $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(eval $(call clock_report,$(mode),$(corner)))))
 
-CLOCK_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(FLOW_REPORTS)/clock_$(mode)_$(corner).txt))
+CLOCK_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(LAYOUT_REPORTS)/clock_$(mode)_$(corner).txt))
 
 .PHONY: clock-reports
 clock-reports: $(CLOCK_REPORTS)
 
 # Worst setup paths at the slow corner and hold paths at the fast one, by class
 define path_excerpts
-$(FLOW_REPORTS)/paths_$(1)_$(2).txt: flow/path_excerpts.tcl $(SIGNOFF_RUN)/timing/$(1)/$(3)/sta.tcl $(SIGNOFF_RUN)/timing/$(1)/$(3)/sta.tsv
+$(LAYOUT_REPORTS)/paths_$(1)_$(2).txt: flow/path_excerpts.tcl $(SIGNOFF_RUN)/timing/$(1)/$(3)/sta.tcl $(SIGNOFF_RUN)/timing/$(1)/$(3)/sta.tsv
 	@mkdir -p $(REPORT_LOGS)
 	SIGNOFF_RUN=$(SIGNOFF_RUN) MODE=$(1) CORNER=$(3) SIDE=$(2) REPORT=$$@ \
 		$(OPENROAD) -no_init -no_splash -exit flow/path_excerpts.tcl > $(REPORT_LOGS)/paths_$(1)_$(2).log 2>&1 \
@@ -41,35 +41,35 @@ endef
 $(foreach mode,$(MODES),$(eval $(call path_excerpts,$(mode),setup,$(SETUP_CORNER))))
 $(foreach mode,$(MODES),$(eval $(call path_excerpts,$(mode),hold,$(HOLD_CORNER))))
 
-PATH_EXCERPTS := $(foreach mode,$(MODES),$(foreach side,setup hold,$(FLOW_REPORTS)/paths_$(mode)_$(side).txt))
+PATH_EXCERPTS := $(foreach mode,$(MODES),$(foreach side,setup hold,$(LAYOUT_REPORTS)/paths_$(mode)_$(side).txt))
 
 # IR drop, DRC and LVS from the run's own reports
-$(FLOW_REPORTS)/ir_worst.txt: flow/path_excerpts.py $(SIGNOFF_RUN)/report.json
-	@mkdir -p $(FLOW_REPORTS)
+$(LAYOUT_REPORTS)/ir_worst.txt: flow/path_excerpts.py $(SIGNOFF_RUN)/report.json
+	@mkdir -p $(LAYOUT_REPORTS)
 	$(PYTHON) flow/path_excerpts.py ir --run $(SIGNOFF_RUN) --out $@
 
-$(FLOW_REPORTS)/drc_lvs.txt: flow/path_excerpts.py $(SIGNOFF_RUN)/report.json
-	@mkdir -p $(FLOW_REPORTS)
+$(LAYOUT_REPORTS)/drc_lvs.txt: flow/path_excerpts.py $(SIGNOFF_RUN)/report.json
+	@mkdir -p $(LAYOUT_REPORTS)
 	$(PYTHON) flow/path_excerpts.py checks --run $(SIGNOFF_RUN) --out $@
 
-# Placement density picture
-$(FLOW_REPORTS)/placement_density.png: flow/picture_density.tcl $(FLOW_BUILD)/11_placed.odb
+# Placement density of the base, whose cells the ECO keeps in place
+$(LAYOUT_REPORTS)/placement_density.png: flow/picture_density.tcl $(FLOW_BUILD)/11_placed.odb
 	@mkdir -p $(REPORT_LOGS)
 	$(FLOW_ENV) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture_density.tcl \
 		> $(REPORT_LOGS)/picture_density.log 2>&1 || { tail -20 $(REPORT_LOGS)/picture_density.log; exit 1; }
 
 # Text for the run record
-RUN_EXCERPTS := $(CLOCK_REPORTS) $(PATH_EXCERPTS) $(FLOW_REPORTS)/ir_worst.txt $(FLOW_REPORTS)/drc_lvs.txt \
-	$(FLOW_REPORTS)/placement_density.png
+RUN_EXCERPTS := $(CLOCK_REPORTS) $(PATH_EXCERPTS) $(LAYOUT_REPORTS)/ir_worst.txt $(LAYOUT_REPORTS)/drc_lvs.txt \
+	$(LAYOUT_REPORTS)/placement_density.png
 
-$(FLOW_REPORTS)/run_excerpts.rst: flow/path_excerpts.py $(RUN_EXCERPTS)
-	$(PYTHON) flow/path_excerpts.py record --run $(SIGNOFF_RUN) --reports $(FLOW_REPORTS) \
+$(LAYOUT_REPORTS)/run_excerpts.rst: flow/path_excerpts.py $(RUN_EXCERPTS)
+	$(PYTHON) flow/path_excerpts.py record --run $(SIGNOFF_RUN) --reports $(LAYOUT_REPORTS) \
 		--modes $(MODES) --corners $(REPORT_CORNERS) --layout $(SIGNOFF_LAYOUT) --out $@
 
 .PHONY: run-excerpts
-run-excerpts: $(FLOW_REPORTS)/run_excerpts.rst
+run-excerpts: $(LAYOUT_REPORTS)/run_excerpts.rst
 
 # Pin table of the integration notes, committed as doc/pins.rst
 .PHONY: pin-table
-pin-table: flow/pin_table.py $(FLOW_BUILD)/final.def
-	$(PYTHON) flow/pin_table.py --def $(FLOW_BUILD)/final.def --out doc/pins.rst --source "final layout"
+pin-table: flow/pin_table.py $(LAYOUT_BUILD)/final.def
+	$(PYTHON) flow/pin_table.py --def $(LAYOUT_BUILD)/final.def --out doc/pins.rst --source "final layout"

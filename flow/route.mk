@@ -11,6 +11,13 @@ CORNERS := slow fast
 STAGE_TIME := /usr/bin/time -f "Runtime: %e s wall, %M kB peak"
 MODES := func shift
 
+# The released layout: release 1.1's ECO on release 1.0's routed base in FLOW_BUILD.
+# Hand-off views, clock and path reports and sign-off read it; the stage margins and the
+# correlation are the base's own.
+LAYOUT_BUILD := $(BUILD)/eco
+LAYOUT_REPORTS := $(LAYOUT_BUILD)/reports
+LAYOUT_ENV := $(ROUTE_ENV) FLOW_BUILD=$(LAYOUT_BUILD)
+
 # Stage, script, previous stage
 ROUTE_STAGES := \
 	12_cts:clock_tree:11_placed \
@@ -85,22 +92,30 @@ $(FLOW_BUILD)/final.png: flow/picture_final.tcl $(FLOW_BUILD)/final.def
 
 # Clock tree slew at each mode and corner
 define clock_slew
-$(FLOW_REPORTS)/clock_slew_$(1)_$(2).txt: flow/clock_slew.tcl $(HANDOFF_DIR)/rsc_$(2).spef $(CORNER_COMMON) $(SDC_ALL)
-	@mkdir -p $(FLOW_REPORTS)
-	$(ROUTE_ENV) MODE=$(1) CORNER=$(2) MODE_SDC=constraints/rsc_$(1).sdc $(PNR) -exit flow/clock_slew.tcl \
-		> $(FLOW_BUILD)/logs/clock_slew_$(1)_$(2).log 2>&1 || { tail -5 $(FLOW_BUILD)/logs/clock_slew_$(1)_$(2).log; exit 1; }
-	@tail -1 $(FLOW_BUILD)/logs/clock_slew_$(1)_$(2).log
+$(LAYOUT_REPORTS)/clock_slew_$(1)_$(2).txt: flow/clock_slew.tcl $(HANDOFF_DIR)/rsc_$(2).spef $(CORNER_COMMON) $(SDC_ALL)
+	@mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_BUILD)/logs
+	$(LAYOUT_ENV) MODE=$(1) CORNER=$(2) MODE_SDC=constraints/rsc_$(1).sdc $(PNR) -exit flow/clock_slew.tcl \
+		> $(LAYOUT_BUILD)/logs/clock_slew_$(1)_$(2).log 2>&1 || { tail -5 $(LAYOUT_BUILD)/logs/clock_slew_$(1)_$(2).log; exit 1; }
+	@tail -1 $(LAYOUT_BUILD)/logs/clock_slew_$(1)_$(2).log
 endef
 
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call clock_slew,$(mode),$(corner)))))
 
-CLOCK_SLEW_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW_REPORTS)/clock_slew_$(mode)_$(corner).txt))
+CLOCK_SLEW_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(LAYOUT_REPORTS)/clock_slew_$(mode)_$(corner).txt))
 
-# Stage margins and correlation
-$(FLOW_REPORTS)/stage_margins.txt: flow/stage_margins.py flow/stage_slack.tcl $(HANDOFF_DIR)/rsc_slow.spef \
+# Parasitics of the base layout, for its stage margins
+BASE_SPEF_DIR := $(FLOW_BUILD)/spef
+
+$(BASE_SPEF_DIR)/rsc_%.spef: flow/extract.tcl $(FLOW_BUILD)/final.odb $(CORNER_COMMON)
+	@mkdir -p $(BASE_SPEF_DIR) $(FLOW_BUILD)/logs
+	$(ROUTE_ENV) HANDOFF_DIR=$(BASE_SPEF_DIR) CORNER=$* $(PNR) -exit flow/extract.tcl > $(FLOW_BUILD)/logs/extract_$*.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/extract_$*.log; exit 1; }
+
+# Stage margins and correlation, of the base layout from placement to its final stage
+$(FLOW_REPORTS)/stage_margins.txt: flow/stage_margins.py flow/stage_slack.tcl $(BASE_SPEF_DIR)/rsc_slow.spef \
 		$(addprefix $(FLOW_BUILD)/,11_placed.odb 12_cts.odb 13_grt.odb final.odb) $(TECH_DIR)/margins.json
 	$(ROUTE_ENV) $(PYTHON) flow/stage_margins.py --pnr "$(PNR)" --build $(FLOW_BUILD) --tech $(TECH_DIR) \
-		--spef $(HANDOFF_DIR)/rsc_slow.spef --report $@
+		--spef $(BASE_SPEF_DIR)/rsc_slow.spef --report $@
 
 .PHONY: cts groute route gds route-checks
 cts: $(FLOW_BUILD)/12_cts.odb

@@ -2,10 +2,18 @@ include = "signoff/rsc.limits.toml"
 design = "design.json"
 patience = 3
 
+# Release 1.1: the metal-only ECO on release 1.0's routed layout, compared with the
+# synthesized release 1.1 RTL
 [files]
-synth = "build/synth/rsc.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/synth_ref/rsc.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+layers = ["via4", "met5"]
+reason = "release 1.1 is a metal-only ECO on release 1.0's routed layout. Its cells, fill, pins, outline and clock tree stay as they are, as do the grid's via4 and met5. Spare cells are rewired, and only the nets that they touch are routed again on met1 to met4 and the vias between them, with li1 landing pads under the new mcon vias on cell pins"
 
 [[mode]]
 name = "func"
