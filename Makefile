@@ -2,6 +2,8 @@
 
 BUILD := build
 STAMPS := $(BUILD)/stamps
+# The released layout: release 1.1's metal-only ECO on release 1.0's routed base
+LAYOUT_BUILD := $(BUILD)/eco
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
 
@@ -96,7 +98,7 @@ early: $(FLOW_BUILD)/11_placed.odb
 
 # Landing checks: the flow through placement with its checks, equivalence of the placed
 # netlist, and the sign-off runs above
-ci: model-test function bench-sim place placed-checks flow-check equiv early
+ci: model-test function bench-sim bench-release-1.0 place placed-checks flow-check equiv early eco
 
 # Whole sign-off from a clean checkout: the layout to GDS and hand-off views, the checks
 # of our own (stage margins and correlation, clock-tree slew, floorplan and scan

@@ -18,7 +18,7 @@ $(LAYOUT_BUILD)/final.gds: flow/gds.py $(LAYOUT_BUILD)/final.def $(TECH_DIR)/kit
 
 # Picture of the ECO layout with the nets that it routed again
 $(LAYOUT_BUILD)/final.png: flow/picture_eco.tcl $(LAYOUT_BUILD)/final.def
-	$(FLOW_ENV) BASE_BUILD=$(FLOW_BUILD) ECO_BUILD=$(LAYOUT_BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init \
+	$(FLOW_ENV) BASE_BUILD=$(FLOW_BUILD) ECO_BUILD=$(LAYOUT_BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init \
 		-exit flow/picture_eco.tcl > $(LAYOUT_BUILD)/logs/picture_eco.log 2>&1 \
 		|| { tail -20 $(LAYOUT_BUILD)/logs/picture_eco.log; exit 1; }
 

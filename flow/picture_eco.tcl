@@ -7,6 +7,8 @@ foreach lef [list $tech_lef $cell_lef $sram_lef] {
   read_lef $lef
 }
 set eco_build $::env(ECO_BUILD)
+set pictures [list [file join $eco_build final.png] [file join $eco_build eco_area.png]]
+file delete {*}$pictures
 read_def [file join $eco_build final.def]
 
 # Rerouted nets in one colour, the spare cells whose pins moved in another
@@ -49,3 +51,10 @@ save_image -area [list [expr {[$die xMin] / $microns}] [expr {[$die yMin] / $mic
 
 # The ECO's area, from the thresholds register to the output unit
 save_image -area {1150 650 2100 950} -width 1900 [file join $eco_build eco_area.png]
+
+# save_image only warns when it cannot write
+foreach picture $pictures {
+  if {![file exists $picture]} {
+    error "no picture at $picture"
+  }
+}

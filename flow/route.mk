@@ -11,10 +11,8 @@ CORNERS := slow fast
 STAGE_TIME := /usr/bin/time -f "Runtime: %e s wall, %M kB peak"
 MODES := func shift
 
-# The released layout: release 1.1's ECO on release 1.0's routed base in FLOW_BUILD.
-# Hand-off views, clock and path reports and sign-off read it; the stage margins and the
-# correlation are the base's own.
-LAYOUT_BUILD := $(BUILD)/eco
+# Hand-off views, clock and path reports and sign-off read the released layout in
+# LAYOUT_BUILD; the stage margins and the correlation are the base's own.
 LAYOUT_REPORTS := $(LAYOUT_BUILD)/reports
 LAYOUT_ENV := $(ROUTE_ENV) FLOW_BUILD=$(LAYOUT_BUILD)
 
