@@ -11,6 +11,9 @@ PNR := $(ROUTER)
 
 # Commands of the router's own that the layout scripts call through procs
 ROUTER_HOOKS := tools/router_hooks.tcl
+
+# The router's log line that names a global route's tightest area
+ROUTER_TIGHTEST_LINE := GRT-9011
 OPENROAD := openroad
 
 # Two syntheses: release 1.0's RTL for the layout base, whose masks below metal are kept,
