@@ -8,7 +8,7 @@ $(LAYOUT_BUILD)/final.odb: $(STAMPS)/eco.sha256 $(FLOW_BUILD)/final.odb
 	@mkdir -p $(LAYOUT_BUILD)/logs
 	$(ROUTE_ENV) BASE_BUILD=$(FLOW_BUILD) ECO_BUILD=$(LAYOUT_BUILD) $(STAGE_TIME) $(PNR) -exit flow/eco.tcl \
 		> $(LAYOUT_BUILD)/logs/eco.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/logs/eco.log; exit 1; }
-	@grep -h "^Runtime\|^ECO\|^Before ECO\|^After ECO\|^Router violations\|^Antenna violations" $(LAYOUT_BUILD)/logs/eco.log
+	@grep -h "^Runtime\|^ECO\|^Before ECO\|^After ECO\|^Global route overflow\|^Touched nets\|^Router violations\|^Antenna violations" $(LAYOUT_BUILD)/logs/eco.log
 
 $(LAYOUT_BUILD)/final.def: $(LAYOUT_BUILD)/final.odb ;
 

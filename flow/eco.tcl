@@ -111,28 +111,33 @@ proc signal_nets {root skip} {
 }
 
 # The net of a signal, in the given polarity, with a pin nearest to a cell
+# A net whose driver has drive strength 1 is taken only where the signal has no other,
+# because the new pin and its wire would load a weak driver. Repair split such nets
+# behind x1 buffers to meet the slew limit, and the first ECO broke it on one of them.
 proc nearest_net {root skip wanted target_name} {
   set target [find_inst $target_name]
   set best ""
-  set best_distance ""
+  set best_key ""
   dict for {name level} [signal_nets $root $skip] {
     if {$level != $wanted} {
       continue
     }
     set net [[ord::get_db_block] findNet $name]
+    set weak [string match *_1 [[[find_inst [driver_inst $net]] getMaster] getName]]
     foreach iterm [$net getITerms] {
-      set distance [inst_distance [$iterm getInst] $target]
-      if {$best_distance eq "" || $distance < $best_distance} {
+      set key [list $weak [inst_distance [$iterm getInst] $target]]
+      if {$best_key eq "" || [lindex $key 0] < [lindex $best_key 0]
+          || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
         set best $net
-        set best_distance $distance
+        set best_key $key
       }
     }
   }
   if {$best eq ""} {
     error "ECO: no net of [$root getName] in polarity $wanted"
   }
-  puts [format "ECO: %s (polarity %d of %s), %.1f um from %s" [$best getName] $wanted [$root getName] \
-    [um $best_distance] $target_name]
+  puts [format "ECO: %s (polarity %d of %s), %.1f um from %s%s" [$best getName] $wanted [$root getName] \
+    [um [lindex $best_key 1]] $target_name [expr {[lindex $best_key 0] ? ", driven at strength 1" : ""}]]
   return $best
 }
 
@@ -288,7 +293,25 @@ foreach lane {0 1} cluster $lane_clusters {
   reconnect ${cluster}_nor2_a Y $unmatched
   reconnect ${cluster}_nor2_b A [nearest_net $edge_root $moved_cells 1 ${cluster}_nor2_b]
   reconnect ${cluster}_nor2_b B $unmatched
-  reconnect ${cluster}_nor2_b Y $masked
+
+  # A NOR2's rise is slow, so a lane whose value pins lie more than 100 um from the
+  # cluster gets the cluster's buffer between the gate and the pins. Without it lane 1's
+  # pins, 150 um away, missed the slew limit.
+  set reach 0
+  foreach {pin_lane inst pin level} $value_pins {
+    if {$pin_lane == $lane} {
+      set reach [expr {max($reach, [inst_distance [find_inst $inst] [find_inst ${cluster}_nor2_b]])}]
+    }
+  }
+  if {$reach > [dbu 100.0]} {
+    set gate_output [new_net eco_lane${lane}_edge_gate]
+    reconnect ${cluster}_nor2_b Y $gate_output
+    reconnect ${cluster}_buf A $gate_output
+    reconnect ${cluster}_buf X $masked
+  } else {
+    reconnect ${cluster}_nor2_b Y $masked
+  }
+  puts [format "ECO: lane %d value pins up to %.1f um from %s" $lane [um $reach] $cluster]
   set masked_net(0) $masked
 
   foreach {pin_lane inst pin level} $value_pins {
@@ -349,8 +372,9 @@ if {$overflow > 0} {
   error "ECO: the global route of the touched nets overflows"
 }
 
-detailed_route_counted [file join $report_dir eco_route_drc.rpt]
-puts "Router violations: [count_report_markers [file join $report_dir eco_route_drc.rpt]]"
+if {[detailed_route_counted [file join $report_dir eco_route_drc.rpt]] > 0} {
+  error "ECO: the router left violations"
+}
 
 set wire_after 0
 set nets_file [open [file join $report_dir eco_nets.tsv] w]
@@ -367,9 +391,13 @@ close $nets_file
 puts [format "ECO wire: %.1f um before, %.1f um after, %.1f um added" [um $wire_before] [um $wire_after] \
   [um [expr {$wire_after - $wire_before}]]]
 
+set antenna_violations [check_antennas -report_file [file join $report_dir eco_antennas.rpt]]
+puts "Antenna violations: $antenna_violations"
+if {$antenna_violations > 0} {
+  error "ECO: antenna violations on the rerouted nets"
+}
+
 write_db [file join $eco_build final.odb]
 write_def [file join $eco_build final.def]
-
-puts "Antenna violations: [check_antennas -report_file [file join $report_dir eco_antennas.rpt]]"
 estimate_parasitics -global_routing
 timing_summary "After ECO"

@@ -51,7 +51,7 @@ $(FLOW_BUILD)/reports/placed.txt: flow/report_placed.tcl $(FLOW_BUILD)/11_placed
 	@mkdir -p $(FLOW_BUILD)/reports
 	$(FLOW_ENV) $(PNR) -exit flow/report_placed.tcl > $(FLOW_BUILD)/logs/report_placed.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/logs/report_placed.log; exit 1; }
-	grep -h "^Placed setup\|^Starting utilization\|^Design area\|^Total  \|GRT-9011" \
+	grep -h "^Placed setup\|^Starting utilization\|^Design area\|^Total  \|$(ROUTER_TIGHTEST_LINE)" \
 		$(FLOW_BUILD)/logs/06_taps.log $(FLOW_BUILD)/logs/report_placed.log > $@
 	@cat $@
 

@@ -73,3 +73,9 @@ run-excerpts: $(LAYOUT_REPORTS)/run_excerpts.rst
 .PHONY: pin-table
 pin-table: flow/pin_table.py $(LAYOUT_BUILD)/final.def
 	$(PYTHON) flow/pin_table.py --def $(LAYOUT_BUILD)/final.def --out doc/pins.rst --source "final layout"
+
+# The base's global-route hotspot, with the overflowed edges and the window's select logic
+$(LAYOUT_REPORTS)/hotspot.png: flow/picture_hotspot.tcl $(FLOW_BUILD)/13_grt.odb
+	@mkdir -p $(REPORT_LOGS)
+	$(FLOW_ENV) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -exit flow/picture_hotspot.tcl \
+		> $(REPORT_LOGS)/picture_hotspot.log 2>&1 || { tail -20 $(REPORT_LOGS)/picture_hotspot.log; exit 1; }

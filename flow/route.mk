@@ -32,7 +32,7 @@ $(FLOW_BUILD)/$(1).odb: $(STAMPS)/flow_$(1).sha256 $(FLOW_BUILD)/$(3).odb
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(ROUTE_ENV) $(STAGE_TIME) $(PNR) -exit flow/$(2).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
-	@grep -h "^Runtime\|^Clock tree:\|^After repair\|^Global route:\|^After antenna\|^Total  \|GRT-9011\|^Router violations\|^Antenna violations\|^Global route overflow\|^Before antenna ECO\|^Antenna ECO" \
+	@grep -h "^Runtime\|^Clock tree:\|^After repair\|^Global route:\|^After antenna\|^Total  \|$(ROUTER_TIGHTEST_LINE)\|^Router violations\|^Antenna violations\|^Global route overflow\|^Before antenna ECO\|^Antenna ECO" \
 		$(FLOW_BUILD)/logs/$(1).log || true
 endef
 
