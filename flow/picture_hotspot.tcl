@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
 }
 
 # Close view, met5 left out so that the cells show
-save_image -area {1250 440 1570 800} -resolution 0.25 \
+save_image -area {1250 440 1570 800} -resolution 0.4 \
   -display_option {Layers/met5 false} \
   $::env(PICTURE)
 if {![file exists $::env(PICTURE)]} {

@@ -3,11 +3,11 @@ design = "design.json"
 patience = 3
 
 # Release 1.1: the metal-only ECO on release 1.0's routed layout, compared with the
-# synthesized release 1.1 RTL
+# synthesized release 1.1 RTL. layout=build/flow times release 1.0's layout instead.
 [files]
 synth = "build/synth_ref/rsc.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [frozen]
 start = "build/flow/final.def"
@@ -111,6 +111,7 @@ load_ff = 10
 # Committed hand-off views and set-up files against the ones just built
 [vars]
 handoff = "build/handoff"
+layout = "build/eco"
 
 [[rebuilt]]
 committed = "handoff/rsc.lef"
