@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and ha
 the requirements and the plan. A second reading of the plan added four cases on resets,
 configuration validity and frame sequencing. The last rows come from the first whole
 sign-off: the mutants that the bench did not catch, the register comparison's
-exception, the estimate after global routing, and the missing decap and spare cells. Each finding below was worked through
+exception, the estimate after global routing, and the missing decap and spare cells.
+The rows after them come from release 1.1's metal-only ECO. Each finding below was worked through
 step by step and holds for the plan as it was then. The table gives the fix and the
 test or run that covers it. Test names are runs of the top-level testbench
 (``+test=NAME``) unless another bench is named.
@@ -206,3 +207,49 @@ test or run that covers it. Test names are runs of the top-level testbench
        tree.
      - The closing sign-off run: LVS, equivalence, rtl, structure and the scan chain
        trace (spare flops off the chains).
+   * - Release 1.1 must keep release 1.0's masks below metal, but the layout base is
+       built from the RTL, which release 1.1 changes.
+     - High
+     - Release 1.0's four changed RTL files are kept in ``rtl/release_1_0``, and the
+       base is synthesized and laid out from that list. The current RTL is
+       synthesized only as the equivalence reference.
+     - A build from an empty build folder gave release 1.0's GDS byte for byte
+       (SHA-256 ``21025f86...43b7``), and sign-off's frozen check on the ECO layout.
+   * - Synthesis decodes each lane's edge, hit and ink flags for the value and the tag
+       together, so masking the edge flag at its register would change the tag of an
+       unmatched pixel too.
+     - High
+     - The ECO masks the edge flag only at the pins where it reaches the value and
+       not the tag, apart from buffers and the edge-and-hit term, which the mask
+       leaves unchanged.
+     - Sign-off's equiv and rtl checks on the ECO netlist, and the ``unmatched`` run.
+   * - The first ECO missed one value-side use of lane 1's edge flag, a gate that
+       feeds value bit 5 alone.
+     - High
+     - The trace lists every non-buffer cell with the edge flag on an input whose
+       cone reaches value bits only, and the ECO moves all of them. The stage checks
+       the signal and polarity on each pin before it moves it.
+     - Sign-off's equiv check, which had reported 16 output FIFO registers of bit 13
+       as different, passes on the ECO netlist.
+   * - The first ECO took lane 1's hit flag from the net behind an x1 slew buffer that
+       repair had inserted, and the added pin and 228 um of wire broke the slew limit
+       (0.891 ns against 0.75 at ss) on 10 pins. Lane 1's masked flag, driven 193 um by
+       a NOR2, then reached 0.769 ns.
+     - Medium
+     - The ECO takes a signal from a net with a driver of strength 1 only where the
+       signal has no other net, and a gate whose loads lie over 100 um away drives
+       them through its cluster's buffer.
+     - Sign-off's electrical check in the release 1.1 run (worst slew 0.342 ns).
+   * - The long net from the new register to the lanes crosses the lone overflowed
+       gcell edge of the base's global route, at (1,442.1, 776) um on met3.
+     - Low
+     - The ECO's global route is run with the base's overflow markers dropped, and
+       the stage stops if it leaves any marker. It left none, so the net passes that
+       edge without overflow.
+     - The ECO stage's own check, seen to fail with the base's markers kept (8 edges).
+   * - The reset value of ``unmatched_interp`` cannot be seen at the ports, since a
+       frame starts only after a complete thresholds packet has rewritten it.
+     - Low
+     - None. It is the same case as the other reset values in the thresholds register.
+     - A mutant that resets the bit to 1, run by hand on the bench, survives. The
+       mutant check drew no mutant in the new logic.

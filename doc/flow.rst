@@ -196,6 +196,55 @@ layouts, the routed layout is drawn, parasitics are extracted at the slow, typic
 fast corners (one corner per session), and the hand-off views are written. The
 *Ilhabela-RSC integration notes* list those views.
 
+Metal-only ECO
+--------------
+
+Release 1.1 changes one register and the output path choice, and goes in as a
+metal-only ECO on release 1.0's routed database, so that the masks below metal stay
+those of release 1.0. The layout base is still built from release 1.0's RTL: the four
+files that release 1.1 changed are kept in ``rtl/release_1_0``, and synthesis of that
+file list gives release 1.0's netlist byte for byte. Every stage up to ``final`` then
+rebuilds release 1.0's layout, whose GDS has the SHA-256 given in *Ilhabela-RSC release
+1.0*. The current RTL is synthesized too, into ``build/synth_ref``, as the reference
+for equivalence only.
+
+No tool makes the logic patch, so we wrote it by hand in ``flow/eco.tcl``, from the
+resynthesized netlist and a trace of the base's netlist. The stage reads
+``build/flow/final.odb`` and writes ``build/eco/final.odb`` and ``final.def``.
+
+#. The base's global-route overflow markers are read for the report and dropped, so
+   that any marker left after the ECO's own global route is its own.
+#. An incremental global route session is opened.
+#. Spare cells are reconnected, pin by pin. Each pin comes off its tie net and goes to
+   an existing net or to a new ``eco_*`` net. A signal that lies behind buffers and
+   inverters is taken from the net of the right polarity that has a pin nearest to the
+   spare cell, leaving out nets with an x1 driver where another net carries the signal.
+   A gate whose new loads lie over 100 um away drives them through the cluster's
+   buffer. Each pin that the change moves is first checked to carry the signal and
+   polarity that the script expects, so a base that differs stops the stage.
+#. The new flip-flop joins the scan chain link between two flip-flops on the ungated
+   pixel clock that adds the least wire, by its scan data and scan enable.
+#. Every net that gained or lost a pin loses its wires. The incremental global route
+   routes those nets alone, the stage stops on any overflow, and detailed routing
+   continues from the remaining wires.
+#. The stage stops on any router or antenna violation, and ends with a timing summary
+   on the global-route estimate.
+
+``reports/eco_changes.tsv`` lists every moved pin with its old and new net, and
+``reports/eco_nets.tsv`` every rerouted net with its wire length. ``make eco`` runs
+the stage, merges the GDS and draws the layout with the ECO's nets highlighted.
+``make eco-paths`` times release 1.0's layout in a sign-off run of its own and lists
+the worst setup and hold path through each rerouted net in both layouts. From
+then on the hand-off views, the clock and path reports, the scan and four-state
+benches and sign-off read the ECO layout. The stage margins and the correlation stay
+the base's own, since the ECO changes nothing that they measure.
+
+A later ECO on this block starts from ``build/eco/final.odb`` in the same way, with the
+spare cells that the integration notes list as left. The rules that held here are to
+keep each logic change on the side of the cone that needs it (here the value and not
+the tag), to trace every use of a signal through buffers before moving pins, and to
+let sign-off's frozen, equiv and rtl checks judge the result.
+
 Own checks
 ----------
 

@@ -7,9 +7,15 @@ and the block's met5 straps are segments of the chip grid. The stream from the s
 DMA enters on the west edge and the halftoner interface leaves on the east edge. This
 document gives what the chip team needs to place, supply, clock, reset and test the
 block. The behaviour at the ports is in *Ilhabela-RSC interface*, and the reasons
-behind the figures are in *Ilhabela-RSC specification*. Layout and timing figures are
-from the closing sign-off run (*Closing sign-off* in the run records) unless another
-run is named.
+behind the figures are in *Ilhabela-RSC specification*.
+
+These notes describe release 1.1, a metal-only ECO on release 1.0's layout. It adds
+``unmatched_interp``, bit 31 of the thresholds word at ``0x000`` (*Ilhabela-RSC
+interface*, sections Configuration registers and Output choice). The outline, pins,
+cells, clock tree and every layer below met1 are those of release 1.0, so placement,
+floorplan and supply figures carry over unchanged. Timing and routing figures are from
+release 1.1's sign-off run (*Release 1.1 ECO* in the run records) unless another run
+is named.
 
 Views
 -----
@@ -284,7 +290,7 @@ clocks.
      - 598
    * - 1 to 7
      - ``clk_pix``
-     - 974 each, except chain 4 with 973
+     - 974 each
 
 .. list-table::
    :header-rows: 1
@@ -311,9 +317,13 @@ clocks.
 
 With ``scan_mode`` high every SRAM is deselected, so shifting never writes a line, the
 reset synchronizers are bypassed so that the reset pins drive the flip-flops directly,
-and the chain ends reach ``scan_out``. The 76 spare flip-flops are not on the chains.
-The chains were shifted through end to end on the routed netlist (``make scan-sim``);
-no test patterns were generated.
+and the chain ends reach ``scan_out``. Release 1.1's ``unmatched_interp`` register is
+the spare flip-flop ``spare_11_flop_reset``, which the ECO wired into chain 4 between
+``core.lanes[1].segment.gradient_x_third[8]`` and
+``core.lanes[1].segment.gradient_x_size[2]``. That chain grew from 973 to 974
+flip-flops, and the other 75 spare flip-flops are not on the chains. The chains were
+shifted through end to end on the routed netlist (``make scan-sim``); no test patterns
+were generated.
 
 Spare cells
 -----------
@@ -341,6 +351,64 @@ dont_touch. Instance names are ``spare_NN_KIND``, where ``NN`` is the cluster.
      - The stepper: (1,084.1, 696.7), (1,039.1, 722.6), (1,039.1, 670.7).
 
 Detailed placement moves each cell to a legal site near its cluster's point.
+
+Release 1.1's ECO used ten spare cells, and 370 are left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Cells
+     - Use in release 1.1
+   * - ``spare_11_flop_reset``, ``spare_11_mux2``, ``spare_11_buf``
+     - The ``unmatched_interp`` register on the pixel reset, its load mux on the
+       thresholds write, and a buffer that drives it to the lanes.
+   * - ``spare_13_inv_a``
+     - The complement of ``unmatched_interp`` for both lanes.
+   * - ``spare_13_nor2_a``, ``spare_13_nor2_b``, ``spare_13_inv_b``
+     - Lane 0's edge flag masked for unmatched pixels, in both polarities.
+   * - ``spare_34_nor2_a``, ``spare_34_nor2_b``, ``spare_34_buf``
+     - Lane 1's masked edge flag, buffered to its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind
+     - Placed
+     - Used
+     - Left
+   * - ``inv_2``
+     - 76
+     - 2
+     - 74
+   * - ``nand2_2``
+     - 76
+     - 0
+     - 76
+   * - ``nor2_2``
+     - 76
+     - 4
+     - 72
+   * - ``mux2_2``
+     - 38
+     - 1
+     - 37
+   * - ``buf_4``
+     - 38
+     - 2
+     - 36
+   * - ``sdfrtp_1``
+     - 38
+     - 1
+     - 37
+   * - ``sdfxtp_1``
+     - 38
+     - 0
+     - 38
+
+Clusters 12 in the band, 32 and 33 at the output unit and 35 to 37 at the stepper are
+still whole.
 
 Tie-offs
 --------

@@ -136,6 +136,24 @@ the runs that changed the design or the flow are beside this file.
      - 8
      - 0
      - 28,490, 458,904 um2
+   * - Release 1.1 ECO, first whole sign-off (``10_release_1_1_eco``)
+     - ``b855432``
+     - sign-off, SIGNOFF FAIL, electrical (slew on an ECO net)
+     - 1.728 ns sign-off
+     - 0
+     - 0.099 ns sign-off
+     - 0 (ECO nets)
+     - 0
+     - 28,606 reference, no cell added
+   * - Release 1.1 ECO, sign-off (``10_release_1_1_eco``)
+     - ``5e15f38``
+     - sign-off, SIGNOFF PASS
+     - 1.728 ns sign-off
+     - 0
+     - 0.099 ns sign-off
+     - 0 (ECO nets)
+     - 0
+     - 28,606 reference, no cell added, 458,904 um2
 
 ``layout.png`` is the routed layout drawn by ``flow/picture_final.tcl`` (the small copy
 that ``make route`` writes), and ``placement_density.png`` the placement density with
