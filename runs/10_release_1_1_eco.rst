@@ -22,6 +22,27 @@ release 1.0's layout. The excerpts are in ``runs/10_release_1_1_eco/``.
    PASS  drc          3 of 3 items passed, 1432 s
    SIGNOFF PASS rsc: 31 passed; not applicable: levels, faults, record
 
+Tests before the netlist
+------------------------
+
+The specification, the interface, the reference model and the vectors took the bit
+first. The bench's ``unmatched`` run sets it in groups at 1x, 2x, 4x and 1.5x, with edge
+pixels that no template hits, and clears it in the groups between. The generator fails
+unless every set group differs from the bit-clear model in tag-1 pixels alone (28, 52,
+165 and 39 pixels). ``make bench-release-1.0`` runs the same vectors on release 1.0's
+RTL. The bit-clear run passed there, and the ``unmatched`` run failed as it must:
+
+.. code-block:: text
+
+   group 0: 22 beats differ from the model, 0 of them outside m_data
+   group 2: 41 beats differ from the model, 0 of them outside m_data
+   group 4: 88 beats differ from the model, 0 of them outside m_data
+   group 6: 30 beats differ from the model, 0 of them outside m_data
+   BENCH FAIL: 181 output beats differ from the model
+
+On the release 1.1 RTL every run passed, and the mutant check caught 28 of 30 and 19 of
+20 in control (bars 26 and 14). It drew no mutant in the new logic.
+
 The start
 ---------
 
