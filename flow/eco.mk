@@ -1,6 +1,6 @@
 # Release 1.1: the metal-only ECO on release 1.0's routed layout, after flow/route.mk
 
-$(STAMPS)/eco.sha256: FORCE $(TECH_DIR)/kit.tcl
+$(STAMPS)/eco.sha256: FORCE $(TECH_DIR)/kit.tcl $(TECH_DIR)/decap.tsv
 	$(call content_stamp,flow/eco.tcl $(ROUTE_COMMON),)
 
 # The stage stops on any router or antenna violation and on overflow of the touched nets
