@@ -28,14 +28,20 @@ LENGTH_CLASSES = ((0.0, 20.0), (20.0, 100.0), (100.0, 500.0), (500.0, math.inf))
 SPEF_UNITS = {"FF": 1e-15, "PF": 1e-12, "NF": 1e-9, "UF": 1e-6}
 
 
-def measure(pnr, script, stage, parasitics, out):
-    environment = dict(os.environ, STAGE=stage, PARASITICS=parasitics, SLACK_OUT=str(out))
+def measure(pnr, script, stage, parasitics, out, spef):
+    environment = dict(os.environ, STAGE=stage, PARASITICS=parasitics, SLACK_OUT=str(out),
+                       EXTRACTED_SPEF=spef)
     log = out.with_suffix(".log")
     with log.open("w") as handle:
         result = subprocess.run(shlex.split(pnr) + ["-exit", str(script)], env=environment,
                                 stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         raise RuntimeError(f"the {stage} session failed, see {log}")
+    # Parasitics of another layout name pins that this one lacks
+    mismatches = [line for line in log.read_text().splitlines() if re.search(r"has no (pin|node) ", line)]
+    if mismatches:
+        raise RuntimeError(f"the {stage} session read parasitics that do not match the layout "
+                           f"({len(mismatches)} lines such as: {mismatches[0]}), see {log}")
 
 
 def read_slacks(path):
@@ -179,7 +185,7 @@ def main():
     for label, stage, parasitics, *_ in STAGES + (EXTRACTED,):
         out = work / stage
         if not args.measured:
-            measure(args.pnr, script, stage, parasitics, out)
+            measure(args.pnr, script, stage, parasitics, out, args.spef)
         measured[stage] = read_slacks(out.with_suffix(".tsv"))
 
     # Stage margins, clock by clock

@@ -10,7 +10,7 @@ set out $::env(SLACK_OUT)
 # stages do. Extracted wires need only the slow corner.
 if {$parasitics eq "extracted"} {
   open_corner $stage slow
-  read_spef [corner_spef slow]
+  read_spef $::env(EXTRACTED_SPEF)
   report_wire_length -net [get_nets *] -detailed_route -verbose -file $out.lengths
   set scene_option {}
 } else {
