@@ -4,7 +4,7 @@ Ilhabela-RSC release 1.1
 Release 1.1 of ``rsc`` adds one configuration bit, ``unmatched_interp``, and goes in as
 a metal-only ECO on release 1.0's routed layout, so that release 1.0's masks below
 metal stay as they are. It is signed off: ``make signoff SIGNOFF_FLAGS=--record`` of
-commit ``5e15f38`` ended in SIGNOFF PASS with every check of our own passing in the
+commit ``85cd5c3`` ended in SIGNOFF PASS with every check of our own passing in the
 same run (run record *Release 1.1 ECO*). The figures below are those of that run.
 
 What changed

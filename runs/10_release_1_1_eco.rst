@@ -3,23 +3,27 @@ Release 1.1 ECO
 
 Release 1.1 adds ``unmatched_interp``, bit 31 of the thresholds word, as a metal-only
 ECO on release 1.0's routed database. ``make signoff SIGNOFF_FLAGS=--record`` of commit
-``5e15f38`` ended in SIGNOFF PASS, and every check of our own passed in the same run:
+``85cd5c3`` ended in SIGNOFF PASS, and every check of our own passed in the same run:
 clock-tree slew, the floorplan and scan targets, the placed-design checks, the bench in
-the simulator, latency, scan shift, the four-state starts and the clock reports. The
+the simulator, latency, scan shift, the four-state starts and the clock reports. In
+this kept build folder make found the stage-margin, placed-design, clock-slew and
+clock reports up to date, made from the same scripts and layouts shortly before, and
+the release run from a clean checkout ran every one of them afresh. The
 stage margins and the correlation figures in that run are release 1.0's, measured on
-its unchanged base, since the ECO changes nothing that they measure. The record it
-wrote is ``runs/signoff.csv``. The tables of paths through the rerouted nets were made
-by ``make eco-paths`` after the run, from its timing and from a sign-off timing run of
-release 1.0's layout. The excerpts are in ``runs/10_release_1_1_eco/``.
+its unchanged base with its own parasitics, since the ECO changes nothing that they
+measure. That report equals release 1.0's closing run line for line. The record it
+wrote is ``runs/signoff.csv``. The same run's excerpt step made the tables of paths
+through the rerouted nets (``make eco-paths``), from its timing and from a sign-off
+timing run of release 1.0's layout. The excerpts are in ``runs/10_release_1_1_eco/``.
 
 .. code-block:: text
 
-   PASS  frozen       9 of 9 items passed, 229 s
-   PASS  equiv        6 of 6 items passed, 103 s
-   PASS  rtl          7 of 7 items passed, 465 s
-   PASS  electrical   19 of 19 items passed, 132 s
-   PASS  lvs          10 of 10 items passed, 737 s
-   PASS  drc          3 of 3 items passed, 1432 s
+   PASS  frozen       9 of 9 items passed, 232 s
+   PASS  equiv        6 of 6 items passed, 107 s
+   PASS  rtl          7 of 7 items passed, 490 s
+   PASS  electrical   19 of 19 items passed, 113 s
+   PASS  lvs          10 of 10 items passed, 775 s
+   PASS  drc          3 of 3 items passed, 1487 s
    SIGNOFF PASS rsc: 31 passed; not applicable: levels, faults, record
 
 Tests before the netlist
@@ -214,6 +218,12 @@ What failed on the way
   the flag came from the inv_4 net instead, and the masked flag, driven 193 um by a
   NOR2, then reached 0.769 ns. The cluster's buffer now drives it, and the worst slew
   in the design is 0.342 ns at an SRAM address pin. DRC and LVS passed in that run too.
+- The next whole sign-off (commit ``5e15f38``) passed, but its stage-margin check had
+  timed release 1.0's final stage with the ECO's parasitics, which name pins that the
+  base lacks on the 25 rerouted nets (50 warnings in its log). The check passed, and
+  its most optimistic correlation gap read +0.129 ns where the base's own parasitics
+  give +0.127 ns. The check now takes the base's SPEF and stops on any such mismatch,
+  which it did when given the ECO's SPEF. The run of ``85cd5c3`` is the record.
 
 Not checked
 -----------

@@ -145,8 +145,17 @@ the runs that changed the design or the flow are beside this file.
      - 0 (ECO nets)
      - 0
      - 28,606 reference, no cell added
-   * - Release 1.1 ECO, sign-off (``10_release_1_1_eco``)
+   * - Release 1.1 ECO, second whole sign-off (``10_release_1_1_eco``)
      - ``5e15f38``
+     - sign-off, SIGNOFF PASS; the stage-margin check read the ECO's parasitics
+     - 1.728 ns sign-off
+     - 0
+     - 0.099 ns sign-off
+     - 0 (ECO nets)
+     - 0
+     - 28,606 reference, no cell added, 458,904 um2
+   * - Release 1.1 ECO, recorded sign-off (``10_release_1_1_eco``)
+     - ``85cd5c3``
      - sign-off, SIGNOFF PASS
      - 1.728 ns sign-off
      - 0
