@@ -5,7 +5,11 @@ Release 1.1 of ``rsc`` adds one configuration bit, ``unmatched_interp``, and goe
 a metal-only ECO on release 1.0's routed layout, so that release 1.0's masks below
 metal stay as they are. It is signed off: ``make signoff SIGNOFF_FLAGS=--record`` of
 commit ``85cd5c3`` ended in SIGNOFF PASS with every check of our own passing in the
-same run (run record *Release 1.1 ECO*). The figures below are those of that run.
+same run (run record *Release 1.1 ECO*). A second run from a clean checkout of commit
+``9ea8c7e``, with an empty build folder and ``--release``, reproduced it: SIGNOFF PASS,
+the record's 18 figures, and the same DEF, GDS and hand-off manifest byte for byte (run
+record *Release 1.1 run from a clean checkout*). The figures below are those of the
+recorded run.
 
 What changed
 ------------

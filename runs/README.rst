@@ -164,6 +164,16 @@ the runs that changed the design or the flow are beside this file.
      - 0
      - 28,606 reference, no cell added, 458,904 um2
 
+   * - Release 1.1 run from a clean checkout (``11_release_1_1_run``)
+     - ``9ea8c7e``
+     - sign-off, SIGNOFF PASS with --release
+     - 1.728 ns sign-off, same as the recorded run
+     - 0
+     - 0.099 ns sign-off
+     - 0 (ECO nets)
+     - 0
+     - 28,606 reference, no cell added, 458,904 um2
+
 ``layout.png`` is the routed layout drawn by ``flow/picture_final.tcl`` (the small copy
 that ``make route`` writes), and ``placement_density.png`` the placement density with
 the macros (``flow/picture_density.tcl``), both from the closing sign-off run.
