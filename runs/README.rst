@@ -163,7 +163,6 @@ the runs that changed the design or the flow are beside this file.
      - 0 (ECO nets)
      - 0
      - 28,606 reference, no cell added, 458,904 um2
-
    * - Release 1.1 run from a clean checkout (``11_release_1_1_run``)
      - ``9ea8c7e``
      - sign-off, SIGNOFF PASS with --release
