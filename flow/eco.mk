@@ -6,19 +6,15 @@ $(STAMPS)/eco.sha256: FORCE $(TECH_DIR)/kit.tcl $(TECH_DIR)/decap.tsv
 # The stage stops on any router or antenna violation and on overflow of the touched nets
 $(LAYOUT_BUILD)/final.odb: $(STAMPS)/eco.sha256 $(FLOW_BUILD)/final.odb
 	@mkdir -p $(LAYOUT_BUILD)/logs
-	$(ROUTE_ENV) BASE_BUILD=$(FLOW_BUILD) ECO_BUILD=$(LAYOUT_BUILD) $(STAGE_TIME) $(PNR) -exit flow/eco.tcl \
+	$(ROUTE_ENV) ECO_BUILD=$(LAYOUT_BUILD) $(STAGE_TIME) $(PNR) -exit flow/eco.tcl \
 		> $(LAYOUT_BUILD)/logs/eco.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/logs/eco.log; exit 1; }
 	@grep -h "^Runtime\|^ECO\|^Before ECO\|^After ECO\|^Global route overflow\|^Touched nets\|^Router violations\|^Antenna violations" $(LAYOUT_BUILD)/logs/eco.log
 
 $(LAYOUT_BUILD)/final.def: $(LAYOUT_BUILD)/final.odb ;
 
-$(LAYOUT_BUILD)/final.gds: flow/gds.py $(LAYOUT_BUILD)/final.def $(TECH_DIR)/kit.tcl
-	$(KLAYOUT_PYTHON) flow/gds.py --def $(LAYOUT_BUILD)/final.def --tech $(TECH_DIR) \
-		--map $(KIT)/libs.tech/klayout/tech/$(notdir $(KIT)).map --out $@
-
 # Picture of the ECO layout with the nets that it routed again
 $(LAYOUT_BUILD)/final.png: flow/picture_eco.tcl $(LAYOUT_BUILD)/final.def
-	$(FLOW_ENV) BASE_BUILD=$(FLOW_BUILD) ECO_BUILD=$(LAYOUT_BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init \
+	$(FLOW_ENV) ECO_BUILD=$(LAYOUT_BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init \
 		-exit flow/picture_eco.tcl > $(LAYOUT_BUILD)/logs/picture_eco.log 2>&1 \
 		|| { tail -20 $(LAYOUT_BUILD)/logs/picture_eco.log; exit 1; }
 

@@ -5,14 +5,12 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] slack.tcl]
 
-set base_build $::env(BASE_BUILD)
 set eco_build $::env(ECO_BUILD)
 file mkdir [file join $eco_build reports]
 set report_dir [file join $eco_build reports]
 
-read_timing_views
-read_db [file join $base_build final.odb]
-apply_tech_setup
+# FLOW_BUILD is release 1.0's layout, the start
+open_stage final
 apply_global_route_rc
 set ::clock_tree_built 1
 read_constraints

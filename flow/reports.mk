@@ -87,7 +87,7 @@ ECO_PATH_CASES := func:ss_100C_1v60:setup func:ff_n40C_1v95:hold shift:ss_100C_1
 ECO_PATH_DIR := $(LAYOUT_REPORTS)/eco_paths
 
 $(RELEASE_1_0_RUN)/report.json: $(FLOW_BUILD)/final.def $(SDC_ALL)
-	signoff run signoff/rsc.toml -D layout=$(FLOW_BUILD) --only slack -j 8 --out $(RELEASE_1_0_RUN)
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_BUILD) --only slack -j $(SIGNOFF_JOBS) --out $(RELEASE_1_0_RUN)
 
 # $(1) release name, $(2) sign-off run, $(3) mode, $(4) corner, $(5) side
 define eco_path_table
