@@ -173,6 +173,8 @@ the runs that changed the design or the flow are beside this file.
      - 0
      - 28,606 reference, no cell added, 458,904 um2
 
-``layout.png`` is the routed layout drawn by ``flow/picture_final.tcl`` (the small copy
-that ``make route`` writes), and ``placement_density.png`` the placement density with
-the macros (``flow/picture_density.tcl``), both from the closing sign-off run.
+``layout.png`` is release 1.1's routed layout, drawn by ``flow/picture_final.tcl`` (its
+small copy) from the ECO's final DEF of the recorded run of ``85cd5c3``.
+``placement_density.png`` is the placement density with the macros
+(``flow/picture_density.tcl``) from release 1.0's closing sign-off run, and the ECO
+keeps that placement.
