@@ -51,3 +51,12 @@ release 1.0 notes.
 
 CI (``.ci/run``) passed on a fresh clone of the same commit with an empty ``HOME`` in
 5.7 minutes, the ECO stage and release 1.0's RTL on the new vectors included.
+
+Commit ``a057e59`` then simplified the flow without changing what it builds: the ECO
+stage opens its start with the stages' own ``open_stage``, one GDS rule serves both
+layouts, and release 1.0's timing run takes the sign-off settings from the Makefile.
+The ECO stage, GDS and hand-off views were built again. The ECO's DEF and GDS, the
+hand-off manifest and release 1.0's GDS came out byte for byte as before. Sign-off's
+frozen and equiv checks passed, the scan, four-state and release 1.0 bench targets gave
+the same results, and CI passed on a fresh clone in 6.1 minutes. The whole sign-off was
+not run again.
