@@ -26,7 +26,7 @@
   {
    "port": "clk_pix",
    "period_ns": 13.0,
-   "target_ns": 13.0
+   "target_ns": 11.0
   },
   {
    "port": "clk_fab",

@@ -1,5 +1,5 @@
-# rsc functional mode: 77 MHz pixel clock, 90 MHz fabric clock
-set pixel_period 13.0
+# rsc functional mode: 90.9 MHz pixel clock, 90 MHz fabric clock
+set pixel_period 11.0
 set fabric_period 11.111
 
 # The integrator ties both test inputs low in functional use.

@@ -1,4 +1,4 @@
-# Ilhabela-RSC resolution converter: the specification's limits
+# Ilhabela-RSC resolution converter: the specification's limits, 11.0 ns grade
 kind = "block"
 kit = "sky130hd"
 cells = 76000                    # ceiling: twice the planned 38,000 cells
@@ -22,12 +22,13 @@ role = "typical"
 name = "ff_n40C_1v95"
 role = "fast"
 
-# clocks in functional mode
+# clocks in functional mode; the pixel clock at 11.0 ns (90.9 MHz) serves the
+# 65 pages-per-minute engine and every slower one
 [[timing.clock]]
 name = "clk_pix"
 modes = ["func"]
-period_ns = 13.0
-uncertainty_ns = [0.05, 0.39]
+period_ns = 11.0
+uncertainty_ns = [0.05, 0.33]
 [[timing.clock]]
 name = "clk_fab"
 modes = ["func"]
