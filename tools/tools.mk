@@ -16,12 +16,8 @@ ROUTER_HOOKS := tools/router_hooks.tcl
 ROUTER_TIGHTEST_LINE := GRT-9011
 OPENROAD := openroad
 
-# Two syntheses: release 1.0's RTL for the layout base, whose masks below metal are kept,
-# and the current RTL as the reference for equivalence with the ECO layout
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/rsc.v
-REF_SYNTH_DIR := $(BUILD)/synth_ref
-REF_NETLIST := $(REF_SYNTH_DIR)/rsc.v
 SYNTH_COMMON := $(SDC_ALL) tools/synth.tcl $(addprefix $(TECH_DIR)/,kit.tcl rc_max.tcl margins.tcl dont_use_synthesis.txt) \
 	$(TECH_DIR)/sram/*.lib $(TECH_DIR)/sram/*.lef
 
@@ -39,10 +35,9 @@ $(1)/rsc.v: $(STAMPS)/$(notdir $(1)).sha256
 	@cat $(1)/units.txt
 endef
 
-$(eval $(call synthesis,$(SYNTH_DIR),$(BASE_RTL)))
-$(eval $(call synthesis,$(REF_SYNTH_DIR),$(RTL)))
+$(eval $(call synthesis,$(SYNTH_DIR),$(RTL)))
 
-# Equivalence of the base's placed netlist with release 1.0's RTL
+# Equivalence of the placed netlist with the RTL
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_LIBS = $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(wildcard $(TECH_DIR)/sram/*.lib)
 
@@ -53,7 +48,7 @@ $(EQUIV_DIR)/placed.v: flow/write_netlist.tcl $(BUILD)/flow/11_placed.odb
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/placed.v $(SYNTH_NETLIST)
-	$(PYTHON) tools/equiv.py --netlist $< --rtl $(BASE_RTL) --libs $(EQUIV_LIBS) \
+	$(PYTHON) tools/equiv.py --netlist $< --rtl $(RTL) --libs $(EQUIV_LIBS) \
 		--hints $(SYNTH_DIR)/stages --work $(EQUIV_DIR)/work
 
 # ---------------------------------------------------------------------------
@@ -107,12 +102,12 @@ scan-sim: flow/scan_chains.py $(SCAN_NETLIST) tb/rsc_scan_tb.sv $(SRAM_MODEL)
 	$(call bench_verdict,$(BENCH_DIR)/scan_sim.log,^chain|shifted|BENCH)
 
 # Four-state start of the RTL and of its synthesized netlist, and of the released layout's
-xprop: $(RTL) $(REF_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) tests/cases/sizes_stream.hex
+xprop: $(RTL) $(SYNTH_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) tests/cases/sizes_stream.hex
 	@mkdir -p $(BENCH_DIR)
 	$(SIM_RUN) tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_xprop_tb > $(BENCH_DIR)/xprop_rtl.log 2>&1 \
 		|| { grep -v "warning" $(BENCH_DIR)/xprop_rtl.log | tail -30; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/xprop_rtl.log,taken|BENCH)
-	$(SIM_RUN) -nospecify tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(REF_NETLIST) --top rsc_xprop_tb \
+	$(SIM_RUN) -nospecify tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(SYNTH_NETLIST) --top rsc_xprop_tb \
 		> $(BENCH_DIR)/xprop_synth.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/xprop_synth.log | tail -30; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/xprop_synth.log,taken|BENCH)
 
@@ -135,3 +130,4 @@ bench-sim: $(RTL) tb/rsc_tb.sv $(SRAM_MODEL)
 			|| { echo "$$run: no BENCH PASS"; exit 1; }; \
 		echo "$$run: BENCH PASS"; \
 	done
+
