@@ -2,16 +2,13 @@
 
 BUILD := build
 STAMPS := $(BUILD)/stamps
-# The released layout: release 1.1's metal-only ECO on release 1.0's routed base
-LAYOUT_BUILD := $(BUILD)/eco
+# The released layout
+LAYOUT_BUILD := $(BUILD)/flow
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
 
 # Sources
 RTL := rtl/rsc_pkg.sv $(filter-out rtl/rsc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-# Release 1.0's RTL, from which the layout base is built: the files that release 1.1
-# changed are kept as they were in rtl/release_1_0
-BASE_RTL := $(foreach file,$(RTL),$(or $(wildcard rtl/release_1_0/$(notdir $(file))),$(file)))
 
 SDC_FUNC := constraints/rsc_func.sdc
 SDC_SHIFT := constraints/rsc_shift.sdc
@@ -65,17 +62,16 @@ tech: $(TECH_DIR)/kit.tcl
 # Synthesis, by the rules in tools/
 include tools/tools.mk
 
-synth: $(SYNTH_NETLIST) $(REF_NETLIST)
+synth: $(SYNTH_NETLIST)
 
 # Floorplan, placement and later stages
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/handoff.mk
 -include flow/reports.mk
--include flow/eco.mk
 
 clean:
-	rm -rf $(STAMPS) $(TECH_DIR) $(SYNTH_DIR) $(REF_SYNTH_DIR)
+	rm -rf $(STAMPS) $(TECH_DIR) $(SYNTH_DIR)
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/rsc.toml
@@ -98,7 +94,7 @@ early: $(FLOW_BUILD)/11_placed.odb
 
 # Landing checks: the flow through placement with its checks, equivalence of the placed
 # netlist, and the sign-off runs above
-ci: model-test function bench-sim bench-release-1.0 place placed-checks flow-check equiv early eco
+ci: model-test function bench-sim place placed-checks flow-check equiv early
 
 # Whole sign-off from a clean checkout: the layout to GDS and hand-off views, the checks
 # of our own (stage margins and correlation, clock-tree slew, floorplan and scan
@@ -112,32 +108,3 @@ signoff: handoff $(LAYOUT_BUILD)/final.png
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) run-excerpts || status=1; \
 	exit $$status
-
-# Release 1.0's RTL on the unmatched_interp vectors
-# Release 1.0 ignores bit 31 of the thresholds word, so it must pass the run with the bit
-# clear throughout and fail the run with it set, in m_data alone and in exactly the
-# groups made with the bit set.
-UNMATCHED_SET_GROUPS := 0 2 4 6
-UNMATCHED_VECTORS := $(foreach run,unmatched unmatched_clear,$(foreach part,stream expect selects,tests/cases/$(run)_$(part).hex))
-
-.PHONY: bench-release-1.0
-bench-release-1.0: $(BASE_RTL) tb/rsc_tb.sv $(SRAM_MODEL) $(UNMATCHED_VECTORS)
-	@mkdir -p $(BENCH_DIR)
-	$(SIM_RUN) tb/rsc_tb.sv $(SRAM_MODEL) $(BASE_RTL) --top rsc_tb +test=unmatched_clear +period_ns=13.0 \
-		> $(BENCH_DIR)/release_1_0_unmatched_clear.log 2>&1 \
-		|| { grep -v "warning" $(BENCH_DIR)/release_1_0_unmatched_clear.log | tail -20; exit 1; }
-	$(call bench_verdict,$(BENCH_DIR)/release_1_0_unmatched_clear.log,^BENCH)
-	@log=$(BENCH_DIR)/release_1_0_unmatched.log; \
-	$(SIM_RUN) tb/rsc_tb.sv $(SRAM_MODEL) $(BASE_RTL) --top rsc_tb +test=unmatched +report_mismatches +period_ns=13.0 \
-		> $$log 2>&1; status=$$?; \
-	grep -v "warning" $$log | grep -E "^group [0-9]+:|BENCH" || true; \
-	groups=$$(sed -n -E 's/^group ([0-9]+): [0-9]+ beats differ from the model, 0 of them outside m_data$$/\1/p' $$log | xargs); \
-	others=$$(grep -E "^group [0-9]+:" $$log | grep -vc " 0 of them outside m_data$$"); \
-	if [ $$status != 0 ] && [ "$$groups" = "$(UNMATCHED_SET_GROUPS)" ] && [ "$$others" = 0 ] \
-		&& [ "$$(grep -c "BENCH FAIL" $$log)" = 1 ] && grep -q "^BENCH FAIL: [0-9]* output beats differ from the model$$" $$log \
-		&& ! grep -q "BENCH PASS" $$log; then \
-		echo "release 1.0: unmatched_clear passes, unmatched fails in m_data of groups $$groups"; \
-	else \
-		echo "release 1.0: unmatched must fail in m_data of groups $(UNMATCHED_SET_GROUPS) alone (differing groups: $${groups:-none})"; \
-		exit 1; \
-	fi

@@ -52,7 +52,7 @@ $(LAYOUT_REPORTS)/drc_lvs.txt: flow/path_excerpts.py $(SIGNOFF_RUN)/report.json
 	@mkdir -p $(LAYOUT_REPORTS)
 	$(PYTHON) flow/path_excerpts.py checks --run $(SIGNOFF_RUN) --out $@
 
-# Placement density of the base, whose cells the ECO keeps in place
+# Placement density
 $(LAYOUT_REPORTS)/placement_density.png: flow/picture_density.tcl $(FLOW_BUILD)/11_placed.odb
 	@mkdir -p $(REPORT_LOGS)
 	$(FLOW_ENV) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture_density.tcl \
@@ -67,50 +67,15 @@ $(LAYOUT_REPORTS)/run_excerpts.rst: flow/path_excerpts.py $(RUN_EXCERPTS)
 		--modes $(MODES) --corners $(REPORT_CORNERS) --layout $(SIGNOFF_LAYOUT) --out $@
 
 .PHONY: run-excerpts
-run-excerpts: $(LAYOUT_REPORTS)/run_excerpts.rst $(LAYOUT_REPORTS)/eco_paths.txt
+run-excerpts: $(LAYOUT_REPORTS)/run_excerpts.rst
 
 # Pin table of the integration notes, committed as doc/pins.rst
 .PHONY: pin-table
 pin-table: flow/pin_table.py $(LAYOUT_BUILD)/final.def
 	$(PYTHON) flow/pin_table.py --def $(LAYOUT_BUILD)/final.def --out doc/pins.rst --source "final layout"
 
-# The base's global-route hotspot, with the overflowed edges and the window's select logic
+# Global-route congestion, with any overflowed edges and the window's select logic
 $(LAYOUT_REPORTS)/hotspot.png: flow/picture_hotspot.tcl $(FLOW_BUILD)/13_grt.odb
 	@mkdir -p $(REPORT_LOGS)
 	$(FLOW_ENV) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -exit flow/picture_hotspot.tcl \
 		> $(REPORT_LOGS)/picture_hotspot.log 2>&1 || { tail -20 $(REPORT_LOGS)/picture_hotspot.log; exit 1; }
-
-# Paths through the ECO's rerouted nets, release 1.0's layout against the ECO's
-# Sign-off times release 1.0's layout in a run of its own, with its slack check alone.
-RELEASE_1_0_RUN := $(BUILD)/signoff/release_1_0
-ECO_PATH_CASES := func:ss_100C_1v60:setup func:ff_n40C_1v95:hold shift:ss_100C_1v60:setup shift:ff_n40C_1v95:hold
-ECO_PATH_DIR := $(LAYOUT_REPORTS)/eco_paths
-
-$(RELEASE_1_0_RUN)/report.json: $(FLOW_BUILD)/final.def $(SDC_ALL)
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_BUILD) --only slack -j $(SIGNOFF_JOBS) --out $(RELEASE_1_0_RUN)
-
-# $(1) release name, $(2) sign-off run, $(3) mode, $(4) corner, $(5) side
-define eco_path_table
-$(ECO_PATH_DIR)/$(1)_$(3)_$(5).tsv: flow/eco_paths.tcl flow/signoff_session.tcl $(2)/report.json $(LAYOUT_REPORTS)/eco_nets.tsv
-	@mkdir -p $(ECO_PATH_DIR)
-	SIGNOFF_RUN=$(2) MODE=$(3) CORNER=$(4) SIDE=$(5) ECO_NETS=$(LAYOUT_REPORTS)/eco_nets.tsv REPORT=$$@ \
-		$(OPENROAD) -no_init -no_splash -exit flow/eco_paths.tcl > $(ECO_PATH_DIR)/$(1)_$(3)_$(5).log 2>&1 \
-		|| { grep -v "^\[WARNING" $(ECO_PATH_DIR)/$(1)_$(3)_$(5).log | tail -10; exit 1; }
-	@tail -1 $(ECO_PATH_DIR)/$(1)_$(3)_$(5).log
-endef
-
-eco_case = $(word $(2),$(subst :, ,$(1)))
-eco_table_rule = $(call eco_path_table,$(call eco_case,$(1),1),$(call eco_case,$(1),2),$(call eco_case,$(2),1),$(call eco_case,$(2),2),$(call eco_case,$(2),3))
-$(foreach run,release_1_0:$(RELEASE_1_0_RUN) release_1_1:$(SIGNOFF_RUN),$(foreach case,$(ECO_PATH_CASES),\
-	$(eval $(call eco_table_rule,$(run),$(case)))))
-
-ECO_PATH_TABLES := $(foreach run,release_1_0 release_1_1,$(foreach case,$(ECO_PATH_CASES),$(ECO_PATH_DIR)/$(run)_$(call eco_case,$(case),1)_$(call eco_case,$(case),3).tsv))
-
-$(LAYOUT_REPORTS)/eco_nets.tsv: $(LAYOUT_BUILD)/final.odb ;
-
-$(LAYOUT_REPORTS)/eco_paths.txt: flow/eco_paths.py $(ECO_PATH_TABLES)
-	$(PYTHON) flow/eco_paths.py --dir $(ECO_PATH_DIR) --out $@ \
-		--cases $(foreach case,$(ECO_PATH_CASES),$(call eco_case,$(case),1)_$(call eco_case,$(case),3))
-
-.PHONY: eco-paths
-eco-paths: $(LAYOUT_REPORTS)/eco_paths.txt

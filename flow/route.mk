@@ -78,9 +78,9 @@ $(FLOW_BUILD)/final.odb: $(FLOW_REPORTS)/antenna_15_antenna.txt
 # The final stage writes the DEF beside the database; the empty recipe makes make look at its date again.
 $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb ;
 
-# GDS of release 1.0's layout and of the ECO's
-$(FLOW_BUILD)/final.gds $(LAYOUT_BUILD)/final.gds: %/final.gds: flow/gds.py %/final.def $(TECH_DIR)/kit.tcl
-	$(KLAYOUT_PYTHON) flow/gds.py --def $*/final.def --tech $(TECH_DIR) \
+# GDS
+$(FLOW_BUILD)/final.gds: flow/gds.py $(FLOW_BUILD)/final.def $(TECH_DIR)/kit.tcl
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(FLOW_BUILD)/final.def --tech $(TECH_DIR) \
 		--map $(KIT)/libs.tech/klayout/tech/$(notdir $(KIT)).map --out $@
 
 # Picture of the routed layout

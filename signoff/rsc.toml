@@ -2,18 +2,10 @@ include = "signoff/rsc.limits.toml"
 design = "design.json"
 patience = 3
 
-# Release 1.1: the metal-only ECO on release 1.0's routed layout, compared with the
-# synthesized release 1.1 RTL. layout=build/flow times release 1.0's layout instead.
 [files]
-synth = "build/synth_ref/rsc.v"
+synth = "build/synth/rsc.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
-
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["via4", "met5"]
-reason = "release 1.1 is a metal-only ECO on release 1.0's routed layout. Its cells, fill, pins, outline and clock tree stay as they are, as do the grid's via4 and met5. Spare cells are rewired, and only the nets that they touch are routed again on met1 to met4 and the vias between them, with li1 landing pads under the new mcon vias on cell pins"
 
 [[mode]]
 name = "func"
@@ -111,7 +103,7 @@ load_ff = 10
 # Committed hand-off views and set-up files against the ones just built
 [vars]
 handoff = "build/handoff"
-layout = "build/eco"
+layout = "build/flow"
 
 [[rebuilt]]
 committed = "handoff/rsc.lef"
