@@ -110,6 +110,24 @@ set core_right [expr {$core_left + $site_count * $site_width}]
 set die_width [expr {$core_right + $die_margin}]
 set die_height [expr {$core_top + $die_margin}]
 
+# A fixed outline replaces the derived one. It must fit the same row, site and routing
+# cell rules, and the derived outline is still printed to show how far the two differ.
+if {[llength $die_size] == 2} {
+  puts [format "Derived die %.2f x %.2f um, replaced by the fixed outline" $die_width $die_height]
+  lassign $die_size die_width die_height
+  set core_top [expr {$die_height - $die_margin}]
+  set core_right [expr {$die_width - $die_margin}]
+  set row_count [expr {round(($core_top - $core_bottom) / $row_height)}]
+  set site_count [expr {round(($core_right - $core_left) / $site_width)}]
+  if {abs($core_bottom + $row_count * $row_height - $core_top) > 0.001
+      || abs($core_left + $site_count * $site_width - $core_right) > 0.001} {
+    error "the fixed outline $die_size leaves no whole number of rows or sites inside the margins"
+  }
+  if {![on_gcell_rule $core_top]} {
+    error "the fixed outline puts the north macros' top edge off the routing cell rule"
+  }
+}
+
 puts [format "Die %.2f x %.2f um (%.3f:1), core %.2f %.2f %.2f %.2f, %d rows (%d from the ideal)" \
   $die_width $die_height [expr {$die_width / $die_height}] \
   $core_left $core_bottom $core_right $core_top $row_count [expr {$row_count - $ideal_rows}]]
