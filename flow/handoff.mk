@@ -69,6 +69,13 @@ $(HANDOFF_DIR)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/manifest.tsv
 
+# Drop-in: the outline and every pin of the hand-off LEF against release 1.1's
+PIN_REFERENCE := tests/cases/release_1_1_pins.tsv
+
+.PHONY: pins-check
+pins-check: flow/check_pins.py $(HANDOFF_DIR)/rsc.lef $(PIN_REFERENCE)
+	$(PYTHON) flow/check_pins.py check --lef $(HANDOFF_DIR)/rsc.lef --reference $(PIN_REFERENCE)
+
 # Committed copies of the small views, which sign-off's rebuilt check compares with these
 COMMITTED_VIEWS := rsc.lef $(filter lib/% sdc/% tech/%,$(HANDOFF_VIEWS))
 
