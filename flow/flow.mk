@@ -55,13 +55,20 @@ $(FLOW_BUILD)/reports/placed.txt: flow/report_placed.tcl $(FLOW_BUILD)/11_placed
 		$(FLOW_BUILD)/logs/06_taps.log $(FLOW_BUILD)/logs/report_placed.log > $@
 	@cat $@
 
+# Placed setup slack of clk_pix by path class
+$(FLOW_BUILD)/reports/path_classes_placed.tsv: flow/path_classes.tcl $(FLOW_BUILD)/11_placed.odb $(FLOW_COMMON)
+	@mkdir -p $(FLOW_BUILD)/reports
+	$(FLOW_ENV) STAGE=11_placed ESTIMATE=placement REPORT=$@ $(PNR) -exit flow/path_classes.tcl \
+		> $(FLOW_BUILD)/logs/path_classes_placed.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/path_classes_placed.log; exit 1; }
+	@sort -t '	' -k 2 -g $@ | head -12 | cut -f 1-4
+
 $(FLOW_BUILD)/placed.png: flow/picture.tcl $(FLOW_BUILD)/11_placed.odb
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
 		> $(FLOW_BUILD)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture.log; exit 1; }
 
 .PHONY: floorplan place flow-check placed-checks
 floorplan: $(FLOW_BUILD)/07_power_grid.odb
-place: $(FLOW_BUILD)/reports/placed.txt $(FLOW_BUILD)/placed.png
+place: $(FLOW_BUILD)/reports/placed.txt $(FLOW_BUILD)/reports/path_classes_placed.tsv $(FLOW_BUILD)/placed.png
 
 flow-check: $(FLOW_BUILD)/11_placed.odb
 	$(FLOW_VARIANT) $(PYTHON) flow/check_floorplan.py --build $(FLOW_BUILD) --tech $(TECH_DIR)
