@@ -131,3 +131,23 @@ bench-sim: $(RTL) tb/rsc_tb.sv $(SRAM_MODEL)
 		echo "$$run: BENCH PASS"; \
 	done
 
+# The top-level bench derived for another clk_pix period, in the simulator, four-state.
+# Each run passes on BENCH PASS at the period it was derived for, and the workload's
+# line overhead is held per scale.
+RATIO_PERIOD_NS := 11.0
+RATIO_RUNS := workload reset_pix reset_fab reset_both stalls sizes config_cut config malformed unmatched
+RATIO_BENCH = $(BENCH_DIR)/ratio/rsc_ratio_tb.sv
+
+.PHONY: bench-ratio $(addprefix bench-ratio-,$(RATIO_RUNS))
+bench-ratio: $(addprefix bench-ratio-,$(RATIO_RUNS))
+
+$(RATIO_BENCH): tests/ratio_bench.py tb/rsc_tb.sv FORCE
+	$(PYTHON) tests/ratio_bench.py generate --period-ns $(RATIO_PERIOD_NS) --out $@
+
+$(addprefix bench-ratio-,$(RATIO_RUNS)): bench-ratio-%: $(RATIO_BENCH) $(RTL) $(SRAM_MODEL)
+	@start=$$(date +%s); \
+	$(SIM_RUN) $(RATIO_BENCH) $(SRAM_MODEL) $(RTL) --top rsc_ratio_tb +test=$* +period_ns=$(RATIO_PERIOD_NS) \
+		> $(BENCH_DIR)/ratio_$*.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/ratio_$*.log | tail -20; exit 1; }; \
+	echo "$*: simulated in $$(( $$(date +%s) - start )) s"
+	$(PYTHON) tests/ratio_bench.py check --period-ns $(RATIO_PERIOD_NS) $(if $(filter workload,$*),--rate) \
+		$(BENCH_DIR)/ratio_$*.log
