@@ -98,9 +98,10 @@ ci: model-test function bench-sim place placed-checks flow-check equiv early
 
 # Whole sign-off from a clean checkout: the layout to GDS and hand-off views, the checks
 # of our own (stage margins and correlation, clock-tree slew, floorplan and scan
-# targets, latency, scan shift, four-state start), then the sign-off command
+# targets, rate at the 11.0 ns clock, latency, scan shift, four-state start, pins),
+# then the sign-off command
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := route-checks flow-check placed-checks bench-sim latency scan-sim xprop xprop-final clock-reports
+OWN_CHECKS := route-checks flow-check placed-checks bench-sim bench-ratio latency scan-sim xprop xprop-final clock-reports pins-check
 
 signoff: handoff $(LAYOUT_BUILD)/final.png
 	status=0; \
