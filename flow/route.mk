@@ -111,9 +111,10 @@ $(BASE_SPEF_DIR)/rsc_%.spef: flow/extract.tcl $(FLOW_BUILD)/final.odb $(CORNER_C
 
 # Stage margins and correlation, of the base layout from placement to its final stage
 $(FLOW_REPORTS)/stage_margins.txt: flow/stage_margins.py flow/stage_slack.tcl $(BASE_SPEF_DIR)/rsc_slow.spef \
-		$(addprefix $(FLOW_BUILD)/,11_placed.odb 12_cts.odb 13_grt.odb final.odb) $(TECH_DIR)/margins.json
+		$(BASE_SPEF_DIR)/rsc_fast.spef $(addprefix $(FLOW_BUILD)/,11_placed.odb 12_cts.odb 13_grt.odb final.odb) \
+		$(TECH_DIR)/margins.json
 	$(ROUTE_ENV) $(PYTHON) flow/stage_margins.py --pnr "$(PNR)" --build $(FLOW_BUILD) --tech $(TECH_DIR) \
-		--spef $(BASE_SPEF_DIR)/rsc_slow.spef --report $@
+		--spef $(BASE_SPEF_DIR)/rsc_slow.spef --fast-spef $(BASE_SPEF_DIR)/rsc_fast.spef --report $@
 
 .PHONY: cts groute route gds route-checks
 cts: $(FLOW_BUILD)/12_cts.odb

@@ -1,5 +1,6 @@
-"""Stage setup margins at the slow corner, and the correlation of global-route estimates with
-extracted parasitics. Exits 1 on a miss or on anything it cannot measure."""
+"""Stage setup margins at the slow corner, the correlation of global-route estimates with
+extracted parasitics, and hold after global routing at the fast corner against extraction.
+Exits 1 on a miss or on anything it cannot measure."""
 
 import argparse
 import json
@@ -17,7 +18,16 @@ STAGES = (
     ("clock tree", "12_cts", "placement", "cts"),
     ("global route", "13_grt", "global_routing", "groute"),
 )
-EXTRACTED = ("routed, extracted", "final", "extracted")
+
+# Session, database, parasitics, tables, rules of the estimate
+SESSIONS = (
+    ("11_placed", "11_placed", "placement", "setup", None),
+    ("12_cts", "12_cts", "placement", "setup", None),
+    ("13_grt", "13_grt", "global_routing", "setup hold", None),
+    ("13_grt_min", "13_grt", "global_routing", "hold", "min"),
+    ("final", "final", "extracted", "setup", None),
+    ("final_fast", "final", "extracted", "hold", None),
+)
 
 WORST_ENDPOINTS = 500
 SLACK_SHARE = 0.04
@@ -28,9 +38,11 @@ LENGTH_CLASSES = ((0.0, 20.0), (20.0, 100.0), (100.0, 500.0), (500.0, math.inf))
 SPEF_UNITS = {"FF": 1e-15, "PF": 1e-12, "NF": 1e-9, "UF": 1e-6}
 
 
-def measure(pnr, script, stage, parasitics, out, spef):
-    environment = dict(os.environ, STAGE=stage, PARASITICS=parasitics, SLACK_OUT=str(out),
+def measure(pnr, script, stage, parasitics, tables, rules, out, spef):
+    environment = dict(os.environ, STAGE=stage, PARASITICS=parasitics, TABLES=tables, SLACK_OUT=str(out),
                        EXTRACTED_SPEF=spef)
+    if rules:
+        environment["ESTIMATE_RULES"] = rules
     log = out.with_suffix(".log")
     with log.open("w") as handle:
         result = subprocess.run(shlex.split(pnr) + ["-exit", str(script)], env=environment,
@@ -42,6 +54,10 @@ def measure(pnr, script, stage, parasitics, out, spef):
     if mismatches:
         raise RuntimeError(f"the {stage} session read parasitics that do not match the layout "
                            f"({len(mismatches)} lines such as: {mismatches[0]}), see {log}")
+
+
+def table_path(out, kind):
+    return out.with_name(out.name + ("_hold" if kind == "hold" else "") + ".tsv")
 
 
 def read_slacks(path):
@@ -148,19 +164,74 @@ def capacitance_breakdown(estimate, extracted, lengths):
     return rows, layer_rows, only_extracted, only_estimated
 
 
-def breakdown_lines(title, rows):
-    lines = [f"  {title:30} {'nets':>6} {'estimate':>10} {'extracted':>10} {'difference':>10}"]
+def breakdown_lines(title, rows, indent="  "):
+    width = 32 - len(indent)
+    lines = [f"{indent}{title:{width}} {'nets':>6} {'estimate':>10} {'extracted':>10} {'difference':>10}"]
     for name, nets, estimate, extracted in rows:
         difference = f"{estimate / extracted - 1.0:+.1%}" if extracted > 0.0 else "-"
-        lines.append(f"    {name:28} {nets:6d} {estimate * 1e12:7.1f} pF {extracted * 1e12:7.1f} pF {difference:>10}")
+        lines.append(f"{indent}  {name:{width - 2}} {nets:6d} {estimate * 1e12:7.1f} pF "
+                     f"{extracted * 1e12:7.1f} pF {difference:>10}")
     return lines
 
 
-def estimate_spef(prefix):
-    for candidate in (Path(f"{prefix}_slow.spef"), Path(f"{prefix}.spef")):
+def estimate_spef(prefix, corner):
+    for candidate in (Path(f"{prefix}_{corner}.spef"), Path(f"{prefix}.spef")):
         if candidate.is_file():
             return candidate
     raise RuntimeError(f"no SPEF of the global-route estimate beside {prefix}")
+
+
+# The rules file that an estimate session read, from the line that apply_global_route_rc prints
+def estimate_rules(log, rules):
+    found = re.findall(r"^Global-route estimates from (\S+)$", log.read_text(), re.MULTILINE)
+    if len(found) != 1:
+        raise RuntimeError(f"{log}: {len(found)} lines name the rules of the estimate, not one")
+    if rules and not found[0].endswith(f".{rules}.calibre"):
+        raise RuntimeError(f"{log}: the estimate read {found[0]}, not the {rules} rules")
+    return found[0]
+
+
+# Estimated slack less extracted slack at the worst endpoints of the estimate
+def slack_gaps(estimated, extracted, periods):
+    shortest = min(periods.values())
+    ranked = sorted(estimated.items(), key=lambda item: item[1][1])[:WORST_ENDPOINTS]
+    gaps = []
+    missing = []
+    for endpoint, (clock, slack) in ranked:
+        if endpoint not in extracted:
+            missing.append(endpoint)
+            continue
+        period = periods.get(clock, shortest)
+        gap = slack - extracted[endpoint][1]
+        gaps.append((gap, gap / period, endpoint, period))
+    if not gaps:
+        raise RuntimeError("no endpoint of the global-route stage was found extracted")
+    return ranked, gaps, missing
+
+
+def gap_lines(gaps, indent):
+    pessimistic = min(gaps)
+    optimistic = max(gaps)
+    mean = sum(gap[0] for gap in gaps) / len(gaps)
+    within = ", ".join(f"{sum(abs(gap[1]) <= limit for gap in gaps)} within {limit:.0%}" for limit in GAP_SHARES)
+    return [f"{indent}slack gap, estimate less extracted: mean {mean:+.3f} ns",
+            f"{indent}  most pessimistic {pessimistic[0]:+.3f} ns at {pessimistic[2]}",
+            f"{indent}  most optimistic {optimistic[0]:+.3f} ns at {optimistic[2]}",
+            f"{indent}  of the period: {within}"]
+
+
+def worst_line(endpoints, title):
+    endpoint, (_, slack) = min(endpoints.items(), key=lambda item: item[1][1])
+    return f"{title} {slack:+.3f} ns at {endpoint}"
+
+
+def capacitance_line(estimate_nets, extracted_nets, indent):
+    estimate_total = sum(estimate_nets.values())
+    extracted_total = sum(extracted_nets.values())
+    difference = estimate_total / extracted_total - 1.0
+    line = (f"{indent}wire capacitance: estimate {estimate_total * 1e12:.1f} pF on {len(estimate_nets)} nets, "
+            f"extracted {extracted_total * 1e12:.1f} pF on {len(extracted_nets)} nets, {difference:+.1%}")
+    return line, difference
 
 
 def main():
@@ -169,6 +240,7 @@ def main():
     parser.add_argument("--build", required=True, help="folder of the layout stages")
     parser.add_argument("--tech", required=True, help="folder of the technology set-up")
     parser.add_argument("--spef", required=True, help="extracted SPEF of the routed layout, slow corner")
+    parser.add_argument("--fast-spef", required=True, help="extracted SPEF of the routed layout, fast corner")
     parser.add_argument("--margins", help="margins file; default the set-up's margins.json")
     parser.add_argument("--measured", help="folder of earlier measurements to judge again, without sessions")
     parser.add_argument("--report", required=True)
@@ -182,18 +254,20 @@ def main():
     lines = []
     failures = []
     measured = {}
-    for label, stage, parasitics, *_ in STAGES + (EXTRACTED,):
-        out = work / stage
+    for name, stage, parasitics, tables, rules in SESSIONS:
+        out = work / name
         if not args.measured:
-            measure(args.pnr, script, stage, parasitics, out, args.spef)
-        measured[stage] = read_slacks(out.with_suffix(".tsv"))
+            spef = args.fast_spef if tables == "hold" else args.spef
+            measure(args.pnr, script, stage, parasitics, tables, rules, out, spef)
+        for kind in tables.split():
+            measured[name, kind] = read_slacks(table_path(out, kind))
 
     # Stage margins, clock by clock
     lines.append("Setup slack at the slow corner against the stage margins")
     lines.append(f"{'stage':14} {'clock':8} {'period':>8} {'WNS':>8} {'margin':>8}  result")
     for label, stage, parasitics, key in STAGES:
         share = margins[key]["share"]
-        periods, endpoints = measured[stage]
+        periods, endpoints = measured[stage, "setup"]
         shortest = min(periods.values())
         worst = {}
         for clock, slack in endpoints.values():
@@ -209,56 +283,61 @@ def main():
                 failures.append(f"{label} {name}: WNS {slack:.3f} ns below {margin:.3f} ns")
 
     # Correlation of the global-route estimate with extraction
-    periods, estimated = measured["13_grt"]
-    _, extracted = measured["final"]
-    shortest = min(periods.values())
-    ranked = sorted(estimated.items(), key=lambda item: item[1][1])[:WORST_ENDPOINTS]
-    outside = []
-    missing = []
-    gaps = []
-    for endpoint, (clock, slack) in ranked:
-        if endpoint not in extracted:
-            missing.append(endpoint)
-            continue
-        period = periods.get(clock, shortest)
-        gap = slack - extracted[endpoint][1]
-        gaps.append((gap, gap / period, endpoint))
-        if abs(gap) > SLACK_SHARE * period:
-            outside.append(endpoint)
+    periods, estimated = measured["13_grt", "setup"]
+    _, extracted = measured["final", "setup"]
+    ranked, gaps, missing = slack_gaps(estimated, extracted, periods)
+    outside = [endpoint for gap, _, endpoint, period in gaps if abs(gap) > SLACK_SHARE * period]
     lines.append("")
     lines.append(f"Correlation after global routing, {len(ranked)} worst endpoints")
-    if not gaps:
-        raise RuntimeError("no endpoint of the global-route stage was found extracted")
-    pessimistic = min(gaps)
-    optimistic = max(gaps)
-    mean = sum(gap for gap, _, _ in gaps) / len(gaps)
-    lines.append(f"  slack gap, estimate less extracted: mean {mean:+.3f} ns")
-    lines.append(f"    most pessimistic {pessimistic[0]:+.3f} ns at {pessimistic[2]}")
-    lines.append(f"    most optimistic {optimistic[0]:+.3f} ns at {optimistic[2]}")
-    within = ", ".join(f"{sum(abs(share) <= limit for _, share, _ in gaps)} within {limit:.0%}" for limit in GAP_SHARES)
-    lines.append(f"    of the period: {within}")
+    lines.extend(gap_lines(gaps, "  "))
     lines.append(f"  outside {SLACK_SHARE:.0%} of the period: {len(outside)}, not found extracted: {len(missing)}")
     if len(ranked) < min(WORST_ENDPOINTS, len(estimated)) or outside or missing:
         failures.append(f"slack correlation: {len(outside)} endpoints outside, {len(missing)} not found")
     for endpoint in (outside + missing)[:10]:
         lines.append(f"    {endpoint}")
 
-    estimate_nets = net_capacitances(estimate_spef(work / "13_grt"))
+    estimate_nets = net_capacitances(estimate_spef(work / "13_grt", "slow"))
     extracted_nets = net_capacitances(Path(args.spef))
-    estimate_total = sum(estimate_nets.values())
-    extracted_total = sum(extracted_nets.values())
-    difference = estimate_total / extracted_total - 1.0
-    lines.append(f"  wire capacitance: estimate {estimate_total * 1e12:.1f} pF on {len(estimate_nets)} nets, "
-                 f"extracted {extracted_total * 1e12:.1f} pF on {len(extracted_nets)} nets, {difference:+.1%}")
+    line, difference = capacitance_line(estimate_nets, extracted_nets, "  ")
+    lines.append(line)
     if abs(difference) > CAPACITANCE_SHARE:
         failures.append(f"wire capacitance {difference:+.1%} from extraction")
 
+    lengths = drawn_lengths(work / "final.lengths")
     class_rows, layer_rows, only_extracted, only_estimated = capacitance_breakdown(
-        estimate_nets, extracted_nets, drawn_lengths(work / "final.lengths"))
+        estimate_nets, extracted_nets, lengths)
     lines.extend(breakdown_lines("by drawn length", class_rows))
     lines.extend(breakdown_lines("by layer with most drawn wire", layer_rows))
     lines.append(f"  left out above: {only_extracted} extracted nets without an estimate, "
                  f"{only_estimated} estimated nets not extracted")
+
+    # Hold after global routing at the fast corner, first as the stage estimates it and
+    # then with the fast corner's own rules. Only a failure to measure fails here.
+    _, extracted = measured["final_fast", "hold"]
+    extracted_nets = net_capacitances(Path(args.fast_spef))
+    lines.append("")
+    lines.append(f"Hold after global routing at the fast corner, {WORST_ENDPOINTS} worst endpoints of each estimate")
+    lines.append("  The specification sets no limit on hold correlation: these figures are measured for the record.")
+    lines.append(worst_line(extracted, "  worst slack extracted"))
+    session_rules = {session[0]: session[4] for session in SESSIONS}
+    for name, role in (("13_grt", "as the global-route stage estimates it"),
+                       ("13_grt_min", "with the fast corner's rules")):
+        periods, estimated = measured[name, "hold"]
+        rules_file = estimate_rules((work / name).with_suffix(".log"), session_rules[name])
+        _, gaps, missing = slack_gaps(estimated, extracted, periods)
+        lines.append(f"  estimate from {rules_file}, {role}")
+        lines.append(worst_line(estimated, "    worst slack estimated"))
+        lines.extend(gap_lines(gaps, "    "))
+        lines.append(f"    not found extracted: {len(missing)}")
+        for endpoint in missing[:10]:
+            lines.append(f"      {endpoint}")
+        if missing:
+            failures.append(f"hold after global routing ({rules_file}): {len(missing)} endpoints not found extracted")
+        estimate_nets = net_capacitances(estimate_spef(work / name, "fast"))
+        line, _ = capacitance_line(estimate_nets, extracted_nets, "    ")
+        lines.append(line)
+        class_rows, _, _, _ = capacitance_breakdown(estimate_nets, extracted_nets, lengths)
+        lines.extend(breakdown_lines("by drawn length", class_rows, "    "))
 
     lines.append("")
     lines.extend(["FAIL " + failure for failure in failures] or ["PASS every stage margin and correlation figure"])
