@@ -33,7 +33,7 @@ clock tree keep the set-up's per-layer values (*Ilhabela-RSC flow*, Technology s
        global routes read. It follows the corner that the correlation is judged at.
 
 The rules hold for every corner of a session, so the fast corner is also estimated with
-the worst-case rules after global routing (see Limits).
+the worst-case rules after global routing (see Hold at the fast corner).
 
 Why the set-up's values were left
 ---------------------------------
@@ -271,17 +271,70 @@ rows beside the cells' pins, and the layout has fewer nets than before (38,461 e
 against 39,168), but we have not traced what moves the extraction. The figures still meet the specification
 with room, and the next judgement should watch the short and met1 classes first.
 
+Hold at the fast corner
+-----------------------
+
+The global-route stage also repairs hold at the fast corner (``ff_n40C_1v95``) on its
+estimate, and that estimate reads the worst-case rules for both corners, because one
+rules file holds for a whole session. The specification sets no limit on hold after
+global routing, so the stage-margin check only measures it, for the record. It fails
+only where it cannot measure, such as a missing or unparsed table, an endpoint that is
+not found extracted, or an estimate that read other rules than it asked for.
+
+The check times hold at the fast corner on the global-route database twice. The first
+session reads the worst-case rules, as the stage does. The second is a session of its
+own that reads the best-case rules (``rules.openrcx.sky130A.min.calibre``), the file
+that the fast corner is extracted with. Each is compared with hold on the routed layout,
+extracted at the fast corner by the best-case rules, over its own 500 worst endpoints.
+
+The figures are from ``flow/stage_margins.py`` on the 2.0 build of 26 December 2026
+(``clk_pix`` at 11.0 ns), run directly on that build's databases and SPEF. Extraction
+gives a worst hold slack of 0.105 ns at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Worst-case rules, as the stage reads them
+     - Best-case rules
+   * - Worst hold slack, estimated
+     - 0.092 ns
+     - 0.104 ns
+   * - Slack gap, mean
+     - +0.001 ns
+     - -0.001 ns
+   * - Most pessimistic
+     - -0.039 ns at ``core.lanes[1].hfilter.product_low[1][4]$_DFF_P_/SCD``
+     - -0.016 ns at the same pin
+   * - Most optimistic
+     - +0.035 ns at ``core.lanes[1].hfilter.product_high[1][18]$_DFF_P_/SCD``
+     - +0.015 ns at ``core.lanes[1].segment.low_second[3]$_DFF_P_/D``
+   * - Within 1%, 2% and 4% of the period
+     - 500, 500 and 500
+     - 500, 500 and 500
+   * - Wire capacitance, estimate and extracted
+     - 407.5 and 328.1 pF, +24.2%
+     - 322.2 and 328.1 pF, -1.8%
+
+With the best-case rules every class of drawn length comes within 3.7% of the fast
+extraction, as the worst-case rules do at the slow corner. With the worst-case rules
+every class is 20% to 26% over. Even so, the stage's estimate stays within 0.04 ns of
+the extracted hold slack at every one of its 500 worst endpoints, and we have not traced
+why the heavier wires move hold so little. It read the worst hold slack 0.013 ns low, so
+its hold repair is slightly pessimistic. On this build the repair did not run, since
+setup met the stage margin and hold was positive after global routing.
+
 Limits
 ------
 
-Only setup at the slow corner is correlated, as the specification asks. At the fast
-corner the global-route estimate reads the worst-case rules as well, and its wire
-capacitance on the main layout is 26.0% over the fast extraction (the earlier factors
-read 11.1% under it). The hold repair of the global-route stage therefore works on a
-heavier fast corner than the layout will have. Most hold repair is done in the
+Only setup at the slow corner is held to a limit, as the specification asks. The
+global-route stage still estimates the fast corner with the worst-case rules, whose wire
+capacitance was 26.0% over the fast extraction on the main layout and 24.2% over on the
+2.0 build (the earlier factors read 11.1% under it). Its hold repair therefore works on
+a heavier fast corner than the layout will have. Most hold repair is done in the
 clock-tree stage on the set-up's fast values, with a 0.12 ns margin, and sign-off judges
-hold on extraction. Hold at the fast corner after global routing has not been
-correlated.
+hold on extraction.
 
 The estimate and the extraction both come from the router and the kit's rules, so a new
 router version or rules file can move them together. The record holds for the router
@@ -295,7 +348,8 @@ The next block, or this one after a change, judges the estimate as follows.
 #. Build through routing and run ``make route route-checks``. The end of
    ``reports/stage_margins.txt`` gives the slack gap of the 500 worst endpoints, the
    count outside 4% of the period, the wire capacitance in total, by drawn length and
-   by main layer.
+   by main layer. Hold at the fast corner follows, with both rules files. It has no
+   limit and is read only.
 #. The correlation holds when no endpoint is outside and the total is within 5%. The
    report fails otherwise.
 #. Read the rows by length and layer as well. On this block every length class came
