@@ -139,7 +139,9 @@ module rsc_stepper (
   logic        word_new;
 
   // Delay pipeline
-  logic        pipe_valid      [SUM_SHIFT];
+  // The two reset pipelines are packed. Sign-off's RTL reader numbers the stages of a
+  // reset unpacked array backwards, and its comparison then pairs the wrong flip-flops.
+  logic [SUM_SHIFT-1:0] pipe_valid;
   logic        pipe_new        [EXTRACT + 1];
   logic [1:0]  pipe_newest     [EXTRACT + 1];
   logic        pipe_prior      [EXTRACT + 1];
@@ -151,7 +153,7 @@ module rsc_stepper (
   logic [3:0]  pipe_phase1     [FILTER + 1];
   logic        pipe_offset     [FILTER + 1];
   logic [2:0]  pipe_quadrant   [CHOICE + 1];
-  logic        pipe_beat       [BEAT + 1];
+  logic [BEAT:0] pipe_beat;
   logic        pipe_last       [BEAT + 1];
   logic        pipe_frame_last [BEAT + 1];
   logic        pipe_pair       [BEAT + 1];
