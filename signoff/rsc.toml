@@ -46,11 +46,6 @@ from = ["input_fifo.storage"]
 to = ["input_fifo.output_word"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
 
-# Registers that the register-by-register comparison cannot pair
-[[retimed]]
-registers = ["core.stepper.pipe_beat", "core.output_unit.storage", "core.output_unit.write_index", "core.output_unit.read_index", "core.output_unit.count", "core.output_unit.credit_return", "core.output_unit.m_valid", "core.output_unit.m_keep", "core.output_unit.m_last", "core.output_unit.m_frame_last", "core.output_unit.m_data", "core.output_unit.m_tag"]
-reason = "the comparison reports the next states of the beat pipeline and the output FIFO as different from the RTL, although synthesis keeps each of these registers under its own name and polarity with the RTL's next-state logic (the beat pipeline is a plain shift register in the netlist). The same registers are reported on the synthesized netlist before layout and on a build without optimisation across unit borders, so no synthesis step was found to cause it. The equivalence check from reset proves the synthesized netlist equal to the RTL, and what these registers feed rests on sign-off's random runs"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
