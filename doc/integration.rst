@@ -9,13 +9,35 @@ document gives what the chip team needs to place, supply, clock, reset and test 
 block. The behaviour at the ports is in *Ilhabela-RSC interface*, and the reasons
 behind the figures are in *Ilhabela-RSC specification*.
 
-These notes describe release 1.1, a metal-only ECO on release 1.0's layout. It adds
-``unmatched_interp``, bit 31 of the thresholds word at ``0x000`` (*Ilhabela-RSC
-interface*, sections Configuration registers and Output choice). The outline, pins,
-cells, clock tree and every layer below met1 are those of release 1.0, so placement,
-floorplan and supply figures carry over unchanged. Timing and routing figures are from
-release 1.1's sign-off run (*Release 1.1 ECO* in the run records) unless another run
-is named.
+These notes describe release 2.0. It has release 1.1's function, ports, outline and
+pins, and runs ``clk_pix`` at 11.0 ns (90.9 MHz) instead of 13.0 ns, for an engine of
+65 pages per minute. It is a new synthesis and layout, not an ECO. Figures measured on
+a layout (clock insertion delay and skew, IR drop, decap, power, scan chain lengths and
+spare cells) are still release 1.1's and are marked as such. They come from release
+1.1's sign-off run (*Release 1.1 ECO* in the run records) or from the closing run of
+release 1.0's layout, which that ECO left unchanged below metal, and release 2.0's
+sign-off run will replace them.
+
+Replacing release 1.1
+---------------------
+
+Release 2.0 drops in where release 1.1 was placed. Its outline is release 1.1's,
+2,794.26 by 1,752.64 um, and so is every signal pin and every met5 supply strap in
+position, layer, side and order. The ports and their behaviour are unchanged, and the
+latency stays 10 ``clk_pix`` cycles on both paths (110 ns at 11.0 ns). The integrator
+swaps the views listed below and keeps the block's placement and the chip's wiring to
+its pins. The chip is then timed again with the new Liberty and SPEF, and its clock tree
+is balanced against the new insertion delays. The port budgets are unchanged in
+nanoseconds. A reset sequence that met release 1.1's 104 ns also meets the new minimum
+of 88.9 ns.
+
+An engine slower than 65 pages per minute runs the same block on a longer ``clk_pix``
+period. The minimum reset length then follows the slower clock (104 ns with ``clk_pix``
+at 13.0 ns).
+
+``make pins-check`` compares the outline and every pin shape in the hand-off LEF with a
+table generated from release 1.1's hand-off LEF (``tests/cases/release_1_1_pins.tsv``)
+and fails on any difference.
 
 Views
 -----
@@ -102,7 +124,7 @@ The two clocks are asynchronous, and the block synchronizes every crossing itsel
      - Scan shift
      - Uncertainty (setup, hold)
    * - clk_pix
-     - 13.0 ns (77 MHz)
+     - 11.0 ns (90.9 MHz)
      - 40 ns (25 MHz)
      - 3% of the period, 50 ps
    * - clk_fab
@@ -152,11 +174,12 @@ reader is not specified.
 
 Insertion delay and skew are measured by ``flow/clock_report.tcl`` at every register
 and SRAM clock pin, with the extracted parasitics of each corner, as late rising-edge
-arrivals after the clock pin. Shift mode gives the same figures. The ``clk_pix``
+arrivals after the clock pin. Shift mode gives the same figures. The table below gives
+release 1.1's figures, which release 2.0's new clock tree will change. Its ``clk_pix``
 registers include the 76 spare flip-flops, which take the earliest arrivals (without
 them the skew at ss_100C_1v60 is 0.276 ns).
 
-.. list-table:: Clock insertion delay and skew, closing sign-off run
+.. list-table:: Clock insertion delay and skew of release 1.1
    :header-rows: 1
    :widths: 16 18 22 22 22
 
@@ -234,15 +257,16 @@ SRAM taken at 8 mW. The drop analysis feeds the block at its met5 straps, so the
 covers the drop from the straps to the cells. In a hierarchy the drops of the levels
 add, so the limit is divided between them: the chip's grid must bring the supply to
 the block's straps within its own share, and the block's share and the chip's together
-must not exceed the chip's limit. In the closing run the block's own drop was
-0.049% (0.883 mV) on each rail, worst at the SRAMs, which leaves nearly all of the 2% to the
-chip's grid. The chip grid's own share was not analysed here.
+must not exceed the chip's limit. Release 1.1's own drop was 0.049% (0.883 mV) on each
+rail, worst at the SRAMs, which leaves nearly all of the 2% to the chip's grid. The
+chip grid's own share was not analysed here.
 
-Decap fills every free gap of three sites or more: 199,949 cells with
-7,900 pF between ``vccd1`` and ``vssd1``, from the kit's cell netlists simulated
-at 1.8 V and 1 MHz. Power at the workload run, at the typical corner, is 95.9 mW,
-of which 61.0 mW in the SRAMs. The SRAM figures rest on their typical Liberty and
-the 8 mW each that the specification assumes, so power and IR drop are estimates.
+Decap fills every free gap of three sites or more. In release 1.1 that is 199,949 cells
+with 7,900 pF between ``vccd1`` and ``vssd1``, from the kit's cell netlists simulated
+at 1.8 V and 1 MHz. Release 1.1's power at the workload run, at the typical corner and
+with ``clk_pix`` at 13.0 ns, is 95.9 mW, of which 61.0 mW in the SRAMs. The SRAM
+figures rest on their typical Liberty and the 8 mW each that the specification assumes,
+so power and IR drop are estimates.
 
 SRAM port 1
 -----------
@@ -258,25 +282,26 @@ Resets
 
 Each domain has its own active-low reset, ``rst_pix_n`` and ``rst_fab_n``, which
 asserts asynchronously and is released through a synchronizer of that domain. At power
-on both must be asserted. Each must last at least 8 cycles of the slower clock (104 ns
-at the functional clocks, 320 ns at 25 MHz), and both clocks must run while either is
+on both must be asserted. Each must last at least 8 cycles of the slower clock (88.9 ns
+with ``clk_pix`` at 11.0 ns, 320 ns at 25 MHz), and both clocks must run while either is
 asserted and for 16 cycles of each clock after its release. Either reset may also be
 asserted alone, in mid-traffic.
 
 A reset of either domain starts a flush of the input FIFO, a four-phase handshake
 between the two sides, and ``s_ready`` stays low until it is over. After a fabric
-reset alone ``s_ready`` returns 11 or 12 ``clk_fab`` edges after the release, and a
-crossing in silicon can add one edge. While the pixel domain is in reset ``m_valid`` is
-low, and ``s_ready`` falls within 4 ``clk_fab`` cycles. What each reset clears, and what the ports do during and after it, is given in
-*Ilhabela-RSC interface*, section Resets. With ``scan_mode`` high the reset pins drive
-the flip-flops directly, so that the tester controls them.
+reset alone ``s_ready`` returns 10 or 11 ``clk_fab`` edges after the release with
+``clk_pix`` at 11.0 ns (11 or 12 at 13.0 ns), and a crossing in silicon can add one
+edge. While the pixel domain is in reset ``m_valid`` is low, and ``s_ready`` falls
+within 4 ``clk_fab`` cycles. What each reset clears, and what the ports do during and
+after it, is given in *Ilhabela-RSC interface*, section Resets. With ``scan_mode`` high
+the reset pins drive the flip-flops directly, so that the tester controls them.
 
 Scan
 ----
 
 Full scan with eight chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by location
 after global placement. Every chain has one clock, so no chain crosses between the
-clocks.
+clocks. The lengths below are release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -317,13 +342,14 @@ clocks.
 
 With ``scan_mode`` high every SRAM is deselected, so shifting never writes a line, the
 reset synchronizers are bypassed so that the reset pins drive the flip-flops directly,
-and the chain ends reach ``scan_out``. Release 1.1's ``unmatched_interp`` register is
-the spare flip-flop ``spare_11_flop_reset``, which the ECO wired into chain 4 between
+and the chain ends reach ``scan_out``. In release 1.1 the ``unmatched_interp`` register
+is the spare flip-flop ``spare_11_flop_reset``, which the ECO wired into chain 4 between
 ``core.lanes[1].segment.gradient_x_third[8]`` and
 ``core.lanes[1].segment.gradient_x_size[2]``. That chain grew from 973 to 974
-flip-flops, and the other 75 spare flip-flops are not on the chains. The chains were
-shifted through end to end on the routed netlist (``make scan-sim``); no test patterns
-were generated.
+flip-flops, and the other 75 spare flip-flops are not on the chains. In release 2.0 the
+register is synthesized from the RTL with the others and stitched by location. Release
+1.1's chains were shifted through end to end on the routed netlist (``make scan-sim``).
+No test patterns were generated.
 
 Spare cells
 -----------
@@ -333,7 +359,9 @@ cluster holds two ``inv_2``, two ``nand2_2``, two ``nor2_2``, a ``mux2_2``, a
 ``buf_4``, an ``sdfrtp_1`` and an ``sdfxtp_1``, with every input on the cluster's tie
 cell (data, scan data and scan enable low, reset high), 380 cells in all. The
 flip-flops are clocked by the ``clk_pix`` tree. The gates and tie cells are under
-dont_touch. Instance names are ``spare_NN_KIND``, where ``NN`` is the cluster.
+dont_touch. Instance names are ``spare_NN_KIND``, where ``NN`` is the cluster. The
+points below are release 1.1's, and those round the output unit and the stepper follow
+where placement puts those units.
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +380,8 @@ dont_touch. Instance names are ``spare_NN_KIND``, where ``NN`` is the cluster.
 
 Detailed placement moves each cell to a legal site near its cluster's point.
 
-Release 1.1's ECO used ten spare cells, and 370 are left.
+In release 1.1 the ECO used ten spare cells and left 370, as the tables below give.
+Release 2.0 is a new layout without an ECO, so none of its spare cells is used yet.
 
 .. list-table::
    :header-rows: 1
@@ -407,8 +436,8 @@ Release 1.1's ECO used ten spare cells, and 370 are left.
      - 0
      - 38
 
-Clusters 12 in the band, 32 and 33 at the output unit and 35 to 37 at the stepper are
-still whole.
+In release 1.1, clusters 12 in the band, 32 and 33 at the output unit and 35 to 37 at
+the stepper are still whole.
 
 Tie-offs
 --------

@@ -24,7 +24,7 @@ ports are active high unless the name ends in ``_n``.
    * - ``clk_pix``
      - in
      -
-     - Pixel clock, 77 MHz (13.0 ns) in functional mode, 25 MHz in scan shift.
+     - Pixel clock, up to 90.9 MHz (11.0 ns) in functional mode, 25 MHz in scan shift.
    * - ``clk_fab``
      - in
      -
@@ -369,7 +369,8 @@ Resets
 Each reset asserts asynchronously and is released on its own clock through a
 synchronizer. Both clocks must run while either reset is asserted and for 16 cycles of
 each clock after its release. Each reset's minimum length is 8 cycles of the slower of
-the two clocks (104 ns at the functional clocks). Power-on needs both resets.
+the two clocks (88.9 ns with ``clk_pix`` at 11.0 ns, where ``clk_fab`` is the slower).
+Power-on needs both resets.
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +394,8 @@ the two clocks (104 ns at the functional clocks). Power-on needs both resets.
        configuration is otherwise kept, and the output sends every beat of the rows
        that are complete.
      - ``s_ready`` low from the assertion until the FIFO flush is over after the
-       release, 11 or 12 ``clk_fab`` edges after it (see Flush timing). The output
-       keeps running.
+       release, 10 or 11 ``clk_fab`` edges after it with ``clk_pix`` at 11.0 ns (see
+       Flush timing). The output keeps running.
    * - Both
      - Everything.
      - ``s_ready`` and ``m_valid`` low.
@@ -459,10 +460,13 @@ A fabric reset alone, with the pixel side running, gives a fixed sequence. We ca
 acts from f3, sees at f4 the acknowledge that the pixel side raised during the reset,
 raises flushed at f5 and drops request at f6. The pixel side drops its acknowledge at
 the third ``clk_pix`` edge after f6, which we call p3, and ``s_ready`` is high after the
-third ``clk_fab`` edge after p3. That edge is f11 or f12, depending on the phase of the
-clocks. For example, with ``clk_fab`` rising at 1 + 11.111k ns, ``clk_pix`` rising at
-6.5 + 13k ns and the release at 510 ns, f6 is at 567.66 ns, p3 at 604.5 ns, and
-``s_ready`` is high after the edge at 634.33 ns, which is f12.
+third ``clk_fab`` edge after p3. With ``clk_pix`` at 11.0 ns that edge is f10 or f11,
+depending on the phase of the clocks, and it is f10 only where a ``clk_pix`` edge
+falls less than 0.222 ns after f6. With ``clk_pix`` at 13.0 ns it is f11 or f12. For
+example, with ``clk_fab`` rising at 1 + 11.111k ns, ``clk_pix`` rising at 5.5 + 11k ns
+and the release at 510 ns, f6 is at 567.66 ns, p3 at 599.5 ns, and ``s_ready`` is high
+after the edge at 623.22 ns, which is f11. With ``clk_pix`` rising at 6.5 + 13k ns
+instead, p3 is at 604.5 ns and the edge is f12, at 634.33 ns.
 
 A pixel reset alone drops ``s_ready`` at the third ``clk_fab`` edge after the assertion,
 where the fabric side raises its acknowledge. The same rules give the edge after which

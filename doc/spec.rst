@@ -21,12 +21,28 @@ the run of commit ``daca35c``.
 Throughput
 ----------
 
-At 1200 dpi a letter page is 10,200 by 13,200 pixels, 134.6 Mpixel, so 55 pages per
-minute need 123 Mpixel/s for one plane. Two pixels per cycle at 77 MHz give 154
-Mpixel/s, which leaves 25% for strip and line overhead. Within a frame we allow at most
-8 cycles of overhead per output line, 0.2% of the widest line (4,096 beats). The
-stream never limits the rate: the pixel side takes at most one word per ``clk_pix``
-cycle (77 Mword/s at 1x), and the stream can deliver 90 Mword/s.
+At 1200 dpi a letter page is 10,200 by 13,200 pixels, 134.6 Mpixel, so an engine of 65
+pages per minute needs 145.9 Mpixel/s for one plane. Two pixels per cycle at 90.9 MHz
+(11.0 ns) give 181.8 Mpixel/s, which leaves about 25% for strip and line overhead.
+Release 1.1 was sized the same way for 55 pages per minute, 123.4 Mpixel/s against
+153.8 Mpixel/s at 77 MHz (13.0 ns). The period goes as the inverse of the page rate,
+and 13.0 ns times 55/65 is exactly 11.0 ns, so the share left for overhead is the same
+in both grades (24.7% over the need). Slower engines run the same block on a longer
+``clk_pix`` period.
+
+Within a frame we allow at most 8 cycles of overhead per output line, 0.2% of the
+widest line (4,096 beats). The workload run of the testbench derived for ``clk_pix`` at
+11.0 ns against ``clk_fab`` at 11.111 ns (``make bench-ratio``) measured 4 cycles per
+line at 1x, 1.5x, 2x and 4x. The top-level testbench itself runs ``clk_pix`` at 13.0 ns
+only, the period it was written for, and ``tests/ratio_bench.py`` derives its copy for
+another period.
+
+The stream does not limit the rate. At 1x an output line of ``ceil(out_w / 2)`` beats
+needs one line packet of ``ceil(W / 4) + 1`` words, about half a word per ``clk_pix``
+cycle (45 Mword/s at 90.9 MHz) on a wide line, and the stream can deliver 90 Mword/s.
+Note that the pixel side can take a word in every cycle, 90.9 Mword/s, a little more
+than the stream gives. The stream therefore sets how fast the first source lines of a
+frame arrive, which only lengthens the gap between frames.
 
 Units and data flow
 -------------------
@@ -205,7 +221,8 @@ whose result is registered at the edge that ends it.
      - beat in the output register (the FIFO entry)
      - same
 
-The latency is 10 cycles for both paths at every scale, against the limit of 13. The
+The latency is 10 cycles for both paths at every scale, against the limit of 13, and
+the 11.0 ns grade keeps this pipeline as it was in release 1.1. The
 halftoner registers take the beat from the FIFO one cycle later at the earliest, so
 with an empty FIFO and ``m_ready`` high a beat reaches the ports 11 cycles after its
 read.
@@ -275,9 +292,9 @@ Clocks and modes
      - Setup uncertainty
      - Margins (placed, tree, routed)
    * - clk_pix
-     - 13.0 ns (77 MHz)
-     - 0.39 ns (3%)
-     - 1.04, 0.65, 0.39 ns
+     - 11.0 ns (90.9 MHz)
+     - 0.33 ns (3%)
+     - 0.88, 0.55, 0.33 ns
    * - clk_fab
      - 11.111 ns (90 MHz)
      - 0.333 ns (3%)
@@ -288,7 +305,7 @@ clocks are asynchronous, and every crossing goes through a synchronizer or the
 Gray-coded FIFO, bounded by the shorter period. Modes are ``func`` (``scan_en`` and
 ``scan_mode`` low) and ``shift`` (both high). Targets hold at ss_100C_1v60 with 5% OCV
 derates, 10% on the SRAMs, and hold also closes at ff_n40C_1v95. The stream's 5.0 ns
-input delay leaves 5.8 ns after uncertainty, and the halftoner's 5.2 ns leave 7.4 ns.
+input delay leaves 5.8 ns after uncertainty, and the halftoner's 5.2 ns leave 5.5 ns.
 
 Resets
 ------
@@ -299,18 +316,21 @@ flush handshake lets the side in reset clear its pointer only after the other si
 stopped and cleared its own, so the running side never sees a pointer jump (a jump
 from 10 to 0 would read as ten stale words).
 
-The minimum reset length is 8 cycles of the slower clock, 104 ns in functional mode.
-Two cycles let the reset synchronizer capture the reset, four more let the request
-cross and return, and two are margin. Both clocks must keep running for 16 cycles of
-each after the release, which covers the handshake. What each reset clears is given in
-*Ilhabela-RSC interface*, section Resets.
+The minimum reset length is 8 cycles of the slower clock. With ``clk_pix`` at 11.0 ns
+the slower clock is ``clk_fab``, so the length is 88.9 ns in functional mode (104 ns
+with ``clk_pix`` at 13.0 ns). Two cycles let the reset synchronizer capture the reset,
+four more let the request cross and return, and two are margin. Both clocks must keep
+running for 16 cycles of each after the release, which covers the handshake. What each
+reset clears is given in *Ilhabela-RSC interface*, section Resets. The top-level
+testbench runs every reset at 104 ns, and its copy derived for 11.0 ns runs them at
+exactly 88.888 ns.
 
 Memories
 --------
 
 The line buffers are six ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, 683.1 by 416.54
 um each, and the five buffers of an output line are read in every step. Read data
-follows the falling edge, which leaves about 5 ns to the read register beside the
+follows the falling edge, which leaves about 4 ns to the read register beside the
 macro. Port 1 is not used: ``csb1`` is tied high, ``clk1`` low and ``addr1`` to zero.
 While ``scan_mode`` is high every ``csb0`` is high, so shifting never writes a line,
 and the read registers hold, so no unknown from a macro enters a chain. The macros
@@ -342,14 +362,19 @@ order from west to east: the input unit at the west pins, the write path along t
 band, the read registers beside each macro, the window and filters at the centre,
 segmentation and matching beside them, and the output unit at the east pins.
 
-The outline is derived from the synthesized netlist. The cells, counted with every
-flip-flop as its scan twin, take 372,028 um2 (7,132 flip-flops) and the macros
-1,707,231 um2. Taps take 1.64% of the rows outside the macros. For 46% starting
-utilization the core needs 4,624,309 um2. Rows are 2.72 um high and sites 0.46 um wide,
-and both macro rows keep their top edges 0.65 to 1.5 um above a 6.9 um routing-cell
-edge, the window in which the macros' pins were seen to route clean. That rule sets
-the bottom margin to 32.64 um (12 rows) and the row count to 620. The west margin is
-20.24 um (whole sites), and the east and north margins are 20 um. The results:
+The outline was derived from the synthesized netlist up to release 1.1. Release 2.0
+keeps release 1.1's outline, 2,794.26 by 1,752.64 um, so that it drops in for release
+1.1 (see *Ilhabela-RSC integration notes*). The floorplan stage still prints the derived
+outline beside it, and the floorplan check holds the starting utilization within 1 point
+of 46%. The derivation, with the figures of the run of ``daca35c``, is as follows. The
+cells, counted with every flip-flop as its scan twin, take 372,028 um2 (7,132
+flip-flops) and the macros 1,707,231 um2. Taps take 1.64% of the rows outside the
+macros. For 46% starting utilization the core needs 4,624,309 um2. Rows are 2.72 um high
+and sites 0.46 um wide, and both macro rows keep their top edges 0.65 to 1.5 um above a
+6.9 um routing-cell edge, the window in which the macros' pins were seen to route clean.
+That rule sets the bottom margin to 32.64 um (12 rows) and the row count to 620. The
+west margin is 20.24 um (whole sites), and the east and north margins are 20 um. The run
+of ``daca35c`` gave:
 
 .. list-table::
    :header-rows: 1
@@ -432,5 +457,5 @@ Synthesis is followed by our own layout stages, and the technology set-up is mad
 the installed kit at build time. Both are described in *Ilhabela-RSC flow*. Setup slack
 at the slow corner must be at least 8% of the period after placement, 5% after the
 clock tree and 3% after global routing. After global routing the 500 worst endpoints'
-estimated slack must lie within 4% of the period (0.52 ns on ``clk_pix``) of the
+estimated slack must lie within 4% of the period (0.44 ns on ``clk_pix``) of the
 extracted slack, and the total wire capacitance within 5%.
