@@ -4,11 +4,12 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and had only
 the requirements and the plan. A second reading of the plan added four cases on resets,
 configuration validity and frame sequencing. The last rows come from the first whole
-sign-off: the mutants that the bench did not catch, the register comparison's
-exception, the estimate after global routing, and the missing decap and spare cells.
-The rows after them come from release 1.1's metal-only ECO. Each finding below was worked through
-step by step and holds for the plan as it was then. The table gives the fix and the
-test or run that covers it. Test names are runs of the top-level testbench
+sign-off: the mutants that the bench did not catch, the register comparison's exception,
+the estimate after global routing, and the missing decap and spare cells. The rows after
+them come from release 1.1's metal-only ECO, and the last row compares how that ECO was
+kept with the form that the requirements give for an ECO. Each finding below was worked
+through step by step and holds for the plan as it was then. The table gives the fix and
+the test or run that covers it. Test names are runs of the top-level testbench
 (``+test=NAME``) unless another bench is named.
 
 .. list-table::
@@ -253,3 +254,15 @@ test or run that covers it. Test names are runs of the top-level testbench
      - None. It is the same case as the other reset values in the thresholds register.
      - A mutant that resets the bit to 1, run by hand on the bench, survives. The
        mutant check drew no mutant in the new logic.
+   * - Release 1.1 kept its ECO's RTL change in ``rtl/``, with release 1.0's four
+       changed files in ``rtl/release_1_0``, and one sign-off configuration that a
+       variable switched between release 1.0's layout and the ECO's. The requirements
+       ask that the frozen design's RTL and scripts stay as they are, that the change
+       be a patch in ``eco/`` applied to a copy, and that the ECO have a sign-off
+       configuration of its own with a ``[frozen]`` table and its own targets.
+     - Medium
+     - The next ECO is made in that form, as *Ilhabela-RSC flow*, section Metal-only
+       ECO, describes. Release 1.1 is not rebuilt in it, and its ECO stays as made in
+       commit ``394a36c``.
+     - None yet. No ECO has been made in the new form, so nothing has run it. The
+       next ECO is its first test.

@@ -199,21 +199,56 @@ fast corners (one corner per session), and the hand-off views are written. The
 Metal-only ECO
 --------------
 
-Release 1.1 changes one register and the output path choice, and goes in as a
-metal-only ECO on release 1.0's routed database, so that the masks below metal stay
-those of release 1.0. The layout base is still built from release 1.0's RTL: the four
-files that release 1.1 changed are kept in ``rtl/release_1_0``, and synthesis of that
-file list gives release 1.0's netlist byte for byte. Every stage up to ``final`` then
-rebuilds release 1.0's layout, whose GDS has the SHA-256 given in *Ilhabela-RSC release
-1.0*. The current RTL is synthesized too, into ``build/synth_ref``, as the reference
-for equivalence only.
+A change that is asked for as an ECO goes in as a metal-only fix on the released
+layout, so that the masks below metal stay those of the release. The released design is
+then frozen. Its RTL, constraints, settings and stage scripts are not edited, so that
+make still rebuilds its routed database, ``build/flow/final.odb``, and the GDS whose
+SHA-256 its release notes give. Everything that belongs to the ECO is kept beside the
+frozen design:
 
-No tool makes the logic patch, so we wrote it by hand in ``flow/eco.tcl``, from the
-resynthesized netlist and a trace of the base's netlist. The stage reads
-``build/flow/final.odb`` and writes ``build/eco/final.odb`` and ``final.def``.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
 
-#. The base's global-route overflow markers are read for the report and dropped, so
-   that any marker left after the ECO's own global route is its own.
+   * - Part
+     - Form
+   * - RTL and test change
+     - A patch in ``eco/`` (for example ``eco/rtl.patch``), which make applies to a
+       copy of the sources in ``build/eco_rtl``. A test or bench change is a patch in
+       the same way, applied to its own copy, so the committed bench and vectors stay as
+       they are. Make stops if a patch does not apply. Synthesis of the patched copy
+       gives the reference netlist for the equivalence check.
+   * - ECO script
+     - A script of its own, which opens the frozen ``build/flow/final.odb`` and writes
+       ``build/eco/final.odb`` and ``final.def``, with a list of every moved pin and
+       every rerouted net. The GDS merge, extraction and the hand-off views of the
+       fixed release then read that layout.
+   * - Sign-off configuration
+     - Its own file (for example ``signoff/rsc_eco.toml``). It includes the same
+       limits file as ``signoff/rsc.toml``, names the patched copy, its synthesized
+       netlist and the ECO layout, and has a ``[frozen]`` table.
+   * - Make targets
+     - Its own (for example ``make eco`` and ``make eco-signoff``), so that the frozen
+       design's targets still build and judge the frozen design. ``make signoff``
+       rebuilds the frozen layout, runs the ECO and signs off both.
+
+The ``[frozen]`` table starts from the frozen ``build/flow/final.def`` and keeps
+``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree``, ``placement`` and
+``base_layers``, with ``via4`` and ``met5`` as the layers that must stay unchanged. Its
+reason says what the ECO may change, which is spare-cell connections and the wires of
+the nets that they touch on met1 to met4 and the vias between them. Note that li1 is
+not in the list. The router puts li1 landing pads under new mcon vias on cell pins, and
+release 1.1's first frozen check failed on 17 of them when li1 was listed.
+
+No cell is added, removed or moved. Decap fills every free gap of three sites or more,
+so a cell other than a spare would have no room without moving decap, which the
+placement key forbids. The logic change is therefore built from the spare cells that
+the *Ilhabela-RSC integration notes* list as left. No tool makes the logic patch, so the
+script is written by hand from the patched copy's netlist and a trace of the frozen
+one. Release 1.1's script took these steps, and the next one starts from it:
+
+#. The frozen layout's global-route overflow markers are read for the report and
+   dropped, so that any marker left after the ECO's own global route is its own.
 #. An incremental global route session is opened.
 #. Spare cells are reconnected, pin by pin. Each pin comes off its tie net and goes to
    an existing net or to a new ``eco_*`` net. A signal that lies behind buffers and
@@ -222,7 +257,7 @@ resynthesized netlist and a trace of the base's netlist. The stage reads
    A gate whose new loads lie over 100 um away drives them through the cluster's
    buffer. Each pin that the change moves is first checked to carry the signal and
    polarity that the script expects, so a base that differs stops the stage.
-#. The new flip-flop joins the scan chain link between two flip-flops on the ungated
+#. A new flip-flop joins the scan chain link between two flip-flops on the ungated
    pixel clock that adds the least wire, by its scan data and scan enable.
 #. Every net that gained or lost a pin loses its wires. The incremental global route
    routes those nets alone, the stage stops on any overflow, and detailed routing
@@ -230,20 +265,20 @@ resynthesized netlist and a trace of the base's netlist. The stage reads
 #. The stage stops on any router or antenna violation, and ends with a timing summary
    on the global-route estimate.
 
-``reports/eco_changes.tsv`` lists every moved pin with its old and new net, and
-``reports/eco_nets.tsv`` every rerouted net with its wire length. ``make eco`` runs
-the stage, merges the GDS and draws the layout with the ECO's nets highlighted.
-``make eco-paths`` times release 1.0's layout in a sign-off run of its own and lists
-the worst setup and hold path through each rerouted net in both layouts. From
-then on the hand-off views, the clock and path reports, the scan and four-state
-benches and sign-off read the ECO layout. The stage margins and the correlation stay
-the base's own, since the ECO changes nothing that they measure.
+The stage margins and the correlation stay the frozen layout's own, measured with its
+own parasitics, since the ECO changes nothing that they measure. The rules that held in
+release 1.1 are to keep each logic change on the side of the cone that needs it (there
+the value and not the tag), to trace every use of a signal through buffers before
+moving pins, and to let sign-off's frozen, equiv and rtl checks judge the result.
 
-A later ECO on this block starts from ``build/eco/final.odb`` in the same way, with the
-spare cells that the integration notes list as left. The rules that held here are to
-keep each logic change on the side of the cone that needs it (here the value and not
-the tag), to trace every use of a signal through buffers before moving pins, and to
-let sign-off's frozen, equiv and rtl checks judge the result.
+Release 1.1 was made differently. Its RTL change went into ``rtl/``, and release 1.0's
+four changed files were kept in ``rtl/release_1_0``, from which the base was
+synthesized and laid out. The current RTL was synthesized into ``build/synth_ref`` as
+the equivalence reference only. One sign-off configuration served both layouts, and its
+``layout`` variable switched it to release 1.0's layout. That ECO's scripts
+(``flow/eco.tcl``, ``flow/eco.mk``, ``flow/eco_paths.tcl``, ``flow/eco_paths.py`` and
+``flow/picture_eco.tcl``) and release 1.0's files are in commit ``394a36c``. They work
+on release 1.0's database only, so they were taken out of the tree for release 2.0.
 
 Own checks
 ----------
