@@ -15,10 +15,13 @@ sdc = ["constraints/rsc_func.sdc"]
 name = "shift"
 sdc = ["constraints/rsc_shift.sdc"]
 
-# Line buffers; the bench's model of the macro drops the kit model's print of every access
+# Line buffers; the bench's model of the macro drops the kit model's print of every access.
+# The technology set-up's copy of the LEF gives each input pin a gate area, which the
+# kit's LEF lacks, so that the antenna check covers the nets into the SRAMs.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sram_model.sv"]
+lef = "build/tech/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # Clock-domain crossings
 [[crossing]]
