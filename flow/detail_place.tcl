@@ -48,11 +48,27 @@ set core [$block getCoreArea]
 set band_low [expr {$band_low + [dbu $macro_halo]}]
 set band_high [expr {$band_high - [dbu $macro_halo]}]
 
-# Cluster centres: an even grid over the band, then a few round each named unit
+# Span of the logic along the band: the 2nd to 98th percentile of the registers' x. Logic
+# fills only the middle of the band, and clusters at its empty ends stood hundreds of
+# microns from any register, where an ECO could not use them and the clock tree reached
+# their flip-flops by long branches that arrived ahead of every register.
+set register_x {}
+foreach register [all_registers -cells] {
+  lappend register_x [lindex [[$block findInst [get_full_name $register]] getLocation] 0]
+}
+if {[llength $register_x] == 0} {
+  error "no registers to span the spare clusters"
+}
+set register_x [lsort -integer $register_x]
+set logic_west [lindex $register_x [expr {int(0.02 * [llength $register_x])}]]
+set logic_east [lindex $register_x [expr {int(0.98 * [llength $register_x])}]]
+puts [format "Logic spans x %.1f to %.1f um of the band" [um $logic_west] [um $logic_east]]
+
+# Cluster centres: an even grid over that span of the band, then a few round each named unit
 set spare_sites {}
 for {set row 0} {$row < $spare_rows} {incr row} {
   for {set column 0} {$column < $spare_columns} {incr column} {
-    set x [expr {[$core xMin] + ($column + 0.5) * ([$core xMax] - [$core xMin]) / $spare_columns}]
+    set x [expr {$logic_west + ($column + 0.5) * ($logic_east - $logic_west) / $spare_columns}]
     set y [expr {$band_low + ($row + 0.5) * ($band_high - $band_low) / $spare_rows}]
     lappend spare_sites [list band [expr {round($x)}] [expr {round($y)}]]
   }
