@@ -151,3 +151,16 @@ $(addprefix bench-ratio-,$(RATIO_RUNS)): bench-ratio-%: $(RATIO_BENCH) $(RTL) $(
 	echo "$*: simulated in $$(( $$(date +%s) - start )) s"
 	$(PYTHON) tests/ratio_bench.py check --period-ns $(RATIO_PERIOD_NS) $(if $(filter workload,$*),--rate) \
 		$(BENCH_DIR)/ratio_$*.log
+
+# Gate-level run of the derived bench's workload that dumps one window of activity for the
+# power estimate; flow/power.mk calls it with $(1) VCD, $(2) netlist, $(3) folder, $(4) start
+# and $(5) length in ns
+define power_workload
+$(1): $(RATIO_BENCH) tests/power_window.sv $(SRAM_MODEL) $(2)
+	@mkdir -p $(3)
+	$(SIM_RUN) -nospecify $(RATIO_BENCH) tests/power_window.sv $(SRAM_MODEL) $(2) \
+		--top rsc_ratio_tb --top power_window +test=workload \
+		+power_vcd=$$@ +power_start_ns=$(4) +power_length_ns=$(5) \
+		> $(3)/workload.log 2>&1 || { grep -v "warning" $(3)/workload.log | tail -20; exit 1; }
+	$$(call bench_verdict,$(3)/workload.log,power window|clk_pix measured|BENCH)
+endef
