@@ -16,7 +16,7 @@ endif
 endif
 
 FLOW_ENV := $(strip FLOW_BUILD=$(FLOW_BUILD) TECH_DIR=$(TECH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC_FUNC) $(FLOW_VARIANT))
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl $(SDC_ALL)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl $(SDC_ALL) flow/pins_release_1_1.tsv
 
 # Stage, script, previous stage
 FLOW_STAGES := \

@@ -70,7 +70,7 @@ $(HANDOFF_DIR)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 handoff: $(HANDOFF_DIR)/manifest.tsv
 
 # Drop-in: the outline and every pin of the hand-off LEF against release 1.1's
-PIN_REFERENCE := tests/cases/release_1_1_pins.tsv
+PIN_REFERENCE := flow/pins_release_1_1.tsv
 
 .PHONY: pins-check
 pins-check: flow/check_pins.py $(HANDOFF_DIR)/rsc.lef $(PIN_REFERENCE)

@@ -1,54 +1,40 @@
-# Ports by edge, in data-flow order across the band between the macro rows
+# Ports at release 1.1's positions, on the edges of the band between the macro rows
 
 source [file join [file dirname [info script]] load.tcl]
 
 open_stage 02_macros
 
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set die_top [um [$die yMax]]
+# Release 1.1's positions
+# Release 2.0 drops in for release 1.1, so every signal port takes the shape that release
+# 1.1's LEF gives it. Release 1.1 placed them from the data flow: the pixel clock, reset and
+# status at mid-height of the west edge, the stream and its clock above them, scan inputs
+# below; the halftoner interface across the band on the east edge, scan outputs below it.
+set pin_table [file join [file dirname [info script]] pins_release_1_1.tsv]
+set placed {}
+set table [open $pin_table]
+foreach line [split [read $table] "\n"] {
+  set fields [split $line "\t"]
+  if {[lindex $fields 0] ne "pin" || [lindex $fields 3] ne "SIGNAL"} {
+    continue
+  }
+  lassign $fields - name - - layer side - box
+  lassign $box x1 y1 x2 y2
+  if {[get_ports -quiet $name] eq ""} {
+    error "$pin_table names $name, which is no port of the design"
+  }
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  lappend placed $name
+}
+close $table
 
-# The band runs from the south macros' top edge to the north macros' bottom edge
-set band_low 0.0
-set band_high $die_top
-foreach inst [srams] {
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq $north_orient} {
-    set band_high [expr {min($band_high, [um [$box yMin]])}]
-  } else {
-    set band_low [expr {max($band_low, [um [$box yMax]])}]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name ni $placed && $name ni [list $power_net $ground_net]} {
+    error "port $name has no position in $pin_table"
   }
 }
-set middle [expr {($band_low + $band_high) / 2.0}]
-set mid_low [expr {$middle - $pin_mid_window / 2.0}]
-set mid_high [expr {$middle + $pin_mid_window / 2.0}]
-
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports -quiet $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  if {$names eq ""} {
-    error "no ports match $patterns"
-  }
-  return $names
-}
-
-# West edge: pixel clock, reset and status at mid-height, the stream and its clock
-# above them, scan inputs below
-set_io_pin_constraint -region left:$mid_low-$mid_high \
-  -pin_names [port_names [list $pixel_clock rst_pix_n st_*]]
-set_io_pin_constraint -region left:$mid_high-$band_high \
-  -pin_names [port_names [list s_* $fabric_clock rst_fab_n]]
-set_io_pin_constraint -region left:$band_low-$mid_low \
-  -pin_names [port_names [list $scan_in_port* $scan_enable_port $scan_mode_port]]
-
-# East edge: halftoner interface across the band, scan outputs below it
-set_io_pin_constraint -region right:$mid_low-$band_high -pin_names [port_names [list m_*]]
-set_io_pin_constraint -region right:$band_low-$mid_low -pin_names [port_names [list $scan_out_port*]]
-
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+puts "Ports placed at release 1.1's positions: [llength $placed]"
 
 save_stage 03_pins
