@@ -6,8 +6,12 @@ the requirements and the plan. A second reading of the plan added four cases on 
 configuration validity and frame sequencing. The last rows come from the first whole
 sign-off: the mutants that the bench did not catch, the register comparison's exception,
 the estimate after global routing, and the missing decap and spare cells. The rows after
-them come from release 1.1's metal-only ECO, and the last row compares how that ECO was
-kept with the form that the requirements give for an ECO. Each finding below was worked
+them come from release 1.1's metal-only ECO, and one row compares how that ECO was
+kept with the form that the requirements give for an ECO. The last rows come from
+release 2.0 at 11.0 ns: the review of a proposed pipeline change (the rotation into
+window rows moved ahead of the read registers), which a reader with only the
+requirements, the grade and the changed plan worked through, and what release 2.0's
+first runs found. Each finding below was worked
 through step by step and holds for the plan as it was then. The table gives the fix and
 the test or run that covers it. Test names are runs of the top-level testbench
 (``+test=NAME``) unless another bench is named.
@@ -266,3 +270,72 @@ the test or run that covers it. Test names are runs of the top-level testbench
        commit ``394a36c``.
      - None yet. No ECO has been made in the new form, so nothing has run it. The
        next ECO is its first test.
+   * - Moving the rotation ahead of the read registers puts the wire from the farthest
+       macro into the half cycle after its read data appear. Same data bits of the six
+       macros lie 856 um apart per macro column and 853 um apart across the band, so
+       some macro is at least 1,283 um from any place for a row register; with a 6:1
+       mux of 0.4 to 0.7 ns and 0.4 to 0.6 ns of wire, the SRAM read class (1.985 ns
+       at placement) falls to 0.69 to 1.19 ns against the margin of 0.88 ns.
+     - High
+     - The change was made only in a trial copy, and its placement was a condition of
+       taking it. It was not taken: the trial ended global routing with 6 overflowed
+       edges against 4.
+     - Trial layout in *Global-route overflow in release 2.0* (1.315 ns after the
+       tree's repair, 6 edges).
+   * - With row registers the specification's "read registers beside each macro" has
+       no meaning, and a placement rule that finds the read registers by name would
+       match nothing.
+     - Medium
+     - Not needed, since the change was not taken.
+     - The landing checks fail on a constraint that matches nothing.
+   * - With row registers the rotation sits between the macros, unselected in scan
+       mode, and registers that hold in scan mode, so no scan pattern could test it.
+     - Low
+     - Not needed, since the change was not taken. Today the rotation sits between
+       two scan flip-flops.
+     - None.
+   * - The specification does not say whether the rotation select can change in a
+       cycle without a read, while the window takes its history every cycle. Worked
+       cases at 1x, 1.5x, 2x and 4x, stalls, line and frame gaps and resets show that a
+       line's first three steps lie in word 0 with no use of the history, so no output
+       depends on it.
+     - Low
+     - None in the RTL, which keeps the rotation in cycle 1. The two rules the cases
+       rest on (the select is constant for a whole output line, and the older column
+       comes from the history only from a line's first new word on) follow from the
+       specification's stepper and were not written into it as rules.
+     - ``workload``, ``stalls`` and ``sizes``, and the same runs of the bench derived
+       for 11.0 ns (``make bench-ratio``).
+   * - Release 2.0's floorplan derived its outline from the netlist's area and came out
+       1.38 um wider than release 1.1's, and the data-flow pin placement then moved 99
+       pin shapes, so the block would not drop in.
+     - High
+     - The floorplan keeps release 1.1's outline and every signal port takes release
+       1.1's position from its pin table.
+     - ``make pins-check``, which compares the hand-off LEF with release 1.1's pin
+       table and was seen to fail on a pin moved by 0.6 um.
+   * - The spare clusters spread evenly over the whole band, whose ends hold no logic,
+       stood 365 to 730 um from any register. The tree reached their flip-flops early
+       by long branches, and they set the clock skew (0.348 ns in release 1.1, 0.276 ns
+       without them).
+     - Medium
+     - The cluster grid spans the logic (the 2nd to 98th percentile of the registers'
+       x).
+     - The clock reports of the release 2.0 run (skew at ss with the spares
+       included, the earliest sink a register).
+   * - The register comparison paired the stepper's beat pipeline backwards, since the
+       sign-off command's RTL reader numbers the stages of a reset unpacked array from
+       the top, and twelve registers stood under ``[[retimed]]`` with no cause.
+     - Medium
+     - The two reset pipelines are packed vectors, and the ``[[retimed]]`` entry is
+       gone.
+     - Sign-off's rtl check pairs all 7,416 registers.
+   * - The locked top-level bench drives ``clk_pix`` at 13.0 ns only, so neither the
+       rate and crossings at the new clock ratio nor sign-off's power and IR checks at
+       11.0 ns can run on it.
+     - Medium
+     - A bench derived from it for another period (``tests/ratio_bench.py``) runs its
+       cases at 11.0 ns, and an own estimate gives power and IR drop at 11.0 ns.
+       Sign-off's power and IR checks stay open in the pending list.
+     - ``make bench-ratio`` and ``make power-estimate``.
+
