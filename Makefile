@@ -68,8 +68,8 @@ synth: $(SYNTH_NETLIST)
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/handoff.mk
--include flow/reports.mk
 -include flow/power.mk
+-include flow/reports.mk
 
 clean:
 	rm -rf $(STAMPS) $(TECH_DIR) $(SYNTH_DIR)

@@ -28,9 +28,17 @@ foreach pin [get_pins -of_objects $macro_cells] {
     lappend macro_pins $pin
   }
 }
+# Spare flip-flops, which carry no function, are counted apart from the registers
 set register_pins {}
+set spare_pins {}
 foreach pin [all_registers -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ne $sram_master} {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] eq $sram_master} {
+    continue
+  }
+  if {[string match spare_* [get_full_name $cell]]} {
+    lappend spare_pins $pin
+  } else {
     lappend register_pins $pin
   }
 }
@@ -43,7 +51,7 @@ proc finite {value} {
 set arrivals {}
 set tied {}
 set missing {}
-foreach group {registers macros} pins [list $register_pins $macro_pins] {
+foreach group {registers spares macros} pins [list $register_pins $spare_pins $macro_pins] {
   foreach pin $pins {
     set name [get_full_name $pin]
     set clocks [get_property $pin clocks]
@@ -77,8 +85,8 @@ proc spread {rows index} {
 set report [open $report_file w]
 puts $report "Clock insertion delay and skew, mode $mode, corner $corner_name"
 puts $report "Parasitics $spef"
-puts $report [format "%d register and %d SRAM clock pins, %d tied off, %d without an arrival" \
-  [llength $register_pins] [llength $macro_pins] [llength $tied] [llength $missing]]
+puts $report [format "%d register, %d spare flip-flop and %d SRAM clock pins, %d tied off, %d without an arrival" \
+  [llength $register_pins] [llength $spare_pins] [llength $macro_pins] [llength $tied] [llength $missing]]
 puts $report ""
 puts $report "Rising-edge arrivals in ns. Skew is the spread of one side's arrivals, late or early."
 puts $report ""
@@ -95,7 +103,7 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     puts $report [format "%-8s %-10s %6d" $clock all 0]
     continue
   }
-  foreach group {registers macros all} {
+  foreach group {registers spares macros all} {
     set members [expr {$group eq "all" ? $rows : [lsearch -all -inline -index 0 $rows $group]}]
     if {[llength $members] == 0} {
       puts $report [format "%-8s %-10s %6d" $clock $group 0]

@@ -81,7 +81,16 @@ def ir_text(run):
     ir = check(report, "ir")
     rails = [item["name"].split("/", 1)[1] for item in ir.get("items", []) if item["name"].startswith("drop/")]
     if not rails:
-        fail("report.json's ir check names no rail")
+        # A check that measured nothing is quoted as it stands, open or failed, with its
+        # pending reason; only a passed check without a rail is a fault of the report
+        if ir.get("status") == "pass" or not ir.get("items"):
+            fail("report.json's ir check names no rail")
+        lines = [f"Static IR drop, sign-off run {run}, check status {ir.get('status')}, no rail measured", ""]
+        for item in ir["items"]:
+            lines.append(f"{item['name']}: {item.get('status')}, {item.get('text')}")
+            if item.get("pending"):
+                lines.append(f"  pending: {item['pending']}")
+        return "\n".join(lines) + "\n"
     results = {rail: rail_points(run, rail) for rail in rails}
     core_supply = max(supply for supply, *_ in results.values())
     if core_supply <= 0:
@@ -186,7 +195,7 @@ def layout_matches(report, layout):
     return digest.hexdigest() == recorded
 
 
-def record_text(reports, run, layout, modes, corners, picture):
+def record_text(reports, run, layout, modes, corners, picture, power):
     report = load_report(run)
     parts = []
 
@@ -216,6 +225,8 @@ def record_text(reports, run, layout, modes, corners, picture):
         parts.append(section(f"Worst {side} path of each class, {mode}", worst_of_each_class(text)))
 
     parts.append(section("IR drop", read_required(reports / "ir_worst.txt")))
+    if power is not None:
+        parts.append(section("Power and IR drop, own estimate", read_required(power)))
     parts.append(section("DRC and LVS", read_required(reports / "drc_lvs.txt")))
     if not (reports / picture).is_file():
         fail(f"{reports / picture} is missing")
@@ -231,6 +242,7 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--picture", default="placement_density.png")
+    parser.add_argument("--power", type=Path, help="the own power estimate's report (record)")
     parser.add_argument("--layout", type=Path, default=Path("build/flow/final.def"),
                         help="layout as the sign-off configuration names it")
     parser.add_argument("--out", type=Path, required=True)
@@ -243,7 +255,7 @@ def main():
     else:
         if args.reports is None:
             fail("record needs --reports")
-        text = record_text(args.reports, args.run, args.layout, args.modes, args.corners, args.picture)
+        text = record_text(args.reports, args.run, args.layout, args.modes, args.corners, args.picture, args.power)
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(text)
     if args.part == "record":

@@ -1,5 +1,5 @@
 # Power of the released layout at the workload's activity, and the static IR drop it gives,
-# after tools/tools.mk and flow/handoff.mk
+# after tools/tools.mk and flow/handoff.mk, before flow/reports.mk
 
 POWER_DIR ?= $(LAYOUT_BUILD)/power
 POWER_LAYOUT ?= $(LAYOUT_BUILD)

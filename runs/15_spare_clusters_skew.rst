@@ -36,8 +36,7 @@ Before and after
 
 Rising-edge arrivals of ``clk_pix`` at ss_100C_1v60 and ff_n40C_1v95 on the final
 layout, with the hand-off parasitics. The release 2.0 figures come from the recorded
-run's layout, split into registers and spare flip-flops by a session of the clock
-report that grouped the pins by name.
+run's clock reports, which now count the spare flip-flops apart from the registers.
 
 .. list-table::
    :header-rows: 1
