@@ -108,3 +108,10 @@ Still open
 Detailed routing ends with 0 violations and sign-off's routing check passes. A fix would
 have to cut the extraction's wiring itself, for example with the byte selects done per
 line buffer behind a register boundary, at the cost of the SRAM read path's margin.
+
+.. image:: 14_global_route_overflow/hotspot.png
+   :alt: The recorded run's global route at the window, with the overflowed edges marked
+
+The picture is the recorded run's global route (``make build/flow/reports/hotspot.png``):
+read registers green, entering-column registers yellow, the extraction's select gates
+magenta, and rulers on the overflowed edges.

@@ -172,9 +172,35 @@ the runs that changed the design or the flow are beside this file.
      - 0 (ECO nets)
      - 0
      - 28,606 reference, no cell added, 458,904 um2
+   * - Release 2.0, first run at 11.0 ns (``12_release_2_0_first_run``)
+     - ``0123270``
+     - GDS, then sign-off's slack and electrical checks
+     - 1.713 ns placed, 1.189 ns global route, 1.232 ns sign-off
+     - 0
+     - 0.094 ns sign-off
+     - 4
+     - 0
+     - 29,165
+   * - Rotation ahead of the read registers, trial copy (``14_global_route_overflow``)
+     - ``c91cfab`` and an uncommitted RTL change
+     - global route
+     - 1.311 ns global route
+     - 0
+     - 0.106 ns (global route)
+     - 6
+     -
+     - 29,777
+   * - Release 2.0, recorded sign-off (``16_release_2_0_signoff``)
+     - ``52e3337``
+     - sign-off, SIGNOFF OPEN (power and IR, locked bench at 13.0 ns)
+     - 1.442 ns placed, 1.552 ns global route, 1.659 ns sign-off
+     - 0
+     - 0.094 ns sign-off
+     - 4
+     - 0
+     - 29,253, 470,490 um2
 
-``layout.png`` is release 1.1's routed layout, drawn by ``flow/picture_final.tcl`` (its
-small copy) from the ECO's final DEF of the recorded run of ``85cd5c3``.
+``layout.png`` is release 2.0's routed layout, drawn by ``flow/picture_final.tcl`` (its
+small copy) from the final DEF of the recorded run of ``52e3337``.
 ``placement_density.png`` is the placement density with the macros
-(``flow/picture_density.tcl``) from release 1.0's closing sign-off run, and the ECO
-keeps that placement.
+(``flow/picture_density.tcl``) from release 1.0's closing sign-off run.
