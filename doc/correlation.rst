@@ -5,9 +5,10 @@ After global routing the flow times the block on wire parasitics estimated from 
 global routes. The global-route stage repairs on that estimate, and the stage margin of
 3% of the period is judged on it. The specification (Correlation) asks that the
 estimated setup slack of the 500 worst endpoints lie within 4% of the period of the
-extracted slack, which is 0.52 ns for ``clk_pix`` and 0.444 ns for ``clk_fab``, and that
-the total wire capacitance lie within 5% of the extracted total. Both are judged at the
-slow corner, against the extraction of the routed layout by the kit's worst-case rules.
+extracted slack, which is 0.44 ns for ``clk_pix`` at 11.0 ns (0.52 ns at release 1.x's
+13.0 ns) and 0.444 ns for ``clk_fab``, and that the total wire capacitance lie within
+5% of the extracted total. Both are judged at the slow corner, against the extraction
+of the routed layout by the kit's worst-case rules.
 
 Method
 ------
@@ -106,10 +107,11 @@ Layouts
 
 Nothing in the method was set from a layout. The rules file follows from the corner
 that the correlation is judged at, and there is no factor to fit. We traced the cause
-on the main layout, the one of the second whole sign-off (five taps, 1.6:1, 46%,
-408.0 pF extracted on 39,168 nets). Three variants only judged the method. They were
-built from commit ``b24f09a`` with the make variables of Layout variants in the
-*Ilhabela-RSC flow*, and they had no part in any choice here.
+on the main layout, the one of the second whole sign-off of release 1.0 (five taps,
+1.6:1, 46%, 408.0 pF extracted on 39,168 nets). Three variants only judged the method.
+They were built from commit ``b24f09a`` with the make variables of Layout variants in
+the *Ilhabela-RSC flow*, and they had no part in any choice here. All four layouts ran
+``clk_pix`` at 13.0 ns, so their limit was 0.52 ns.
 
 The variants' global-route stages ran with the earlier factors, but none of them
 repaired on the routes (no "After repair" line in their stage logs), so their routes
@@ -250,26 +252,67 @@ layout), because the check then kept the last of two listings of an endpoint, wh
 a scan enable pin was its better path. The run
 record *Global-route estimate at its cause* gives the details.
 
-Closing layout
---------------
+Closing layouts
+---------------
 
-The closing sign-off run (commit ``b1682df``) judged the same estimate on the layout
-with spare cells and decap, which had no part in the method either. Every endpoint
-stayed inside the limit, and the total moved from -0.1% to -2.3%.
+The closing sign-off run of release 1.0 (commit ``b1682df``, ``clk_pix`` at 13.0 ns),
+whose layout release 1.1 kept, judged the same estimate on a layout with spare cells and
+decap, which had no part in the method either. Release 2.0's recorded sign-off run
+(commit ``52e3337``, 11.0 ns) judged it on a new synthesis and layout. Both are from
+``reports/stage_margins.txt`` of their run.
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
 
-   slack gap, estimate less extracted: -0.083 to +0.127 ns, mean +0.026 ns
-   outside 4% of the period: 0, not found extracted: 0
-   wire capacitance: estimate 403.7 pF on 38448 nets, extracted 413.3 pF on 38461 nets, -2.3%
-   by drawn length      under 20 um -4.4%, 20 to 100 um -2.0%, 100 to 500 um -2.0%, over 500 um -2.8%
-   by main layer        met1 -4.6%, met2 -1.2%, met3 -0.4%, met4 -2.1%
+   * - Figure
+     - Release 1.0, ``b1682df``
+     - Release 2.0, ``52e3337``
+   * - Slack gap, 500 worst endpoints
+     - -0.083 to +0.127 ns, mean +0.026 ns
+     - -0.047 to +0.144 ns, mean +0.000 ns
+   * - Outside 4% of the period
+     - 0 (0.52 ns)
+     - 0 (0.44 ns)
+   * - Wire capacitance, estimate and extracted
+     - 403.7 and 413.3 pF, -2.3%
+     - 394.1 and 403.7 pF, -2.4%
+   * - Nets extracted
+     - 38,461
+     - 39,469
+   * - under 20 um
+     - -4.4%
+     - -4.3%
+   * - 20 to 100 um
+     - -2.0%
+     - -1.8%
+   * - 100 to 500 um
+     - -2.0%
+     - -2.2%
+   * - over 500 um
+     - -2.8%
+     - -3.0%
+   * - mostly met1
+     - -4.6%
+     - -4.7%
+   * - mostly met2
+     - -1.2%
+     - -1.3%
+   * - mostly met3
+     - -0.4%
+     - -0.2%
+   * - mostly met4
+     - -2.1%
+     - -2.4%
 
-The extracted total rose from 408.0 to 413.3 pF while the estimate fell from 407.7 to
-403.7 pF, and the shift is largest on short nets and on met1. Decap now fills the
-rows beside the cells' pins, and the layout has fewer nets than before (38,461 extracted
-against 39,168), but we have not traced what moves the extraction. The figures still meet the specification
-with room, and the next judgement should watch the short and met1 classes first.
+On release 1.0's closing layout the extracted total rose from 408.0 to 413.3 pF against
+the layout that the method was traced on, while the estimate fell from 407.7 to
+403.7 pF, and the shift was largest on short nets and on met1. Decap then filled the
+rows beside the cells' pins, and that layout had fewer nets (38,461 extracted against
+39,168), but we have not traced what moves the extraction. Release 2.0's layout shows
+the same pattern, with short nets at -4.3% and met1 at -4.7%. The figures still meet
+the specification with room, and the next judgement should watch the short and met1
+classes first.
 
 Hold at the fast corner
 -----------------------
@@ -287,9 +330,10 @@ own that reads the best-case rules (``rules.openrcx.sky130A.min.calibre``), the 
 that the fast corner is extracted with. Each is compared with hold on the routed layout,
 extracted at the fast corner by the best-case rules, over its own 500 worst endpoints.
 
-The figures are from ``flow/stage_margins.py`` on the 2.0 build of 26 December 2026
-(``clk_pix`` at 11.0 ns), run directly on that build's databases and SPEF. Extraction
-gives a worst hold slack of 0.105 ns at the fast corner.
+The figures are those of release 2.0's recorded sign-off run (commit ``52e3337``,
+``clk_pix`` at 11.0 ns), from its ``reports/stage_margins.txt``. Extraction gives a
+worst hold slack of 0.102 ns at the fast corner, at
+``core.stepper.width_last[7]$_DFFE_PP_/SCD``.
 
 .. list-table::
    :header-rows: 1
@@ -299,42 +343,46 @@ gives a worst hold slack of 0.105 ns at the fast corner.
      - Worst-case rules, as the stage reads them
      - Best-case rules
    * - Worst hold slack, estimated
-     - 0.092 ns
-     - 0.104 ns
+     - 0.111 ns
+     - 0.107 ns
    * - Slack gap, mean
-     - +0.001 ns
+     - +0.002 ns
      - -0.001 ns
    * - Most pessimistic
-     - -0.039 ns at ``core.lanes[1].hfilter.product_low[1][4]$_DFF_P_/SCD``
-     - -0.016 ns at the same pin
+     - -0.028 ns at ``core.stepper.pipe_quadrant[2][1]$_DFF_P_/SCD``
+     - -0.020 ns at ``core.output_unit.storage[0][2]$_DFFE_PP_/SCD``
    * - Most optimistic
-     - +0.035 ns at ``core.lanes[1].hfilter.product_high[1][18]$_DFF_P_/SCD``
-     - +0.015 ns at ``core.lanes[1].segment.low_second[3]$_DFF_P_/D``
+     - +0.062 ns at ``core.stepper.width_last[7]$_DFFE_PP_/SCD``
+     - +0.018 ns at
+       ``config_registers.phases[8].horizontal_taps[0].coefficient[4]$_DFFE_PP0P_/SCD``
    * - Within 1%, 2% and 4% of the period
      - 500, 500 and 500
      - 500, 500 and 500
    * - Wire capacitance, estimate and extracted
-     - 407.5 and 328.1 pF, +24.2%
-     - 322.2 and 328.1 pF, -1.8%
+     - 394.1 and 318.5 pF, +23.7%
+     - 311.8 and 318.5 pF, -2.1%
 
-With the best-case rules every class of drawn length comes within 3.7% of the fast
+With the best-case rules every class of drawn length comes within 4.3% of the fast
 extraction, as the worst-case rules do at the slow corner. With the worst-case rules
-every class is 20% to 26% over. Even so, the stage's estimate stays within 0.04 ns of
+every class is 19% to 26% over. Even so, the stage's estimate stays within 0.062 ns of
 the extracted hold slack at every one of its 500 worst endpoints, and we have not traced
-why the heavier wires move hold so little. It read the worst hold slack 0.013 ns low, so
-its hold repair is slightly pessimistic. On this build the repair did not run, since
-setup met the stage margin and hold was positive after global routing.
+why the heavier wires move hold so little. On this layout the estimate reads the worst
+hold slack 0.009 ns high (0.111 against 0.102 ns) and is 0.062 ns optimistic at the pin
+of the worst extracted slack, so its hold repair would be slightly optimistic there. In
+this run the repair did not run, since setup met the stage margin and hold was positive
+after global routing, and sign-off judges hold on extraction (worst slack 0.094 ns at
+ff_n40C_1v95).
 
 Limits
 ------
 
 Only setup at the slow corner is held to a limit, as the specification asks. The
 global-route stage still estimates the fast corner with the worst-case rules, whose wire
-capacitance was 26.0% over the fast extraction on the main layout and 24.2% over on the
-2.0 build (the earlier factors read 11.1% under it). Its hold repair therefore works on
-a heavier fast corner than the layout will have. Most hold repair is done in the
-clock-tree stage on the set-up's fast values, with a 0.12 ns margin, and sign-off judges
-hold on extraction.
+capacitance was 26.0% over the fast extraction on the main layout and 23.7% over in
+release 2.0's recorded run (the earlier factors read 11.1% under it). Its hold repair
+therefore works on a heavier fast corner than the layout will have. Most hold repair is
+done in the clock-tree stage on the set-up's fast values, with a 0.12 ns margin, and
+sign-off judges hold on extraction.
 
 The estimate and the extraction both come from the router and the kit's rules, so a new
 router version or rules file can move them together. The record holds for the router
@@ -352,8 +400,9 @@ The next block, or this one after a change, judges the estimate as follows.
    limit and is read only.
 #. The correlation holds when no endpoint is outside and the total is within 5%. The
    report fails otherwise.
-#. Read the rows by length and layer as well. On this block every length class came
-   within 3% and every layer within 1.5%. A class that moves by several percent shows a
+#. Read the rows by length and layer as well. On the layouts that judged the method
+   every length class came within 3% and every layer within 1.5%, and on the closing
+   layouts of both releases within 5%. A class that moves by several percent shows a
    drift before the totals do.
 #. Judge on at least one layout that had no part in any choice, such as a layout
    variant built by the make variables.

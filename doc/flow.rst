@@ -5,8 +5,9 @@ The block is built by synthesis and then by our own layout stages, one Tcl scrip
 one database per stage, all driven by make. Before either runs, a technology set-up is
 written from the installed sky130A kit into ``build/tech``. The set-up only tightens or
 removes what the kit gives, so the kit's own decks apply unchanged, and later blocks are
-meant to reuse it with the stages. Figures below are from the run of commit
-``b1682df`` (the closing sign-off) unless another run is named.
+meant to reuse it with the stages. Figures below are from release 2.0's recorded
+sign-off run, of commit ``52e3337`` with ``clk_pix`` at 11.0 ns, unless another run is
+named.
 
 Technology set-up
 -----------------
@@ -91,7 +92,7 @@ maximum rules and the fast corner the minimum ones.
 The stage margins are written in ``flow/tech/stage_margins.tsv`` as shares of each
 period and turned into ``margins.tcl`` and ``margins.json``. They shrink as the
 estimate firms up. The table also gives the worst setup slack at the slow corner in the
-closing sign-off run of ``b1682df``, as ``stage_margins.txt`` reports it:
+recorded run, as ``stage_margins.txt`` reports it:
 
 .. list-table::
    :header-rows: 1
@@ -103,16 +104,16 @@ closing sign-off run of ``b1682df``, as ``stage_margins.txt`` reports it:
      - clk_fab margin, WNS
    * - after placement
      - 8%
-     - 1.040 ns, 1.151 ns
-     - 0.889 ns, 3.006 ns
+     - 0.880 ns, 1.442 ns
+     - 0.889 ns, 3.237 ns
    * - after the clock tree
      - 5%
-     - 0.650 ns, 1.528 ns
-     - 0.556 ns, 1.798 ns
+     - 0.550 ns, 1.488 ns
+     - 0.556 ns, 1.531 ns
    * - after global routing
      - 3%
-     - 0.390 ns, 1.577 ns
-     - 0.333 ns, 2.177 ns
+     - 0.330 ns, 1.552 ns
+     - 0.333 ns, 2.042 ns
 
 Two run-time copies of the SRAM views complete the set-up. The Liberty copy drops the
 0.04 ns slew limit on the address and mask buses (three statements), which no cell of
@@ -140,13 +141,18 @@ cells, layer RC, routing layers) and saves its own database and DEF in
    * - Database
      - Stage
    * - ``01_floorplan``
-     - Die, core and rows from the synthesized netlist, as the specification's
-       Floorplan section derives them.
+     - Die, core and rows. The stage derives the outline from the synthesized netlist,
+       as the specification's Floorplan section does, and prints it. Release 2.0 then
+       keeps release 1.1's outline (``die_size`` in the settings), which must leave
+       whole rows and sites and meet the macros' routing-cell rule
+       (``flow/floorplan.tcl``).
    * - ``02_macros``
      - Six SRAMs in two rows of three by query, with even spare width, 5 um
        keep-outs and soft blockages in the channels.
    * - ``03_pins``
-     - Ports by edge and window on met3, from the band between the macro rows.
+     - Every signal port at release 1.1's position, layer and size, from that
+       release's pin table ``flow/pins_release_1_1.tsv`` (``flow/pins.tcl``). The
+       stage stops on a port that the table leaves out or a name that is no port.
    * - ``04_ties``
      - Port-1 tie cells beside each macro, one for the pins near its outer edge and
        one for those near the band.
@@ -167,9 +173,13 @@ cells, layer RC, routing layers) and saves its own database and DEF in
    * - ``11_placed``
      - Spare cells, then detailed placement. 38 clusters of ten spare cells (two
        inverters, two NAND2, two NOR2, a MUX2, a buffer and two scan flip-flops, on
-       one tie cell) are placed on an even grid over the logic band and round the
-       output unit and the stepper. The gates keep dont_touch, and the flip-flops are
-       left free of it so that the tree builder clocks them.
+       one tie cell) are placed by ``flow/detail_place.tcl``: 32 on an even grid of 8
+       by 4 over the band, spanning the 2nd to 98th percentile of the registers' x,
+       and three each round the output unit and the stepper. The grid spans the logic
+       and not the core, because clusters at the band's empty ends stood far from any
+       register and the tree reached their flip-flops ahead of every register. The
+       gates keep dont_touch, and the flip-flops are left free of it so that the tree
+       builder clocks them.
    * - ``12_cts``
      - Clock trees with a skew bound, SRAM clock pins hung on the register tree,
        the constraints read again on the built tree, then setup and hold repair.
@@ -310,9 +320,25 @@ Own checks
      - Slew at every pin of the clock trees on the final layout, for each mode at each
        corner, against the SDC's clock-path limit or else its design limit.
    * - ``flow/clock_report.tcl``
-     - Clock insertion delay and skew of both clocks at every register and SRAM clock
-       pin, for each mode at each corner, from the hand-off parasitics. It fails on a
-       clock without sinks and on a pin without an arrival.
+     - Clock insertion delay and skew of both clocks at every register, spare
+       flip-flop and SRAM clock pin, for each mode at each corner, from the hand-off
+       parasitics, with the spare flip-flops counted apart. It fails on a clock without
+       sinks and on a pin without an arrival.
+   * - ``tests/ratio_bench.py`` (``make bench-ratio``)
+     - Derives the top-level testbench for ``clk_pix`` at 11.0 ns and runs its ten
+       runs in the simulator. Each must end in BENCH PASS with ``clk_pix`` measured at
+       11.0 ns, and the workload's line overhead is held at each scale to the
+       specification's limit. It fails on a missing log, header, figure or overhead
+       line.
+   * - ``flow/check_pins.py`` (``make pins-check``)
+     - The outline and every pin shape of the hand-off LEF against release 1.1's pin
+       table, in position, layer, side and order. Any difference fails.
+   * - ``flow/power_estimate.tcl`` (``make power-estimate``)
+     - Power of the final layout at the typical corner with extracted wires, from a
+       window of the derived testbench's workload on the final netlist, and the
+       static IR drop on each rail with each SRAM at 8 mW against the 2% limit. It
+       fails on a missing or mistimed activity dump, under 95% of the pins annotated,
+       an unparsed report or a drop over the limit.
 
 After a sign-off run, ``make run-excerpts`` writes the excerpts for its run record into
 ``build/flow/reports``: the clock reports above, the five worst setup paths at
@@ -364,6 +390,9 @@ than the main one. Make refuses a variant in the main folder, ``build``.
      - The line buffers whose SRAMs form the north row, ``even`` or ``odd``. Each
        column keeps one pair of consecutive lines, and both rows still face the band.
 
+Without ``DIE_ASPECT`` and ``START_UTILIZATION`` the die keeps release 1.1's outline. A
+variant that sets either of them derives its own outline from the netlist.
+
 A variant's set-up, netlist, databases, logs and reports all lie under its folder, so
 the paths of this document read with the folder in place of ``build`` (for example
 ``build/var_h3/flow/reports/placed.txt``). The variables that are set reach the stages
@@ -380,7 +409,8 @@ utilization outside 0 to 1 (46 instead of 0.46), and the macro stage stops where
 three macro columns no longer fit across the core. With five taps at 46% they fit at
 1.06:1 and not at 1.04:1 (the floorplan and macro stages of ``b24f09a`` alone).
 
-The three variants below were built from commit ``b24f09a``. Slack is the worst
+The three variants below were built from commit ``b24f09a``, in release 1.0 with
+``clk_pix`` at 13.0 ns, so their margins are those of that period. Slack is the worst
 ``clk_pix`` setup slack at the slow corner, from ``stage_margins.py`` for the estimated
 stages and from its extracted table (``margins/final.tsv``) for the routed layout.
 Every variant held the floorplan check with its own targets and the landing checks on
@@ -449,12 +479,12 @@ variants, not faults of the flow, and the layouts were kept as routed.
 Results
 -------
 
-Every stage margin held in the closing sign-off run of ``b1682df`` (see the table in
-Technology set-up), and paths without a clock kept more than 10 ns. The placed design
-held the floorplan and landing checks (0 failures). Global routing left 8 gcells over
-capacity, which detailed routing cleared with no violation, in 2,085,103 um of wire.
-The worst clock slew was 0.324 ns at the slow corner in both modes, against the design
-limit of 0.75 ns.
+Every stage margin held in the recorded run (see the table in Technology set-up), and
+paths without a clock kept more than 9 ns. The placed design held the floorplan and
+landing checks (0 failures). Global routing left 4 gcell edges over capacity (see the
+run record *Global-route overflow in release 2.0*), which detailed routing cleared with
+no violation, in 2,033,504 um of wire. The worst clock slew was 0.327 ns at the slow
+corner in both modes, against the design limit of 0.75 ns.
 
 Using the flow for another block
 --------------------------------
@@ -480,15 +510,16 @@ names and macro arrangement.
    * - ``flow/settings.tcl``
      - ``top_module`` and the block's values in the Floorplan, Macros, Pins, Scan and
        Power grid sections. The outline (aspect ratio, starting utilization, die
-       margin) is in Floorplan, and the macro master, count, spacing, halo and row
-       orientations are in Macros.
+       margin, and ``die_size``, which a new block leaves empty) is in Floorplan, and
+       the macro master, count, spacing, halo and row orientations are in Macros.
    * - ``SRAM`` in ``flow/tech/setup.py``, and the macro views in ``KIT_FILES`` in
        the Makefile
      - The macro list, that is the kit's macro whose Liberty and LEF the set-up
        copies.
    * - ``flow/macros.tcl``, ``flow/pins.tcl`` and ``flow/ties.tcl``
-     - The macro arrangement, the port groups by edge and the ties of the unused
-       SRAM port. These are written for this block and are rewritten for another.
+     - The macro arrangement, the pin positions (here release 1.1's pin table) and the
+       ties of the unused SRAM port. These are written for this block and are
+       rewritten for another.
    * - ``flow/check_floorplan.py``
      - The port groups by edge (``WEST_PORTS``, ``MID_PORTS``, ``EAST_PORTS``) and
        the row rules of its macro checks.

@@ -12,11 +12,12 @@ behind the figures are in *Ilhabela-RSC specification*.
 These notes describe release 2.0. It has release 1.1's function, ports, outline and
 pins, and runs ``clk_pix`` at 11.0 ns (90.9 MHz) instead of 13.0 ns, for an engine of
 65 pages per minute. It is a new synthesis and layout, not an ECO. Figures measured on
-a layout (clock insertion delay and skew, IR drop, decap, power, scan chain lengths and
-spare cells) are still release 1.1's and are marked as such. They come from release
-1.1's sign-off run (*Release 1.1 ECO* in the run records) or from the closing run of
-release 1.0's layout, which that ECO left unchanged below metal, and release 2.0's
-sign-off run will replace them.
+the layout (clock insertion delay and skew, decap, scan chain lengths and spare cells)
+come from release 2.0's recorded sign-off run, of commit ``52e3337`` (*Release 2.0
+sign-off at 11.0 ns* in the run records). That run ended SIGNOFF OPEN with 28 checks
+passed, because sign-off's power and IR-drop checks cannot run at 11.0 ns on the locked
+top-level testbench. Power and IR drop come from the flow's estimate on the same
+layout instead (see Power).
 
 Replacing release 1.1
 ---------------------
@@ -36,8 +37,9 @@ period. The minimum reset length then follows the slower clock (104 ns with ``cl
 at 13.0 ns).
 
 ``make pins-check`` compares the outline and every pin shape in the hand-off LEF with a
-table generated from release 1.1's hand-off LEF (``tests/cases/release_1_1_pins.tsv``)
-and fails on any difference.
+table generated from release 1.1's hand-off LEF (``flow/pins_release_1_1.tsv``) and
+fails on any difference. In the recorded run the outline and all 89 pins (462 shapes)
+matched.
 
 Views
 -----
@@ -172,52 +174,64 @@ chip's tree must balance against the insertion delays below. The
 ``st_*`` outputs are quasi-static and take the halftoner's budget only because their
 reader is not specified.
 
-Insertion delay and skew are measured by ``flow/clock_report.tcl`` at every register
-and SRAM clock pin, with the extracted parasitics of each corner, as late rising-edge
-arrivals after the clock pin. Shift mode gives the same figures. The table below gives
-release 1.1's figures, which release 2.0's new clock tree will change. Its ``clk_pix``
-registers include the 76 spare flip-flops, which take the earliest arrivals (without
-them the skew at ss_100C_1v60 is 0.276 ns).
+Insertion delay and skew are measured by ``flow/clock_report.tcl`` at every register,
+spare flip-flop and SRAM clock pin, with the extracted parasitics of each corner, as
+late rising-edge arrivals after the clock pin. The report counts the 76 spare
+flip-flops apart from the registers. The table gives the recorded run, and shift mode
+gives the same figures.
 
-.. list-table:: Clock insertion delay and skew of release 1.1
+.. list-table:: Clock insertion delay and skew of release 2.0
    :header-rows: 1
-   :widths: 16 18 22 22 22
+   :widths: 12 16 22 14 18 18
 
    * - Clock
      - Corner
      - Registers, min to max (mean)
      - Registers, skew
+     - Spare flip-flops, min to max
      - SRAM clock pins, min to max
    * - clk_pix
      - ss_100C_1v60
-     - 3.080 to 3.428 ns (3.297)
-     - 0.348 ns
-     - 3.152 to 3.268 ns
+     - 3.655 to 3.932 ns (3.828)
+     - 0.277 ns
+     - 3.640 to 3.897 ns
+     - 3.745 to 3.902 ns
    * - clk_pix
      - tt_025C_1v80
-     - 1.709 to 1.881 ns (1.817)
-     - 0.172 ns
-     - 1.751 to 1.807 ns
+     - 2.023 to 2.156 ns (2.107)
+     - 0.134 ns
+     - 2.014 to 2.153 ns
+     - 2.073 to 2.163 ns
    * - clk_pix
      - ff_n40C_1v95
-     - 1.145 to 1.252 ns (1.214)
-     - 0.106 ns
-     - 1.175 to 1.210 ns
+     - 1.353 to 1.441 ns (1.406)
+     - 0.088 ns
+     - 1.345 to 1.440 ns
+     - 1.387 to 1.449 ns
    * - clk_fab
      - ss_100C_1v60
-     - 1.567 to 1.609 ns (1.598)
-     - 0.042 ns
+     - 1.530 to 1.593 ns (1.579)
+     - 0.062 ns
+     - none
      - none
    * - clk_fab
      - tt_025C_1v80
-     - 0.879 to 0.907 ns (0.900)
-     - 0.028 ns
+     - 0.859 to 0.897 ns (0.889)
+     - 0.039 ns
+     - none
      - none
    * - clk_fab
      - ff_n40C_1v95
-     - 0.594 to 0.615 ns (0.610)
-     - 0.021 ns
+     - 0.581 to 0.610 ns (0.603)
+     - 0.029 ns
      - none
+     - none
+
+The spare flip-flops sit on the ``clk_pix`` tree so that an ECO can use them without
+touching it, and they arrive up to 15 ps ahead of the earliest register. Over all
+``clk_pix`` sinks, spares and SRAMs included, the skew is 0.292 ns at ss_100C_1v60,
+0.148 ns at tt_025C_1v80 and 0.104 ns at ff_n40C_1v95, against 0.277, 0.134 and
+0.088 ns for the registers alone.
 
 Paths through the SRAMs are timed from the macro's only view, which is typical, with
 twice the cells' derate (0.90 early, 1.10 late, against 0.95 and 1.05). Every SRAM read
@@ -257,16 +271,38 @@ SRAM taken at 8 mW. The drop analysis feeds the block at its met5 straps, so the
 covers the drop from the straps to the cells. In a hierarchy the drops of the levels
 add, so the limit is divided between them: the chip's grid must bring the supply to
 the block's straps within its own share, and the block's share and the chip's together
-must not exceed the chip's limit. Release 1.1's own drop was 0.049% (0.883 mV) on each
-rail, worst at the SRAMs, which leaves nearly all of the 2% to the chip's grid. The
-chip grid's own share was not analysed here.
+must not exceed the chip's limit. The chip grid's own share was not analysed here.
 
-Decap fills every free gap of three sites or more. In release 1.1 that is 199,949 cells
-with 7,900 pF between ``vccd1`` and ``vssd1``, from the kit's cell netlists simulated
-at 1.8 V and 1 MHz. Release 1.1's power at the workload run, at the typical corner and
-with ``clk_pix`` at 13.0 ns, is 95.9 mW, of which 61.0 mW in the SRAMs. The SRAM
-figures rest on their typical Liberty and the 8 mW each that the specification assumes,
-so power and IR drop are estimates.
+Sign-off's power check runs the top-level testbench's workload and requires it at the
+signed-off period. The locked testbench runs ``clk_pix`` at 13.0 ns only, so that check
+stays open for release 2.0, and sign-off's IR-drop check, which works from its power,
+did not run. The flow's estimate (``make power-estimate``) stands in. It takes the
+activity of 5,000 ``clk_pix`` cycles of the workload, run on the final netlist with the
+testbench derived for 11.0 ns (96.48% of the pins annotated), and the final layout's
+extracted wires at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure (estimate, recorded run)
+     - Value
+   * - Power at 90.9 MHz, each SRAM at 8 mW
+     - 88.4 mW
+   * - Power with the SRAMs at their typical Liberty (2.57 mW each)
+     - 55.8 mW
+   * - Static IR drop, ``vccd1``
+     - 3.917 mV, 0.218%, worst at an SRAM
+   * - Static IR drop, ``vssd1``
+     - 4.008 mV, 0.223%, worst at an SRAM
+
+The drop analysis takes the 88.4 mW, so the block's worst drop of 0.223% leaves most of
+the 2% to the chip's grid. The SRAM figures rest on their typical Liberty and the 8 mW
+each that the specification assumes, so power and IR drop are estimates.
+
+Decap fills every free gap of three sites or more. In the recorded run the decap step
+placed 199,298 cells with 7,850.5 pF between ``vccd1`` and ``vssd1``, from the kit's cell
+netlists simulated at 1.8 V and 1 MHz.
 
 SRAM port 1
 -----------
@@ -301,7 +337,7 @@ Scan
 
 Full scan with eight chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by location
 after global placement. Every chain has one clock, so no chain crosses between the
-clocks. The lengths below are release 1.1's.
+clocks. The lengths are those of the recorded run.
 
 .. list-table::
    :header-rows: 1
@@ -342,14 +378,12 @@ clocks. The lengths below are release 1.1's.
 
 With ``scan_mode`` high every SRAM is deselected, so shifting never writes a line, the
 reset synchronizers are bypassed so that the reset pins drive the flip-flops directly,
-and the chain ends reach ``scan_out``. In release 1.1 the ``unmatched_interp`` register
-is the spare flip-flop ``spare_11_flop_reset``, which the ECO wired into chain 4 between
-``core.lanes[1].segment.gradient_x_third[8]`` and
-``core.lanes[1].segment.gradient_x_size[2]``. That chain grew from 973 to 974
-flip-flops, and the other 75 spare flip-flops are not on the chains. In release 2.0 the
-register is synthesized from the RTL with the others and stitched by location. Release
-1.1's chains were shifted through end to end on the routed netlist (``make scan-sim``).
-No test patterns were generated.
+and the chain ends reach ``scan_out``. The ``unmatched_interp`` register
+(``config_registers.cfg_unmatched_interp``) is an ordinary register of the RTL and is
+stitched by location like the others. In the recorded run it lies in chain 4, between
+``core.vfilter.coefficient[26]`` and ``core.vfilter.coefficient[19]``. The 76 spare
+flip-flops are not on the chains. In the recorded run the chains were shifted through
+end to end on the routed netlist (``make scan-sim``). No test patterns were generated.
 
 Spare cells
 -----------
@@ -359,9 +393,14 @@ cluster holds two ``inv_2``, two ``nand2_2``, two ``nor2_2``, a ``mux2_2``, a
 ``buf_4``, an ``sdfrtp_1`` and an ``sdfxtp_1``, with every input on the cluster's tie
 cell (data, scan data and scan enable low, reset high), 380 cells in all. The
 flip-flops are clocked by the ``clk_pix`` tree. The gates and tie cells are under
-dont_touch. Instance names are ``spare_NN_KIND``, where ``NN`` is the cluster. The
-points below are release 1.1's, and those round the output unit and the stepper follow
-where placement puts those units.
+dont_touch. Instance names are ``spare_NN_KIND``, where ``NN`` is the cluster.
+
+Clusters 00 to 31 form an even grid of 8 by 4 over the band. Along the band the grid
+spans the logic, from the 2nd to the 98th percentile of the registers' x, so that the
+clusters sit among the registers. Clusters 32 to 34 stand 30 um from the centre of the
+output unit's cells, and 35 to 37 from the centre of the stepper's. Both rules follow
+where placement puts the logic, so the points move from one layout to the next. In the
+recorded run the logic spans x 357.1 to 2,056.8 um, and the points are:
 
 .. list-table::
    :header-rows: 1
@@ -370,74 +409,18 @@ where placement puts those units.
    * - Clusters
      - Placed round (um)
    * - 00 to 31
-     - An even grid over the logic band: x = 192.4, 536.6, 880.9, 1,225.1, 1,569.4,
-       1,913.6, 2,257.9 and 2,602.1, at y = 561.3, 775.5, 989.8 and 1,204.0, west to
-       east and then south to north.
+     - x = 463.3, 675.8, 888.2, 1,100.7, 1,313.2, 1,525.6, 1,738.1 and 1,950.6, at
+       y = 561.3, 775.5, 989.8 and 1,204.0, west to east and then south to north.
    * - 32 to 34
-     - The output unit: (2,063.5, 855.2), (2,018.5, 881.2), (2,018.5, 829.2).
+     - The output unit: (2,053.3, 884.2), (2,008.3, 910.2), (2,008.3, 858.2).
    * - 35 to 37
-     - The stepper: (1,084.1, 696.7), (1,039.1, 722.6), (1,039.1, 670.7).
+     - The stepper: (1,003.0, 684.5), (958.0, 710.4), (958.0, 658.5).
 
 Detailed placement moves each cell to a legal site near its cluster's point.
 
-In release 1.1 the ECO used ten spare cells and left 370, as the tables below give.
-Release 2.0 is a new layout without an ECO, so none of its spare cells is used yet.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - Cells
-     - Use in release 1.1
-   * - ``spare_11_flop_reset``, ``spare_11_mux2``, ``spare_11_buf``
-     - The ``unmatched_interp`` register on the pixel reset, its load mux on the
-       thresholds write, and a buffer that drives it to the lanes.
-   * - ``spare_13_inv_a``
-     - The complement of ``unmatched_interp`` for both lanes.
-   * - ``spare_13_nor2_a``, ``spare_13_nor2_b``, ``spare_13_inv_b``
-     - Lane 0's edge flag masked for unmatched pixels, in both polarities.
-   * - ``spare_34_nor2_a``, ``spare_34_nor2_b``, ``spare_34_buf``
-     - Lane 1's masked edge flag, buffered to its pins.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Kind
-     - Placed
-     - Used
-     - Left
-   * - ``inv_2``
-     - 76
-     - 2
-     - 74
-   * - ``nand2_2``
-     - 76
-     - 0
-     - 76
-   * - ``nor2_2``
-     - 76
-     - 4
-     - 72
-   * - ``mux2_2``
-     - 38
-     - 1
-     - 37
-   * - ``buf_4``
-     - 38
-     - 2
-     - 36
-   * - ``sdfrtp_1``
-     - 38
-     - 1
-     - 37
-   * - ``sdfxtp_1``
-     - 38
-     - 0
-     - 38
-
-In release 1.1, clusters 12 in the band, 32 and 33 at the output unit and 35 to 37 at
-the stepper are still whole.
+Release 2.0 is a new layout without an ECO, so none of its spare cells is used. All 380
+are left: 76 each of ``inv_2``, ``nand2_2`` and ``nor2_2``, and 38 each of
+``mux2_2``, ``buf_4``, ``sdfrtp_1`` and ``sdfxtp_1``, in all 38 clusters.
 
 Tie-offs
 --------
@@ -468,6 +451,7 @@ Not judged here
 - The timing models leave out exceptions with ``-to``, here the bounds and hold
   exceptions between the two clocks, so they can be tighter than the block.
 - Test patterns and fault coverage. Only the chains' shift was simulated.
-- Hold after global routing is not correlated with extraction at the fast corner,
-  because the estimate there uses the slow corner's extraction rules (see the
-  *Ilhabela-RSC correlation record*).
+- Hold after global routing has no limit. It is compared with extraction at the fast
+  corner for the record only (see the *Ilhabela-RSC correlation record*).
+- Sign-off's power and IR-drop checks at 11.0 ns, which the locked top-level testbench
+  cannot feed. The flow's estimate stands in (see Power).

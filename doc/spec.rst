@@ -16,7 +16,7 @@ The block is one hardened level, ``rsc``, kept flat. The ports, packet formats,
 register map, arithmetic and reset behaviour are in *Ilhabela-RSC interface*, which is
 the reference for verification. This document explains the design, derives its sizes
 and margins, and gives the floorplan and clocking. Figures from the layout are those of
-the run of commit ``daca35c``.
+release 2.0's recorded sign-off run, of commit ``52e3337``.
 
 Throughput
 ----------
@@ -48,8 +48,10 @@ Units and data flow
 -------------------
 
 Every unit runs on ``clk_pix`` except the write side of the input FIFO, which runs on
-``clk_fab``. The cell counts are those of the run of ``e11312d`` at ``H_TAPS = 5``
-(see Sizing).
+``clk_fab``. The cell counts are those of synthesis in the recorded run of ``52e3337``
+at ``H_TAPS = 5`` (see Sizing). A unit's count includes the wrappers inside it, so the
+input unit holds its two synchronizers, the configuration its clock gates and the line
+buffers the SRAM wrappers.
 
 .. list-table::
    :header-rows: 1
@@ -61,50 +63,51 @@ Every unit runs on ``clk_pix`` except the write side of the input FIFO, which ru
    * - input
      - Asynchronous FIFO of 16 words of 33 bits (data and ``s_last``) with Gray
        pointers, the reset flush handshake, and the fabric side's in-packet bit.
-     - 1,137 (658)
+     - 1,146 (658)
    * - parser
      - Packet state machine. Sends configuration writes to the register file, frame
        sizes and line words to the core, and ends frames early.
-     - 737 (220)
+     - 799 (220)
    * - config
      - Thresholds, 32 templates, vertical and horizontal coefficients for 16 phases,
        scale, and one valid bit per section, behind 65 clock gates.
-     - 7,137 (3,118)
+     - 7,158 (3,119)
    * - linebuf
      - Six line buffers of 512 words (2,048 pixels each) behind their wrappers, the
        writer's allocation, the read registers and the rotation into window rows.
-     - 482 (277)
+     - 500 (277)
    * - stepper
      - Row and column DDA. Decides each step how many source columns (0, 1 or 2) the
        window advances, each lane's offset and phase, and each line's vertical phase.
        Starts the line-buffer reads and holds the output credits.
-     - 1,444 (479)
+     - 1,468 (479)
    * - window
      - Six columns of five rows, each kept as the reductions the lanes need, plus a
        row of vertical sums. Each lane views five columns at offset 0 or 1.
-     - 2,722 (699)
+     - 2,683 (699)
    * - vfilter
      - Vertical 4-tap pass on the two columns that enter the window in each step,
        used by both lanes because they lie on one output line.
-     - 2,225 (334)
+     - 2,312 (334)
    * - hfilter
      - Horizontal ``H_TAPS`` pass per lane on the vertical sums, rounded and clamped.
-     - 5,804 (644)
+     - 6,311 (644)
    * - segment
      - Per lane: range and gradient against their thresholds give edge or contone.
-     - 1,688 (448)
+     - 1,763 (448)
    * - match
      - Per lane: binarized window against 32 templates, the lowest hit, and ink or
        paper for the pixel's quadrant.
-     - 2,985 (126)
+     - 2,992 (126)
    * - output
      - Per-lane path mux and tag, 16-beat output FIFO, credit return, and the
        halftoner handshake.
-     - 778 (408)
+     - 795 (408)
    * - top
-     - Scan-output gates, the two reset synchronizers, and cells whose names carry no
-       module path (996 of them inverters), which the count can only place here.
-     - 1,351 (4)
+     - Scan-output gates, the two reset synchronizers, the core's own glue between its
+       units, and cells whose names carry no module path (1,106 of them inverters),
+       which the count can only place here.
+     - 1,326 (4)
 
 Special cells sit behind wrappers: ``rsc_sram`` (the macro), ``rsc_clock_gate``
 (``sky130_fd_sc_hd__sdlclkp``), ``rsc_sync`` (two-flop synchronizer) and
@@ -362,19 +365,23 @@ order from west to east: the input unit at the west pins, the write path along t
 band, the read registers beside each macro, the window and filters at the centre,
 segmentation and matching beside them, and the output unit at the east pins.
 
-The outline was derived from the synthesized netlist up to release 1.1. Release 2.0
+Up to release 1.1 the outline was derived from the synthesized netlist. Release 2.0
 keeps release 1.1's outline, 2,794.26 by 1,752.64 um, so that it drops in for release
-1.1 (see *Ilhabela-RSC integration notes*). The floorplan stage still prints the derived
-outline beside it, and the floorplan check holds the starting utilization within 1 point
-of 46%. The derivation, with the figures of the run of ``daca35c``, is as follows. The
-cells, counted with every flip-flop as its scan twin, take 372,028 um2 (7,132
-flip-flops) and the macros 1,707,231 um2. Taps take 1.64% of the rows outside the
-macros. For 46% starting utilization the core needs 4,624,309 um2. Rows are 2.72 um high
-and sites 0.46 um wide, and both macro rows keep their top edges 0.65 to 1.5 um above a
-6.9 um routing-cell edge, the window in which the macros' pins were seen to route clean.
-That rule sets the bottom margin to 32.64 um (12 rows) and the row count to 620. The
-west margin is 20.24 um (whole sites), and the east and north margins are 20 um. The run
-of ``daca35c`` gave:
+1.1 (see *Ilhabela-RSC integration notes*). The floorplan stage still derives an outline
+and prints it beside the fixed one, and the floorplan check holds the starting
+utilization within 1 point of 46%.
+
+The derivation goes as follows, with the figures of the recorded run. The cells,
+counted with every flip-flop as its scan twin, take 392,286 um2 (7,416 flip-flops) and
+the macros 1,707,231 um2. Taps take 1.64% of the rows outside the macros. For 46%
+starting utilization the core needs 4,669,980 um2. Rows are 2.72 um high and sites
+0.46 um wide, and both macro rows keep their top edges 0.65 to 1.5 um above a 6.9 um
+routing-cell edge, the window in which the macros' pins were seen to route clean. That
+rule sets the bottom margin to 32.64 um (12 rows) and the row count to 625. The west
+margin is 20.24 um (whole sites), and the east and north margins are 20 um. The derived
+die is 2,795.64 by 1,752.64 um, 1.38 um wider than release 1.1's, and the fixed outline
+replaces it. The fixed outline must meet the same row, site and routing-cell rules, and
+it does with 625 rows. The recorded run gave:
 
 .. list-table::
    :header-rows: 1
@@ -383,30 +390,32 @@ of ``daca35c`` gave:
    * - Figure
      - Value
    * - Die
-     - 2,782.30 by 1,739.04 um (1.600:1)
+     - 2,794.26 by 1,752.64 um (1.594:1), release 1.1's outline
    * - Core
-     - 20.24, 32.64 to 2,762.30, 1,719.04 um (2,742.06 by 1,686.40 um, 620 rows)
+     - 20.24, 32.64 to 2,774.26, 1,732.64 um (2,754.02 by 1,700.00 um, 625 rows)
    * - Starting utilization
-     - 46.00% (cells with scan flip-flops, taps and macros over the core)
+     - 45.89% (cells with scan flip-flops, taps and macros over the core)
    * - Macro top edges
-     - 449.18 and 1,719.04 um, 0.68 and 0.94 um above a routing-cell edge
+     - 449.18 and 1,732.64 um, 0.68 and 0.74 um above a routing-cell edge
    * - Band between the macro rows
-     - 449.18 to 1,302.50 um, 853.32 um high
+     - 449.18 to 1,316.10 um, 866.92 um high
 
-Three macros take 2,049.30 um of the 2,742.06 um core width. The 692.76 um to spare is
-spread evenly, a quarter rounded down to the site (172.96 um) to the west space and to
-each channel, and the rest (173.88 um) to the east end, so the band's logic lies under
-the whole row and every gap stays above the 60 um that the control pins need. Column k
-holds line 2k in the north row (R0, y 1,302.50 um) and line 2k + 1 in the south row
-(MX, y 32.64 um), at x 193.20, 1,049.26 and 1,905.32 um for k = 0, 1 and 2.
+Three macros take 2,049.30 um of the 2,754.02 um core width. The 704.72 um to spare is
+spread evenly, a quarter rounded down to the site to the west space and to each
+channel, and the rest to the east end, so the band's logic lies under the whole row and
+every gap stays above the 60 um that the control pins need. In this outline a quarter
+is exactly 383 sites, so all four gaps are 176.18 um. Column k holds line 2k in the
+north row (R0, y 1,316.10 um) and line 2k + 1 in the south row (MX, y 32.64 um), at
+x 196.42, 1,055.70 and 1,914.98 um for k = 0, 1 and 2.
 
 Each macro has a 5 um keep-out, and soft blockages keep placed logic out of the
 channels and the west space while repair buffers may still go there. Pins are placed
 on met3: scan inputs, then ``clk_pix``, ``rst_pix_n`` and status in a 120 um window at
 the band's mid-height, then the stream, ``clk_fab`` and ``rst_fab_n``, all on the
 west edge from south to north. On the east edge the scan outputs lie below the
-window and the halftoner interface above its lower edge. The 20 um margin carries the
-port-1 tie wires and the pins.
+window and the halftoner interface above its lower edge. Release 2.0 gives every
+signal pin the position, layer and size that it has in release 1.1. The 20 um margin
+carries the port-1 tie wires and the pins.
 
 Power grid
 ----------
@@ -414,11 +423,12 @@ Power grid
 Signals route on met1 to met4 only. The block's grid is met1 rails (0.48 um) along the
 rows, vertical met4 straps 1.6 um wide at a pitch of 27.14 um (offset 13.57 um), and
 horizontal met5 straps at the chip grid's width of 1.6 um and pitch of 27.2 um, the
-first (``vssd1``) 13.6 um above the core's lower edge. The met5 straps run across the whole die, so that
-they are segments of the chip grid and meet it unchanged. Each net has 62 of them, and
-``vccd1`` and ``vssd1`` alternate every 13.6 um. The SRAMs' supply stripes are sealed
-on met3 and met4 by the macros' obstructions and can be reached only by a via4 from
-met5. The met5 straps are the block's power pins, where the drop analysis feeds it.
+first (``vssd1``) 13.6 um above the core's lower edge. The met5 straps run across the
+whole die, so that they are segments of the chip grid and meet it unchanged. There are
+63 of ``vssd1`` and 62 of ``vccd1``, and the two nets alternate every 13.6 um. The
+SRAMs' supply stripes are sealed on met3 and met4 by the macros' obstructions and can
+be reached only by a via4 from met5. The met5 straps are the block's power pins, where
+the drop analysis feeds it.
 
 The static drop limit is 2% of the supply on each rail, 36 mV at 1.80 V, with 8 mW for
 each SRAM.
@@ -430,25 +440,27 @@ Full scan with eight chains. Chain 0 holds the ``clk_fab`` flip-flops and chains
 7 share the ``clk_pix`` flip-flops evenly, so no chain mixes clocks and no lockup latch
 is needed. Flip-flops are swapped to their scan twins after the floorplan and stitched
 by location after global placement, west to east, and no chain ends on a
-synchronizer's first stage. In the run of ``daca35c`` chain 0 has 598 flip-flops and
-chains 1 to 7 have 933 or 934. Clock gates are ``sdlclkp`` cells with their test enable
+synchronizer's first stage. In the recorded run chain 0 has 598 flip-flops and chains
+1 to 7 have 974 each. Clock gates are ``sdlclkp`` cells with their test enable
 on ``scan_en``. ``scan_out`` is gated by ``scan_mode``, so it is constant in functional
 mode.
 
 Sizing
 ------
 
-``H_TAPS`` may be 3, 4 or 5. At 4 the run of ``daca35c`` synthesized to 26,972
-standard cells and 7,132 flip-flops. One more tap adds a product pair per lane and 16
-coefficients of 9 bits, and at 5 the run of ``e11312d`` gives 28,490 standard cells and
-7,415 flip-flops, divided among the units as the table in Units and data flow shows.
-Five is therefore the setting nearest the planned 38,000 cells, and the RTL's default.
-The configuration registers, the filters and the matchers take 61% of the cells.
+``H_TAPS`` may be 3, 4 or 5. At 4, with ``clk_pix`` at 13.0 ns, the run of ``daca35c``
+synthesized to 26,972 standard cells and 7,132 flip-flops. One more tap adds a product
+pair per lane and 16 coefficients of 9 bits. At 5 and 11.0 ns the recorded run gives
+29,253 standard cells and 7,416 flip-flops, divided among the units as the table in
+Units and data flow shows (release 1.1 had 28,606 cells at 13.0 ns). Five is therefore
+the setting nearest the planned 38,000 cells, and the RTL's default. The configuration
+registers, the filters and the matchers take 64% of the cells.
 
-The plan of 38,000 cells does not hold even at five taps, which stay 25% under. The
-planned size is corrected to about 28,500 synthesized cells and recorded here. Nothing
-is added to reach the old figure and no function is cut. After scan, taps, repair and
-the clock tree the layout holds 37,454 cells.
+The plan of 38,000 cells does not hold even at five taps, which stay 23% under. The
+planned size is corrected to the synthesized size, 29,253 cells at 11.0 ns, and
+recorded here. Nothing is added to reach the old figure and no function is cut. After
+scan, repair, the clock tree and the spare cells the routed layout holds 38,246
+standard cells, besides well taps, decap and fill.
 
 Flow and margins
 ----------------

@@ -9,8 +9,9 @@ Cause
 -----
 
 The spare clusters lay on an even grid of 8 by 4 over the whole band, but the logic
-fills only its middle: the 2nd to 98th percentile of the registers' x runs from 411 to
-2,059 um of a 2,754 um core. The clusters at the band's ends stood 365 to 730 um from
+fills only its middle: the 2nd to 98th percentile of the registers' x ran from 411 to
+2,059 um of a 2,754 um core on the layout where this was measured (357 to 2,057 um in
+the recorded run). The clusters at the band's ends stood 365 to 730 um from
 the nearest register. The tree builder reached them through ten leaves of their own,
 fed by 500 to 770 um nets. It balances them by the set-up's wire values, but extraction
 prices long clock wires lower, so these spare-only branches came out ahead of every
