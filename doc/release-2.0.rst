@@ -219,7 +219,7 @@ Open in release 2.0
 
 - Sign-off's power and IR checks, which the locked bench cannot feed at 11.0 ns.
 - Global-route overflow: 4 gcell edges at the window's column extraction and reduction,
-  after three attempts (run record *Global-route overflow in release 2.0*).
+  after four attempts (run record *Global-route overflow in release 2.0*).
 - As in release 1.1: three mutant survivors that no port shows, typical-only SRAM views,
   no test patterns generated, and DRC density and the SRAMs' insides left unchecked by
   sign-off.

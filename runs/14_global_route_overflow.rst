@@ -4,7 +4,7 @@ Global-route overflow in release 2.0
 Release 1.0 ended global routing with 8 overflowed gcell edges, which detailed routing
 cleared, at the window's column extraction. Release 2.0 was to end with none, fixed at
 the cause. It still ends with 4 to 6, and detailed routing still clears them. The
-target stays open, with the cause below and three attempts that missed it.
+target stays open, with the cause below and four attempts that missed it.
 
 Cause
 -----
@@ -83,6 +83,12 @@ layout to the next, so a count within that scatter is no fix.
      - 6
      - 96%
      - 1.311 ns
+   * - 4. The byte selects moved ahead of the read registers in the RTL, so that each
+       line buffer registers only the three bytes the window can take (144 flip-flops
+       beside the macros) and the window's choice falls from 24 sources to 6
+     - 4
+     - 102%
+     - 1.905 ns
 
 Padding lowered the density as intended: the extraction's bins fell from 49% of cell area
 and 22.2 pins per 100 um2 to 36.5% and 17.5 with two sites, and the bins over the band's
@@ -98,6 +104,13 @@ plan's timing budget left that wire out. The trial placement then gave 1.315 ns 
 tree's repair, with 6 edges over, all but two again in the window (its reduction and the
 new rotation's outputs). The change was not taken into the RTL.
 
+Attempt 4 had its own design review and cut the extraction's data pins from about
+2,160 to 720. It passed the bench's workload, stalls, sizes, reset_both and unmatched
+runs in a trial copy. Global routing still overflowed 4 edges: two in the window (one
+at the column reduction) and two on the top level's own logic near x 1,140 um, with
+the tightest area at 102%. The overflow moved rather than fell, so the change was not
+taken into the RTL either.
+
 Placement with the router's congestion map (``-routability_driven``) gave the same
 placement as without it, since the placer already reads the routing estimate.
 
@@ -105,9 +118,13 @@ Still open
 ----------
 
 ``signoff/pending`` lists the overflow under ``global_route_overflow`` with its figure.
-Detailed routing ends with 0 violations and sign-off's routing check passes. A fix would
-have to cut the extraction's wiring itself, for example with the byte selects done per
-line buffer behind a register boundary, at the cost of the SRAM read path's margin.
+Detailed routing ends with 0 violations and sign-off's routing check passes. Once the
+extraction's wiring was cut to a third (attempt 4), the same count of edges appeared at
+other logic, each over by one track. What holds the count at a few edges is then the
+global router's reserve on each layer (the adjustments of 0.45, 0.35, 0.1 and 0.1 on
+met1 to met4), which the stage keeps so that detailed routing stays fast and clean.
+That reserve was not changed, since the target asks for 0 overflow at the same
+estimate.
 
 .. image:: 14_global_route_overflow/hotspot.png
    :alt: The recorded run's global route at the window, with the overflowed edges marked

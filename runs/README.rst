@@ -190,6 +190,15 @@ the runs that changed the design or the flow are beside this file.
      - 6
      -
      - 29,777
+   * - Byte selects ahead of the read registers, trial copy (``14_global_route_overflow``)
+     - ``a18a7c4`` and an uncommitted RTL change
+     - global route
+     - 1.905 ns global route
+     - 0
+     - 0.112 ns (global route)
+     - 4
+     -
+     - 29,164
    * - Release 2.0, recorded sign-off (``16_release_2_0_signoff``)
      - ``52e3337``
      - sign-off, SIGNOFF OPEN (power and IR, locked bench at 13.0 ns)
