@@ -10,7 +10,8 @@ them come from release 1.1's metal-only ECO, and one row compares how that ECO w
 kept with the form that the requirements give for an ECO. The last rows come from
 release 2.0 at 11.0 ns: the review of a proposed pipeline change (the rotation into
 window rows moved ahead of the read registers), which a reader with only the
-requirements, the grade and the changed plan worked through, and what release 2.0's
+requirements, the grade and the changed plan worked through, the review of a second
+proposal (the byte selects moved ahead of the read registers), and what release 2.0's
 first runs found. Each finding below was worked
 through step by step and holds for the plan as it was then. The table gives the fix and
 the test or run that covers it. Test names are runs of the top-level testbench
@@ -306,6 +307,21 @@ the test or run that covers it. Test names are runs of the top-level testbench
        specification's stepper and were not written into it as rules.
      - ``workload``, ``stalls`` and ``sizes``, and the same runs of the bench derived
        for 11.0 ns (``make bench-ratio``).
+   * - Moving the byte selects ahead of the read registers puts a 4:1 mux between each
+       macro output and its register. At ss a ``mux4_1`` on a falling ``dout0`` costs
+       1.07 ns (1.12 ns with OCV), so the SRAM read class falls from 1.985 to about
+       0.86 ns, under the placement margin of 0.88 ns. The four pins of one mux span
+       301 um of the macro's edge, near the pin's capacitance limit.
+     - High
+     - The change was tried only in a trial copy and not taken, since its global route
+       still overflowed 4 edges. The review's alternative, the byte select just after
+       a full read register, was not tried.
+     - Trial layout in *Global-route overflow in release 2.0* (attempt 4).
+   * - With the byte selects ahead of registers that hold in scan mode, the 96 muxes
+       and their select branches could not be observed by scan.
+     - Low
+     - Not needed, since the change was not taken.
+     - None.
    * - Release 2.0's floorplan derived its outline from the netlist's area and came out
        1.38 um wider than release 1.1's, and the data-flow pin placement then moved 99
        pin shapes, so the block would not drop in.
