@@ -13,8 +13,10 @@ the same run, but sign-off's power and IR checks stand open (run record *Release
 sign-off at 11.0 ns*). They need the bench's workload at the signed-off 11.0 ns, and the
 locked top-level bench drives ``clk_pix`` at 13.0 ns only. An own estimate stands in for
 them. Global routing also still ends with 4 overflowed gcell edges, which detailed
-routing clears. Release 1.1 stays the signed-off release. The figures below are those
-of the recorded run.
+routing clears. Release 1.1 stays the signed-off release. A run from a clean checkout
+of ``b888675`` with ``--release`` gave the same DEF, GDS, hand-off manifest and figures
+byte for byte, and failed only power and IR (run record *Release 2.0 run from a clean
+checkout*). The figures below are those of the recorded run.
 
 What changed
 ------------

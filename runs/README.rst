@@ -208,6 +208,15 @@ the runs that changed the design or the flow are beside this file.
      - 4
      - 0
      - 29,253, 470,490 um2
+   * - Release 2.0 run from a clean checkout (``17_release_2_0_run``)
+     - ``b888675``
+     - sign-off with --release, SIGNOFF FAIL (power and IR only), record 17 of 17
+     - 1.659 ns sign-off, same as the recorded run
+     - 0
+     - 0.094 ns sign-off
+     - 4
+     - 0
+     - 29,253, 470,490 um2
 
 ``layout.png`` is release 2.0's routed layout, drawn by ``flow/picture_final.tcl`` (its
 small copy) from the final DEF of the recorded run of ``52e3337``.
