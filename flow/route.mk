@@ -12,7 +12,7 @@ STAGE_TIME := /usr/bin/time -f "Runtime: %e s wall, %M kB peak"
 MODES := func shift
 
 # Hand-off views, clock and path reports and sign-off read the released layout in
-# LAYOUT_BUILD; the stage margins and the correlation are the base's own.
+# LAYOUT_BUILD.
 LAYOUT_REPORTS := $(LAYOUT_BUILD)/reports
 LAYOUT_ENV := $(ROUTE_ENV) FLOW_BUILD=$(LAYOUT_BUILD)
 
@@ -101,20 +101,13 @@ $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call clock_slew,$(m
 
 CLOCK_SLEW_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(LAYOUT_REPORTS)/clock_slew_$(mode)_$(corner).txt))
 
-# Parasitics of the base layout, for its stage margins
-BASE_SPEF_DIR := $(FLOW_BUILD)/spef
-
-$(BASE_SPEF_DIR)/rsc_%.spef: flow/extract.tcl $(FLOW_BUILD)/final.odb $(CORNER_COMMON)
-	@mkdir -p $(BASE_SPEF_DIR) $(FLOW_BUILD)/logs
-	$(ROUTE_ENV) HANDOFF_DIR=$(BASE_SPEF_DIR) CORNER=$* $(PNR) -exit flow/extract.tcl > $(FLOW_BUILD)/logs/extract_$*.log 2>&1 \
-		|| { tail -20 $(FLOW_BUILD)/logs/extract_$*.log; exit 1; }
-
-# Stage margins and correlation, of the base layout from placement to its final stage
-$(FLOW_REPORTS)/stage_margins.txt: flow/stage_margins.py flow/stage_slack.tcl $(BASE_SPEF_DIR)/rsc_slow.spef \
-		$(BASE_SPEF_DIR)/rsc_fast.spef $(addprefix $(FLOW_BUILD)/,11_placed.odb 12_cts.odb 13_grt.odb final.odb) \
+# Stage margins and correlation from placement to the final stage, against the hand-off
+# parasitics of that final stage
+$(FLOW_REPORTS)/stage_margins.txt: flow/stage_margins.py flow/stage_slack.tcl $(HANDOFF_DIR)/rsc_slow.spef \
+		$(HANDOFF_DIR)/rsc_fast.spef $(addprefix $(FLOW_BUILD)/,11_placed.odb 12_cts.odb 13_grt.odb final.odb) \
 		$(TECH_DIR)/margins.json
 	$(ROUTE_ENV) $(PYTHON) flow/stage_margins.py --pnr "$(PNR)" --build $(FLOW_BUILD) --tech $(TECH_DIR) \
-		--spef $(BASE_SPEF_DIR)/rsc_slow.spef --fast-spef $(BASE_SPEF_DIR)/rsc_fast.spef --report $@
+		--spef $(HANDOFF_DIR)/rsc_slow.spef --fast-spef $(HANDOFF_DIR)/rsc_fast.spef --report $@
 
 .PHONY: cts groute route gds route-checks
 cts: $(FLOW_BUILD)/12_cts.odb
