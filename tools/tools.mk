@@ -141,7 +141,12 @@ RATIO_BENCH = $(BENCH_DIR)/ratio/rsc_ratio_tb.sv
 .PHONY: bench-ratio $(addprefix bench-ratio-,$(RATIO_RUNS))
 bench-ratio: $(addprefix bench-ratio-,$(RATIO_RUNS))
 
-$(RATIO_BENCH): tests/ratio_bench.py tb/rsc_tb.sv FORCE
+# A content stamp, so that the bench and the gate-level runs behind it are made again only
+# when the generator, the source bench or the period change
+$(STAMPS)/ratio_bench.sha256: FORCE
+	$(call content_stamp,tests/ratio_bench.py tb/rsc_tb.sv,RATIO_PERIOD_NS=$(RATIO_PERIOD_NS))
+
+$(RATIO_BENCH): $(STAMPS)/ratio_bench.sha256
 	$(PYTHON) tests/ratio_bench.py generate --period-ns $(RATIO_PERIOD_NS) --out $@
 
 $(addprefix bench-ratio-,$(RATIO_RUNS)): bench-ratio-%: $(RATIO_BENCH) $(RTL) $(SRAM_MODEL)
