@@ -58,7 +58,7 @@ $(FLOW_BUILD)/reports/placed.txt: flow/report_placed.tcl $(FLOW_BUILD)/11_placed
 # Placed setup slack of clk_pix by path class
 $(FLOW_BUILD)/reports/path_classes_placed.tsv: flow/path_classes.tcl $(FLOW_BUILD)/11_placed.odb $(FLOW_COMMON)
 	@mkdir -p $(FLOW_BUILD)/reports
-	$(FLOW_ENV) STAGE=11_placed ESTIMATE=placement REPORT=$@ $(PNR) -exit flow/path_classes.tcl \
+	$(FLOW_ENV) STAGE=11_placed REPORT=$@ $(PNR) -exit flow/path_classes.tcl \
 		> $(FLOW_BUILD)/logs/path_classes_placed.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/path_classes_placed.log; exit 1; }
 	@sort -t '	' -k 2 -g $@ | head -12 | cut -f 1-4
 

@@ -1,14 +1,11 @@
-# Worst setup slack of clk_pix by path class at a placed or routed stage, at the slow corner
-# STAGE names the stage, ESTIMATE is placement or global_routing, REPORT the table to write.
+# Worst setup slack of clk_pix by path class after placement, at the slow corner
+# STAGE names the placed stage, REPORT the table to write.
 
 source [file join [file dirname [info script]] load.tcl]
 
 open_stage $::env(STAGE)
 read_constraints
-if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
-  set_propagated_clock [all_clocks]
-}
-estimate_parasitics -$::env(ESTIMATE)
+estimate_parasitics -placement
 
 set period [get_property [get_clocks $pixel_clock] period]
 set margin [expr {$stage_margin(place) * $period}]
@@ -65,8 +62,8 @@ foreach path $paths {
 }
 
 set report [open $::env(REPORT) w]
-puts $report [format "# %s, clk_pix %.3f ns, placement margin %.3f ns, slow corner, %s estimate" \
-  $::env(STAGE) $period $margin $::env(ESTIMATE)]
+puts $report [format "# %s, clk_pix %.3f ns, placement margin %.3f ns, slow corner, placement estimate" \
+  $::env(STAGE) $period $margin]
 puts $report "class\tworst_slack_ns\tendpoints\tunder_margin\tworst_start\tworst_end"
 foreach class [lsort [dict keys $classes]] {
   lassign [dict get $classes $class] worst count under start end
