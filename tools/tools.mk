@@ -73,7 +73,7 @@ LATENCY_VECTORS := tests/cases/latency_stream.hex tests/cases/latency_expect.hex
 $(LATENCY_VECTORS) &: tests/gen_latency_cases.py tests/gen_cases.py model/rsc_model.py model/packets.py
 	$(PYTHON) tests/gen_latency_cases.py
 
-.PHONY: latency scan-sim xprop xprop-final
+.PHONY: latency scan-sim xprop xprop-final reset-phase
 # With the halftoner always ready, then with random ready stalls
 latency: $(RTL) tb/rsc_latency_tb.sv $(SRAM_MODEL) $(LATENCY_VECTORS)
 	@mkdir -p $(BENCH_DIR)
@@ -117,6 +117,21 @@ xprop-final: $(SCAN_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) tests/cases/sizes_
 		> $(BENCH_DIR)/xprop_final.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/xprop_final.log | tail -30; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/xprop_final.log,taken|BENCH)
 
+# Fabric resets that land on the flush of a pixel reset, with s_ready held to the flush
+# timing rules at every clk_fab edge. Only with clk_pix slower than clk_fab can the pixel
+# request's return set the s_ready edge, so the first run is at 13.0 ns and the second at
+# sign-off's 11.0 ns. Registers start at zero, as in sign-off's bench runs, so that a
+# register left unreset shows in the behaviour and not as an unknown; the four-state
+# starts are the xprop runs'.
+reset-phase: $(RTL) tb/rsc_reset_phase_tb.sv $(SRAM_MODEL)
+	@mkdir -p $(BENCH_DIR)
+	$(SIM_RUN) tb/rsc_reset_phase_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_reset_phase_tb --x-initial 0 +pix_period_ns=13.0 \
+		> $(BENCH_DIR)/reset_phase_13.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/reset_phase_13.log | tail -20; exit 1; }
+	$(call bench_verdict,$(BENCH_DIR)/reset_phase_13.log,clk_pix|cases|BENCH)
+	$(SIM_RUN) tb/rsc_reset_phase_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_reset_phase_tb --x-initial 0 +pix_period_ns=11.0 \
+		> $(BENCH_DIR)/reset_phase_11.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/reset_phase_11.log | tail -20; exit 1; }
+	$(call bench_verdict,$(BENCH_DIR)/reset_phase_11.log,clk_pix|cases|BENCH)
+
 # The top-level bench's runs in the simulator, four-state, as signoff runs them in Verilator
 BENCH_RUNS := workload reset_pix reset_fab reset_both config config_cut malformed sizes stalls unmatched
 
@@ -131,41 +146,23 @@ bench-sim: $(RTL) tb/rsc_tb.sv $(SRAM_MODEL)
 		echo "$$run: BENCH PASS"; \
 	done
 
-# The top-level bench derived for another clk_pix period, in the simulator, four-state.
-# Each run passes on BENCH PASS at the period it was derived for, and the workload's
-# line overhead is held per scale.
+# The top-level bench at the 11.0 ns clk_pix, which sign-off runs, is generated from
+# tb/rsc_tb.sv and committed as tb/rsc_ratio_tb.sv. ratio-bench-check makes it again and
+# fails if the two differ. bench-ratio holds the workload's line overhead at each scale,
+# which sign-off's figure gives only as the worst of them.
 RATIO_PERIOD_NS := 11.0
-RATIO_RUNS := workload reset_pix reset_fab reset_both stalls sizes config_cut config malformed unmatched
-RATIO_BENCH = $(BENCH_DIR)/ratio/rsc_ratio_tb.sv
+RATIO_BENCH := tb/rsc_ratio_tb.sv
+RATIO_REMADE := $(BENCH_DIR)/ratio/rsc_ratio_tb.sv
 
-.PHONY: bench-ratio $(addprefix bench-ratio-,$(RATIO_RUNS))
-bench-ratio: $(addprefix bench-ratio-,$(RATIO_RUNS))
+.PHONY: ratio-bench-check bench-ratio
+ratio-bench-check: tests/ratio_bench.py tb/rsc_tb.sv
+	$(PYTHON) tests/ratio_bench.py generate --period-ns $(RATIO_PERIOD_NS) --out $(RATIO_REMADE)
+	@cmp $(RATIO_REMADE) $(RATIO_BENCH) && echo "$(RATIO_BENCH): equal to the bench made again" \
+		|| { diff $(RATIO_REMADE) $(RATIO_BENCH) | head -20; echo "$(RATIO_BENCH) differs from the bench made again"; exit 1; }
 
-# A content stamp, so that the bench and the gate-level runs behind it are made again only
-# when the generator, the source bench or the period change
-$(STAMPS)/ratio_bench.sha256: FORCE
-	$(call content_stamp,tests/ratio_bench.py tb/rsc_tb.sv,RATIO_PERIOD_NS=$(RATIO_PERIOD_NS))
-
-$(RATIO_BENCH): $(STAMPS)/ratio_bench.sha256
-	$(PYTHON) tests/ratio_bench.py generate --period-ns $(RATIO_PERIOD_NS) --out $@
-
-$(addprefix bench-ratio-,$(RATIO_RUNS)): bench-ratio-%: $(RATIO_BENCH) $(RTL) $(SRAM_MODEL)
+bench-ratio: ratio-bench-check $(RATIO_BENCH) $(RTL) $(SRAM_MODEL)
 	@start=$$(date +%s); \
-	$(SIM_RUN) $(RATIO_BENCH) $(SRAM_MODEL) $(RTL) --top rsc_ratio_tb +test=$* +period_ns=$(RATIO_PERIOD_NS) \
-		> $(BENCH_DIR)/ratio_$*.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/ratio_$*.log | tail -20; exit 1; }; \
-	echo "$*: simulated in $$(( $$(date +%s) - start )) s"
-	$(PYTHON) tests/ratio_bench.py check --period-ns $(RATIO_PERIOD_NS) $(if $(filter workload,$*),--rate) \
-		$(BENCH_DIR)/ratio_$*.log
-
-# Gate-level run of the derived bench's workload that dumps one window of activity for the
-# power estimate; flow/power.mk calls it with $(1) VCD, $(2) netlist, $(3) folder, $(4) start
-# and $(5) length in ns
-define power_workload
-$(1): $(RATIO_BENCH) tests/power_window.sv $(SRAM_MODEL) $(2)
-	@mkdir -p $(3)
-	$(SIM_RUN) -nospecify $(RATIO_BENCH) tests/power_window.sv $(SRAM_MODEL) $(2) \
-		--top rsc_ratio_tb --top power_window +test=workload \
-		+power_vcd=$$@ +power_start_ns=$(4) +power_length_ns=$(5) \
-		> $(3)/workload.log 2>&1 || { grep -v "warning" $(3)/workload.log | tail -20; exit 1; }
-	$$(call bench_verdict,$(3)/workload.log,power window|clk_pix measured|BENCH)
-endef
+	$(SIM_RUN) $(RATIO_BENCH) $(SRAM_MODEL) $(RTL) --top rsc_ratio_tb +test=workload +period_ns=$(RATIO_PERIOD_NS) \
+		> $(BENCH_DIR)/ratio_workload.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/ratio_workload.log | tail -20; exit 1; }; \
+	echo "workload: simulated in $$(( $$(date +%s) - start )) s"
+	$(PYTHON) tests/ratio_bench.py check --period-ns $(RATIO_PERIOD_NS) --rate $(BENCH_DIR)/ratio_workload.log
