@@ -25,7 +25,7 @@
  "clocks": [
   {
    "port": "clk_pix",
-   "period_ns": 13.0,
+   "period_ns": 11.0,
    "target_ns": 11.0
   },
   {
@@ -47,9 +47,9 @@
   }
  ],
  "bench": {
-  "top": "rsc_tb",
+  "top": "rsc_ratio_tb",
   "files": [
-   "tb/rsc_tb.sv"
+   "tb/rsc_ratio_tb.sv"
   ],
   "inc": [],
   "data": [
