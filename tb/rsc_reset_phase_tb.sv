@@ -1,0 +1,414 @@
+// Fabric resets that land on the flush of a pixel reset, with s_ready held to the flush timing rules
+
+`timescale 1ns / 1ps
+
+module rsc_reset_phase_tb;
+
+  localparam real FAB_PERIOD_NS = 11.111;
+  localparam int ROUNDS = 6;
+  localparam int LENGTHS = 8;
+
+  real pix_period_ns = 13.0;
+  real reset_ns;
+
+  // Clocks and ports
+  logic clk_pix = 1'b0;
+  logic clk_fab = 1'b0;
+  logic rst_pix_n = 1'b1;
+  logic rst_fab_n = 1'b1;
+  wire s_ready;
+  wire [15:0] m_data;
+  wire [3:0] m_tag;
+  wire [1:0] m_keep;
+  wire m_valid;
+  wire m_last;
+  wire m_frame_last;
+  wire st_malformed;
+  wire st_config_cut;
+  wire st_frame_dropped;
+  wire st_config_valid;
+  wire [7:0] scan_out;
+
+  rsc dut (
+    .clk_pix(clk_pix),
+    .clk_fab(clk_fab),
+    .rst_pix_n(rst_pix_n),
+    .rst_fab_n(rst_fab_n),
+    .s_data(32'h0000_0000),
+    .s_valid(1'b0),
+    .s_last(1'b0),
+    .s_ready(s_ready),
+    .m_data(m_data),
+    .m_tag(m_tag),
+    .m_keep(m_keep),
+    .m_valid(m_valid),
+    .m_last(m_last),
+    .m_frame_last(m_frame_last),
+    .m_ready(1'b1),
+    .st_malformed(st_malformed),
+    .st_config_cut(st_config_cut),
+    .st_frame_dropped(st_frame_dropped),
+    .st_config_valid(st_config_valid),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  bit failed = 1'b0;
+
+  function automatic void fail(string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("time %0.3f ns", $realtime);
+      $display("BENCH FAIL: %s", message);
+    end
+    $fatal(1);
+  endfunction
+
+  // Rising edges of clk_fab at FAB_FIRST_PS + 11.111k ns, of clk_pix at a half period + k periods
+  localparam longint FAB_FIRST_PS = 14;
+  longint pix_period_ps;
+
+  initial begin
+    void'($value$plusargs("pix_period_ns=%f", pix_period_ns));
+    pix_period_ps = longint'(pix_period_ns * 1000.0);
+    if (pix_period_ps % 2 != 0 || pix_period_ps < 11000) begin
+      fail($sformatf("clk_pix period of %0.3f ns is not an even number of picoseconds at or above 11.0 ns", pix_period_ns));
+    end
+    #(0.0005 * pix_period_ps);
+    forever begin
+      clk_pix = ~clk_pix;
+      #(0.0005 * pix_period_ps);
+    end
+  end
+
+  initial begin
+    #(0.001 * FAB_FIRST_PS);
+    forever begin
+      clk_fab = 1'b1;
+      #5.555;
+      clk_fab = 1'b0;
+      #5.556;
+    end
+  end
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic bit near_an_edge(longint ps);
+    longint pix_offset;
+    longint fab_offset;
+    pix_offset = (ps - pix_period_ps / 2) % pix_period_ps;
+    fab_offset = (ps - FAB_FIRST_PS) % 11111;
+    return pix_offset < 20 || pix_offset > pix_period_ps - 20 || fab_offset < 20 || fab_offset > 11111 - 20;
+  endfunction
+
+  function automatic realtime next_fab_edge(realtime after);
+    longint ps;
+    ps = longint'(after * 1000.0);
+    if (ps < FAB_FIRST_PS) begin
+      return 0.001 * FAB_FIRST_PS;
+    end
+    return 0.001 * (FAB_FIRST_PS + ((ps - FAB_FIRST_PS) / 11111 + 1) * 11111);
+  endfunction
+
+  // Reset pins move only away from clock edges, so the order of the two is never up to the simulator
+  task automatic step_off_edges();
+    while (near_an_edge(now_ps())) begin
+      #0.05;
+    end
+  endtask
+
+  // Flush handshake model
+  //
+  // Each side keeps request, flushed and acknowledge. Its reset pin sets request and
+  // clears the other two at once, and holds the side until the second edge of its own
+  // clock after the release. From the third edge on the side acts on the other side's
+  // bits as they leave two flops, which sample them as they were before the edge.
+
+  typedef struct {
+    bit request;
+    bit flushed;
+    bit acknowledge;
+    bit in_reset;
+    int edges_since_release;
+    bit [1:0] first_flop;
+    bit [1:0] second_flop;
+  } side_t;
+
+  side_t pixel_side;
+  side_t fabric_side;
+
+  function automatic void reset_side(inout side_t side);
+    side.request = 1'b1;
+    side.flushed = 1'b0;
+    side.acknowledge = 1'b0;
+    side.in_reset = 1'b1;
+    side.edges_since_release = 0;
+    side.first_flop = '0;
+    side.second_flop = '0;
+  endfunction
+
+  function automatic bit side_held(side_t side);
+    return side.in_reset || side.edges_since_release < 3;
+  endfunction
+
+  function automatic side_t step_side(side_t side, side_t other);
+    side_t next;
+    bit seen_request;
+    bit seen_acknowledge;
+    next = side;
+    if (side.in_reset) begin
+      return next;
+    end
+    next.edges_since_release = side.edges_since_release + 1;
+    if (next.edges_since_release < 3) begin
+      return next;
+    end
+    {seen_request, seen_acknowledge} = side.second_flop;
+    next.second_flop = side.first_flop;
+    next.first_flop = {other.request, other.acknowledge};
+    next.request = side.request && !side.flushed;
+    next.flushed = side.request ? (side.flushed || seen_acknowledge) : (side.flushed && seen_acknowledge);
+    next.acknowledge = seen_request;
+    return next;
+  endfunction
+
+  // Where both clocks rise at one time, each side steps from the other's bits as they
+  // were before that time
+  realtime snapshot_time = -1.0;
+  side_t pixel_before;
+  side_t fabric_before;
+  bit model_on = 1'b0;
+
+  function automatic void take_snapshot();
+    if (snapshot_time != $realtime) begin
+      snapshot_time = $realtime;
+      pixel_before = pixel_side;
+      fabric_before = fabric_side;
+    end
+  endfunction
+
+  // Per case: edges after the fabric release where each fabric bit last fell
+  int fab_edges_after_release = 0;
+  int flushed_fall_edge = 0;
+  int acknowledge_fall_edge = 0;
+  int ready_edge = 0;
+
+  always @(posedge clk_pix) begin
+    if (model_on) begin
+      take_snapshot();
+      pixel_side = step_side(pixel_side, fabric_before);
+      #0.01;
+
+      // No word is sent, so the output stays idle
+      if (m_valid !== 1'b0) begin
+        fail("m_valid is not low with no stream word sent");
+      end
+    end
+  end
+
+  always @(posedge clk_fab) begin
+    bit expected_ready;
+    if (model_on) begin
+      take_snapshot();
+      fabric_side = step_side(fabric_side, pixel_before);
+      if (!fabric_before.in_reset) begin
+        fab_edges_after_release++;
+        if (fabric_before.flushed && !fabric_side.flushed) begin
+          flushed_fall_edge = fab_edges_after_release;
+        end
+        if (fabric_before.acknowledge && !fabric_side.acknowledge) begin
+          acknowledge_fall_edge = fab_edges_after_release;
+        end
+      end
+
+      // s_ready after this edge, with no word offered and the FIFO empty
+      expected_ready = !side_held(fabric_side) && !fabric_side.request && !fabric_side.flushed
+                       && !fabric_side.acknowledge;
+      if (expected_ready && ready_edge == 0) begin
+        ready_edge = fab_edges_after_release;
+      end
+      #0.01;
+      if (s_ready !== expected_ready) begin
+        fail($sformatf("s_ready is %b after clk_fab edge %0d from the fabric release, the flush timing rules give %b",
+                       s_ready, fab_edges_after_release, expected_ready));
+      end
+    end
+  end
+
+  // Reset pins
+  task automatic assert_pix();
+    step_off_edges();
+    rst_pix_n = 1'b0;
+    reset_side(pixel_side);
+  endtask
+
+  task automatic release_pix();
+    step_off_edges();
+    rst_pix_n = 1'b1;
+    pixel_side.in_reset = 1'b0;
+  endtask
+
+  task automatic assert_fab();
+    step_off_edges();
+    rst_fab_n = 1'b0;
+    reset_side(fabric_side);
+    #0.01;
+    if (s_ready !== 1'b0) begin
+      fail("s_ready is not low at the assertion of rst_fab_n");
+    end
+  endtask
+
+  task automatic release_fab();
+    step_off_edges();
+    rst_fab_n = 1'b1;
+    fabric_side.in_reset = 1'b0;
+    fab_edges_after_release = 0;
+    flushed_fall_edge = 0;
+    acknowledge_fall_edge = 0;
+    ready_edge = 0;
+  endtask
+
+  function automatic bit flush_over();
+    return !pixel_side.request && !pixel_side.flushed && !pixel_side.acknowledge && !side_held(pixel_side)
+           && !fabric_side.request && !fabric_side.flushed && !fabric_side.acknowledge && !side_held(fabric_side);
+  endfunction
+
+  task automatic wait_flush_over(string what);
+    int edges = 0;
+    while (!flush_over()) begin
+      @(posedge clk_fab);
+      #0.05;
+      edges++;
+      if (edges > 200) begin
+        fail({"the flush never ended ", what});
+      end
+    end
+  endtask
+
+  // Cases
+  int cases = 0;
+  int stale_cases = 0;
+  int request_return_cases = 0;
+  int stale_return_cases = 0;
+  int least_ready_edge = 1000;
+  int most_ready_edge = 0;
+
+  // A pixel reset of minimum length, then a fabric reset that lands after the pixel
+  // release, while the fabric acknowledge is high and the pixel side has not yet
+  // sampled it. It is asserted just after a clk_fab edge where it can be, so that no
+  // clk_fab edge falls between it and the pixel side's first sample.
+  task automatic fabric_reset_on_pixel_flush(int longer);
+    realtime pix_release_time;
+    realtime first_sample;
+    realtime fab_edge;
+    realtime assert_time;
+    real length_ns;
+    bit stale;
+
+    assert_pix();
+    #(reset_ns);
+    release_pix();
+    pix_release_time = $realtime;
+    @(posedge clk_pix);
+    @(posedge clk_pix);
+    first_sample = $realtime + pix_period_ns;
+    fab_edge = next_fab_edge($realtime);
+    if (fab_edge + 0.1 < first_sample - 0.05) begin
+      #(fab_edge + 0.1 - $realtime);
+    end
+    else begin
+      #0.1;
+    end
+
+    if (!(pixel_side.request && !pixel_side.flushed && fabric_side.acknowledge && pixel_side.first_flop == '0)) begin
+      fail("the fabric reset does not land on the acknowledge of the pixel flush");
+    end
+    assert_fab();
+    assert_time = $realtime;
+    if ($realtime >= first_sample) begin
+      fail("the fabric reset came after the pixel side's first sample");
+    end
+    stale = next_fab_edge(assert_time) >= first_sample;
+    length_ns = reset_ns + longer * FAB_PERIOD_NS;
+    #(length_ns);
+    release_fab();
+    wait_flush_over("after the fabric release");
+    repeat (20) @(posedge clk_fab);
+
+    cases++;
+    if (stale) begin
+      stale_cases++;
+    end
+    if (acknowledge_fall_edge > flushed_fall_edge) begin
+      request_return_cases++;
+      if (stale) begin
+        stale_return_cases++;
+      end
+    end
+    if (ready_edge < least_ready_edge) begin
+      least_ready_edge = ready_edge;
+    end
+    if (ready_edge > most_ready_edge) begin
+      most_ready_edge = ready_edge;
+    end
+    $display("%0.3f ns: fabric reset %0.3f ns after the pixel release for %0.3f ns; flushed falls at f%0d, acknowledge at f%0d, s_ready high after f%0d",
+             assert_time, assert_time - pix_release_time, length_ns,
+             flushed_fall_edge, acknowledge_fall_edge, ready_edge);
+  endtask
+
+  initial begin
+    #0.001;
+    reset_ns = 8.0 * (pix_period_ns > FAB_PERIOD_NS ? pix_period_ns : FAB_PERIOD_NS);
+    $display("clk_pix %0.3f ns, clk_fab %0.3f ns, resets of %0.3f ns", pix_period_ns, FAB_PERIOD_NS, reset_ns);
+
+    // Power-on with both resets
+    #1.0;
+    step_off_edges();
+    rst_pix_n = 1'b0;
+    rst_fab_n = 1'b0;
+    reset_side(pixel_side);
+    reset_side(fabric_side);
+    model_on = 1'b1;
+    #(reset_ns);
+    release_pix();
+    release_fab();
+    wait_flush_over("after power-on");
+
+    // Each round starts at another phase of the two clocks. Within a round the fabric
+    // reset grows by one clk_fab period per case, which moves its release against
+    // clk_pix by the difference of the periods.
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int longer = 0; longer < LENGTHS; longer++) begin
+        repeat (30 + 7 * round + 3 * longer) @(posedge clk_pix);
+        fabric_reset_on_pixel_flush(longer);
+      end
+    end
+
+    $display("%0d cases, %0d with no clk_fab edge between the fabric reset and the first pixel sample, s_ready high after f%0d to f%0d",
+             cases, stale_cases, least_ready_edge, most_ready_edge);
+    $display("%0d cases where the pixel request's return, not the fabric side's own flush, sets the s_ready edge, %0d of them with no clk_fab edge before the first pixel sample",
+             request_return_cases, stale_return_cases);
+    if (stale_cases == 0) begin
+      fail("no case had the fabric reset land with no clk_fab edge before the pixel side's first sample");
+    end
+
+    // With clk_pix slower than clk_fab, the run must reach the phase where the pixel
+    // request's return is the later one. With clk_pix faster the two returns end
+    // together or the fabric side's own is later, and the phase does not exist.
+    if (pix_period_ns > FAB_PERIOD_NS && stale_return_cases == 0) begin
+      fail("no case reached the phase where the pixel request's return sets the s_ready edge");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  initial begin
+    #200000.0;
+    fail("watchdog: the run did not end within 200 us");
+  end
+
+endmodule
