@@ -68,7 +68,6 @@ synth: $(SYNTH_NETLIST)
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/handoff.mk
--include flow/power.mk
 -include flow/reports.mk
 
 clean:
@@ -95,14 +94,16 @@ early: $(FLOW_BUILD)/11_placed.odb
 
 # Landing checks: the flow through placement with its checks, equivalence of the placed
 # netlist, and the sign-off runs above
-ci: model-test function bench-sim place placed-checks flow-check equiv early
+ci: model-test ratio-bench-check function bench-sim reset-phase place placed-checks flow-check equiv early
 
 # Whole sign-off from a clean checkout: the layout to GDS and hand-off views, the checks
 # of our own (stage margins and correlation, clock-tree slew, floorplan and scan
-# targets, rate at the 11.0 ns clock, latency, scan shift, four-state start, pins, and
-# power and IR drop at the 11.0 ns clock), then the sign-off command
+# targets, the 13.0 ns bench, the committed 11.0 ns bench against its generator and the
+# line overhead at each scale, the reset phases, latency, scan shift, four-state start
+# and pins), then the sign-off command
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := route-checks flow-check placed-checks bench-sim bench-ratio latency scan-sim xprop xprop-final clock-reports pins-check power-estimate
+OWN_CHECKS := route-checks flow-check placed-checks bench-sim bench-ratio reset-phase latency scan-sim xprop xprop-final \
+	clock-reports pins-check
 
 signoff: handoff $(LAYOUT_BUILD)/final.png
 	status=0; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Excerpts of a sign-off run for the run record: IR drop, DRC and LVS, and the record text."""
+"""Excerpts of a sign-off run for the run record: power, IR drop, DRC and LVS, and the record text."""
 
 import argparse
 import csv
@@ -31,6 +31,30 @@ def check(report, name):
     if name not in checks:
         fail(f"report.json has no {name} check")
     return checks[name]
+
+
+# Power
+
+POWER_FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
+                 "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "workload_ns")
+
+
+def power_text(run):
+    report = load_report(run)
+    power = check(report, "power")
+    figures = power.get("figures", {})
+    missing = [name for name in POWER_FIGURES if name not in figures]
+    if missing:
+        fail(f"report.json's power check gives no {', '.join(missing)}")
+    lines = [f"Power, sign-off run {run}, check status {power.get('status')}", ""]
+    for item in power.get("items", []):
+        lines.append(f"{item['name']}: {item.get('status')}, {item.get('text')}")
+    lines.append("")
+    for name in POWER_FIGURES:
+        lines.append(f"{name}: {figures[name].get('value')}")
+    for note in power.get("notes", []):
+        lines.append(f"note: {note}")
+    return "\n".join(lines) + "\n"
 
 
 # IR drop
@@ -195,7 +219,7 @@ def layout_matches(report, layout):
     return digest.hexdigest() == recorded
 
 
-def record_text(reports, run, layout, modes, corners, picture, power):
+def record_text(reports, run, layout, modes, corners, picture):
     report = load_report(run)
     parts = []
 
@@ -224,9 +248,8 @@ def record_text(reports, run, layout, modes, corners, picture, power):
         text = read_required(reports / f"paths_{mode}_{side}.txt")
         parts.append(section(f"Worst {side} path of each class, {mode}", worst_of_each_class(text)))
 
+    parts.append(section("Power", power_text(run)))
     parts.append(section("IR drop", read_required(reports / "ir_worst.txt")))
-    if power is not None:
-        parts.append(section("Power and IR drop, own estimate", read_required(power)))
     parts.append(section("DRC and LVS", read_required(reports / "drc_lvs.txt")))
     if not (reports / picture).is_file():
         fail(f"{reports / picture} is missing")
@@ -242,7 +265,6 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--picture", default="placement_density.png")
-    parser.add_argument("--power", type=Path, help="the own power estimate's report (record)")
     parser.add_argument("--layout", type=Path, default=Path("build/flow/final.def"),
                         help="layout as the sign-off configuration names it")
     parser.add_argument("--out", type=Path, required=True)
@@ -255,7 +277,7 @@ def main():
     else:
         if args.reports is None:
             fail("record needs --reports")
-        text = record_text(args.reports, args.run, args.layout, args.modes, args.corners, args.picture, args.power)
+        text = record_text(args.reports, args.run, args.layout, args.modes, args.corners, args.picture)
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(text)
     if args.part == "record":

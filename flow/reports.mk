@@ -43,7 +43,7 @@ $(foreach mode,$(MODES),$(eval $(call path_excerpts,$(mode),hold,$(HOLD_CORNER))
 
 PATH_EXCERPTS := $(foreach mode,$(MODES),$(foreach side,setup hold,$(LAYOUT_REPORTS)/paths_$(mode)_$(side).txt))
 
-# IR drop, DRC and LVS from the run's own reports
+# Power, IR drop, DRC and LVS from the run's own reports
 $(LAYOUT_REPORTS)/ir_worst.txt: flow/path_excerpts.py $(SIGNOFF_RUN)/report.json
 	@mkdir -p $(LAYOUT_REPORTS)
 	$(PYTHON) flow/path_excerpts.py ir --run $(SIGNOFF_RUN) --out $@
@@ -60,11 +60,11 @@ $(LAYOUT_REPORTS)/placement_density.png: flow/picture_density.tcl $(FLOW_BUILD)/
 
 # Text for the run record
 RUN_EXCERPTS := $(CLOCK_REPORTS) $(PATH_EXCERPTS) $(LAYOUT_REPORTS)/ir_worst.txt $(LAYOUT_REPORTS)/drc_lvs.txt \
-	$(LAYOUT_REPORTS)/placement_density.png $(POWER_DIR)/power.txt
+	$(LAYOUT_REPORTS)/placement_density.png
 
 $(LAYOUT_REPORTS)/run_excerpts.rst: flow/path_excerpts.py $(RUN_EXCERPTS)
 	$(PYTHON) flow/path_excerpts.py record --run $(SIGNOFF_RUN) --reports $(LAYOUT_REPORTS) \
-		--modes $(MODES) --corners $(REPORT_CORNERS) --layout $(SIGNOFF_LAYOUT) --power $(POWER_DIR)/power.txt --out $@
+		--modes $(MODES) --corners $(REPORT_CORNERS) --layout $(SIGNOFF_LAYOUT) --out $@
 
 .PHONY: run-excerpts
 run-excerpts: $(LAYOUT_REPORTS)/run_excerpts.rst
