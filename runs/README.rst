@@ -217,8 +217,27 @@ the runs that changed the design or the flow are beside this file.
      - 4
      - 0
      - 29,253, 470,490 um2
+   * - Release 2.0, power and IR by sign-off at 11.0 ns (``18_power_ir_signoff``)
+     - ``52e3337`` layout, ``5208b09`` bench
+     - sign-off's power and ir checks only
+     -
+     -
+     -
+     -
+     -
+     - 103.8 mW, 0.051% drop
+   * - Release 2.0, signed off (``20_release_2_0_signed_off``)
+     - ``7d5f180``
+     - sign-off, SIGNOFF PASS
+     - 1.442 ns placed, 1.552 ns global route, 1.659 ns sign-off
+     - 0
+     - 0.094 ns sign-off
+     - 4
+     - 0
+     - 29,253, 470,490 um2
 
 ``layout.png`` is release 2.0's routed layout, drawn by ``flow/picture_final.tcl`` (its
-small copy) from the final DEF of the recorded run of ``52e3337``.
+small copy) from the final DEF of the recorded run of ``52e3337``, which the signed-off
+run of ``7d5f180`` has unchanged.
 ``placement_density.png`` is the placement density with the macros
 (``flow/picture_density.tcl``) from release 1.0's closing sign-off run.

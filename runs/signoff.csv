@@ -1,5 +1,5 @@
 name,figure,value
-rsc,bench_cycles,52583
+rsc,bench_cycles,52600
 rsc,bench_frame_gap_cycles,773
 rsc,bench_line_overhead_cycles,4
 rsc,cell_area_um2,470490
@@ -10,6 +10,7 @@ rsc,exceptions,8
 rsc,hold_slack_ns,0.094123
 rsc,max_delays_ns,51
 rsc,period_ns,11
+rsc,power_mw,103.789
 rsc,setup_slack_ns,1.65928
 rsc,synth_cells,29253
 rsc,timed_endpoints,40282
