@@ -11,8 +11,8 @@ kept with the form that the requirements give for an ECO. The last rows come fro
 release 2.0 at 11.0 ns: the review of a proposed pipeline change (the rotation into
 window rows moved ahead of the read registers), which a reader with only the
 requirements, the grade and the changed plan worked through, the review of a second
-proposal (the byte selects moved ahead of the read registers), and what release 2.0's
-first runs found. Each finding below was worked
+proposal (the byte selects moved ahead of the read registers), what release 2.0's
+first runs found, and what the bench at 11.0 ns missed. Each finding below was worked
 through step by step and holds for the plan as it was then. The table gives the fix and
 the test or run that covers it. Test names are runs of the top-level testbench
 (``+test=NAME``) unless another bench is named.
@@ -305,8 +305,7 @@ the test or run that covers it. Test names are runs of the top-level testbench
        rest on (the select is constant for a whole output line, and the older column
        comes from the history only from a line's first new word on) follow from the
        specification's stepper and were not written into it as rules.
-     - ``workload``, ``stalls`` and ``sizes``, and the same runs of the bench derived
-       for 11.0 ns (``make bench-ratio``).
+     - ``workload``, ``stalls`` and ``sizes``, at 13.0 ns and at 11.0 ns.
    * - Moving the byte selects ahead of the read registers puts a 4:1 mux between each
        macro output and its register. At ss a ``mux4_1`` on a falling ``dout0`` costs
        1.07 ns (1.12 ns with OCV), so the SRAM read class falls from 1.985 to about
@@ -346,12 +345,26 @@ the test or run that covers it. Test names are runs of the top-level testbench
      - The two reset pipelines are packed vectors, and the ``[[retimed]]`` entry is
        gone.
      - Sign-off's rtl check pairs all 7,416 registers.
-   * - The locked top-level bench drives ``clk_pix`` at 13.0 ns only, so neither the
-       rate and crossings at the new clock ratio nor sign-off's power and IR checks at
-       11.0 ns can run on it.
+   * - The top-level bench drove ``clk_pix`` at 13.0 ns only, so neither the rate and
+       crossings at the new clock ratio nor sign-off's power and IR checks at 11.0 ns
+       could run on it.
      - Medium
-     - A bench derived from it for another period (``tests/ratio_bench.py``) runs its
-       cases at 11.0 ns, and an own estimate gives power and IR drop at 11.0 ns.
-       Sign-off's power and IR checks stay open in the pending list.
-     - ``make bench-ratio`` and ``make power-estimate``.
-
+     - The bench at 11.0 ns is generated from it (``tests/ratio_bench.py``) and
+       committed as ``tb/rsc_ratio_tb.sv``. Sign-off runs it, and its power and IR checks
+       pass at 11.0 ns. The 13.0 ns bench keeps running among our own checks.
+     - Sign-off's bench, power and ir checks; ``make ratio-bench-check``, which fails
+       when the committed bench differs from the generator's output;
+       ``make bench-sim``.
+   * - At the 11.0 ns ratio the bench misses ``fab_acknowledge`` left unreset, which
+       the 13.0 ns bench kills in one ``reset_both`` case. A fabric reset that lands
+       while the pixel side waits for the acknowledge lets the pixel side take the
+       stale one. Only with ``clk_pix`` slower than ``clk_fab`` does that move the
+       ``s_ready`` edge, so no run at 11.0 ns can show it.
+     - Low
+     - None in the RTL. The top-level bench stays locked. To close it there, the
+       flush-step cases of ``reset_both`` would run at a fixed ``clk_pix`` of 13.0 ns,
+       and the derivation would keep that period and fail without it (run record
+       *The fabric acknowledge left unreset, at 11.0 ns*). Until then the survivor
+       stays in sign-off's mutant notes.
+     - ``make reset-phase``: 48 fabric resets on a pixel reset's flush at 13.0 and
+       11.0 ns, which fails on the mutant at 13.0 ns.
