@@ -324,28 +324,28 @@ Own checks
        flip-flop and SRAM clock pin, for each mode at each corner, from the hand-off
        parasitics, with the spare flip-flops counted apart. It fails on a clock without
        sinks and on a pin without an arrival.
-   * - ``tests/ratio_bench.py`` (``make bench-ratio``)
-     - Derives the top-level testbench for ``clk_pix`` at 11.0 ns and runs its ten
-       runs in the simulator. Each must end in BENCH PASS with ``clk_pix`` measured at
-       11.0 ns, and the workload's line overhead is held at each scale to the
-       specification's limit. It fails on a missing log, header, figure or overhead
-       line.
+   * - ``tests/ratio_bench.py`` (``make ratio-bench-check``, ``make bench-ratio``)
+     - Generates the top-level testbench for ``clk_pix`` at 11.0 ns from the 13.0 ns
+       one and fails if the output differs from the committed ``tb/rsc_ratio_tb.sv``,
+       which sign-off runs. ``bench-ratio`` then runs its workload in the simulator and
+       holds the line overhead at each scale to the specification's limit, where
+       sign-off gives only the worst. It fails on a missing log, header, figure or
+       overhead line, or ``clk_pix`` not measured at 11.0 ns.
+   * - ``tb/rsc_reset_phase_tb.sv`` (``make reset-phase``)
+     - Fabric resets that land on a pixel reset's flush, at 13.0 and 11.0 ns, with
+       ``s_ready`` held at every ``clk_fab`` edge to the flush timing rules of the
+       interface. At 13.0 ns it fails unless the pixel request's return sets the
+       ``s_ready`` edge in some case.
    * - ``flow/check_pins.py`` (``make pins-check``)
      - The outline and every pin shape of the hand-off LEF against release 1.1's pin
        table, in position, layer, side and order. Any difference fails.
-   * - ``flow/power_estimate.tcl`` (``make power-estimate``)
-     - Power of the final layout at the typical corner with extracted wires, from a
-       window of the derived testbench's workload on the final netlist, and the
-       static IR drop on each rail with each SRAM at 8 mW against the 2% limit. It
-       fails on a missing or mistimed activity dump, under 95% of the pins annotated,
-       an unparsed report or a drop over the limit.
 
 After a sign-off run, ``make run-excerpts`` writes the excerpts for its run record into
 ``build/flow/reports``: the clock reports above, the five worst setup paths at
 ss_100C_1v60 and hold paths at ff_n40C_1v95 of each path class, timed again from
 sign-off's own inputs and held to its endpoint slacks (``flow/path_excerpts.tcl``), the
-worst IR-drop points and the DRC and LVS counts from sign-off's report, and the
-placement density picture. The record text is refused if the layout is not the one that
+power figures, the worst IR-drop points and the DRC and LVS counts from sign-off's
+report, and the placement density picture. The record text is refused if the layout is not the one that
 sign-off checked. ``make signoff`` runs it last.
 
 How to run

@@ -12,12 +12,9 @@ behind the figures are in *Ilhabela-RSC specification*.
 These notes describe release 2.0. It has release 1.1's function, ports, outline and
 pins, and runs ``clk_pix`` at 11.0 ns (90.9 MHz) instead of 13.0 ns, for an engine of
 65 pages per minute. It is a new synthesis and layout, not an ECO. Figures measured on
-the layout (clock insertion delay and skew, decap, scan chain lengths and spare cells)
-come from release 2.0's recorded sign-off run, of commit ``52e3337`` (*Release 2.0
-sign-off at 11.0 ns* in the run records). That run ended SIGNOFF OPEN with 28 checks
-passed, because sign-off's power and IR-drop checks cannot run at 11.0 ns on the locked
-top-level testbench. Power and IR drop come from the flow's estimate on the same
-layout instead (see Power).
+the layout (clock insertion delay and skew, decap, scan chain lengths and spare cells,
+power and IR drop) come from release 2.0's recorded sign-off run, of commit ``7d5f180``
+(*Release 2.0 signed off* in the run records), which ended in SIGNOFF PASS.
 
 Replacing release 1.1
 ---------------------
@@ -273,32 +270,38 @@ add, so the limit is divided between them: the chip's grid must bring the supply
 the block's straps within its own share, and the block's share and the chip's together
 must not exceed the chip's limit. The chip grid's own share was not analysed here.
 
-Sign-off's power check runs the top-level testbench's workload and requires it at the
-signed-off period. The locked testbench runs ``clk_pix`` at 13.0 ns only, so that check
-stays open for release 2.0, and sign-off's IR-drop check, which works from its power,
-did not run. The flow's estimate (``make power-estimate``) stands in. It takes the
-activity of 5,000 ``clk_pix`` cycles of the workload, run on the final netlist with the
-testbench derived for 11.0 ns (96.48% of the pins annotated), and the final layout's
-extracted wires at the typical corner.
+Sign-off's power check runs the top-level testbench's workload on the final netlist at
+the signed-off period, ``clk_pix`` at 11.0 ns against ``clk_fab`` at 11.111 ns, with the
+final layout's extracted wires at the typical corner (tt_025C_1v80). All 151,096 pins
+were annotated. The IR-drop check takes that power, each SRAM at its typical Liberty
+power plus the 8 mW that the specification assumes, and feeds each rail over the
+block's met5 straps.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Figure (estimate, recorded run)
+   * - Figure (sign-off, recorded run)
      - Value
-   * - Power at 90.9 MHz, each SRAM at 8 mW
-     - 88.4 mW
-   * - Power with the SRAMs at their typical Liberty (2.57 mW each)
-     - 55.8 mW
+   * - Power at 90.9 MHz
+     - 103.8 mW
+   * - Internal, switching, leakage
+     - 41.2, 14.5 and 0.11 mW, with the SRAMs' Liberty power
+   * - Clock network, registers, other logic
+     - 10.8, 20.0 and 9.6 mW
+   * - SRAMs
+     - 63.4 mW: 2.57 mW each by Liberty, plus 8 mW each
    * - Static IR drop, ``vccd1``
-     - 3.917 mV, 0.218%, worst at an SRAM
+     - 0.917 mV, 0.051%, worst at an SRAM
    * - Static IR drop, ``vssd1``
-     - 4.008 mV, 0.223%, worst at an SRAM
+     - 0.918 mV, 0.051%, worst at an SRAM
 
-The drop analysis takes the 88.4 mW, so the block's worst drop of 0.223% leaves most of
-the 2% to the chip's grid. The SRAM figures rest on their typical Liberty and the 8 mW
-each that the specification assumes, so power and IR drop are estimates.
+The worst standard cell drops 0.12 mV. The worst drop is at the SRAMs, and it depends
+on where their current enters their supply rings, which their LEF doesn't say. Drawn
+evenly round each ring instead of at its met4 sides, it would be about 5.3 mV (0.29%)
+(run record *Power and IR drop by sign-off at 11.0 ns*). Either way the block leaves
+most of the 2% to the chip's grid. The SRAM figures rest on their typical Liberty and
+the 8 mW each, so power and IR drop are estimates.
 
 Decap fills every free gap of three sites or more. In the recorded run the decap step
 placed 199,298 cells with 7,850.5 pF between ``vccd1`` and ``vssd1``, from the kit's cell
@@ -453,5 +456,3 @@ Not judged here
 - Test patterns and fault coverage. Only the chains' shift was simulated.
 - Hold after global routing has no limit. It is compared with extraction at the fast
   corner for the record only (see the *Ilhabela-RSC correlation record*).
-- Sign-off's power and IR-drop checks at 11.0 ns, which the locked top-level testbench
-  cannot feed. The flow's estimate stands in (see Power).
