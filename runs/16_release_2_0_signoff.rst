@@ -122,6 +122,10 @@ at every stage of both.
      - 7.9 nF a rail, 380 spares (370 left)
      - 7.85 nF a rail, 380 spares
 
+Release 2.0's power and IR drop in this table are this run's own estimate. Sign-off's,
+at 11.0 ns on the same layout, are 103.8 mW and 0.051% (run record *Release 2.0 signed
+off*); the other figures are unchanged there.
+
 Other figures of the run: mutants 28 of 30 and 19 of 20 (the same three survivors as
 before), coverage 99.59% of lines and 99.43% of branches, the register comparison
 pairing all 7,416 registers with 97 of 22,632 compare points left to 20,000 random

@@ -235,6 +235,15 @@ the runs that changed the design or the flow are beside this file.
      - 4
      - 0
      - 29,253, 470,490 um2
+   * - Release 2.0 signed off, run from a clean checkout (``21_release_2_0_signed_off_run``)
+     - ``beb216b``
+     - sign-off with --release, SIGNOFF PASS, record 18 of 18
+     - 1.659 ns sign-off, same as the signed-off run
+     - 0
+     - 0.094 ns sign-off
+     - 4
+     - 0
+     - 29,253, 470,490 um2
 
 ``layout.png`` is release 2.0's routed layout, drawn by ``flow/picture_final.tcl`` (its
 small copy) from the final DEF of the recorded run of ``52e3337``, which the signed-off
