@@ -330,7 +330,8 @@ Own checks
        which sign-off runs. ``bench-ratio`` then runs its workload in the simulator and
        holds the line overhead at each scale to the specification's limit, where
        sign-off gives only the worst. It fails on a missing log, header, figure or
-       overhead line, or ``clk_pix`` not measured at 11.0 ns.
+       overhead line, or ``clk_pix`` not measured at 11.0 ns. The comparison was seen
+       to fail on a scratch copy of the 13.0 ns bench with one limit changed.
    * - ``tb/rsc_reset_phase_tb.sv`` (``make reset-phase``)
      - Fabric resets that land on a pixel reset's flush, at 13.0 and 11.0 ns, with
        ``s_ready`` held at every ``clk_fab`` edge to the flush timing rules of the

@@ -9,14 +9,17 @@ slower engine too.
 
 Release 2.0 is **signed off**. ``make signoff SIGNOFF_FLAGS=--record`` of commit
 ``7d5f180`` ended in SIGNOFF PASS, with every check of our own passing in the same run
-(run record *Release 2.0 signed off*). Release 1.1 is the previous release. The
-layout, the GDS and every hand-off view are byte-identical to those of the first
+(run record *Release 2.0 signed off*). A clean checkout of ``beb216b`` run with
+``--release`` also ended in SIGNOFF PASS, with the same DEF, GDS and hand-off manifest
+byte for byte and the same figures (run record *Release 2.0 signed off, run from a clean
+checkout*). Release 1.1 is the previous release.
+
+The layout, the GDS and every hand-off view are byte-identical to those of the first
 recorded run, of ``52e3337`` (run record *Release 2.0 sign-off at 11.0 ns*). Between the
 two runs only benches and checks changed, nothing the layout is built from. Sign-off's
 bench now drives ``clk_pix`` at 11.0 ns, so its power and IR checks judge the workload
-at the signed-off period. Global
-routing still ends with 4 overflowed gcell edges, which detailed routing clears. The
-figures below are those of the signed-off run.
+at the signed-off period. Global routing still ends with 4 overflowed gcell edges, which
+detailed routing clears. The figures below are those of the signed-off run.
 
 What changed
 ------------
