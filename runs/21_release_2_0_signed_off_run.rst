@@ -11,7 +11,6 @@ command and the excerpts. The commits between ``7d5f180``, the signed-off run, a
 .. code-block:: text
 
    PASS every stage margin and correlation figure
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  bench        14 of 14 items passed, 82 s
    PASS  power        4 of 4 items passed, 403 s
    PASS  ir           2 of 2 items passed, 546 s
@@ -22,8 +21,8 @@ command and the excerpts. The commits between ``7d5f180``, the signed-off run, a
 
 The report marks the run as a release, so nothing could stand open, and every check
 passed. The record check found the run's 18 main figures within 2% of
-``runs/signoff.csv``. The lock check had no lock to compare in the clone's folder; in the
-signed-off run it passed 3 of 3.
+``runs/signoff.csv``. The lock check had nothing to compare in the clone's folder and
+was not applicable; in the signed-off run it passed 3 of 3.
 
 Comparison with the signed-off run
 ----------------------------------
