@@ -119,18 +119,19 @@ xprop-final: $(SCAN_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) tests/cases/sizes_
 
 # Fabric resets that land on the flush of a pixel reset, with s_ready held to the flush
 # timing rules at every clk_fab edge. Only with clk_pix slower than clk_fab can the pixel
-# request's return set the s_ready edge, so the first run is at 13.0 ns and the second at
-# sign-off's 11.0 ns. Registers start at zero, as in sign-off's bench runs, so that a
-# register left unreset shows in the behaviour and not as an unknown; the four-state
-# starts are the xprop runs'.
-reset-phase: $(RTL) tb/rsc_reset_phase_tb.sv $(SRAM_MODEL)
+# request's return set the s_ready edge, so it runs at 13.0 ns and at sign-off's 11.0 ns.
+# Registers start at zero, as in sign-off's bench runs, so that a register left unreset
+# shows in the behaviour and not as an unknown; the four-state starts are the xprop runs'.
+RESET_PHASE_PERIODS := 13.0 11.0
+
+.PHONY: $(addprefix reset-phase-,$(RESET_PHASE_PERIODS))
+reset-phase: $(addprefix reset-phase-,$(RESET_PHASE_PERIODS))
+
+$(addprefix reset-phase-,$(RESET_PHASE_PERIODS)): reset-phase-%: $(RTL) tb/rsc_reset_phase_tb.sv $(SRAM_MODEL)
 	@mkdir -p $(BENCH_DIR)
-	$(SIM_RUN) tb/rsc_reset_phase_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_reset_phase_tb --x-initial 0 +pix_period_ns=13.0 \
-		> $(BENCH_DIR)/reset_phase_13.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/reset_phase_13.log | tail -20; exit 1; }
-	$(call bench_verdict,$(BENCH_DIR)/reset_phase_13.log,clk_pix|cases|BENCH)
-	$(SIM_RUN) tb/rsc_reset_phase_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_reset_phase_tb --x-initial 0 +pix_period_ns=11.0 \
-		> $(BENCH_DIR)/reset_phase_11.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/reset_phase_11.log | tail -20; exit 1; }
-	$(call bench_verdict,$(BENCH_DIR)/reset_phase_11.log,clk_pix|cases|BENCH)
+	$(SIM_RUN) tb/rsc_reset_phase_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_reset_phase_tb --x-initial 0 +pix_period_ns=$* \
+		> $(BENCH_DIR)/reset_phase_$*.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/reset_phase_$*.log | tail -20; exit 1; }
+	$(call bench_verdict,$(BENCH_DIR)/reset_phase_$*.log,clk_pix|cases|BENCH)
 
 # The top-level bench's runs in the simulator, four-state, as signoff runs them in Verilator
 BENCH_RUNS := workload reset_pix reset_fab reset_both config config_cut malformed sizes stalls unmatched
