@@ -39,8 +39,7 @@ POWER_FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage
                  "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "workload_ns")
 
 
-def power_text(run):
-    report = load_report(run)
+def power_text(report, run):
     power = check(report, "power")
     figures = power.get("figures", {})
     missing = [name for name in POWER_FIGURES if name not in figures]
@@ -248,7 +247,7 @@ def record_text(reports, run, layout, modes, corners, picture):
         text = read_required(reports / f"paths_{mode}_{side}.txt")
         parts.append(section(f"Worst {side} path of each class, {mode}", worst_of_each_class(text)))
 
-    parts.append(section("Power", power_text(run)))
+    parts.append(section("Power", power_text(report, run)))
     parts.append(section("IR drop", read_required(reports / "ir_worst.txt")))
     parts.append(section("DRC and LVS", read_required(reports / "drc_lvs.txt")))
     if not (reports / picture).is_file():
