@@ -2,8 +2,17 @@
 
 BUILD := build
 STAMPS := $(BUILD)/stamps
-# The released layout
-LAYOUT_BUILD := $(BUILD)/flow
+
+# Outline: rsc is release 2.0's 46% outline, rsc_compact the compact derivative. Each has
+# its own sign-off configuration and layout folder, and both share set-up and synthesis.
+OUTLINES := rsc rsc_compact
+OUTLINE ?= rsc
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE is '$(OUTLINE)', not one of $(OUTLINES))
+endif
+OUTLINE_BUILD := $(if $(filter rsc,$(OUTLINE)),$(BUILD),$(BUILD)/$(OUTLINE))
+LAYOUT_STAMPS := $(if $(filter rsc,$(OUTLINE)),$(STAMPS),$(OUTLINE_BUILD)/stamps)
+LAYOUT_BUILD := $(OUTLINE_BUILD)/flow
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
 
@@ -32,10 +41,11 @@ all: synth
 # Content stamps
 # A stamp holds the SHA-256 of a stage's inputs and settings, and is rewritten only when that changes.
 # Its date then moves with the content alone, so a stage is redone for a changed input, not a touched one.
+# The scratch file is named by the shell's process, since both outlines' makes can check a
+# shared stamp at once.
 define content_stamp
-	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new && echo '$(2)' >> $@.new
-	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@mkdir -p $(@D); new=$@.$$$$.new; sha256sum $(1) > $$new && echo '$(2)' >> $$new; \
+	if cmp -s $@ $$new; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 FORCE:
@@ -74,40 +84,64 @@ clean:
 	rm -rf $(STAMPS) $(TECH_DIR) $(SYNTH_DIR)
 
 # Sign-off
-SIGNOFF_CONFIG := signoff/rsc.toml
+SIGNOFF_CONFIG := signoff/$(OUTLINE).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
+EARLY_OUT := $(SIGNOFF_OUT)/$(if $(filter rsc,$(OUTLINE)),early,early_$(OUTLINE))
 
-.PHONY: ci model-test function early signoff
+.PHONY: ci model-test function early signoff signoff-outline
 
 # Reference model's own tests
 model-test:
 	$(PYTHON) -m unittest discover -s model -p "test_*.py"
 
-# Sign-off's function checks on the RTL
+# Sign-off's function checks on the RTL, which both outlines share
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+	signoff run signoff/rsc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 # Sign-off's constraint and tap checks on the placed design, in both modes
 early: $(FLOW_BUILD)/11_placed.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/11_placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/11_placed.def -j $(SIGNOFF_JOBS) --out $(EARLY_OUT)
 
 # Landing checks: the flow through placement with its checks, equivalence of the placed
-# netlist, and the sign-off runs above
-ci: model-test ratio-bench-check function bench-sim reset-phase place placed-checks flow-check equiv early
+# netlist and the sign-off runs above, for the 46% outline and then the compact one
+LAYOUT_CI := place placed-checks flow-check port-registers-placed equiv early
 
-# Whole sign-off from a clean checkout: the layout to GDS and hand-off views, the checks
-# of our own (stage margins and correlation, clock-tree slew, floorplan and scan
-# targets, the 13.0 ns bench, the committed 11.0 ns bench against its generator and the
-# line overhead at each scale, the reset phases, latency, scan shift, four-state start
-# and pins), then the sign-off command
+ci: model-test ratio-bench-check function bench-sim reset-phase
+	$(MAKE) OUTLINE=rsc $(LAYOUT_CI)
+	$(MAKE) OUTLINE=rsc_compact $(LAYOUT_CI)
+
+# Whole sign-off from a clean checkout. After set-up and synthesis, each outline's layout,
+# hand-off views, own checks and sign-off run go side by side, each logged in the sign-off
+# folder, while the RTL's benches run here. The checks of our own are the 13.0 ns bench,
+# the committed 11.0 ns bench against its generator with the line overhead at each scale,
+# the reset phases, latency and the four-state start of the RTL and netlist, then for each
+# layout the stage margins and correlation, clock-tree slew, floorplan and scan targets,
+# port registers, scan shift, the four-state start of the final netlist, clock reports
+# and pins.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := route-checks flow-check placed-checks bench-sim bench-ratio reset-phase latency scan-sim xprop xprop-final \
-	clock-reports pins-check
+OUTLINE_JOBS ?= 7
+RTL_CHECKS := bench-sim bench-ratio reset-phase latency xprop
+LAYOUT_CHECKS := route-checks flow-check placed-checks port-registers scan-sim xprop-final clock-reports pins-check
 
-signoff: handoff $(LAYOUT_BUILD)/final.png
+signoff: tech synth $(TECH_DIR)/decap.tsv
+	@mkdir -p $(SIGNOFF_OUT)
+	status=0; pids=""; \
+	for outline in $(OUTLINES); do \
+		$(MAKE) OUTLINE=$$outline SIGNOFF_JOBS=$(OUTLINE_JOBS) signoff-outline > $(SIGNOFF_OUT)/$$outline.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	$(MAKE) -k $(RTL_CHECKS) || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for outline in $(OUTLINES); do \
+		grep -h "^SIGNOFF [A-Z]* " $(SIGNOFF_OUT)/$$outline.log || echo "$$outline: no sign-off verdict"; \
+		grep -h "^make.*Error\|^FAIL" $(SIGNOFF_OUT)/$$outline.log || true; \
+	done; \
+	exit $$status
+
+signoff-outline: handoff $(LAYOUT_BUILD)/final.png
 	status=0; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(LAYOUT_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) run-excerpts || status=1; \
 	exit $$status

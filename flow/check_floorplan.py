@@ -495,6 +495,10 @@ def main():
     try:
         variant = {}
         settings = tcl_settings(FLOW_DIR / "settings.tcl", variant)
+        outline = settings["outline"]
+        variant.pop("OUTLINE", None)
+        settings.update(tcl_settings(FLOW_DIR / f"outline_{outline}.tcl", variant))
+        print(f"Outline {outline}")
         if variant:
             print("Layout variant " + " ".join(f"{name}={value}" for name, value in sorted(variant.items()))
                   + ": utilization, aspect ratio and macro order are held to the variant's settings")

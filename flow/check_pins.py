@@ -90,11 +90,52 @@ def format_rows(macro, outline, rows):
     return lines
 
 
+def check_order(lef, lines, reference):
+    """Signal pins of another outline: the reference's layers, sides and order, and its
+    spacing, the whole group moved by one offset along each edge."""
+    rows = [line.split("\t") for line in reference if line.startswith("pin\t")]
+    expected = {}
+    for _, name, direction, use, layer, edge, order, box in rows:
+        if use == "SIGNAL":
+            expected[name] = (direction, use, layer, edge, [float(value) for value in box.split()])
+    found = {}
+    for line in lines:
+        fields = line.split("\t")
+        if fields[0] == "pin" and fields[3] == "SIGNAL":
+            found[fields[1]] = (fields[2], fields[3], fields[4], fields[5], [float(value) for value in fields[7].split()])
+    problems = [f"{name}: not a signal pin of {lef}" for name in sorted(set(expected) - set(found))]
+    problems += [f"{name}: not in the reference" for name in sorted(set(found) - set(expected))]
+    offsets = set()
+    for name in sorted(set(expected) & set(found)):
+        reference_pin, pin = expected[name], found[name]
+        if reference_pin[:4] != pin[:4]:
+            problems.append(f"{name}: {' '.join(pin[:4])}, reference {' '.join(reference_pin[:4])}")
+            continue
+        along = 1 if pin[3] in ("west", "east") else 0
+        offsets.add(round(pin[4][along] - reference_pin[4][along], PRECISION))
+        if round(pin[4][along + 2] - pin[4][along], PRECISION) != round(reference_pin[4][along + 2] - reference_pin[4][along], PRECISION):
+            problems.append(f"{name}: width along the edge differs from the reference")
+    if len(offsets) > 1:
+        problems.append(f"the pins moved by {len(offsets)} different offsets: {sorted(offsets)[:4]}")
+    for problem in problems:
+        print(problem)
+    if problems or not found:
+        print(f"FAIL {lef}: {len(problems)} differences from the reference's signal pins")
+        sys.exit(1)
+    order = {}
+    for name, pin in found.items():
+        order.setdefault(pin[3], []).append(name)
+    print(f"PASS {lef}: {len(found)} signal pins in the reference's layers, sides and order "
+          f"({', '.join(f'{len(names)} {edge}' for edge, names in sorted(order.items()))}), "
+          f"moved by {next(iter(offsets)):.3f} um along their edges")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("command", choices=["table", "check"])
+    parser.add_argument("command", choices=["table", "check", "order"])
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--reference", required=True, help="pin table to write (table) or to compare with (check)")
+    parser.add_argument("--reference", required=True,
+                        help="pin table to write (table), to compare with (check) or to take the order from (order)")
     parser.add_argument("--source", default="", help="what the table is made from, for its header (table)")
     args = parser.parse_args()
 
@@ -108,6 +149,10 @@ def main():
         return
 
     reference = [line for line in Path(args.reference).read_text().splitlines() if line and not line.startswith("#")]
+    if args.command == "order":
+        check_order(args.lef, lines, reference)
+        return
+
     if not reference or not reference[0].startswith("outline\t"):
         sys.exit(f"{args.reference}: no outline line")
     expected, found = set(reference), set(lines)

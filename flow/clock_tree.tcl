@@ -8,22 +8,6 @@ read_constraints
 
 set block [ord::get_db_block]
 
-# A cell with one signal input and one output is a buffer or an inverter
-proc is_repeater {inst} {
-  set inputs 0
-  set outputs 0
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    switch [$mterm getIoType] {
-      INPUT { incr inputs }
-      OUTPUT { incr outputs }
-    }
-  }
-  return [expr {$inputs == 1 && $outputs == 1}]
-}
-
 # Net at the clock port behind a net, through buffers and inverters only, or "" where
 # a clock gate or other logic lies between
 proc clock_root {net} {

@@ -23,30 +23,14 @@ set spare_kinds {
   flop_reset sky130_fd_sc_hd__sdfrtp_1
   flop sky130_fd_sc_hd__sdfxtp_1
 }
-set spare_columns 8
-set spare_rows 4
+# Clusters about 210 um apart leave every register within about 150 um of one
+set spare_pitch 210.0
 set spare_near_units {core.output_unit. core.stepper.}
 set spare_near_count 3
 set spare_near_offset 30.0
 
 # Logic band between the two macro rows
-set band_low ""
-set band_high ""
-foreach macro [srams] {
-  set box [$macro getBBox]
-  if {[$macro getOrient] eq $north_orient} {
-    if {$band_high eq "" || [$box yMin] < $band_high} {
-      set band_high [$box yMin]
-    }
-  } else {
-    if {$band_low eq "" || [$box yMax] > $band_low} {
-      set band_low [$box yMax]
-    }
-  }
-}
-set core [$block getCoreArea]
-set band_low [expr {$band_low + [dbu $macro_halo]}]
-set band_high [expr {$band_high - [dbu $macro_halo]}]
+lassign [band_edges] band_low band_high
 
 # Span of the logic along the band: the 2nd to 98th percentile of the registers' x. Logic
 # fills only the middle of the band, and clusters at its empty ends stood hundreds of
@@ -64,7 +48,11 @@ set logic_west [lindex $register_x [expr {int(0.02 * [llength $register_x])}]]
 set logic_east [lindex $register_x [expr {int(0.98 * [llength $register_x])}]]
 puts [format "Logic spans x %.1f to %.1f um of the band" [um $logic_west] [um $logic_east]]
 
-# Cluster centres: an even grid over that span of the band, then a few round each named unit
+# Cluster centres: a grid at about the spare pitch over that span of the band, then a few
+# round each named unit
+set spare_columns [expr {max(1, round(($logic_east - $logic_west) / double([dbu $spare_pitch])))}]
+set spare_rows [expr {max(1, round(($band_high - $band_low) / double([dbu $spare_pitch])))}]
+puts "Spare grid: $spare_columns columns and $spare_rows rows"
 set spare_sites {}
 for {set row 0} {$row < $spare_rows} {incr row} {
   for {set column 0} {$column < $spare_columns} {incr column} {

@@ -4,7 +4,7 @@
 PNR ?= $(ROUTER)
 OPENROAD ?= openroad
 
-FLOW_BUILD := $(BUILD)/flow
+FLOW_BUILD := $(LAYOUT_BUILD)
 
 # Variant settings that are set, as NAME=VALUE, for the environment and the stage stamps.
 # H_TAPS reaches the stages through the netlist.
@@ -15,8 +15,8 @@ $(error $(FLOW_VARIANT) needs its own BUILD folder, not the main layout's)
 endif
 endif
 
-FLOW_ENV := $(strip FLOW_BUILD=$(FLOW_BUILD) TECH_DIR=$(TECH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC_FUNC) $(FLOW_VARIANT))
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl $(SDC_ALL) flow/pins_release_1_1.tsv
+FLOW_ENV := $(strip OUTLINE=$(OUTLINE) FLOW_BUILD=$(FLOW_BUILD) TECH_DIR=$(TECH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC_FUNC) $(FLOW_VARIANT))
+FLOW_COMMON := flow/settings.tcl flow/outline_$(OUTLINE).tcl flow/load.tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl $(SDC_ALL) flow/pins_release_1_1.tsv
 
 # Stage, script, previous stage
 FLOW_STAGES := \
@@ -35,10 +35,10 @@ FLOW_STAGES := \
 # A stage depends on a content stamp of its script and the shared files, so that a fresh
 # checkout over a kept build folder redoes only the stages whose inputs changed.
 define flow_stage
-$(STAMPS)/flow_$(1).sha256: FORCE $(TECH_DIR)/kit.tcl
-	$$(call content_stamp,flow/$(2).tcl $(FLOW_COMMON),$(FLOW_VARIANT))
+$(LAYOUT_STAMPS)/flow_$(1).sha256: FORCE $(TECH_DIR)/kit.tcl
+	$$(call content_stamp,flow/$(2).tcl $(FLOW_COMMON),$(OUTLINE) $(FLOW_VARIANT))
 
-$(FLOW_BUILD)/$(1).odb: $(STAMPS)/flow_$(1).sha256 $(if $(3),$(FLOW_BUILD)/$(3).odb,$(SYNTH_NETLIST))
+$(FLOW_BUILD)/$(1).odb: $(LAYOUT_STAMPS)/flow_$(1).sha256 $(if $(3),$(FLOW_BUILD)/$(3).odb,$(SYNTH_NETLIST))
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(FLOW_ENV) $(PNR) -exit flow/$(2).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
@@ -66,12 +66,22 @@ $(FLOW_BUILD)/placed.png: flow/picture.tcl $(FLOW_BUILD)/11_placed.odb
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
 		> $(FLOW_BUILD)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture.log; exit 1; }
 
-.PHONY: floorplan place flow-check placed-checks
+# Registers at the stream and halftoner ports against their edges, placed and final; an
+# outline with a reach set fails beyond it
+$(FLOW_BUILD)/reports/port_registers_%.txt: flow/port_registers.tcl $(FLOW_BUILD)/%.odb $(FLOW_COMMON)
+	@mkdir -p $(FLOW_BUILD)/reports
+	$(FLOW_ENV) STAGE=$* REPORT=$@.new $(PNR) -exit flow/port_registers.tcl > $(FLOW_BUILD)/logs/port_registers_$*.log 2>&1 \
+		|| { cat $@.new; tail -3 $(FLOW_BUILD)/logs/port_registers_$*.log; exit 1; }
+	@mv $@.new $@
+	@cat $@
+	@tail -1 $(FLOW_BUILD)/logs/port_registers_$*.log
+
+.PHONY: floorplan place flow-check placed-checks port-registers port-registers-placed
 floorplan: $(FLOW_BUILD)/07_power_grid.odb
 place: $(FLOW_BUILD)/reports/placed.txt $(FLOW_BUILD)/reports/path_classes_placed.tsv $(FLOW_BUILD)/placed.png
 
 flow-check: $(FLOW_BUILD)/11_placed.odb
-	$(FLOW_VARIANT) $(PYTHON) flow/check_floorplan.py --build $(FLOW_BUILD) --tech $(TECH_DIR)
+	OUTLINE=$(OUTLINE) $(FLOW_VARIANT) $(PYTHON) flow/check_floorplan.py --build $(FLOW_BUILD) --tech $(TECH_DIR)
 
 # Landing checks on the placed design; a timer warning for a constraint that matches nothing fails too
 $(FLOW_BUILD)/reports/placed_checks.txt: flow/check_placed.tcl $(FLOW_BUILD)/11_placed.odb $(FLOW_COMMON)
@@ -84,3 +94,5 @@ $(FLOW_BUILD)/reports/placed_checks.txt: flow/check_placed.tcl $(FLOW_BUILD)/11_
 	@cat $@
 
 placed-checks: $(FLOW_BUILD)/reports/placed_checks.txt
+port-registers-placed: $(FLOW_BUILD)/reports/port_registers_11_placed.txt
+port-registers: $(FLOW_BUILD)/reports/port_registers_final.txt

@@ -69,16 +69,27 @@ $(HANDOFF_DIR)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/manifest.tsv
 
-# Drop-in: the outline and every pin of the hand-off LEF against release 1.1's
-PIN_REFERENCE := flow/pins_release_1_1.tsv
+# Pins of the hand-off LEF. Release 2.0 drops in for release 1.1, so its outline and every
+# pin equal release 1.1's. Another outline's pins are held to its own generated table, and
+# keep release 1.1's layers, sides, order and spacing.
+RELEASE_1_1_PINS := flow/pins_release_1_1.tsv
+PIN_REFERENCE := $(if $(filter rsc,$(OUTLINE)),$(RELEASE_1_1_PINS),flow/pins_$(OUTLINE).tsv)
 
-.PHONY: pins-check
-pins-check: flow/check_pins.py $(HANDOFF_DIR)/rsc.lef $(PIN_REFERENCE)
+.PHONY: pins-check pin-reference
+pins-check: flow/check_pins.py $(HANDOFF_DIR)/rsc.lef $(PIN_REFERENCE) $(RELEASE_1_1_PINS)
 	$(PYTHON) flow/check_pins.py check --lef $(HANDOFF_DIR)/rsc.lef --reference $(PIN_REFERENCE)
+	$(PYTHON) flow/check_pins.py order --lef $(HANDOFF_DIR)/rsc.lef --reference $(RELEASE_1_1_PINS)
+
+# The compact outline's table, made from its hand-off LEF and committed
+pin-reference: flow/check_pins.py $(HANDOFF_DIR)/rsc.lef
+	$(if $(filter rsc,$(OUTLINE)),$(error release 1.1's pin table is not made again))
+	$(PYTHON) flow/check_pins.py table --lef $(HANDOFF_DIR)/rsc.lef --reference $(PIN_REFERENCE) \
+		--source "the $(OUTLINE) outline's hand-off LEF"
 
 # Committed copies of the small views, which sign-off's rebuilt check compares with these
 COMMITTED_VIEWS := rsc.lef $(filter lib/% sdc/% tech/%,$(HANDOFF_VIEWS))
+COMMITTED_DIR := $(if $(filter rsc,$(OUTLINE)),handoff,handoff/$(OUTLINE))
 
 .PHONY: handoff-copies
 handoff-copies: $(HANDOFF_DIR)/manifest.tsv
-	for view in $(COMMITTED_VIEWS); do mkdir -p handoff/$$(dirname $$view); cp $(HANDOFF_DIR)/$$view handoff/$$view; done
+	for view in $(COMMITTED_VIEWS); do mkdir -p $(COMMITTED_DIR)/$$(dirname $$view); cp $(HANDOFF_DIR)/$$view $(COMMITTED_DIR)/$$view; done

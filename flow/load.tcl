@@ -116,3 +116,72 @@ proc connect_supplies {} {
   add_global_connection -net $::ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
   global_connect
 }
+
+# A cell with one signal input and one output is a buffer or an inverter
+proc is_repeater {inst} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT { incr inputs }
+      OUTPUT { incr outputs }
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+# Registers that capture the input ports or launch the output ports matching a pattern,
+# through buffers and inverters only
+proc port_registers {pattern direction} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne $direction} {
+      continue
+    }
+    set pending [list [$bterm getNet]]
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        set wanted [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+        if {!$wanted} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          lappend found $inst
+        } elseif {[is_repeater $inst]} {
+          foreach next [$inst getITerms] {
+            if {$direction eq "INPUT" ? [$next isOutputSignal] : [$next isInputSignal]} {
+              lappend pending [$next getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  if {[llength $found] == 0} {
+    error "no registers at the $pattern [string tolower $direction] ports"
+  }
+  return [lsort -unique $found]
+}
+
+# Logic band between the two macro rows, in database units, outside the halos
+proc band_edges {} {
+  set low ""
+  set high ""
+  foreach macro [srams] {
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq $::north_orient} {
+      if {$high eq "" || [$box yMin] < $high} {
+        set high [$box yMin]
+      }
+    } elseif {$low eq "" || [$box yMax] > $low} {
+      set low [$box yMax]
+    }
+  }
+  set halo [dbu $::macro_halo]
+  return [list [expr {$low + $halo}] [expr {$high - $halo}]]
+}

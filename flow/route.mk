@@ -2,11 +2,11 @@
 # CTS_ARGS, the tree builder's skew bound, comes from tools/tools.mk.
 
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(OUTLINE_BUILD)/handoff
 FLOW_REPORTS := $(FLOW_BUILD)/reports
 ROUTE_ENV := $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CTS_ARGS="$(CTS_ARGS)" ROUTER_HOOKS=$(ROUTER_HOOKS)
 ROUTE_COMMON := $(FLOW_COMMON) flow/slack.tcl $(ROUTER_HOOKS) $(TECH_DIR)/decap.tsv
-CORNER_COMMON := flow/corner.tcl flow/settings.tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl
+CORNER_COMMON := flow/corner.tcl flow/settings.tcl flow/outline_$(OUTLINE).tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl
 CORNERS := slow fast
 STAGE_TIME := /usr/bin/time -f "Runtime: %e s wall, %M kB peak"
 MODES := func shift
@@ -25,10 +25,10 @@ ROUTE_STAGES := \
 	final:finish:15_antenna
 
 define route_stage
-$(STAMPS)/flow_$(1).sha256: FORCE $(TECH_DIR)/kit.tcl
+$(LAYOUT_STAMPS)/flow_$(1).sha256: FORCE $(TECH_DIR)/kit.tcl
 	$$(call content_stamp,flow/$(2).tcl $(ROUTE_COMMON),$(CTS_ARGS))
 
-$(FLOW_BUILD)/$(1).odb: $(STAMPS)/flow_$(1).sha256 $(FLOW_BUILD)/$(3).odb
+$(FLOW_BUILD)/$(1).odb: $(LAYOUT_STAMPS)/flow_$(1).sha256 $(FLOW_BUILD)/$(3).odb
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(ROUTE_ENV) $(STAGE_TIME) $(PNR) -exit flow/$(2).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
@@ -48,12 +48,12 @@ $(TECH_DIR)/decap.tsv: $(STAMPS)/decap.sha256
 	@mkdir -p $(TECH_DIR)
 	$(PYTHON) flow/tech/decap_cap.py --pdk-root $(PDK_ROOT) --out $@
 
-$(foreach stage,$(ROUTE_STAGES),$(STAMPS)/flow_$(word 1,$(subst :, ,$(stage))).sha256): $(TECH_DIR)/decap.tsv
+$(foreach stage,$(ROUTE_STAGES),$(LAYOUT_STAMPS)/flow_$(word 1,$(subst :, ,$(stage))).sha256): $(TECH_DIR)/decap.tsv
 
 # Antenna check on a routed stage's DEF, in OpenROAD
-ANTENNA_CHECK_FILES := flow/antenna_check.tcl flow/settings.tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl
+ANTENNA_CHECK_FILES := flow/antenna_check.tcl flow/settings.tcl flow/outline_$(OUTLINE).tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl
 
-$(STAMPS)/flow_antenna_check.sha256: FORCE $(TECH_DIR)/kit.tcl
+$(LAYOUT_STAMPS)/flow_antenna_check.sha256: FORCE $(TECH_DIR)/kit.tcl
 	$(call content_stamp,$(ANTENNA_CHECK_FILES),)
 
 define antenna_check
@@ -64,12 +64,12 @@ endef
 
 # The ECO works from the check of the detailed route, and its own result is checked again.
 # Any gate pin still over the limit stops the flow.
-$(FLOW_REPORTS)/antenna_14_drt.txt: $(STAMPS)/flow_antenna_check.sha256 $(FLOW_BUILD)/14_drt.odb
+$(FLOW_REPORTS)/antenna_14_drt.txt: $(LAYOUT_STAMPS)/flow_antenna_check.sha256 $(FLOW_BUILD)/14_drt.odb
 	$(call antenna_check,14_drt)
 
 $(FLOW_BUILD)/15_antenna.odb: $(FLOW_REPORTS)/antenna_14_drt.txt
 
-$(FLOW_REPORTS)/antenna_15_antenna.txt: $(STAMPS)/flow_antenna_check.sha256 $(FLOW_BUILD)/15_antenna.odb
+$(FLOW_REPORTS)/antenna_15_antenna.txt: $(LAYOUT_STAMPS)/flow_antenna_check.sha256 $(FLOW_BUILD)/15_antenna.odb
 	$(call antenna_check,15_antenna)
 	@if [ -s $@ ]; then cat $@; echo "antenna violations remain after the ECO"; exit 1; fi
 

@@ -14,18 +14,22 @@ proc variant_setting {name default} {
   return $default
 }
 
-set start_utilization [variant_setting START_UTILIZATION 0.46]
 set die_aspect [variant_setting DIE_ASPECT 1.6]
 set die_margin 20.0
 
-# Release 2.0 is a drop-in for release 1.1, so the die keeps release 1.1's outline
-# (width and height in um) in place of the one derived from the netlist's area. A variant
-# that sets DIE_ASPECT or START_UTILIZATION derives its own.
+# Starting utilization, die size and pin plan of the outline
+set outline [variant_setting OUTLINE rsc]
+set outline_settings [file join [file dirname [info script]] outline_$outline.tcl]
+if {![file exists $outline_settings]} {
+  error "no settings for outline '$outline' ($outline_settings)"
+}
+source $outline_settings
+
+# A variant that sets DIE_ASPECT or START_UTILIZATION derives its own outline
 if {[variant_setting DIE_ASPECT ""] ne "" || [variant_setting START_UTILIZATION ""] ne ""} {
   set die_size {}
-} else {
-  set die_size {2794.26 1752.64}
 }
+
 set site_name unithd
 
 # Global routing cells are 15 met2 tracks (6.9 um) from the die origin. SRAMs whose

@@ -1,120 +1,7 @@
-include = "signoff/rsc.limits.toml"
-design = "design.json"
-patience = 3
+# Release 2.0, the 46% outline
+include = ["signoff/rsc.limits.toml", "signoff/rsc_common.toml"]
 
-[files]
-synth = "build/synth/rsc.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/rsc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rsc_shift.sdc"]
-
-# Line buffers; the bench's model of the macro drops the kit model's print of every access.
-# The technology set-up's copy of the LEF gives each input pin a gate area, which the
-# kit's LEF lacks, so that the antenna check covers the nets into the SRAMs.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-model = ["tb/sram_model.sv"]
-lef = "build/tech/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["input_fifo.fab_acknowledge", "input_fifo.fab_request", "input_fifo.pix_acknowledge", "input_fifo.pix_request", "input_fifo.read_gray", "input_fifo.write_gray"]
-reason = "flush handshake request and acknowledge, and the Gray-coded FIFO pointers, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_pix_n"]
-to = ["pix_reset.first_stage", "pix_reset.second_stage"]
-reason = "asynchronous assertion, release through the pixel domain's reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_fab_n"]
-to = ["fab_reset.first_stage", "fab_reset.second_stage"]
-reason = "asynchronous assertion, release through the fabric domain's reset synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["input_fifo.storage"]
-to = ["input_fifo.output_word"]
-reason = "FIFO words, read only once the synchronized write pointer shows them written"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in and stitched into eight chains after placement"
-
-[power]
-workload = "test=workload"
-
-# Macro pins whose Liberty slew limit no cell meets
-[[timing.macro_pin]]
-name = ["core.linebuf.buffers*.sram.macro/addr0", "core.linebuf.buffers*.sram.macro/wmask0"]
-reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no cell of the kit; these pins are held to the SDC's design limit instead"
-
-# Port budgets that the specification's limits leave open
-[[timing.port]]
-name = "s_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver = "sky130_fd_sc_hd__buf_2"
-load_ff = 10
-
-[[timing.port]]
-name = "m_*"
-modes = ["shift"]
-input_ns = [0.0, 5.2]
-output_ns = [0.0, 5.2]
-driver = "sky130_fd_sc_hd__buf_2"
-load_ff = 10
-
-[[timing.port]]
-name = "st_*"
-output_ns = [0.0, 5.2]
-driver = "sky130_fd_sc_hd__buf_2"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_*"
-input_pct = [0.0, 25]
-output_pct = [0.0, 25]
-driver = "sky130_fd_sc_hd__buf_2"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-driver = "sky130_fd_sc_hd__buf_2"
-load_ff = 10
-
-# Committed hand-off views and set-up files against the ones just built
 [vars]
 handoff = "build/handoff"
 layout = "build/flow"
-
-[[rebuilt]]
-committed = "handoff/rsc.lef"
-built = "$handoff/rsc.lef"
-
-[[rebuilt]]
-committed = "handoff/lib/*.lib"
-built = "$handoff/lib/*.lib"
-
-[[rebuilt]]
-committed = "handoff/sdc/*.sdc"
-built = "$handoff/sdc/*.sdc"
-
-[[rebuilt]]
-committed = "handoff/tech/*"
-built = "$handoff/tech/*"
+committed = "handoff"

@@ -1,0 +1,7 @@
+# Compact derivative, at most 3.50 mm2
+include = ["signoff/rsc_compact.limits.toml", "signoff/rsc_common.toml"]
+
+[vars]
+handoff = "build/rsc_compact/handoff"
+layout = "build/rsc_compact/flow"
+committed = "handoff/rsc_compact"
