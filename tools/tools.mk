@@ -38,12 +38,12 @@ endef
 $(eval $(call synthesis,$(SYNTH_DIR),$(RTL)))
 
 # Equivalence of the placed netlist with the RTL
-EQUIV_DIR := $(BUILD)/equiv
+EQUIV_DIR := $(OUTLINE_BUILD)/equiv
 EQUIV_LIBS = $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(wildcard $(TECH_DIR)/sram/*.lib)
 
-$(EQUIV_DIR)/placed.v: flow/write_netlist.tcl $(BUILD)/flow/11_placed.odb
+$(EQUIV_DIR)/placed.v: flow/write_netlist.tcl $(LAYOUT_BUILD)/11_placed.odb
 	@mkdir -p $(EQUIV_DIR)
-	STAGE=11_placed NETLIST=$@ FLOW_BUILD=$(BUILD)/flow TECH_DIR=$(TECH_DIR) $(ROUTER) -exit flow/write_netlist.tcl \
+	STAGE=11_placed NETLIST=$@ FLOW_BUILD=$(LAYOUT_BUILD) TECH_DIR=$(TECH_DIR) $(ROUTER) -exit flow/write_netlist.tcl \
 		> $(EQUIV_DIR)/write_netlist.log 2>&1 || { tail -5 $(EQUIV_DIR)/write_netlist.log; exit 1; }
 
 .PHONY: equiv
@@ -57,6 +57,7 @@ equiv: $(EQUIV_DIR)/placed.v $(SYNTH_NETLIST)
 # and the log holds BENCH PASS and no BENCH FAIL.
 
 BENCH_DIR := $(BUILD)/benches
+LAYOUT_BENCH_DIR := $(OUTLINE_BUILD)/benches
 KIT_VERILOG := $(KIT_CELLS)/verilog
 CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 SRAM_MODEL := tb/sram_model.sv
@@ -85,7 +86,7 @@ latency: $(RTL) tb/rsc_latency_tb.sv $(SRAM_MODEL) $(LATENCY_VECTORS)
 	$(call bench_verdict,$(BENCH_DIR)/latency_stalls.log,credit|newest column|FIGURE|BENCH)
 
 # Scan shift on the released layout's netlist, with the chain lengths traced from it
-SCAN_DIR := $(BUILD)/scan_sim
+SCAN_DIR := $(OUTLINE_BUILD)/scan_sim
 SCAN_NETLIST ?= $(SCAN_DIR)/final.v
 
 $(SCAN_DIR)/final.v: flow/write_netlist.tcl $(LAYOUT_BUILD)/final.odb
@@ -94,12 +95,12 @@ $(SCAN_DIR)/final.v: flow/write_netlist.tcl $(LAYOUT_BUILD)/final.odb
 		> $(SCAN_DIR)/write_netlist.log 2>&1 || { tail -5 $(SCAN_DIR)/write_netlist.log; exit 1; }
 
 scan-sim: flow/scan_chains.py $(SCAN_NETLIST) tb/rsc_scan_tb.sv $(SRAM_MODEL)
-	@mkdir -p $(BENCH_DIR)
-	$(PYTHON) flow/scan_chains.py $(SCAN_NETLIST) --out $(BENCH_DIR)/scan_chains.hex
+	@mkdir -p $(LAYOUT_BENCH_DIR)
+	$(PYTHON) flow/scan_chains.py $(SCAN_NETLIST) --out $(LAYOUT_BENCH_DIR)/scan_chains.hex
 	$(SIM_RUN) -nospecify tb/rsc_scan_tb.sv $(SRAM_MODEL) $(SCAN_NETLIST) --top rsc_scan_tb \
-		+chains=$(BENCH_DIR)/scan_chains.hex > $(BENCH_DIR)/scan_sim.log 2>&1 \
-		|| { grep -v "warning" $(BENCH_DIR)/scan_sim.log | tail -30; exit 1; }
-	$(call bench_verdict,$(BENCH_DIR)/scan_sim.log,^chain|shifted|BENCH)
+		+chains=$(LAYOUT_BENCH_DIR)/scan_chains.hex > $(LAYOUT_BENCH_DIR)/scan_sim.log 2>&1 \
+		|| { grep -v "warning" $(LAYOUT_BENCH_DIR)/scan_sim.log | tail -30; exit 1; }
+	$(call bench_verdict,$(LAYOUT_BENCH_DIR)/scan_sim.log,^chain|shifted|BENCH)
 
 # Four-state start of the RTL and of its synthesized netlist, and of the released layout's
 xprop: $(RTL) $(SYNTH_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) tests/cases/sizes_stream.hex
@@ -112,10 +113,10 @@ xprop: $(RTL) $(SYNTH_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) tests/cases/size
 	$(call bench_verdict,$(BENCH_DIR)/xprop_synth.log,taken|BENCH)
 
 xprop-final: $(SCAN_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) tests/cases/sizes_stream.hex
-	@mkdir -p $(BENCH_DIR)
+	@mkdir -p $(LAYOUT_BENCH_DIR)
 	$(SIM_RUN) -nospecify tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(SCAN_NETLIST) --top rsc_xprop_tb \
-		> $(BENCH_DIR)/xprop_final.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/xprop_final.log | tail -30; exit 1; }
-	$(call bench_verdict,$(BENCH_DIR)/xprop_final.log,taken|BENCH)
+		> $(LAYOUT_BENCH_DIR)/xprop_final.log 2>&1 || { grep -v "warning" $(LAYOUT_BENCH_DIR)/xprop_final.log | tail -30; exit 1; }
+	$(call bench_verdict,$(LAYOUT_BENCH_DIR)/xprop_final.log,taken|BENCH)
 
 # Fabric resets that land on the flush of a pixel reset, with s_ready held to the flush
 # timing rules at every clk_fab edge. Only with clk_pix slower than clk_fab can the pixel
