@@ -87,8 +87,9 @@ pin-reference: flow/check_pins.py $(HANDOFF_DIR)/rsc.lef
 		--source "the $(OUTLINE) outline's hand-off LEF"
 
 # Committed copies of the small views, which sign-off's rebuilt check compares with these
-COMMITTED_VIEWS := rsc.lef $(filter lib/% sdc/% tech/%,$(HANDOFF_VIEWS))
+# Both outlines share the technology set-up, which release 2.0's folder holds.
 COMMITTED_DIR := $(if $(filter rsc,$(OUTLINE)),handoff,handoff/$(OUTLINE))
+COMMITTED_VIEWS := rsc.lef $(filter lib/% sdc/% $(if $(filter rsc,$(OUTLINE)),tech/%),$(HANDOFF_VIEWS))
 
 .PHONY: handoff-copies
 handoff-copies: $(HANDOFF_DIR)/manifest.tsv

@@ -113,6 +113,7 @@ built = "$handoff/lib/*.lib"
 committed = "$committed/sdc/*.sdc"
 built = "$handoff/sdc/*.sdc"
 
+# One technology set-up serves both outlines
 [[rebuilt]]
-committed = "$committed/tech/*"
+committed = "handoff/tech/*"
 built = "$handoff/tech/*"
