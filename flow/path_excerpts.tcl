@@ -173,6 +173,32 @@ dict for {class title} $class_titles {
   puts $report [format "%-52s %9d %11.3f %11.3f" $title [llength $rows] [lindex $rows 0 0] $last]
 }
 puts $report ""
+
+# Port paths of the stream and halftoner interfaces
+puts $report [format "%-52s %9s %11s" "port group" endpoints "worst (ns)"]
+foreach {title pattern end} {
+  "From s_* inputs" s_* start
+  "To s_* outputs" s_* end
+  "From m_* inputs" m_* start
+  "To m_* outputs" m_* end
+} {
+  set slacks {}
+  foreach class {input_to_register register_to_output input_to_output} {
+    foreach row [dict get $by_class $class] {
+      lassign $row slack role start_name end_name
+      set name [expr {$end eq "start" ? $start_name : $end_name}]
+      if {[dict exists $port_names $name] && [string match $pattern $name]} {
+        lappend slacks $slack
+      }
+    }
+  }
+  if {[llength $slacks] == 0} {
+    puts $report [format "%-52s %9d %11s" $title 0 -]
+  } else {
+    puts $report [format "%-52s %9d %11.3f" $title [llength $slacks] [lindex [lsort -real $slacks] 0]]
+  }
+}
+puts $report ""
 if {[llength $disagreements] == 0} {
   puts $report "Every class's endpoint count and $count worst slacks match sign-off's figures within [expr {$tolerance * 1000}] ps."
 } else {

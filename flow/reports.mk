@@ -2,7 +2,7 @@
 # The clock report times the final layout with the hand-off parasitics. The path excerpts,
 # IR drop and DRC and LVS counts come from the sign-off run in SIGNOFF_RUN.
 
-SIGNOFF_RUN ?= $(SIGNOFF_OUT)/$(OUTLINE)
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(OUTLINE)
 SIGNOFF_LAYOUT ?= $(LAYOUT_BUILD)/final.def
 REPORT_CORNERS := slow typical fast
 SETUP_CORNER := ss_100C_1v60
@@ -58,6 +58,13 @@ $(LAYOUT_REPORTS)/placement_density.png: flow/picture_density.tcl $(FLOW_BUILD)/
 	$(FLOW_ENV) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture_density.tcl \
 		> $(REPORT_LOGS)/picture_density.log 2>&1 || { tail -20 $(REPORT_LOGS)/picture_density.log; exit 1; }
 
+# Placement density with the globally routed stage's overflowed gcells
+$(LAYOUT_REPORTS)/congestion.png: flow/picture_congestion.tcl $(FLOW_BUILD)/13_grt.odb
+	@mkdir -p $(REPORT_LOGS)
+	$(FLOW_ENV) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -exit flow/picture_congestion.tcl \
+		> $(REPORT_LOGS)/picture_congestion.log 2>&1 || { tail -20 $(REPORT_LOGS)/picture_congestion.log; exit 1; }
+	@test -s $@ || { echo "no picture at $@"; exit 1; }
+
 # Text for the run record
 RUN_EXCERPTS := $(CLOCK_REPORTS) $(PATH_EXCERPTS) $(LAYOUT_REPORTS)/ir_worst.txt $(LAYOUT_REPORTS)/drc_lvs.txt \
 	$(LAYOUT_REPORTS)/placement_density.png
@@ -69,10 +76,12 @@ $(LAYOUT_REPORTS)/run_excerpts.rst: flow/path_excerpts.py $(RUN_EXCERPTS)
 .PHONY: run-excerpts
 run-excerpts: $(LAYOUT_REPORTS)/run_excerpts.rst
 
-# Pin table of the integration notes, committed as doc/pins.rst
+# Pin tables of the integration notes, committed as doc/pins.rst and doc/pins_rsc_compact.rst
+PIN_TABLE_DOC := doc/$(if $(filter rsc,$(OUTLINE)),pins,pins_$(OUTLINE)).rst
+
 .PHONY: pin-table
 pin-table: flow/pin_table.py $(LAYOUT_BUILD)/final.def
-	$(PYTHON) flow/pin_table.py --def $(LAYOUT_BUILD)/final.def --out doc/pins.rst --source "final layout"
+	$(PYTHON) flow/pin_table.py --def $(LAYOUT_BUILD)/final.def --out $(PIN_TABLE_DOC) --source "final layout"
 
 # Global-route congestion, with any overflowed edges and the window's select logic
 $(LAYOUT_REPORTS)/hotspot.png: flow/picture_hotspot.tcl $(FLOW_BUILD)/13_grt.odb
