@@ -12,7 +12,10 @@ release 2.0 at 11.0 ns: the review of a proposed pipeline change (the rotation i
 window rows moved ahead of the read registers), which a reader with only the
 requirements, the grade and the changed plan worked through, the review of a second
 proposal (the byte selects moved ahead of the read registers), what release 2.0's
-first runs found, and what the bench at 11.0 ns missed. Each finding below was worked
+first runs found, and what the bench at 11.0 ns missed. The compact outline's plan was
+read the same way, by a reader with only the requirements and the plan, and the last
+rows give that reading's findings, a finding on release 2.0's layout against the
+specification's floorplan, and what the compact layout's first runs found. Each finding below was worked
 through step by step and holds for the plan as it was then. The table gives the fix and
 the test or run that covers it. Test names are runs of the top-level testbench
 (``+test=NAME``) unless another bench is named.
@@ -368,3 +371,43 @@ the test or run that covers it. Test names are runs of the top-level testbench
        stays in sign-off's mutant notes.
      - ``make reset-phase``: 48 fabric resets on a pixel reset's flush at 13.0 and
        11.0 ns, which fails on the mutant at 13.0 ns.
+   * - The compact outline's plan kept release 1.1's pin spacing without giving it, so
+       the pins' fit on the shorter edges could not be checked on paper. Above a pitch
+       of 18.57 um, the 37 pins from the mid-height window up would pass the die's top
+       edge.
+     - Low
+     - The specification gives each edge's pin span on the compact die (west 576.83
+       to 868.17 um, east 658.43 to 790.65 um), inside the band.
+     - ``make OUTLINE=rsc_compact pins-check``: the compact pin table, and release
+       1.1's layers, sides, order and spacing; the floorplan check's pin sides.
+   * - The floorplan check held the starting utilization to 46%, and the compact plan
+       did not say how its 64.93% is judged or what replaces the 46% target.
+     - Low
+     - The specification states that the slot's die area limit replaces the 46%, and
+       that the check holds the compact layout within 1 point of 65%.
+     - The floorplan check on the compact outline (64.93%, target 65); sign-off's goal
+       on the die area (3.453 mm2, at most 3.50).
+   * - The compact plan called its band's density about twice the 46% outline's. Over
+       the placeable rows the cells take 30.1% against 16.9%, and the band areas
+       differ by 1.77 times.
+     - Low
+     - The specification gives 30% against 17%.
+     - Run record *Compact outline, judged at placement and global route*.
+   * - The specification puts the output unit at the east pins, but in release 2.0 the
+       registers behind the ``m_*`` outputs stand 649 to 683 um from the east edge and
+       those after the ``s_*`` inputs up to 569 um from the west edge, so both
+       interfaces are reached over long wires.
+     - Low
+     - On the compact outline the port registers are held in 200 um strips at their
+       edges, with a reach of 250 um that the flow checks. Release 2.0's layout stays
+       as released, and its distances are reported.
+     - ``make port-registers`` (placed and final), which fails beyond 250 um on the
+       compact outline and was seen to fail with the reach set to 150 um; the port
+       paths' worst slacks in *Ilhabela-RSC release 3.0*.
+   * - The compact layout's first global route overflowed 23 gcell edges, against 4 on
+       the 46% outline, on long east-west nets in its shorter band.
+     - Medium
+     - A placement route target of 0.9 and the port registers held at their edges
+       took it to 3 (1 to 5 over five placement seeds). Detailed routing clears them.
+     - Run record *Compact outline, judged at placement and global route*; the
+       global-route stage's count, listed in ``signoff/pending``.

@@ -5,9 +5,10 @@ The block is built by synthesis and then by our own layout stages, one Tcl scrip
 one database per stage, all driven by make. Before either runs, a technology set-up is
 written from the installed sky130A kit into ``build/tech``. The set-up only tightens or
 removes what the kit gives, so the kit's own decks apply unchanged, and later blocks are
-meant to reuse it with the stages. Figures below are from release 2.0's recorded
-sign-off run, of commit ``52e3337`` with ``clk_pix`` at 11.0 ns, unless another run is
-named.
+meant to reuse it with the stages. The same stages build release 2.0's 46% outline and
+release 3.0's compact one (section Outlines). Figures below are from release 2.0's
+recorded sign-off run, of commit ``52e3337`` with ``clk_pix`` at 11.0 ns, unless another
+run is named.
 
 Technology set-up
 -----------------
@@ -131,8 +132,10 @@ Stages
 ------
 
 Each stage opens the database of the one before it, applies the set-up (excluded
-cells, layer RC, routing layers) and saves its own database and DEF in
-``build/flow``. Settings are in ``flow/settings.tcl``, grouped by stage.
+cells, layer RC, routing layers) and saves its own database and DEF in the outline's
+folder, ``build/flow`` for the 46% outline and ``build/rsc_compact/flow`` for the compact
+one. Settings are in ``flow/settings.tcl``, grouped by stage, and each outline's own in
+``flow/outline_rsc.tcl`` and ``flow/outline_rsc_compact.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -141,18 +144,22 @@ cells, layer RC, routing layers) and saves its own database and DEF in
    * - Database
      - Stage
    * - ``01_floorplan``
-     - Die, core and rows. The stage derives the outline from the synthesized netlist,
-       as the specification's Floorplan section does, and prints it. Release 2.0 then
-       keeps release 1.1's outline (``die_size`` in the settings), which must leave
+     - Die, core and rows. The stage derives the outline from the synthesized netlist
+       at the outline's starting utilization, as the specification's Floorplan section
+       does, and prints it. The compact outline keeps the derived die. Release 2.0
+       keeps release 1.1's outline (``die_size`` in its settings), which must leave
        whole rows and sites and meet the macros' routing-cell rule
        (``flow/floorplan.tcl``).
    * - ``02_macros``
      - Six SRAMs in two rows of three by query, with even spare width, 5 um
        keep-outs and soft blockages in the channels.
    * - ``03_pins``
-     - Every signal port at release 1.1's position, layer and size, from that
-       release's pin table ``flow/pins_release_1_1.tsv`` (``flow/pins.tcl``). The
-       stage stops on a port that the table leaves out or a name that is no port.
+     - Every signal port in the layer, size and order of release 1.1's pin table
+       ``flow/pins_release_1_1.tsv`` (``flow/pins.tcl``). On release 1.1's outline each
+       port keeps its position. On another outline the ports keep their spacing and
+       their distance from the band's middle, rounded to whole met3 tracks, and the
+       east ports move to the east edge. The stage stops on a port that the table
+       leaves out or a name that is no port.
    * - ``04_ties``
      - Port-1 tie cells beside each macro, one for the pins near its outer edge and
        one for those near the band.
@@ -163,7 +170,12 @@ cells, layer RC, routing layers) and saves its own database and DEF in
    * - ``07_power_grid``
      - Met1 rails, met4 and met5 straps, via4 onto the SRAM stripes.
    * - ``08_global_place``
-     - Timing-driven global placement at a target density of 0.5.
+     - Timing-driven global placement at a target density of 0.5. Where the outline
+       sets a reach for the port registers (the compact one, 250 um), the registers
+       behind the ``s_*`` and ``m_*`` ports are first put in inclusive regions 50 um
+       narrower than the reach, across the band at their edges. Where it sets a route
+       target (the compact one, 0.9), the placer swells cells under routes that its
+       estimate puts above that share of their capacity.
    * - ``09_scan_stitch``
      - Eight chains by location, chain 0 for ``clk_fab``, and each scan-output gate
        moved beside its pin.
@@ -171,11 +183,12 @@ cells, layer RC, routing layers) and saves its own database and DEF in
      - A buffer on every port, then slew, capacitance and fanout repair, which also
        builds the scan enable tree.
    * - ``11_placed``
-     - Spare cells, then detailed placement. 38 clusters of ten spare cells (two
+     - Spare cells, then detailed placement. Clusters of ten spare cells (two
        inverters, two NAND2, two NOR2, a MUX2, a buffer and two scan flip-flops, on
-       one tie cell) are placed by ``flow/detail_place.tcl``: 32 on an even grid of 8
-       by 4 over the band, spanning the 2nd to 98th percentile of the registers' x,
-       and three each round the output unit and the stepper. The grid spans the logic
+       one tie cell) are placed by ``flow/detail_place.tcl``: a grid at a pitch of
+       about 210 um over the band, spanning the 2nd to 98th percentile of the
+       registers' x, and three each round the output unit and the stepper. The 46%
+       outline gets 8 by 4 and 38 clusters, the compact one 9 by 3 and 33. The grid spans the logic
        and not the core, because clusters at the band's empty ends stood far from any
        register and the tree reached their flip-flops ahead of every register. The
        gates keep dont_touch, and the flip-flops are left free of it so that the tree
@@ -301,7 +314,8 @@ Own checks
      - What it holds
    * - ``flow/check_floorplan.py``
      - The placed DEF and the settings against the floorplan and scan targets:
-       starting utilization within 1 point of 46%, aspect ratio within 3% of 1.6,
+       starting utilization within 1 point of the outline's (46% or 65%), aspect ratio
+       within 3% of 1.6,
        die margins, macro count, rows, orientation, order, top edges, spacing and
        west space, keep-outs, channel blockages, pin sides, chain count, chain 0 on
        ``clk_fab``, balanced pixel chains, full scan coverage, the scan enable tree
@@ -338,11 +352,23 @@ Own checks
        interface. At 13.0 ns it fails unless the pixel request's return sets the
        ``s_ready`` edge in some case.
    * - ``flow/check_pins.py`` (``make pins-check``)
-     - The outline and every pin shape of the hand-off LEF against release 1.1's pin
-       table, in position, layer, side and order. Any difference fails.
+     - The outline and every pin shape of the hand-off LEF against the outline's pin
+       table, in position, layer, side and order: release 1.1's for the 46% outline,
+       ``flow/pins_rsc_compact.tsv`` (generated from the compact hand-off LEF by
+       ``make OUTLINE=rsc_compact pin-reference``) for the compact one. Then every
+       signal pin against release 1.1's layer, side, direction and size, all moved by
+       one offset along their edges, so that order and spacing hold. Any difference
+       fails. The second comparison was seen to fail on a copy of the compact LEF with
+       one pin moved by two tracks.
+   * - ``flow/port_registers.tcl`` (``make port-registers``, and
+       ``port-registers-placed`` in landing)
+     - Where the input and output units' registers and the registers at the ``s_*``
+       and ``m_*`` ports stand against their edges. The compact outline fails if a
+       port group stands further than 250 um from its edge; release 2.0 has no reach
+       and is only reported. The check was seen to fail with the reach set to 150 um.
 
 After a sign-off run, ``make run-excerpts`` writes the excerpts for its run record into
-``build/flow/reports``: the clock reports above, the five worst setup paths at
+the outline's ``flow/reports`` folder: the clock reports above, the five worst setup paths at
 ss_100C_1v60 and hold paths at ff_n40C_1v95 of each path class, timed again from
 sign-off's own inputs and held to its endpoint slacks (``flow/path_excerpts.tcl``), the
 power figures, the worst IR-drop points and the DRC and LVS counts from sign-off's
@@ -352,16 +378,56 @@ sign-off checked. ``make signoff`` runs it last.
 How to run
 ----------
 
-The whole flow, from the set-up to the hand-off views and the checks after routing::
+The whole flow, from the set-up to the hand-off views and the checks after routing, for
+release 2.0's 46% outline and for the compact one::
 
    make tech synth place route gds handoff route-checks
+   make OUTLINE=rsc_compact place route gds handoff route-checks
 
 The checks that landing runs on the placed design::
 
-   make placed-checks flow-check
+   make placed-checks flow-check port-registers-placed
+   make OUTLINE=rsc_compact placed-checks flow-check port-registers-placed
 
-Make rebuilds a stage when its inputs change, and every stage writes its log to
-``build/flow/logs``.
+Make rebuilds a stage when its inputs change, and every stage writes its log to the
+outline's ``flow/logs`` folder.
+
+Outlines
+~~~~~~~~
+
+``OUTLINE`` selects the outline. Both share the technology set-up and the synthesized
+netlist in ``build``, and each has its own stages, stamps, hand-off views, benches on
+its netlist and sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * -
+     - ``OUTLINE=rsc`` (unset)
+     - ``OUTLINE=rsc_compact``
+   * - Release
+     - 2.0, the 46% outline
+     - 3.0, the compact derivative
+   * - Settings
+     - ``flow/outline_rsc.tcl``: 46%, release 1.1's die
+     - ``flow/outline_rsc_compact.tcl``: 65%, derived die, route target 0.9, port
+       register reach 250 um
+   * - Layout, hand-off views
+     - ``build/flow``, ``build/handoff``
+     - ``build/rsc_compact/flow``, ``build/rsc_compact/handoff``
+   * - Committed views
+     - ``handoff/``
+     - ``handoff/rsc_compact/``, with the set-up files of ``handoff/tech``
+   * - Pin table
+     - ``flow/pins_release_1_1.tsv``
+     - ``flow/pins_rsc_compact.tsv``
+   * - Sign-off
+     - ``signoff/rsc.toml``, ``build/signoff/rsc``
+     - ``signoff/rsc_compact.toml``, ``build/signoff/rsc_compact``
+
+``make signoff`` runs both outlines side by side, each in a make of its own that logs to
+``build/signoff/OUTLINE.log``, and the RTL's benches once. ``make ci`` places both.
 
 Layout variants
 ~~~~~~~~~~~~~~~
@@ -384,15 +450,15 @@ than the main one. Make refuses a variant in the main folder, ``build``.
      - 1.6
      - Die width over height.
    * - ``START_UTILIZATION``
-     - 0.46
+     - the outline's, 0.46 or 0.65
      - Starting utilization as a fraction, from which the core area is sized.
    * - ``NORTH_LINES``
      - ``even``
      - The line buffers whose SRAMs form the north row, ``even`` or ``odd``. Each
        column keeps one pair of consecutive lines, and both rows still face the band.
 
-Without ``DIE_ASPECT`` and ``START_UTILIZATION`` the die keeps release 1.1's outline. A
-variant that sets either of them derives its own outline from the netlist.
+Without ``DIE_ASPECT`` and ``START_UTILIZATION`` the 46% outline keeps release 1.1's die.
+A variant that sets either of them derives its own outline from the netlist.
 
 A variant's set-up, netlist, databases, logs and reports all lie under its folder, so
 the paths of this document read with the folder in place of ``build`` (for example
@@ -486,6 +552,14 @@ landing checks (0 failures). Global routing left 4 gcell edges over capacity (se
 run record *Global-route overflow in release 2.0*), which detailed routing cleared with
 no violation, in 2,033,504 um of wire. The worst clock slew was 0.327 ns at the slow
 corner in both modes, against the design limit of 0.75 ns.
+
+The compact outline, in the recorded run of ``3182a11``, held every stage margin with
+1.237, 1.237 and 1.252 ns on ``clk_pix`` and every correlation figure (gaps -0.108 to
++0.123 ns, wire capacitance -1.5%). It passed the floorplan, landing and port-register
+checks. Global routing left 3 gcell edges over capacity (run record *Compact outline,
+judged at placement and global route*), and detailed routing cleared them with no
+violation, in 1,967,853 um of wire. The worst clock slew was 0.402 ns at the slow
+corner.
 
 Using the flow for another block
 --------------------------------

@@ -9,7 +9,8 @@ document gives what the chip team needs to place, supply, clock, reset and test 
 block. The behaviour at the ports is in *Ilhabela-RSC interface*, and the reasons
 behind the figures are in *Ilhabela-RSC specification*.
 
-These notes describe release 2.0. It has release 1.1's function, ports, outline and
+These notes describe release 2.0, and section Compact outline gives what differs in
+release 3.0, its compact derivative. Release 2.0 has release 1.1's function, ports, outline and
 pins, and runs ``clk_pix`` at 11.0 ns (90.9 MHz) instead of 13.0 ns, for an engine of
 65 pages per minute. It is a new synthesis and layout, not an ECO. Figures measured on
 the layout (clock insertion delay and skew, decap, scan chain lengths and spare cells,
@@ -306,6 +307,58 @@ the 8 mW each, so power and IR drop are estimates.
 Decap fills every free gap of three sites or more. In the recorded run the decap step
 placed 199,298 cells with 7,850.5 pF between ``vccd1`` and ``vssd1``, from the kit's cell
 netlists simulated at 1.8 V and 1 MHz.
+
+Compact outline
+---------------
+
+Release 3.0 (``OUTLINE=rsc_compact``) is the same block on a die of 2,349.44 by
+1,469.76 um (3.453 mm2, 1.599:1), for a slot of at most 3.50 mm2. Its function, ports,
+latency, budgets, clocks, resets, scan chains and tie-offs are release 2.0's, and so are
+this document's sections on them. Its views are built into ``build/rsc_compact/handoff``
+and the LEF, Liberty and SDC are committed in ``handoff/rsc_compact``. It is not a
+drop-in for release 2.0: the outline, pin positions and supply straps differ.
+
+Pins keep release 1.1's names, layers, sides, order and spacing, moved 141.44 um down
+with the band, and the east pins stand at x 2,349.44 um. The table is generated from
+the compact final DEF by ``make OUTLINE=rsc_compact pin-table``.
+
+.. include:: pins_rsc_compact.rst
+
+The met5 straps keep the chip grid's width (1.6 um), pitch (27.2 um for each net) and
+phase: 52 of ``vssd1`` centred at 46.24 + 27.2k um and 52 of ``vccd1`` at 59.84 + 27.2k
+um (k = 0 to 51), from x 0 to 2,349.44 um. The block is placed, as release 2.0 is, at a
+y offset that puts 46.24 um on a ``vssd1`` strap centre of the chip grid. A slot of
+3.50 mm2 at 1.6:1 is about 1,479 um high, so the slot leaves 9 um of height to find that
+phase. The chip grid must give each rail over those straps, within its own share of the
+drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (recorded run of ``3182a11``)
+     - Release 3.0
+     - Release 2.0
+   * - Power at 90.9 MHz, typical
+     - 102.4 mW
+     - 103.8 mW
+   * - Static IR drop, ``vccd1`` and ``vssd1``
+     - 0.943 mV (0.052%) and 0.640 mV (0.036%)
+     - 0.917 mV and 0.918 mV (0.051%)
+   * - Decap between the rails
+     - 3,296.4 pF in 87,577 cells
+     - 7,850.5 pF in 199,298 cells
+   * - Clock insertion at ss, ``clk_pix`` and ``clk_fab`` (mean at the registers)
+     - 3.400 ns and 1.694 ns
+     - 3.828 ns and 1.579 ns
+   * - Spare cells
+     - 330 in 33 clusters
+     - 380 in 38 clusters
+
+The compact outline's 33 spare clusters form a grid of 9 by 3 at a pitch of about
+210 um over the band's logic, clusters 00 to 26, with 27 to 29 round the output unit and
+30 to 32 round the stepper, in the same kinds as release 2.0's. All are free. In the
+recorded run the logic spans x 254.4 to 2,079.8 um.
 
 SRAM port 1
 -----------

@@ -244,7 +244,37 @@ the runs that changed the design or the flow are beside this file.
      - 4
      - 0
      - 29,253, 470,490 um2
+   * - Compact outline, first layout (``22_compact_outline``)
+     - before ``f907fbd``: pins centred on the band, no route target or port strips
+     - detailed route
+     - 1.549 ns (global route)
+     - 0
+     - 0.110 ns (global route)
+     - 23
+     - 0
+     - 29,253
+   * - Compact outline, route target 0.9 and port registers held (``22_compact_outline``)
+     - ``3182a11``
+     - detailed route
+     - 1.237 ns placed, 1.252 ns global route
+     - 0
+     - 0.095 ns (global route)
+     - 3
+     - 0
+     - 29,253
+   * - Release 3.0 and 2.0 signed off (``23_release_3_0_signed_off``)
+     - ``3182a11``
+     - sign-off, SIGNOFF PASS for ``rsc_compact`` and ``rsc``
+     - 1.346 ns (compact), 1.659 ns (46%) sign-off
+     - 0
+     - 0.085 ns (compact), 0.094 ns (46%) sign-off
+     - 3 and 4
+     - 0
+     - 29,253; 456,851 and 470,490 um2
 
+``layout_rsc_compact.png`` is release 3.0's routed layout, drawn by
+``flow/picture_final.tcl`` (its small copy) from the final DEF of the recorded run of
+``3182a11``.
 ``layout.png`` is release 2.0's routed layout, drawn by ``flow/picture_final.tcl`` (its
 small copy) from the final DEF of the recorded run of ``52e3337``, which the signed-off
 run of ``7d5f180`` has unchanged.

@@ -15,3 +15,19 @@ rsc,setup_slack_ns,1.65928
 rsc,synth_cells,29253
 rsc,timed_endpoints,40282
 rsc,wire_length_um,2.0335e+06
+rsc_compact,bench_cycles,52600
+rsc_compact,bench_frame_gap_cycles,773
+rsc_compact,bench_line_overhead_cycles,4
+rsc_compact,cell_area_um2,456851
+rsc_compact,core_area_um2,3.27241e+06
+rsc_compact,die_area_um2,3.45311e+06
+rsc_compact,excepted_endpoints,7086
+rsc_compact,exceptions,8
+rsc_compact,hold_slack_ns,0.084598
+rsc_compact,max_delays_ns,51
+rsc_compact,period_ns,11
+rsc_compact,power_mw,102.419
+rsc_compact,setup_slack_ns,1.34554
+rsc_compact,synth_cells,29253
+rsc_compact,timed_endpoints,40282
+rsc_compact,wire_length_um,1.96785e+06
