@@ -258,52 +258,66 @@ Closing layouts
 The closing sign-off run of release 1.0 (commit ``b1682df``, ``clk_pix`` at 13.0 ns),
 whose layout release 1.1 kept, judged the same estimate on a layout with spare cells and
 decap, which had no part in the method either. Release 2.0's recorded sign-off run
-(commit ``52e3337``, 11.0 ns) judged it on a new synthesis and layout. Both are from
-``reports/stage_margins.txt`` of their run.
+(commit ``52e3337``, 11.0 ns) judged it on a new synthesis and layout, and release 3.0's
+(commit ``3182a11``) on the same netlist in the compact outline, whose band is a third
+shorter. All are from ``reports/stage_margins.txt`` of their run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 32 32
+   :widths: 28 24 24 24
 
    * - Figure
      - Release 1.0, ``b1682df``
      - Release 2.0, ``52e3337``
+     - Release 3.0, ``3182a11``
    * - Slack gap, 500 worst endpoints
      - -0.083 to +0.127 ns, mean +0.026 ns
      - -0.047 to +0.144 ns, mean +0.000 ns
+     - -0.108 to +0.123 ns, mean -0.005 ns
    * - Outside 4% of the period
      - 0 (0.52 ns)
+     - 0 (0.44 ns)
      - 0 (0.44 ns)
    * - Wire capacitance, estimate and extracted
      - 403.7 and 413.3 pF, -2.3%
      - 394.1 and 403.7 pF, -2.4%
+     - 395.8 and 402.0 pF, -1.5%
    * - Nets extracted
      - 38,461
      - 39,469
+     - 39,351
    * - under 20 um
      - -4.4%
      - -4.3%
+     - -3.3%
    * - 20 to 100 um
      - -2.0%
      - -1.8%
+     - -1.3%
    * - 100 to 500 um
      - -2.0%
      - -2.2%
+     - -1.2%
    * - over 500 um
      - -2.8%
      - -3.0%
+     - -2.1%
    * - mostly met1
      - -4.6%
      - -4.7%
+     - -3.0%
    * - mostly met2
      - -1.2%
      - -1.3%
+     - -1.1%
    * - mostly met3
      - -0.4%
      - -0.2%
+     - +0.0%
    * - mostly met4
      - -2.1%
      - -2.4%
+     - -1.2%
 
 On release 1.0's closing layout the extracted total rose from 408.0 to 413.3 pF against
 the layout that the method was traced on, while the estimate fell from 407.7 to
@@ -312,7 +326,8 @@ rows beside the cells' pins, and that layout had fewer nets (38,461 extracted ag
 39,168), but we have not traced what moves the extraction. Release 2.0's layout shows
 the same pattern, with short nets at -4.3% and met1 at -4.7%. The figures still meet
 the specification with room, and the next judgement should watch the short and met1
-classes first.
+classes first. The compact layout, denser and with less decap, shows the same order with
+smaller gaps (short nets -3.3%, met1 -3.0%).
 
 Hold at the fast corner
 -----------------------

@@ -329,8 +329,10 @@ phase: 52 of ``vssd1`` centred at 46.24 + 27.2k um and 52 of ``vccd1`` at 59.84 
 um (k = 0 to 51), from x 0 to 2,349.44 um. The block is placed, as release 2.0 is, at a
 y offset that puts 46.24 um on a ``vssd1`` strap centre of the chip grid. A slot of
 3.50 mm2 at 1.6:1 is about 1,479 um high, so the slot leaves 9 um of height to find that
-phase. The chip grid must give each rail over those straps, within its own share of the
-drop.
+phase. The chip grid must bring each rail to those straps, about 57 mA at 1.80 V for the
+102.4 mW of the workload, with its own drop inside the chip's share of the limit. The
+block's own share, measured from the straps, is 0.052% on ``vccd1`` and 0.036% on
+``vssd1``.
 
 .. list-table::
    :header-rows: 1
