@@ -420,13 +420,13 @@ carries the port-1 tie wires and the pins.
 Compact outline
 ~~~~~~~~~~~~~~~
 
-The compact outline is a derivative of release 2.0 for a controller floorplan that
-gives each of its four converters a slot of at most 3.50 mm2, 1.6:1 wide. It has the
-same netlist, macros, ports, modes and clocks. The slot's die area limit takes the
-place of the 46% starting utilization, and the floorplan stage derives the die from
-the netlist at 65% with the rules above. The floorplan check holds the compact layout
-within 1 point of 65%, and sign-off holds its die to 3.50 mm2. The core then needs
-3,269,513 um2, and the row rule gives 521 rows:
+The compact outline is a derivative of release 2.0 for a controller floorplan that gives
+each of its four converters a slot of at most 3.50 mm2, 1.6:1 wide. It has the same
+netlist, macros, ports, modes and clocks. The slot's die area limit takes the place of
+the 46% starting utilization. The floorplan stage derives the die from the netlist at
+65% with the rules above, so the core needs 3,269,513 um2 and the row rule gives 521
+rows. The floorplan check holds the compact layout within 1 point of 65%, and sign-off
+holds its die to 3.50 mm2.
 
 .. list-table::
    :header-rows: 1
@@ -454,18 +454,20 @@ the north row at y 1,033.22 um. The rows, keep-outs and channel blockages follow
 same rules as on the 46% outline.
 
 The band is 584 um high against 867 um. Its placeable rows hold the same cells at 30% of
-their area against 17%, and its east-west wires have a third fewer tracks. Two settings of the compact
-outline answer that (run record *Compact outline, judged at placement and global
-route*). The registers at the ``s_*`` ports and behind the ``m_*`` outputs are held in
-200 um strips across the band at the west and east edges, so that the input and output
-units lie at their pins and the logic spreads along the whole band. The placer also
-swells cells where its route estimate passes 0.9 of the capacity.
+their area against 17%, and its east-west wires have a third fewer tracks. Two settings
+of the compact outline answer that (run record *Compact outline, judged at placement and
+global route*). The registers at the ``s_*`` ports and behind the ``m_*`` outputs are
+held in 200 um strips across the band at the west and east edges, so that the input and
+output units' port registers stand within 250 um of their pins and the logic spreads
+along the whole band. The placer also swells cells where its route estimate passes 0.9
+of the capacity.
 
-The pins keep release 1.1's layers, sides, order and spacing and their distance from
-the band's middle, which lies 141.44 um (208 met3 tracks) lower than on the 46%
-outline. The east pins stand at the compact die's east edge. The 53 west pins then span
-y 576.83 to 868.17 um and the 34 east pins y 658.43 to 790.65 um, all inside the band. The met5 straps keep the
-chip grid's width, pitch and offset, so the compact die carries 52 of each supply net.
+The pins keep release 1.1's layers, sides, order and spacing and their distance from the
+band's middle, which lies 141.44 um (208 met3 tracks) lower than on the 46% outline. The
+east pins stand at the compact die's east edge. The 53 west pins then span y 576.83 to
+868.17 um and the 34 east pins y 658.43 to 790.65 um, all inside the band. The met5
+straps keep the chip grid's width, pitch and offset, so the compact die carries 52 of
+each supply net.
 
 Power grid
 ----------
