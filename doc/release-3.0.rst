@@ -12,7 +12,12 @@ Release 3.0 is **signed off**, and release 2.0 is signed off again from the same
 commit. ``make signoff SIGNOFF_FLAGS=--record`` of commit ``3182a11`` ended in SIGNOFF
 PASS for ``rsc_compact`` and for ``rsc``, with every check of our own passing (run record
 *Release 3.0 signed off*). Release 2.0's DEF, GDS and all 22 hand-off views in that run
-are byte-identical to those of its recorded run of ``7d5f180``.
+are byte-identical to those of its recorded run of ``7d5f180``. The run's excerpt step
+failed on the compact outline after both sign-off runs had passed, and the excerpts were
+made again from the same runs once the reports include was fixed. A clean checkout of
+``855b8f2`` run with ``--release`` then ended in SIGNOFF PASS for both levels, with make
+exiting 0, and gave the same DEFs, GDS files, hand-off manifests and figures (run record
+*Release 3.0 and 2.0, run from a clean checkout*).
 
 What changed
 ------------

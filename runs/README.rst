@@ -271,6 +271,15 @@ the runs that changed the design or the flow are beside this file.
      - 3 and 4
      - 0
      - 29,253; 456,851 and 470,490 um2
+   * - Release 3.0 and 2.0, run from a clean checkout (``24_release_3_0_run``)
+     - ``855b8f2``
+     - sign-off with --release, SIGNOFF PASS for both, record 18 of 18 each
+     - 1.346 ns (compact), 1.659 ns (46%), the same as the recorded run
+     - 0
+     - 0.085 ns (compact), 0.094 ns (46%)
+     - 3 and 4
+     - 0
+     - 29,253; 456,851 and 470,490 um2
 
 ``layout_rsc_compact.png`` is release 3.0's routed layout, drawn by
 ``flow/picture_final.tcl`` (its small copy) from the final DEF of the recorded run of
