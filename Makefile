@@ -2,6 +2,7 @@
 
 BUILD := build
 STAMPS := $(BUILD)/stamps
+SIGNOFF_OUT := $(BUILD)/signoff
 
 # Outline: rsc is release 2.0's 46% outline, rsc_compact the compact derivative. Each has
 # its own sign-off configuration and layout folder, and both share set-up and synthesis.
@@ -85,7 +86,6 @@ clean:
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(OUTLINE).toml
-SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 EARLY_OUT := $(SIGNOFF_OUT)/$(if $(filter rsc,$(OUTLINE)),early,early_$(OUTLINE))
 

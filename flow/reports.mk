@@ -2,7 +2,7 @@
 # The clock report times the final layout with the hand-off parasitics. The path excerpts,
 # IR drop and DRC and LVS counts come from the sign-off run in SIGNOFF_RUN.
 
-SIGNOFF_RUN ?= $(BUILD)/signoff/$(OUTLINE)
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)/$(OUTLINE)
 SIGNOFF_LAYOUT ?= $(LAYOUT_BUILD)/final.def
 REPORT_CORNERS := slow typical fast
 SETUP_CORNER := ss_100C_1v60
