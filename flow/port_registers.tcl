@@ -21,9 +21,16 @@ proc box_of {insts} {
   return $box
 }
 
-set die [$block getDieArea]
-set die_west [um [$die xMin]]
-set die_east [um [$die xMax]]
+# Nearest and furthest distance of a box from the west or east die edge, in um
+proc edge_distances {box edge} {
+  set die [[ord::get_db_block] getDieArea]
+  lassign $box x1 y1 x2 y2
+  if {$edge eq "west"} {
+    return [list [um [expr {$x1 - [$die xMin]}]] [um [expr {$x2 - [$die xMin]}]]]
+  }
+  return [list [um [expr {[$die xMax] - $x2}]] [um [expr {[$die xMax] - $x1}]]]
+}
+
 set report [open $::env(REPORT) w]
 puts $report [format "%-30s %9s  %-31s  %s" group registers "box x1 y1 x2 y2 (um)" "from the edge (um)"]
 set failures 0
@@ -47,9 +54,9 @@ foreach {unit prefixes edge} {
   if {[llength $registers] == 0} {
     error "no registers under $prefixes"
   }
-  lassign [box_of $registers] x1 y1 x2 y2
-  set near [expr {$edge eq "west" ? [um $x1] - $die_west : $die_east - [um $x2]}]
-  set far [expr {$edge eq "west" ? [um $x2] - $die_west : $die_east - [um $x1]}]
+  set box [box_of $registers]
+  lassign $box x1 y1 x2 y2
+  lassign [edge_distances $box $edge] near far
   puts $report [format "%-30s %9d  %7.1f %7.1f %7.1f %7.1f  %s %.1f to %.1f" \
     $unit [llength $registers] [um $x1] [um $y1] [um $x2] [um $y2] $edge $near $far]
 }
@@ -61,9 +68,9 @@ foreach {group pattern direction edge} {
   "registers before m_* outputs" m_* OUTPUT east
 } {
   set registers [port_registers $pattern $direction]
-  lassign [box_of $registers] x1 y1 x2 y2
-  set far [expr {$edge eq "west" ? [um $x2] - $die_west : $die_east - [um $x1]}]
-  set near [expr {$edge eq "west" ? [um $x1] - $die_west : $die_east - [um $x2]}]
+  set box [box_of $registers]
+  lassign $box x1 y1 x2 y2
+  lassign [edge_distances $box $edge] near far
   set verdict ""
   if {[info exists port_register_reach]} {
     if {$far > $port_register_reach} {
