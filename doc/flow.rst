@@ -303,6 +303,92 @@ the equivalence reference only. One sign-off configuration served both layouts, 
 ``flow/picture_eco.tcl``) and release 1.0's files are in commit ``394a36c``. They work
 on release 1.0's database only, so they were taken out of the tree for release 2.0.
 
+Release 3.1 plan
+~~~~~~~~~~~~~~~~
+
+Release 3.1 is the next ECO, on release 3.0's routed compact layout
+(``build/rsc_compact/flow/final.odb``, DEF SHA-256 ``5c7badde``). With
+``unmatched_interp`` set, an edge pixel that no template hits must leave with tag 0 in
+place of tag 1, and its value stays the interpolated one. Every other output is
+unchanged.
+
+*Logic change.* A lane's tag is ``{edge & hit, edge & (ink | ~hit)}``. Only bit 0 changes,
+to ``edge & (hit ? ink : ~unmatched_interp)``. That is bit 0's own gate with its edge
+input replaced by a masked edge flag, ``edge & (hit | ~unmatched_interp)``. With the
+flag, an unmatched edge pixel with the bit set gives 0, and every other case gives what
+it gave before. Bit 1 keeps the unmasked edge flag, so it stays ``edge & hit``. Traced
+from the storage flip-flops of FIFO bits 16 and 18 (lane 0 and lane 1 tag bit 0) back
+through buffers and inverters, release 3.0's netlist has these gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Lane
+     - Tag bit 0 gate
+     - Inputs
+     - Pin that moves
+   * - 0
+     - ``a21boi_1``, ``Y = B1_N & ~(A1 & A2)``, then two inverters to 16 D pins
+     - ``A1`` ~ink, ``A2`` hit, ``B1_N`` edge
+     - ``B1_N``, from the edge flag (even polarity) to lane 0's masked flag
+   * - 1
+     - ``o211a_2``, ``X = (A1 | A2) & B1 & C1``, to the D pins directly
+     - ``A1`` ink, ``A2`` ~hit, ``B1`` beat pair, ``C1`` edge
+     - ``C1``, from the edge flag (even polarity) to lane 1's masked flag
+
+The masked flag is made from spare cells as in release 1.1: ``unmatched = NOR2(hit,
+~unmatched_interp)`` and ``masked = NOR2(~edge, unmatched)``. Each input is taken from the
+net of the named register (``lanes[N].match.hit``, ``lanes[N].segment.edge_pixel``,
+``config_registers.cfg_unmatched_interp``) in the stated polarity that has a pin nearest
+to the spare cell, behind buffers and inverters only, preferring nets whose driver is
+not of strength 1. The script finds the tag gate by the trace above, and stops unless
+exactly one of its pins lies on the edge flag in even polarity and its other pins carry
+the signals in the table. Each moved pin is checked for its signal and polarity before
+it moves. The value side is not touched, since it already takes the interpolated value.
+
+*Spare cells.* Each lane takes the two ``nor2_2`` of one cluster, chosen among the
+clusters with both free as the one with the least sum of distances to its source nets
+and its moved pin. Clusters 27 to 29 stand round the output unit, with 08 and 17 of the
+grid beside it. A NOR2 output whose pin lies more than 100 um away drives it through
+the cluster's ``buf_4``, as release 1.1's did. So the ECO uses four to six of the 330
+spare cells and leaves at least 324, and at least 31 clusters untouched.
+
+*Rerouted nets.* Every net that gains or loses a pin is routed again, and nothing else.
+For each lane these are at most the two or three new ``eco_*`` nets, the three source
+nets, the edge flag net that loses the moved pin and the cluster's tie net, eight in
+all. The bound for both lanes is therefore 16 nets. Shared source nets make the count
+lower.
+
+*Frozen.* ``[frozen]`` compares with release 3.0's ``final.def``. It keeps ``ports``,
+``pins``, ``pin_order`` and ``outline`` (the integrator's view), ``clock_tree`` (no
+flip-flop is added, so no sink either), ``placement`` (no cell moves or goes) and
+``base_layers`` (the same cells in the same places, fill and decap too), with ``via4``
+and ``met5`` unchanged, since those are the chip grid's side. met1 to met4, the vias
+between them and li1 under new mcon vias may change, and only on the rerouted nets.
+``except`` is empty.
+
+*Own targets.* ``cells_added``, ``cells_removed`` and ``cells_moved`` at most 0 and
+``nets_rerouted`` at most 16, as goals in ``signoff/rsc_compact_eco.toml``. Every limit
+of release 3.0 holds at 11.0 ns. The cone's worst setup and hold, through the moved pins
+and new nets, are reported before and after at each corner.
+
+*Patched copy.* The frozen design's sources are not edited. ``make eco-src`` copies the
+RTL, model, benches, case generators and cases into ``build/rsc_compact_eco/src`` and
+applies the patches of ``eco/`` (RTL, model, cases, benches and the copy's
+``design.json``). Synthesis of the copy, ``build/rsc_compact_eco/synth/rsc.v``, is the
+reference of sign-off's ``equiv`` check, and the copy's RTL that of ``rtl``. Sign-off's
+function checks, the 13.0 ns bench, latency, the four-state starts and the reset phases
+run on the copy. A check compares the copy's cases with ``unmatched_interp`` clear with
+release 3.0's, byte for byte.
+
+*Stage.* ``flow/eco.tcl`` reads release 3.0's routed database, reconnects the spare cells
+pin by pin, destroys the wires of the touched nets, routes them by incremental global
+routing and detailed routing, and checks antennas. It stops on overflow, router or
+antenna violations or negative slack, and writes ``build/rsc_compact_eco/flow/final.odb``
+with a list of moved pins and rerouted nets. No fill or decap moves, so the fill and the
+supplies are those of the base, connected again by ``global_connect``.
+
 Own checks
 ----------
 

@@ -270,6 +270,56 @@ cycles on both paths. The bit belongs to the thresholds section, so a complete p
 that covers ``0x000`` rewrites it together with the three thresholds, and a pixel
 reset clears it.
 
+Release 3.1 changes the tag of one case. With ``unmatched_interp`` set, an edge pixel
+that no template hits leaves with tag 0, so that the halftoner screens its interpolated
+value as contone and not as text. With the bit clear every output equals release 3.0's.
+The change goes in as a metal-only ECO on release 3.0's compact layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Edge pixel, no template hits
+     - Releases 1.1 to 3.0
+     - Release 3.1
+   * - ``unmatched_interp`` is 0
+     - tag 1, centre pixel
+     - tag 1, centre pixel
+   * - ``unmatched_interp`` is 1
+     - tag 1, interpolated value
+     - tag 0, interpolated value
+
+Release 3.1 ECO
+---------------
+
+The logic change masks the edge flag at the input of each lane's gate for tag bit 0,
+with ``edge & (hit | ~unmatched_interp)`` built from two spare NOR gates per lane. The
+*Ilhabela-RSC flow* (section Release 3.1 plan) gives the gates and nets. The ECO's
+targets come on top of release 3.0's limits, which all hold at 11.0 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Cells added, removed and moved
+     - 0
+     - Only spare cells are used, and decap fills every free gap of three sites or more.
+   * - Nets routed again
+     - 16
+     - Per lane, at most two NOR outputs and a buffer's, three source nets, the edge
+       flag net that loses its pin and the spare cluster's tie net.
+   * - Spare cells used
+     - 4 to 6
+     - Two NOR2 per lane, and a buffer for a load over 100 um away.
+
+The ports, pins, outline, clock tree, placement, cells, fill, via4 and met5 stay those
+of release 3.0. Latency, rate and reset behaviour do not change, and lane 1 of a line's
+odd last beat keeps tag 0 and value 0, since its tag gate still takes the beat's pair
+flag.
+
 Output FIFO and credits
 -----------------------
 

@@ -1,10 +1,10 @@
 # Both outlines' implementation; each configuration places the files by its [vars]
 
-design = "design.json"
+design = "$design"
 patience = 3
 
 [files]
-synth = "build/synth/rsc.v"
+synth = "$synth"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
