@@ -4,15 +4,22 @@ BUILD := build
 STAMPS := $(BUILD)/stamps
 SIGNOFF_OUT := $(BUILD)/signoff
 
-# Outline: rsc is release 2.0's 46% outline, rsc_compact the compact derivative. Each has
-# its own sign-off configuration and layout folder, and both share set-up and synthesis.
-OUTLINES := rsc rsc_compact
+# Level: rsc is release 2.0's 46% outline and rsc_compact release 3.0's compact one. Each
+# has its own sign-off configuration and layout folder, and both share set-up and
+# synthesis. rsc_compact_eco is release 3.1, a metal-only ECO on release 3.0's routed
+# layout: its sources are a patched copy, and its layout starts from rsc_compact's, whose
+# stages, settings and stamps it shares. LAYOUT_OUTLINE is the outline that a level's
+# layout scripts see, and FLOW_BUILD (flow/flow.mk) the folder of its stages.
+OUTLINES := rsc rsc_compact rsc_compact_eco
+ECO_LEVEL := rsc_compact_eco
 OUTLINE ?= rsc
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE is '$(OUTLINE)', not one of $(OUTLINES))
 endif
+LAYOUT_OUTLINE := $(if $(filter $(ECO_LEVEL),$(OUTLINE)),rsc_compact,$(OUTLINE))
 OUTLINE_BUILD := $(if $(filter rsc,$(OUTLINE)),$(BUILD),$(BUILD)/$(OUTLINE))
-LAYOUT_STAMPS := $(if $(filter rsc,$(OUTLINE)),$(STAMPS),$(OUTLINE_BUILD)/stamps)
+STAGE_BUILD := $(if $(filter rsc,$(LAYOUT_OUTLINE)),$(BUILD),$(BUILD)/$(LAYOUT_OUTLINE))
+LAYOUT_STAMPS := $(if $(filter rsc,$(LAYOUT_OUTLINE)),$(STAMPS),$(STAGE_BUILD)/stamps)
 LAYOUT_BUILD := $(OUTLINE_BUILD)/flow
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
@@ -23,6 +30,20 @@ RTL := rtl/rsc_pkg.sv $(filter-out rtl/rsc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/rsc_func.sdc
 SDC_SHIFT := constraints/rsc_shift.sdc
 SDC_ALL := constraints/rsc_common.sdc $(SDC_FUNC) $(SDC_SHIFT)
+
+# The ECO level's sources: make copies the frozen design's RTL, model, benches, case
+# generators and cases into ECO_SRC and applies the patches of eco/ there, in name order,
+# and stops if one does not apply. The copy's design.json names the copied files by their
+# path from the project's root, so it serves sign-off as it is.
+ECO_BUILD := $(BUILD)/$(ECO_LEVEL)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := design.json $(RTL) $(sort $(wildcard model/*.py tb/*.sv tests/*.py tests/cases/*))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+
+# Sources that a level's benches and checks read: the frozen ones, or the ECO's copy
+SRC := $(if $(filter $(ECO_LEVEL),$(OUTLINE)),$(ECO_SRC)/)
+LEVEL_RTL := $(addprefix $(SRC),$(RTL))
 
 # Horizontal taps; empty keeps the RTL's default
 H_TAPS ?=
@@ -69,6 +90,27 @@ $(TECH_DIR)/kit.tcl: $(STAMPS)/tech.sha256
 	$(PYTHON) flow/tech/setup.py --pdk-root $(PDK_ROOT) --out $(TECH_DIR)
 
 tech: $(TECH_DIR)/kit.tcl
+
+# The ECO level's patched copy. Its patches name the copy's files by their path from the
+# project's root, so the copy must lie in build/.
+$(STAMPS)/eco_src.sha256: FORCE
+	$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCHES),)
+
+$(ECO_SRC)/design.json: $(STAMPS)/eco_src.sha256
+	$(if $(filter build,$(BUILD)),,$(error the ECO level's copy lies in build/, and BUILD is $(BUILD)))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "applying $$patch"; \
+		patch --quiet --forward --batch --no-backup-if-mismatch --reject-file=- -p1 -d $(ECO_SRC) < $$patch \
+			|| { echo "$$patch does not apply"; rm -rf $(ECO_SRC); exit 1; }; \
+	done
+
+$(ECO_RTL) $(addprefix $(ECO_SRC)/,$(filter-out design.json $(RTL),$(ECO_SOURCES))): $(ECO_SRC)/design.json ;
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/design.json
 
 # Synthesis, by the rules in tools/
 include tools/tools.mk
