@@ -30,3 +30,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 16
+
+# The bench must fail when the tag of an unmatched edge pixel stays 1 with the bit set
+[[fault]]
+name = "tag_left_at_1"
+build = "patch --batch --quiet -p4 -d build/rsc_compact_eco/src < eco/faults/tag_left_at_1.patch"
+fails = "bench"
