@@ -41,6 +41,10 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := design.json $(RTL) $(sort $(wildcard model/*.py tb/*.sv tests/*.py tests/cases/*))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 
+# The patched bench's new run, and the frozen cases that the patches change
+ECO_BENCH_RUNS := unmatched_tag
+ECO_SET_CASES := unmatched_expect.hex
+
 # Sources that a level's benches and checks read: the frozen ones, or the ECO's copy
 SRC := $(if $(filter $(ECO_LEVEL),$(OUTLINE)),$(ECO_SRC)/)
 LEVEL_RTL := $(addprefix $(SRC),$(RTL))
@@ -120,6 +124,9 @@ synth: $(SYNTH_NETLIST)
 # Floorplan, placement and later stages
 -include flow/flow.mk
 -include flow/route.mk
+ifeq ($(OUTLINE),$(ECO_LEVEL))
+include flow/eco.mk
+endif
 -include flow/handoff.mk
 -include flow/reports.mk
 
@@ -131,15 +138,33 @@ SIGNOFF_CONFIG := signoff/$(OUTLINE).toml
 SIGNOFF_JOBS ?= 8
 EARLY_OUT := $(SIGNOFF_OUT)/$(if $(filter rsc,$(OUTLINE)),early,early_$(OUTLINE))
 
-.PHONY: ci model-test function early signoff signoff-outline
+.PHONY: ci model-test function early signoff signoff-outline base-layout
 
 # Reference model's own tests
 model-test:
 	$(PYTHON) -m unittest discover -s model -p "test_*.py"
 
-# Sign-off's function checks on the RTL, which both outlines share
+# Sign-off's function checks on the RTL, which both outlines share, and on the ECO level's
+# patched copy
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
 function:
-	signoff run signoff/rsc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+	signoff run signoff/rsc.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+
+eco-function: $(ECO_SRC)/design.json
+	signoff run signoff/$(ECO_LEVEL).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function_eco
+
+# The patched copy's model tests, and its cases with unmatched_interp clear against the
+# frozen ones, byte for byte
+ECO_CLEAR_CASES := $(filter-out $(addprefix tests/cases/,$(ECO_SET_CASES)),$(wildcard tests/cases/*))
+
+.PHONY: eco-function eco-model-test eco-cases-check
+eco-model-test: $(ECO_SRC)/design.json
+	$(PYTHON) -m unittest discover -s $(ECO_SRC)/model -p "test_*.py"
+
+eco-cases-check: $(ECO_SRC)/design.json
+	@for case in $(ECO_CLEAR_CASES); do cmp $$case $(ECO_SRC)/$$case || exit 1; done
+	@echo "$(words $(ECO_CLEAR_CASES)) cases with unmatched_interp clear equal release 3.0's"
 
 # Sign-off's constraint and tap checks on the placed design, in both modes
 early: $(FLOW_BUILD)/11_placed.odb
@@ -149,9 +174,13 @@ early: $(FLOW_BUILD)/11_placed.odb
 # netlist and the sign-off runs above, for the 46% outline and then the compact one
 LAYOUT_CI := place placed-checks flow-check port-registers-placed equiv early
 
+# The ECO level needs release 3.0's routed layout, so CI runs only its function checks
+ECO_CI := eco-model-test eco-cases-check ratio-bench-check eco-function bench-sim reset-phase
+
 ci: model-test ratio-bench-check function bench-sim reset-phase
 	$(MAKE) OUTLINE=rsc $(LAYOUT_CI)
 	$(MAKE) OUTLINE=rsc_compact $(LAYOUT_CI)
+	$(MAKE) OUTLINE=$(ECO_LEVEL) $(ECO_CI)
 
 # Whole sign-off from a clean checkout. After set-up and synthesis, each outline's layout,
 # hand-off views, own checks and sign-off run go side by side, each logged in the sign-off
@@ -161,13 +190,21 @@ ci: model-test ratio-bench-check function bench-sim reset-phase
 # layout the stage margins and correlation, clock-tree slew, floorplan and scan targets,
 # port registers, scan shift, the four-state start of the final netlist, clock reports
 # and pins.
+# The ECO level's checks of the patched copy run in its own make, and its layout checks
+# leave out placement and the stage margins, which are release 3.0's.
 SIGNOFF_FLAGS ?=
-OUTLINE_JOBS ?= 7
+OUTLINE_JOBS ?= 5
 RTL_CHECKS := bench-sim bench-ratio reset-phase latency xprop
-LAYOUT_CHECKS := route-checks flow-check placed-checks port-registers scan-sim xprop-final clock-reports pins-check
+LAYOUT_CHECKS := $(if $(SRC),eco-model-test eco-cases-check $(RTL_CHECKS) clock-slew eco-cone eco-base-layers,route-checks placed-checks) \
+	flow-check port-registers scan-sim xprop-final clock-reports pins-check
+
+# Release 3.0's layout and parasitics, which the ECO level starts from and compares with,
+# are built before the levels go side by side.
+base-layout: $(LAYOUT_BUILD)/final.odb $(addprefix $(HANDOFF_DIR)/rsc_,$(addsuffix .spef,$(HANDOFF_CORNER_NAMES)))
 
 signoff: tech synth $(TECH_DIR)/decap.tsv
 	@mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) OUTLINE=rsc_compact base-layout
 	status=0; pids=""; \
 	for outline in $(OUTLINES); do \
 		$(MAKE) OUTLINE=$$outline SIGNOFF_JOBS=$(OUTLINE_JOBS) signoff-outline > $(SIGNOFF_OUT)/$$outline.log 2>&1 & \
@@ -181,7 +218,7 @@ signoff: tech synth $(TECH_DIR)/decap.tsv
 	done; \
 	exit $$status
 
-signoff-outline: handoff $(LAYOUT_BUILD)/final.png
+signoff-outline: $(if $(SRC),$(ECO_SYNTH_NETLIST)) handoff $(LAYOUT_BUILD)/final.png
 	status=0; \
 	$(MAKE) -k $(LAYOUT_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

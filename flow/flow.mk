@@ -4,7 +4,7 @@
 PNR ?= $(ROUTER)
 OPENROAD ?= openroad
 
-FLOW_BUILD := $(LAYOUT_BUILD)
+FLOW_BUILD := $(STAGE_BUILD)/flow
 
 # Variant settings that are set, as NAME=VALUE, for the environment and the stage stamps.
 # H_TAPS reaches the stages through the netlist.
@@ -15,8 +15,8 @@ $(error $(FLOW_VARIANT) needs its own BUILD folder, not the main layout's)
 endif
 endif
 
-FLOW_ENV := $(strip OUTLINE=$(OUTLINE) FLOW_BUILD=$(FLOW_BUILD) TECH_DIR=$(TECH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC_FUNC) $(FLOW_VARIANT))
-FLOW_COMMON := flow/settings.tcl flow/outline_$(OUTLINE).tcl flow/load.tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl $(SDC_ALL) flow/pins_release_1_1.tsv
+FLOW_ENV := $(strip OUTLINE=$(LAYOUT_OUTLINE) FLOW_BUILD=$(FLOW_BUILD) TECH_DIR=$(TECH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC_FUNC) $(FLOW_VARIANT))
+FLOW_COMMON := flow/settings.tcl flow/outline_$(LAYOUT_OUTLINE).tcl flow/load.tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl $(SDC_ALL) flow/pins_release_1_1.tsv
 
 # Stage, script, previous stage
 FLOW_STAGES := \
@@ -36,7 +36,7 @@ FLOW_STAGES := \
 # checkout over a kept build folder redoes only the stages whose inputs changed.
 define flow_stage
 $(LAYOUT_STAMPS)/flow_$(1).sha256: FORCE $(TECH_DIR)/kit.tcl
-	$$(call content_stamp,flow/$(2).tcl $(FLOW_COMMON),$(OUTLINE) $(FLOW_VARIANT))
+	$$(call content_stamp,flow/$(2).tcl $(FLOW_COMMON),$(LAYOUT_OUTLINE) $(FLOW_VARIANT))
 
 $(FLOW_BUILD)/$(1).odb: $(LAYOUT_STAMPS)/flow_$(1).sha256 $(if $(3),$(FLOW_BUILD)/$(3).odb,$(SYNTH_NETLIST))
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -80,8 +80,10 @@ $(FLOW_BUILD)/reports/port_registers_%.txt: flow/port_registers.tcl $(FLOW_BUILD
 floorplan: $(FLOW_BUILD)/07_power_grid.odb
 place: $(FLOW_BUILD)/reports/placed.txt $(FLOW_BUILD)/reports/path_classes_placed.tsv $(FLOW_BUILD)/placed.png
 
-flow-check: $(FLOW_BUILD)/11_placed.odb
-	OUTLINE=$(OUTLINE) $(FLOW_VARIANT) $(PYTHON) flow/check_floorplan.py --build $(FLOW_BUILD) --tech $(TECH_DIR)
+# The ECO level's cells are checked in its final layout, without the signal wires
+flow-check: $(FLOW_BUILD)/11_placed.odb $(if $(SRC),$(LAYOUT_BUILD)/final_placed.def)
+	OUTLINE=$(LAYOUT_OUTLINE) $(FLOW_VARIANT) $(PYTHON) flow/check_floorplan.py --build $(FLOW_BUILD) --tech $(TECH_DIR) \
+		$(if $(SRC),--placed $(LAYOUT_BUILD)/final_placed.def)
 
 # Landing checks on the placed design; a timer warning for a constraint that matches nothing fails too
 $(FLOW_BUILD)/reports/placed_checks.txt: flow/check_placed.tcl $(FLOW_BUILD)/11_placed.odb $(FLOW_COMMON)
@@ -95,4 +97,4 @@ $(FLOW_BUILD)/reports/placed_checks.txt: flow/check_placed.tcl $(FLOW_BUILD)/11_
 
 placed-checks: $(FLOW_BUILD)/reports/placed_checks.txt
 port-registers-placed: $(FLOW_BUILD)/reports/port_registers_11_placed.txt
-port-registers: $(FLOW_BUILD)/reports/port_registers_final.txt
+port-registers: $(LAYOUT_BUILD)/reports/port_registers_final.txt

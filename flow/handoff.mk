@@ -7,6 +7,7 @@ HANDOFF_COMMON := flow/handoff.tcl $(CORNER_COMMON)
 HANDOFF_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
 corner_of = $(word 1,$(subst :, ,$(1)))
 kit_name_of = $(word 2,$(subst :, ,$(1)))
+HANDOFF_CORNER_NAMES := $(foreach corner,$(HANDOFF_CORNERS),$(call corner_of,$(corner)))
 
 TECH_VIEWS := cells.tsv layers.tcl rc_min.tcl rc_nom.tcl rc_max.tcl margins.tcl margins.json
 
@@ -73,7 +74,7 @@ handoff: $(HANDOFF_DIR)/manifest.tsv
 # pin equal release 1.1's. Another outline's pins are held to its own generated table, and
 # keep release 1.1's layers, sides, order and spacing.
 RELEASE_1_1_PINS := flow/pins_release_1_1.tsv
-PIN_REFERENCE := $(if $(filter rsc,$(OUTLINE)),$(RELEASE_1_1_PINS),flow/pins_$(OUTLINE).tsv)
+PIN_REFERENCE := $(if $(filter rsc,$(OUTLINE)),$(RELEASE_1_1_PINS),flow/pins_$(LAYOUT_OUTLINE).tsv)
 
 .PHONY: pins-check pin-reference
 pins-check: flow/check_pins.py $(HANDOFF_DIR)/rsc.lef $(PIN_REFERENCE) $(RELEASE_1_1_PINS)
@@ -82,7 +83,7 @@ pins-check: flow/check_pins.py $(HANDOFF_DIR)/rsc.lef $(PIN_REFERENCE) $(RELEASE
 
 # The compact outline's table, made from its hand-off LEF and committed
 pin-reference: flow/check_pins.py $(HANDOFF_DIR)/rsc.lef
-	$(if $(filter rsc,$(OUTLINE)),$(error release 1.1's pin table is not made again))
+	$(if $(filter rsc $(ECO_LEVEL),$(OUTLINE)),$(error the $(OUTLINE) level's pin table is not made again))
 	$(PYTHON) flow/check_pins.py table --lef $(HANDOFF_DIR)/rsc.lef --reference $(PIN_REFERENCE) \
 		--source "the $(OUTLINE) outline's hand-off LEF"
 

@@ -43,6 +43,27 @@ $(foreach mode,$(MODES),$(eval $(call path_excerpts,$(mode),hold,$(HOLD_CORNER))
 
 PATH_EXCERPTS := $(foreach mode,$(MODES),$(foreach side,setup hold,$(LAYOUT_REPORTS)/paths_$(mode)_$(side).txt))
 
+# Worst setup and hold of each clock at each mode and corner
+SIGNOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+define clock_slacks
+$(LAYOUT_REPORTS)/clock_slacks_$(1)_$(2).tsv: flow/clock_slacks.tcl flow/signoff_session.tcl $(SIGNOFF_RUN)/timing/$(1)/$(2)/sta.tcl $(SIGNOFF_RUN)/report.json
+	@mkdir -p $(REPORT_LOGS)
+	SIGNOFF_RUN=$(SIGNOFF_RUN) MODE=$(1) CORNER=$(2) REPORT=$$@ \
+		$(OPENROAD) -no_init -no_splash -exit flow/clock_slacks.tcl > $(REPORT_LOGS)/clock_slacks_$(1)_$(2).log 2>&1 \
+		|| { grep -v "^\[WARNING" $(REPORT_LOGS)/clock_slacks_$(1)_$(2).log | tail -10; exit 1; }
+	@grep -h "^Clock slacks" $(REPORT_LOGS)/clock_slacks_$(1)_$(2).log
+endef
+
+$(foreach mode,$(MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(eval $(call clock_slacks,$(mode),$(corner)))))
+
+$(LAYOUT_REPORTS)/clock_slacks.tsv: $(foreach mode,$(MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(LAYOUT_REPORTS)/clock_slacks_$(mode)_$(corner).tsv))
+	{ printf 'mode\tcorner\tclock\tsetup_ns\thold_ns\n'; cat $^; } > $@
+	@column -t $@
+
+.PHONY: clock-slacks
+clock-slacks: $(LAYOUT_REPORTS)/clock_slacks.tsv
+
 # Power, IR drop, DRC and LVS from the run's own reports
 $(LAYOUT_REPORTS)/ir_worst.txt: flow/path_excerpts.py $(SIGNOFF_RUN)/report.json
 	@mkdir -p $(LAYOUT_REPORTS)
@@ -77,7 +98,7 @@ $(LAYOUT_REPORTS)/run_excerpts.rst: flow/path_excerpts.py $(RUN_EXCERPTS)
 run-excerpts: $(LAYOUT_REPORTS)/run_excerpts.rst
 
 # Pin tables of the integration notes, committed as doc/pins.rst and doc/pins_rsc_compact.rst
-PIN_TABLE_DOC := doc/$(if $(filter rsc,$(OUTLINE)),pins,pins_$(OUTLINE)).rst
+PIN_TABLE_DOC := doc/$(if $(filter rsc,$(OUTLINE)),pins,pins_$(LAYOUT_OUTLINE)).rst
 
 .PHONY: pin-table
 pin-table: flow/pin_table.py $(LAYOUT_BUILD)/final.def

@@ -6,7 +6,7 @@ HANDOFF_DIR := $(OUTLINE_BUILD)/handoff
 FLOW_REPORTS := $(FLOW_BUILD)/reports
 ROUTE_ENV := $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CTS_ARGS="$(CTS_ARGS)" ROUTER_HOOKS=$(ROUTER_HOOKS)
 ROUTE_COMMON := $(FLOW_COMMON) flow/slack.tcl $(ROUTER_HOOKS) $(TECH_DIR)/decap.tsv
-CORNER_COMMON := flow/corner.tcl flow/settings.tcl flow/outline_$(OUTLINE).tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl
+CORNER_COMMON := flow/corner.tcl flow/settings.tcl flow/outline_$(LAYOUT_OUTLINE).tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl
 CORNERS := slow fast
 STAGE_TIME := /usr/bin/time -f "Runtime: %e s wall, %M kB peak"
 MODES := func shift
@@ -51,7 +51,7 @@ $(TECH_DIR)/decap.tsv: $(STAMPS)/decap.sha256
 $(foreach stage,$(ROUTE_STAGES),$(LAYOUT_STAMPS)/flow_$(word 1,$(subst :, ,$(stage))).sha256): $(TECH_DIR)/decap.tsv
 
 # Antenna check on a routed stage's DEF, in OpenROAD
-ANTENNA_CHECK_FILES := flow/antenna_check.tcl flow/settings.tcl flow/outline_$(OUTLINE).tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl
+ANTENNA_CHECK_FILES := flow/antenna_check.tcl flow/settings.tcl flow/outline_$(LAYOUT_OUTLINE).tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl
 
 $(LAYOUT_STAMPS)/flow_antenna_check.sha256: FORCE $(TECH_DIR)/kit.tcl
 	$(call content_stamp,$(ANTENNA_CHECK_FILES),)
@@ -109,9 +109,10 @@ $(FLOW_REPORTS)/stage_margins.txt: flow/stage_margins.py flow/stage_slack.tcl $(
 	$(ROUTE_ENV) $(PYTHON) flow/stage_margins.py --pnr "$(PNR)" --build $(FLOW_BUILD) --tech $(TECH_DIR) \
 		--spef $(HANDOFF_DIR)/rsc_slow.spef --fast-spef $(HANDOFF_DIR)/rsc_fast.spef --report $@
 
-.PHONY: cts groute route gds route-checks
+.PHONY: cts groute route gds route-checks clock-slew
 cts: $(FLOW_BUILD)/12_cts.odb
 groute: $(FLOW_BUILD)/13_grt.odb
 route: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.png
 gds: $(FLOW_BUILD)/final.gds
 route-checks: $(FLOW_REPORTS)/stage_margins.txt $(CLOCK_SLEW_REPORTS)
+clock-slew: $(CLOCK_SLEW_REPORTS)
