@@ -15,7 +15,9 @@ proposal (the byte selects moved ahead of the read registers), what release 2.0'
 first runs found, and what the bench at 11.0 ns missed. The compact outline's plan was
 read the same way, by a reader with only the requirements and the plan, and the last
 rows give that reading's findings, a finding on release 2.0's layout against the
-specification's floorplan, and what the compact layout's first runs found. Each finding below was worked
+specification's floorplan, and what the compact layout's first runs found. Release 3.1's
+ECO plan was read by a reader who had no part in it, with the specification and the plan
+only, and the last nine rows give that reading's findings. Each finding below was worked
 through step by step and holds for the plan as it was then. The table gives the fix and
 the test or run that covers it. Test names are runs of the top-level testbench
 (``+test=NAME``) unless another bench is named.
@@ -411,3 +413,64 @@ the test or run that covers it. Test names are runs of the top-level testbench
        took it to 3 (1 to 5 over five placement seeds). Detailed routing clears them.
      - Run record *Compact outline, judged at placement and global route*; the
        global-route stage's count, listed in ``signoff/pending``.
+   * - Release 3.1's sign-off level named a copy of ``design.json`` that still listed the
+       frozen RTL, bench, cases and model, with only the RTL patch in ``eco/``. The
+       sign-off bench built on the patched RTL with the frozen cases fails
+       ``unmatched`` (expected tag 1, seen tag 0), so gatesim fails a correct ECO, and
+       ``rtl`` compares with the frozen output unit.
+     - High
+     - Patches for the model, case generator and cases, benches and the copy's
+       ``design.json``, which names the copy's files. The copy's cases with the bit
+       clear are compared with release 3.0's.
+     - ``make eco-src``; sign-off's design, bench, coverage, mutants, rtl and gatesim
+       on ``rsc_compact_eco``; ``make eco-cases-check`` (34 cases equal, seen to fail on
+       a changed case).
+   * - The interface's output choice table still gave tag 1 for an unmatched edge pixel
+       with the bit set, so a bench written from it rejects release 3.1.
+     - Medium
+     - The table gives the tag of each case for both releases.
+     - *Ilhabela-RSC interface*, section Output choice.
+   * - li1 is not in ``[frozen]``'s layers and ``base_layers`` compares cells, so an
+       li1 jog or a landing pad past a pin would change a mask below metal unseen.
+     - Medium
+     - Our own check compares release 3.0's GDS with the ECO's: every cell definition,
+       every instance of a cell with base layers and every top-cell shape outside li1
+       to met4 must be equal. li1 changes only inside the router's via cells.
+     - ``make OUTLINE=rsc_compact_eco eco-base-layers``, seen to fail on a moved cell
+       and a poly shape.
+   * - ``[frozen]``'s start is whatever make rebuilt, so a base that moved in a rebuild
+       would pass against itself.
+     - Medium
+     - The ECO stage starts only if the base DEF's SHA-256 is release 3.0's
+       (``5c7badde``).
+     - The ECO stage's make rule; sign-off's frozen check.
+   * - The spare-cell bound of 4 to 6 had no check, and lane 0's tag gate lies over
+       100 um from every free NOR2, so 4 cannot happen.
+     - Low
+     - The stage fails on a spare that is not a NOR2 or buffer, or on a count outside
+       4 to 6. The plan gives the distance as along x plus along y between cell origins.
+     - The ECO stage's log (5 spares: two NOR2 of cluster 16 with its buffer, two
+       NOR2 of cluster 08).
+   * - Both lanes take the inverted ``unmatched_interp`` from one net, so the plan's
+       own maximum of rerouted nets is 15 and not 16.
+     - Low
+     - The bound stays 16 as the sum of the per-lane counts. Sign-off's figure was
+       compared with the stage's list.
+     - Sign-off's ``nets_rerouted`` (14), equal to ``eco_nets.tsv``.
+   * - Supply wiring on met1 to met4 is not frozen, so a changed rail or strap would
+       pass ``[frozen]``.
+     - Low
+     - The base-layer check also compares the DEFs' supply wiring.
+     - ``make OUTLINE=rsc_compact_eco eco-base-layers``, seen to fail on an added
+       supply net.
+   * - The flow document's general ECO section named other folders, files and a scan
+       step than release 3.1's plan.
+     - Low
+     - The section describes the form that release 3.1 uses.
+     - *Ilhabela-RSC flow*, section Metal-only ECO.
+   * - The byte-for-byte comparison leaves out the bit-clear groups of the
+       ``unmatched`` case, which share a changed file.
+     - Low
+     - The case generator asserts that every bit-clear group of ``unmatched`` equals
+       the same group of ``unmatched_clear``, which is compared byte for byte.
+     - The copy's case generator; ``make eco-cases-check``.

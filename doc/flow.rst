@@ -236,26 +236,26 @@ frozen design:
    * - Part
      - Form
    * - RTL and test change
-     - A patch in ``eco/`` (for example ``eco/rtl.patch``), which make applies to a
-       copy of the sources in ``build/eco_rtl``. A test or bench change is a patch in
-       the same way, applied to its own copy, so the committed bench and vectors stay as
-       they are. Make stops if a patch does not apply. Synthesis of the patched copy
-       gives the reference netlist for the equivalence check.
+     - Patches in ``eco/`` (RTL, model, case generator and cases, benches and the
+       copy's ``design.json``), which ``make eco-src`` applies to a copy of the
+       sources in ``build/rsc_compact_eco/src``, so the committed sources stay as they
+       are. Make stops if a patch does not apply. Synthesis of the patched copy gives
+       the reference netlist for the equivalence check.
    * - ECO script
-     - A script of its own, which opens the frozen ``build/flow/final.odb`` and writes
-       ``build/eco/final.odb`` and ``final.def``, with a list of every moved pin and
-       every rerouted net. The GDS merge, extraction and the hand-off views of the
-       fixed release then read that layout.
+     - ``flow/eco.tcl``, which opens the frozen ``build/rsc_compact/flow/final.odb``
+       and writes ``build/rsc_compact_eco/flow/final.odb`` and ``final.def``, with a
+       list of every moved pin and every rerouted net. The GDS merge, extraction and
+       the hand-off views of the fixed release then read that layout.
    * - Sign-off configuration
-     - Its own file (for example ``signoff/rsc_eco.toml``). It includes the same
-       limits file as ``signoff/rsc.toml``, names the patched copy, its synthesized
-       netlist and the ECO layout, and has a ``[frozen]`` table.
+     - Its own file, ``signoff/rsc_compact_eco.toml``. It includes the frozen
+       release's limits under the ECO level's name, names the patched copy, its
+       synthesized netlist and the ECO layout, and has a ``[frozen]`` table.
    * - Make targets
-     - Its own (for example ``make eco`` and ``make eco-signoff``), so that the frozen
-       design's targets still build and judge the frozen design. ``make signoff``
-       rebuilds the frozen layout, runs the ECO and signs off both.
+     - ``OUTLINE=rsc_compact_eco`` selects the level, so that the frozen design's
+       targets still build and judge the frozen design. ``make signoff`` rebuilds the
+       frozen layout, runs the ECO and signs off every level.
 
-The ``[frozen]`` table starts from the frozen ``build/flow/final.def`` and keeps
+The ``[frozen]`` table starts from the frozen layout's ``final.def`` and keeps
 ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree``, ``placement`` and
 ``base_layers``, with ``via4`` and ``met5`` as the layers that must stay unchanged. Its
 reason says what the ECO may change, which is spare-cell connections and the wires of
@@ -280,8 +280,9 @@ one. Release 1.1's script took these steps, and the next one starts from it:
    A gate whose new loads lie over 100 um away drives them through the cluster's
    buffer. Each pin that the change moves is first checked to carry the signal and
    polarity that the script expects, so a base that differs stops the stage.
-#. A new flip-flop joins the scan chain link between two flip-flops on the ungated
-   pixel clock that adds the least wire, by its scan data and scan enable.
+#. A new flip-flop, where the change has one, joins the scan chain link between two
+   flip-flops on the ungated pixel clock that adds the least wire, by its scan data and
+   scan enable. Release 3.1 adds none.
 #. Every net that gained or lost a pin loses its wires. The incremental global route
    routes those nets alone, the stage stops on any overflow, and detailed routing
    continues from the remaining wires.
@@ -349,16 +350,20 @@ it moves. The value side is not touched, since it already takes the interpolated
 
 *Spare cells.* Each lane takes the two ``nor2_2`` of one cluster, chosen among the
 clusters with both free as the one with the least sum of distances to its source nets
-and its moved pin. Clusters 27 to 29 stand round the output unit, with 08 and 17 of the
-grid beside it. A NOR2 output whose pin lies more than 100 um away drives it through
-the cluster's ``buf_4``, as release 1.1's did. So the ECO uses four to six of the 330
-spare cells and leaves at least 324, and at least 31 clusters untouched.
+and its moved pin. Distances are taken between cell origins, along x plus along y.
+Clusters 27 to 29 stand round the output unit, with 08 and 17 of the grid beside it. A
+NOR2 output whose pin lies more than 100 um away drives it through the cluster's
+``buf_4``, as release 1.1's did. Lane 0's tag gate lies over 100 um from every free
+NOR2, so lane 0 always takes the buffer. The ECO therefore uses five or six of the 330
+spare cells and leaves at least 324, and at least 31 clusters untouched. The stage
+fails on any other spare kind or on a count outside four to six.
 
 *Rerouted nets.* Every net that gains or loses a pin is routed again, and nothing else.
 For each lane these are at most the two or three new ``eco_*`` nets, the three source
 nets, the edge flag net that loses the moved pin and the cluster's tie net, eight in
-all. The bound for both lanes is therefore 16 nets. Shared source nets make the count
-lower.
+all. The bound for both lanes is therefore 16 nets. Both lanes take the inverted
+``unmatched_interp`` from the same net where it is nearest, so 15 is the highest count
+expected, and other shared source nets make it lower.
 
 *Frozen.* ``[frozen]`` compares with release 3.0's ``final.def``. It keeps ``ports``,
 ``pins``, ``pin_order`` and ``outline`` (the integrator's view), ``clock_tree`` (no
@@ -366,7 +371,13 @@ flip-flop is added, so no sink either), ``placement`` (no cell moves or goes) an
 ``base_layers`` (the same cells in the same places, fill and decap too), with ``via4``
 and ``met5`` unchanged, since those are the chip grid's side. met1 to met4, the vias
 between them and li1 under new mcon vias may change, and only on the rerouted nets.
-``except`` is empty.
+``except`` is empty. Since li1 is left out of the layers and ``base_layers`` compares
+cells, our own check compares release 3.0's GDS and DEF with the ECO's. Every cell
+definition, every instance of a cell with shapes outside li1 to met4, every top-cell
+shape outside li1 to met4 and the supply nets' wiring must be equal, so li1 changes only
+inside the router's via cells. The ECO stage starts only from a base DEF whose SHA-256
+is release 3.0's, so that ``[frozen]`` compares with the released layout and not with a
+changed rebuild.
 
 *Own targets.* ``cells_added``, ``cells_removed`` and ``cells_moved`` at most 0 and
 ``nets_rerouted`` at most 16, as goals in ``signoff/rsc_compact_eco.toml``. Every limit

@@ -312,32 +312,39 @@ the lower right.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 40 12 12 36
 
    * - Case
-     - Tag
+     - Tag, 1.1 to 3.0
+     - Tag, 3.1
      - Value
    * - Not an edge pixel
+     - 0
      - 0
      - ``contone``
    * - Edge pixel, no template hits, ``unmatched_interp`` is 0
      - 1
+     - 1
      - ``P(r, c)``
    * - Edge pixel, no template hits, ``unmatched_interp`` is 1
      - 1
+     - 0
      - ``contone``
    * - Edge pixel, hit, bit q of the template's ``quadrant`` is 0
      - 2
+     - 2
      - ``min`` (paper level)
    * - Edge pixel, hit, bit q of the template's ``quadrant`` is 1
+     - 3
      - 3
      - ``max`` (ink level)
 
 Above 1x, ``P(r, c)`` repeats one source pixel over every output pixel that falls in
 it. Setting ``unmatched_interp`` lets firmware choose the interpolated value for edge
-pixels that no template hits instead. The tag stays 1 either way, and the other
-cases, the latency and the rate do not change. With the bit clear every output is
-that of release 1.0. At 1x only phase 0 is used, and when its coefficients are 128 on
+pixels that no template hits instead. Up to release 3.0 the tag stays 1 either way. In
+release 3.1 such a pixel carries tag 0 with the bit set, so that the halftoner screens
+the interpolated value as contone. The other cases, the latency and the rate do not
+change. With the bit clear every output is that of release 1.0. At 1x only phase 0 is used, and when its coefficients are 128 on
 the taps of row r and column c and 0 on the others, ``contone`` equals ``P(r, c)``, so
 the setting then makes no difference.
 

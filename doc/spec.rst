@@ -313,7 +313,8 @@ targets come on top of release 3.0's limits, which all hold at 11.0 ns:
        flag net that loses its pin and the spare cluster's tie net.
    * - Spare cells used
      - 4 to 6
-     - Two NOR2 per lane, and a buffer for a load over 100 um away.
+     - Two NOR2 per lane, and a buffer for a load over 100 um away. Lane 0's tag gate
+       lies over 100 um from every free NOR2, so five or six are expected.
 
 The ports, pins, outline, clock tree, placement, cells, fill, via4 and met5 stay those
 of release 3.0. Latency, rate and reset behaviour do not change, and lane 1 of a line's
