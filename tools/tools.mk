@@ -54,7 +54,7 @@ EQUIV_LIBS = $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(wildcard $(TEC
 
 $(EQUIV_DIR)/placed.v: flow/write_netlist.tcl $(LAYOUT_BUILD)/11_placed.odb
 	@mkdir -p $(EQUIV_DIR)
-	STAGE=11_placed NETLIST=$@ FLOW_BUILD=$(LAYOUT_BUILD) TECH_DIR=$(TECH_DIR) $(ROUTER) -exit flow/write_netlist.tcl \
+	OUTLINE=$(LAYOUT_OUTLINE) STAGE=11_placed NETLIST=$@ FLOW_BUILD=$(LAYOUT_BUILD) TECH_DIR=$(TECH_DIR) $(ROUTER) -exit flow/write_netlist.tcl \
 		> $(EQUIV_DIR)/write_netlist.log 2>&1 || { tail -5 $(EQUIV_DIR)/write_netlist.log; exit 1; }
 
 .PHONY: equiv
@@ -102,7 +102,7 @@ SCAN_NETLIST ?= $(SCAN_DIR)/final.v
 
 $(SCAN_DIR)/final.v: flow/write_netlist.tcl $(LAYOUT_BUILD)/final.odb
 	@mkdir -p $(SCAN_DIR)
-	STAGE=final NETLIST=$@ FLOW_BUILD=$(LAYOUT_BUILD) TECH_DIR=$(TECH_DIR) $(ROUTER) -exit flow/write_netlist.tcl \
+	OUTLINE=$(LAYOUT_OUTLINE) STAGE=final NETLIST=$@ FLOW_BUILD=$(LAYOUT_BUILD) TECH_DIR=$(TECH_DIR) $(ROUTER) -exit flow/write_netlist.tcl \
 		> $(SCAN_DIR)/write_netlist.log 2>&1 || { tail -5 $(SCAN_DIR)/write_netlist.log; exit 1; }
 
 scan-sim: flow/scan_chains.py $(SCAN_NETLIST) $(SRC)tb/rsc_scan_tb.sv $(SRAM_MODEL)
