@@ -218,9 +218,9 @@ signoff: tech synth $(TECH_DIR)/decap.tsv
 	done; \
 	exit $$status
 
-signoff-outline: $(if $(SRC),$(ECO_SYNTH_NETLIST)) handoff $(LAYOUT_BUILD)/final.png
+signoff-outline: $(if $(SRC),$(ECO_SYNTH_NETLIST) $(LAYOUT_BUILD)/eco_area.png) handoff $(LAYOUT_BUILD)/final.png
 	status=0; \
 	$(MAKE) -k $(LAYOUT_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) run-excerpts || status=1; \
+	$(MAKE) -k run-excerpts clock-slacks || status=1; \
 	exit $$status

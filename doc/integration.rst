@@ -359,8 +359,40 @@ block's own share, measured from the straps, is 0.052% on ``vccd1`` and 0.036% o
 
 The compact outline's 33 spare clusters form a grid of 9 by 3 at a pitch of about
 210 um over the band's logic, clusters 00 to 26, with 27 to 29 round the output unit and
-30 to 32 round the stepper, in the same kinds as release 2.0's. All are free. In the
-recorded run the logic spans x 254.4 to 2,079.8 um.
+30 to 32 round the stepper, in the same kinds as release 2.0's. In release 3.0 all are
+free. In the recorded run the logic spans x 254.4 to 2,079.8 um.
+
+Release 3.1
+-----------
+
+Release 3.1 (``OUTLINE=rsc_compact_eco``) is release 3.0 with one functional change: with
+``unmatched_interp`` set, an edge pixel that no template hits carries tag 0 in place of
+tag 1 (*Ilhabela-RSC interface*, section Output choice). It is a metal-only ECO on
+release 3.0's routed layout. Ports, pins, outline, LEF, placement, clock tree, fill,
+decap, via4 and met5 are release 3.0's, so the integrator swaps the netlists, SPEF,
+Liberty, constraints and GDS and keeps everything else. The standalone constraints can
+name another register as the reference pin of a port budget, because the budgets take
+the register whose clock arrives nearest the mean, and the new wires moved the arrivals
+by a few picoseconds.
+
+The change takes five spare cells: both ``nor2_2`` and the ``buf_4`` of cluster 16 for
+lane 0, and both ``nor2_2`` of cluster 08 for lane 1. 325 spare cells are left for the
+next ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Kind
+     - Left
+   * - ``inv_2``, ``nand2_2``
+     - 66 each, in all 33 clusters
+   * - ``nor2_2``
+     - 62, in every cluster but 08 and 16
+   * - ``buf_4``
+     - 32, in every cluster but 16
+   * - ``mux2_2``, ``sdfrtp_1``, ``sdfxtp_1``
+     - 33 each, in all 33 clusters
 
 SRAM port 1
 -----------

@@ -87,3 +87,10 @@ $(LAYOUT_REPORTS)/eco_base_layers.txt: flow/eco_base_layers.py $(FLOW_BUILD)/fin
 
 .PHONY: eco-base-layers
 eco-base-layers: $(LAYOUT_REPORTS)/eco_base_layers.txt
+
+# The ECO's area with the rerouted nets and the cells whose pins moved
+$(LAYOUT_BUILD)/eco_area.png: flow/picture_eco.tcl $(LAYOUT_BUILD)/final.def
+	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -exit flow/picture_eco.tcl \
+		> $(LAYOUT_BUILD)/logs/picture_eco.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/logs/picture_eco.log; exit 1; }
+
+eco: $(LAYOUT_BUILD)/eco_area.png
