@@ -31,3 +31,19 @@ rsc_compact,setup_slack_ns,1.34554
 rsc_compact,synth_cells,29253
 rsc_compact,timed_endpoints,40282
 rsc_compact,wire_length_um,1.96785e+06
+rsc_compact_eco,bench_cycles,52600
+rsc_compact_eco,bench_frame_gap_cycles,773
+rsc_compact_eco,bench_line_overhead_cycles,4
+rsc_compact_eco,cell_area_um2,456851
+rsc_compact_eco,core_area_um2,3.27241e+06
+rsc_compact_eco,die_area_um2,3.45311e+06
+rsc_compact_eco,excepted_endpoints,7086
+rsc_compact_eco,exceptions,8
+rsc_compact_eco,hold_slack_ns,0.084598
+rsc_compact_eco,max_delays_ns,51
+rsc_compact_eco,period_ns,11
+rsc_compact_eco,power_mw,102.422
+rsc_compact_eco,setup_slack_ns,1.34535
+rsc_compact_eco,synth_cells,29196
+rsc_compact_eco,timed_endpoints,40282
+rsc_compact_eco,wire_length_um,1.96891e+06
