@@ -492,39 +492,54 @@ outline's ``flow/logs`` folder.
 Outlines
 ~~~~~~~~
 
-``OUTLINE`` selects the outline. Both share the technology set-up and the synthesized
-netlist in ``build``, and each has its own stages, stamps, hand-off views, benches on
-its netlist and sign-off configuration.
+``OUTLINE`` selects the outline, or release 3.1's ECO level on the compact outline. The
+outlines share the technology set-up and the synthesized netlist in ``build``, and each
+has its own stages, stamps, hand-off views, benches on its netlist and sign-off
+configuration. The ECO level takes the compact outline's stages and settings, and has
+its own patched sources, synthesis, layout, views and sign-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 16 28 28 28
 
    * -
      - ``OUTLINE=rsc`` (unset)
      - ``OUTLINE=rsc_compact``
+     - ``OUTLINE=rsc_compact_eco``
    * - Release
      - 2.0, the 46% outline
      - 3.0, the compact derivative
+     - 3.1, the ECO on release 3.0
    * - Settings
      - ``flow/outline_rsc.tcl``: 46%, release 1.1's die
      - ``flow/outline_rsc_compact.tcl``: 65%, derived die, route target 0.9, port
        register reach 250 um
+     - release 3.0's
+   * - Sources, synthesis
+     - ``rtl/`` and the rest, ``build/synth``
+     - the same
+     - ``build/rsc_compact_eco/src`` (patched by ``eco/``), ``build/rsc_compact_eco/synth``
    * - Layout, hand-off views
      - ``build/flow``, ``build/handoff``
      - ``build/rsc_compact/flow``, ``build/rsc_compact/handoff``
+     - ``build/rsc_compact_eco/flow``, ``build/rsc_compact_eco/handoff``
    * - Committed views
      - ``handoff/``
      - ``handoff/rsc_compact/``, with the set-up files of ``handoff/tech``
+     - ``handoff/rsc_compact_eco/``
    * - Pin table
      - ``flow/pins_release_1_1.tsv``
+     - ``flow/pins_rsc_compact.tsv``
      - ``flow/pins_rsc_compact.tsv``
    * - Sign-off
      - ``signoff/rsc.toml``, ``build/signoff/rsc``
      - ``signoff/rsc_compact.toml``, ``build/signoff/rsc_compact``
+     - ``signoff/rsc_compact_eco.toml``, ``build/signoff/rsc_compact_eco``
 
-``make signoff`` runs both outlines side by side, each in a make of its own that logs to
-``build/signoff/OUTLINE.log``, and the RTL's benches once. ``make ci`` places both.
+``make signoff`` builds release 3.0's layout and parasitics first, since the ECO level
+starts from them, then runs the three levels side by side, each in a make of its own that
+logs to ``build/signoff/LEVEL.log``, and the frozen RTL's benches once. ``make ci``
+places both outlines and runs the ECO level's function checks.
 
 Layout variants
 ~~~~~~~~~~~~~~~

@@ -281,6 +281,19 @@ the runs that changed the design or the flow are beside this file.
      - 0
      - 29,253; 456,851 and 470,490 um2
 
+   * - Release 3.1, 3.0 and 2.0 signed off (``25_release_3_1_signed_off``)
+     - ``e79038e``
+     - sign-off, SIGNOFF PASS for ``rsc_compact_eco``, ``rsc_compact`` and ``rsc``
+     - 1.345 ns (3.1), 1.346 ns (3.0), 1.659 ns (2.0) sign-off
+     - 0
+     - 0.085 ns (3.1 and 3.0), 0.094 ns (2.0) sign-off
+     - 0 in the ECO's own global route; 3 and 4
+     - 0
+     - 29,196 (3.1's reference), 29,253; 456,851 and 470,490 um2
+
+``eco_area_rsc_compact_eco.png`` shows release 3.1's rerouted nets and the cells whose
+pins moved, drawn by ``flow/picture_eco.tcl`` from the ECO layout of the recorded run of
+``e79038e``.
 ``layout_rsc_compact.png`` is release 3.0's routed layout, drawn by
 ``flow/picture_final.tcl`` (its small copy) from the final DEF of the recorded run of
 ``3182a11``.
