@@ -47,6 +47,18 @@ instance of a cell with base layers changed, no top-cell shape outside li1 to me
 changed, and the supply wiring unchanged. Only via instances changed: 78 gone and 121
 new.
 
+Checks seen to fail
+-------------------
+
+Each check that this release adds was run once on a bad input, outside the recorded run.
+The ECO stage, with lane 0's hit pin expected in the wrong polarity, stopped at the tag
+gate's pin check, and with ``A2`` named as lane 0's moved pin it stopped at the moved
+pin's check. The start DEF's hash check fails on a changed digest. The base-layer
+comparison failed on a GDS with a moved NOR gate and an added poly shape, and on a DEF
+with an added supply net. The cases check failed on a changed case in the copy, and the
+clock-slack script failed when sign-off's figure was changed in a copy of the report.
+Sign-off's fault check planted the fault that keeps tag 1, and the bench failed on it.
+
 Timing of the changed cone
 --------------------------
 
