@@ -12,7 +12,11 @@ Release 3.1 is **signed off**, and releases 3.0 and 2.0 are signed off again fro
 commit. ``make signoff SIGNOFF_FLAGS=--record`` of commit ``e79038e`` ended in SIGNOFF
 PASS for ``rsc_compact_eco`` (32 checks), ``rsc_compact`` and ``rsc`` (30 checks each),
 with every check of our own passing on all three layouts (run record *Release 3.1
-signed off*). The figures below come from that run unless a row names another.
+signed off*). A clean checkout of ``bcabe8c`` run with ``--release``, an empty build
+folder and an empty ``HOME`` ended in SIGNOFF PASS for all three levels, record 18 of 18
+each, with make exiting 0, and gave the same DEFs, GDS files, hand-off manifests and
+figures byte for byte (run record *Release 3.1, 3.0 and 2.0, run from a clean
+checkout*). The figures below come from the recorded run unless a row names another.
 
 What changed
 ------------

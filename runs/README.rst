@@ -291,6 +291,16 @@ the runs that changed the design or the flow are beside this file.
      - 0
      - 29,196 (3.1's reference), 29,253; 456,851 and 470,490 um2
 
+   * - Release 3.1, 3.0 and 2.0, run from a clean checkout (``26_release_3_1_run``)
+     - ``bcabe8c``
+     - sign-off with --release, SIGNOFF PASS for all three, record 18 of 18 each
+     - the same as the recorded run
+     - 0
+     - the same as the recorded run
+     - 0 in the ECO's own global route; 3 and 4
+     - 0
+     - the same as the recorded run
+
 ``eco_area_rsc_compact_eco.png`` shows release 3.1's rerouted nets and the cells whose
 pins moved, drawn by ``flow/picture_eco.tcl`` from the ECO layout of the recorded run of
 ``e79038e``.
