@@ -20,15 +20,8 @@ $(LAYOUT_BUILD)/final.odb: $(ECO_STAMPS)/eco.sha256 $(FLOW_BUILD)/final.odb
 	@grep -h "^Runtime\|^ECO\|^Before ECO\|^After ECO\|^Global route overflow\|^Touched nets\|^Router violations\|^Antenna violations" \
 		$(LAYOUT_BUILD)/logs/eco.log
 
+# Its GDS and picture follow flow/route.mk's rules
 $(LAYOUT_BUILD)/final.def: $(LAYOUT_BUILD)/final.odb ;
-
-$(LAYOUT_BUILD)/final.gds: flow/gds.py $(LAYOUT_BUILD)/final.def $(TECH_DIR)/kit.tcl
-	$(KLAYOUT_PYTHON) flow/gds.py --def $(LAYOUT_BUILD)/final.def --tech $(TECH_DIR) \
-		--map $(KIT)/libs.tech/klayout/tech/$(notdir $(KIT)).map --out $@
-
-$(LAYOUT_BUILD)/final.png: flow/picture_final.tcl $(LAYOUT_BUILD)/final.def
-	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture_final.tcl \
-		> $(LAYOUT_BUILD)/logs/picture_final.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/logs/picture_final.log; exit 1; }
 
 .PHONY: eco
 eco: $(LAYOUT_BUILD)/final.gds $(LAYOUT_BUILD)/final.png

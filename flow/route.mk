@@ -78,15 +78,18 @@ $(FLOW_BUILD)/final.odb: $(FLOW_REPORTS)/antenna_15_antenna.txt
 # The final stage writes the DEF beside the database; the empty recipe makes make look at its date again.
 $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb ;
 
-# GDS
-$(FLOW_BUILD)/final.gds: flow/gds.py $(FLOW_BUILD)/final.def $(TECH_DIR)/kit.tcl
-	$(KLAYOUT_PYTHON) flow/gds.py --def $(FLOW_BUILD)/final.def --tech $(TECH_DIR) \
-		--map $(KIT)/libs.tech/klayout/tech/$(notdir $(KIT)).map --out $@
+# GDS and picture of a routed layout: the stages' and, for the ECO level, its own
+define final_views
+$(1)/final.gds: flow/gds.py $(1)/final.def $(TECH_DIR)/kit.tcl
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(1)/final.def --tech $(TECH_DIR) \
+		--map $(KIT)/libs.tech/klayout/tech/$(notdir $(KIT)).map --out $$@
 
-# Picture of the routed layout
-$(FLOW_BUILD)/final.png: flow/picture_final.tcl $(FLOW_BUILD)/final.def
-	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture_final.tcl \
-		> $(FLOW_BUILD)/logs/picture_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture_final.log; exit 1; }
+$(1)/final.png: flow/picture_final.tcl $(1)/final.def
+	$(FLOW_ENV) FLOW_BUILD=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture_final.tcl \
+		> $(1)/logs/picture_final.log 2>&1 || { tail -20 $(1)/logs/picture_final.log; exit 1; }
+endef
+
+$(foreach folder,$(sort $(FLOW_BUILD) $(LAYOUT_BUILD)),$(eval $(call final_views,$(folder))))
 
 # Clock tree slew at each mode and corner
 define clock_slew
