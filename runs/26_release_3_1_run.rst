@@ -65,4 +65,9 @@ The ECO stage took the same five spare cells, moved the same 16 pins and routed 
 comparison came out byte for byte as in the recorded run. DRC took 1,409 s on the ECO
 layout, 1,377 s on the compact and 1,858 s on the 46% layout.
 
+After this run, ``48e66f7`` wrote the GDS and picture rules once for the stage folder
+and the ECO layout's folder. The ECO layout's GDS and picture were rebuilt with it and
+came out byte-identical, and the frozen levels' were up to date. The whole sign-off was
+not run again for it.
+
 Not checked in this run: DRC density and the SRAMs' insides, as before.
