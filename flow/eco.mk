@@ -53,15 +53,6 @@ $(LAYOUT_REPORTS)/eco_cone.txt: $(foreach side,before after,$(foreach corner,$(E
 .PHONY: eco-cone
 eco-cone: $(LAYOUT_REPORTS)/eco_cone.txt
 
-# Port registers of the ECO's layout
-$(LAYOUT_REPORTS)/port_registers_final.txt: flow/port_registers.tcl $(LAYOUT_BUILD)/final.odb $(FLOW_COMMON)
-	@mkdir -p $(LAYOUT_REPORTS)
-	$(LAYOUT_ENV) STAGE=final REPORT=$@.new $(PNR) -exit flow/port_registers.tcl > $(LAYOUT_BUILD)/logs/port_registers_final.log 2>&1 \
-		|| { cat $@.new; tail -3 $(LAYOUT_BUILD)/logs/port_registers_final.log; exit 1; }
-	@mv $@.new $@
-	@cat $@
-	@tail -1 $(LAYOUT_BUILD)/logs/port_registers_final.log
-
 # The ECO layout's cells without signal wires, for the floorplan and scan checks
 $(LAYOUT_BUILD)/final_placed.def: flow/eco_placed_view.tcl $(LAYOUT_BUILD)/final.odb
 	$(LAYOUT_ENV) $(PNR) -exit flow/eco_placed_view.tcl > $(LAYOUT_BUILD)/logs/eco_placed_view.log 2>&1 \

@@ -67,14 +67,18 @@ $(FLOW_BUILD)/placed.png: flow/picture.tcl $(FLOW_BUILD)/11_placed.odb
 		> $(FLOW_BUILD)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture.log; exit 1; }
 
 # Registers at the stream and halftoner ports against their edges, placed and final; an
-# outline with a reach set fails beyond it
-$(FLOW_BUILD)/reports/port_registers_%.txt: flow/port_registers.tcl $(FLOW_BUILD)/%.odb $(FLOW_COMMON)
-	@mkdir -p $(FLOW_BUILD)/reports
-	$(FLOW_ENV) STAGE=$* REPORT=$@.new $(PNR) -exit flow/port_registers.tcl > $(FLOW_BUILD)/logs/port_registers_$*.log 2>&1 \
-		|| { cat $@.new; tail -3 $(FLOW_BUILD)/logs/port_registers_$*.log; exit 1; }
-	@mv $@.new $@
-	@cat $@
-	@tail -1 $(FLOW_BUILD)/logs/port_registers_$*.log
+# outline with a reach set fails beyond it. The ECO level's final layout has a folder of its own.
+define port_registers
+$(1)/reports/port_registers_%.txt: flow/port_registers.tcl $(1)/%.odb $(FLOW_COMMON)
+	@mkdir -p $(1)/reports
+	$(FLOW_ENV) FLOW_BUILD=$(1) STAGE=$$* REPORT=$$@.new $(PNR) -exit flow/port_registers.tcl > $(1)/logs/port_registers_$$*.log 2>&1 \
+		|| { cat $$@.new; tail -3 $(1)/logs/port_registers_$$*.log; exit 1; }
+	@mv $$@.new $$@
+	@cat $$@
+	@tail -1 $(1)/logs/port_registers_$$*.log
+endef
+
+$(foreach folder,$(sort $(FLOW_BUILD) $(LAYOUT_BUILD)),$(eval $(call port_registers,$(folder))))
 
 .PHONY: floorplan place flow-check placed-checks port-registers port-registers-placed
 floorplan: $(FLOW_BUILD)/07_power_grid.odb
