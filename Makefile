@@ -33,8 +33,8 @@ SDC_ALL := constraints/rsc_common.sdc $(SDC_FUNC) $(SDC_SHIFT)
 
 # The ECO level's sources: make copies the frozen design's RTL, model, benches, case
 # generators and cases into ECO_SRC and applies the patches of eco/ there, in name order,
-# and stops if one does not apply. The copy's design.json names the copied files by their
-# path from the project's root, so it serves sign-off as it is.
+# and stops if one does not apply. eco/design.patch makes the copy's design.json name the
+# copied files by their path from the project's root, as sign-off reads them.
 ECO_BUILD := $(BUILD)/$(ECO_LEVEL)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
