@@ -19,6 +19,16 @@ three layouts.
 The record check wrote 16 figures for ``rsc_compact_eco`` to ``runs/signoff.csv``. Those
 of ``rsc_compact`` and ``rsc`` did not change.
 
+A trial before it
+-----------------
+
+Before the recorded run, ``make OUTLINE=rsc_compact_eco signoff-outline`` of ``6907f38``
+ran the ECO level alone. Sign-off passed 32 checks and failed only ``record``, which had
+no row for the new level yet. Two of our own checks failed: scan shift and the final
+netlist's four-state start could not write the netlist, because the write ran with the
+level's name as its outline, for which no settings file exists. The netlist writes now
+name the layout's outline, and both checks passed in the recorded run.
+
 The ECO stage
 -------------
 

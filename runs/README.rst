@@ -281,6 +281,16 @@ the runs that changed the design or the flow are beside this file.
      - 0
      - 29,253; 456,851 and 470,490 um2
 
+   * - Release 3.1, trial sign-off of the ECO level alone (``25_release_3_1_signed_off``)
+     - ``6907f38``
+     - sign-off, SIGNOFF FAIL on record only (no row yet); scan shift and the final
+       four-state start failed to write the netlist
+     - 1.345 ns sign-off
+     - 0
+     - 0.085 ns sign-off
+     - 0 in the ECO's own global route
+     - 0
+     - 29,196 (3.1's reference)
    * - Release 3.1, 3.0 and 2.0 signed off (``25_release_3_1_signed_off``)
      - ``e79038e``
      - sign-off, SIGNOFF PASS for ``rsc_compact_eco``, ``rsc_compact`` and ``rsc``
