@@ -37,17 +37,6 @@ endef
 
 $(eval $(call synthesis,$(SYNTH_DIR),$(RTL),synth))
 
-# The ECO level's patched copy, the reference of its equivalence check
-ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/rsc.v
-$(eval $(call synthesis,$(ECO_BUILD)/synth,$(ECO_RTL),eco_synth))
-$(STAMPS)/eco_synth.sha256: $(ECO_SRC)/design.json
-
-# The netlist that a level's benches read
-LEVEL_SYNTH_NETLIST := $(if $(SRC),$(ECO_SYNTH_NETLIST),$(SYNTH_NETLIST))
-
-.PHONY: eco-synth
-eco-synth: $(ECO_SYNTH_NETLIST)
-
 # Equivalence of the placed netlist with the RTL
 EQUIV_DIR := $(OUTLINE_BUILD)/equiv
 EQUIV_LIBS = $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(wildcard $(TECH_DIR)/sram/*.lib)
@@ -67,7 +56,7 @@ equiv: $(EQUIV_DIR)/placed.v $(SYNTH_NETLIST)
 # Each run's log is in $(BENCH_DIR); a run passes only when the simulator exits 0
 # and the log holds BENCH PASS and no BENCH FAIL.
 
-BENCH_DIR := $(if $(SRC),$(OUTLINE_BUILD),$(BUILD))/benches
+BENCH_DIR := $(BUILD)/benches
 LAYOUT_BENCH_DIR := $(OUTLINE_BUILD)/benches
 KIT_VERILOG := $(KIT_CELLS)/verilog
 CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v
@@ -87,12 +76,12 @@ $(LATENCY_VECTORS) &: tests/gen_latency_cases.py tests/gen_cases.py model/rsc_mo
 
 .PHONY: latency scan-sim xprop xprop-final reset-phase
 # With the halftoner always ready, then with random ready stalls
-latency: $(LEVEL_RTL) $(SRC)tb/rsc_latency_tb.sv $(SRAM_MODEL) $(addprefix $(SRC),$(LATENCY_VECTORS))
+latency: $(RTL) tb/rsc_latency_tb.sv $(SRAM_MODEL) $(LATENCY_VECTORS)
 	@mkdir -p $(BENCH_DIR)
-	$(SIM_RUN) $(SRC)tb/rsc_latency_tb.sv $(SRAM_MODEL) $(LEVEL_RTL) --top rsc_latency_tb > $(BENCH_DIR)/latency.log 2>&1 \
+	$(SIM_RUN) tb/rsc_latency_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_latency_tb > $(BENCH_DIR)/latency.log 2>&1 \
 		|| { grep -v "warning" $(BENCH_DIR)/latency.log | tail -20; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/latency.log,^[0-9.]+x|path outputs|newest column|FIGURE|BENCH)
-	$(SIM_RUN) $(SRC)tb/rsc_latency_tb.sv $(SRAM_MODEL) $(LEVEL_RTL) --top rsc_latency_tb +stalls \
+	$(SIM_RUN) tb/rsc_latency_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_latency_tb +stalls \
 		> $(BENCH_DIR)/latency_stalls.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/latency_stalls.log | tail -20; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/latency_stalls.log,credit|newest column|FIGURE|BENCH)
 
@@ -105,27 +94,27 @@ $(SCAN_DIR)/final.v: flow/write_netlist.tcl $(LAYOUT_BUILD)/final.odb
 	OUTLINE=$(LAYOUT_OUTLINE) STAGE=final NETLIST=$@ FLOW_BUILD=$(LAYOUT_BUILD) TECH_DIR=$(TECH_DIR) $(ROUTER) -exit flow/write_netlist.tcl \
 		> $(SCAN_DIR)/write_netlist.log 2>&1 || { tail -5 $(SCAN_DIR)/write_netlist.log; exit 1; }
 
-scan-sim: flow/scan_chains.py $(SCAN_NETLIST) $(SRC)tb/rsc_scan_tb.sv $(SRAM_MODEL)
+scan-sim: flow/scan_chains.py $(SCAN_NETLIST) tb/rsc_scan_tb.sv $(SRAM_MODEL)
 	@mkdir -p $(LAYOUT_BENCH_DIR)
 	$(PYTHON) flow/scan_chains.py $(SCAN_NETLIST) --out $(LAYOUT_BENCH_DIR)/scan_chains.hex
-	$(SIM_RUN) -nospecify $(SRC)tb/rsc_scan_tb.sv $(SRAM_MODEL) $(SCAN_NETLIST) --top rsc_scan_tb \
+	$(SIM_RUN) -nospecify tb/rsc_scan_tb.sv $(SRAM_MODEL) $(SCAN_NETLIST) --top rsc_scan_tb \
 		+chains=$(LAYOUT_BENCH_DIR)/scan_chains.hex > $(LAYOUT_BENCH_DIR)/scan_sim.log 2>&1 \
 		|| { grep -v "warning" $(LAYOUT_BENCH_DIR)/scan_sim.log | tail -30; exit 1; }
 	$(call bench_verdict,$(LAYOUT_BENCH_DIR)/scan_sim.log,^chain|shifted|BENCH)
 
 # Four-state start of the RTL and of its synthesized netlist, and of the released layout's
-xprop: $(LEVEL_RTL) $(LEVEL_SYNTH_NETLIST) $(SRC)tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(SRC)tests/cases/sizes_stream.hex
+xprop: $(RTL) $(SYNTH_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) tests/cases/sizes_stream.hex
 	@mkdir -p $(BENCH_DIR)
-	$(SIM_RUN) $(SRC)tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(LEVEL_RTL) --top rsc_xprop_tb > $(BENCH_DIR)/xprop_rtl.log 2>&1 \
+	$(SIM_RUN) tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_xprop_tb > $(BENCH_DIR)/xprop_rtl.log 2>&1 \
 		|| { grep -v "warning" $(BENCH_DIR)/xprop_rtl.log | tail -30; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/xprop_rtl.log,taken|BENCH)
-	$(SIM_RUN) -nospecify $(SRC)tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(LEVEL_SYNTH_NETLIST) --top rsc_xprop_tb \
+	$(SIM_RUN) -nospecify tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(SYNTH_NETLIST) --top rsc_xprop_tb \
 		> $(BENCH_DIR)/xprop_synth.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/xprop_synth.log | tail -30; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/xprop_synth.log,taken|BENCH)
 
-xprop-final: $(SCAN_NETLIST) $(SRC)tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(SRC)tests/cases/sizes_stream.hex
+xprop-final: $(SCAN_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) tests/cases/sizes_stream.hex
 	@mkdir -p $(LAYOUT_BENCH_DIR)
-	$(SIM_RUN) -nospecify $(SRC)tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(SCAN_NETLIST) --top rsc_xprop_tb \
+	$(SIM_RUN) -nospecify tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(SCAN_NETLIST) --top rsc_xprop_tb \
 		> $(LAYOUT_BENCH_DIR)/xprop_final.log 2>&1 || { grep -v "warning" $(LAYOUT_BENCH_DIR)/xprop_final.log | tail -30; exit 1; }
 	$(call bench_verdict,$(LAYOUT_BENCH_DIR)/xprop_final.log,taken|BENCH)
 
@@ -139,21 +128,21 @@ RESET_PHASE_PERIODS := 13.0 11.0
 .PHONY: $(addprefix reset-phase-,$(RESET_PHASE_PERIODS))
 reset-phase: $(addprefix reset-phase-,$(RESET_PHASE_PERIODS))
 
-$(addprefix reset-phase-,$(RESET_PHASE_PERIODS)): reset-phase-%: $(LEVEL_RTL) $(SRC)tb/rsc_reset_phase_tb.sv $(SRAM_MODEL)
+$(addprefix reset-phase-,$(RESET_PHASE_PERIODS)): reset-phase-%: $(RTL) tb/rsc_reset_phase_tb.sv $(SRAM_MODEL)
 	@mkdir -p $(BENCH_DIR)
-	$(SIM_RUN) $(SRC)tb/rsc_reset_phase_tb.sv $(SRAM_MODEL) $(LEVEL_RTL) --top rsc_reset_phase_tb --x-initial 0 +pix_period_ns=$* \
+	$(SIM_RUN) tb/rsc_reset_phase_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_reset_phase_tb --x-initial 0 +pix_period_ns=$* \
 		> $(BENCH_DIR)/reset_phase_$*.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/reset_phase_$*.log | tail -20; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/reset_phase_$*.log,clk_pix|cases|BENCH)
 
 # The top-level bench's runs in the simulator, four-state, as signoff runs them in Verilator
 BENCH_RUNS := workload reset_pix reset_fab reset_both config config_cut malformed sizes stalls unmatched \
-	$(if $(SRC),$(ECO_BENCH_RUNS))
+	unmatched_tag
 
 .PHONY: bench-sim
-bench-sim: $(LEVEL_RTL) $(SRC)tb/rsc_tb.sv $(SRAM_MODEL)
+bench-sim: $(RTL) tb/rsc_tb.sv $(SRAM_MODEL) $(LOCKED_CASES)/.mirrored
 	@mkdir -p $(BENCH_DIR)
 	@for run in $(BENCH_RUNS); do \
-		$(SIM_RUN) $(SRC)tb/rsc_tb.sv $(SRAM_MODEL) $(LEVEL_RTL) --top rsc_tb +test=$$run +period_ns=13.0 \
+		$(SIM_RUN) tb/rsc_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_tb +test=$$run +period_ns=13.0 \
 			> $(BENCH_DIR)/bench_$$run.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/bench_$$run.log | tail -20; exit 1; }; \
 		grep -q "^BENCH PASS$$" $(BENCH_DIR)/bench_$$run.log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/bench_$$run.log \
 			|| { echo "$$run: no BENCH PASS"; exit 1; }; \
@@ -165,18 +154,18 @@ bench-sim: $(LEVEL_RTL) $(SRC)tb/rsc_tb.sv $(SRAM_MODEL)
 # fails if the two differ. bench-ratio holds the workload's line overhead at each scale,
 # which sign-off's figure gives only as the worst of them.
 RATIO_PERIOD_NS := 11.0
-RATIO_BENCH := $(SRC)tb/rsc_ratio_tb.sv
+RATIO_BENCH := tb/rsc_ratio_tb.sv
 RATIO_REMADE := $(BENCH_DIR)/ratio/rsc_ratio_tb.sv
 
 .PHONY: ratio-bench-check bench-ratio
-ratio-bench-check: $(SRC)tests/ratio_bench.py $(SRC)tb/rsc_tb.sv
-	$(PYTHON) $(SRC)tests/ratio_bench.py generate --period-ns $(RATIO_PERIOD_NS) --out $(RATIO_REMADE)
+ratio-bench-check: tests/ratio_bench.py tb/rsc_tb.sv
+	$(PYTHON) tests/ratio_bench.py generate --period-ns $(RATIO_PERIOD_NS) --out $(RATIO_REMADE)
 	@cmp $(RATIO_REMADE) $(RATIO_BENCH) && echo "$(RATIO_BENCH): equal to the bench made again" \
 		|| { diff $(RATIO_REMADE) $(RATIO_BENCH) | head -20; echo "$(RATIO_BENCH) differs from the bench made again"; exit 1; }
 
-bench-ratio: ratio-bench-check $(RATIO_BENCH) $(LEVEL_RTL) $(SRAM_MODEL)
+bench-ratio: ratio-bench-check $(RATIO_BENCH) $(RTL) $(SRAM_MODEL) $(LOCKED_CASES)/.mirrored
 	@start=$$(date +%s); \
-	$(SIM_RUN) $(RATIO_BENCH) $(SRAM_MODEL) $(LEVEL_RTL) --top rsc_ratio_tb +test=workload +period_ns=$(RATIO_PERIOD_NS) \
+	$(SIM_RUN) $(RATIO_BENCH) $(SRAM_MODEL) $(RTL) --top rsc_ratio_tb +test=workload +period_ns=$(RATIO_PERIOD_NS) \
 		> $(BENCH_DIR)/ratio_workload.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/ratio_workload.log | tail -20; exit 1; }; \
 	echo "workload: simulated in $$(( $$(date +%s) - start )) s"
 	$(PYTHON) tests/ratio_bench.py check --period-ns $(RATIO_PERIOD_NS) --rate $(BENCH_DIR)/ratio_workload.log
