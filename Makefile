@@ -4,22 +4,20 @@ BUILD := build
 STAMPS := $(BUILD)/stamps
 SIGNOFF_OUT := $(BUILD)/signoff
 
-# Level: rsc is release 2.0's 46% outline and rsc_compact release 3.0's compact one. Each
-# has its own sign-off configuration and layout folder, and both share set-up and
-# synthesis. rsc_compact_eco is release 3.1, a metal-only ECO on release 3.0's routed
-# layout: its sources are a patched copy, and its layout starts from rsc_compact's, whose
-# stages, settings and stamps it shares. LAYOUT_OUTLINE is the outline that a level's
-# layout scripts see, and FLOW_BUILD (flow/flow.mk) the folder of its stages.
-OUTLINES := rsc rsc_compact rsc_compact_eco
-ECO_LEVEL := rsc_compact_eco
-OUTLINE ?= rsc
+# Level: rsc_lp is release 4.0 on release 2.0's 46% outline and rsc_lp_compact release 4.0
+# on release 3.0's compact outline. Each has its own sign-off configuration and layout
+# folder, and both share set-up and synthesis. LAYOUT_OUTLINE is the outline that a level's
+# layout scripts see (rsc or rsc_compact), and FLOW_BUILD (flow/flow.mk) the folder of its
+# stages. Releases 3.1, 3.0 and 2.0 are built from their own commit (README).
+OUTLINES := rsc_lp rsc_lp_compact
+OUTLINE ?= rsc_lp
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE is '$(OUTLINE)', not one of $(OUTLINES))
 endif
-LAYOUT_OUTLINE := $(if $(filter $(ECO_LEVEL),$(OUTLINE)),rsc_compact,$(OUTLINE))
-OUTLINE_BUILD := $(if $(filter rsc,$(OUTLINE)),$(BUILD),$(BUILD)/$(OUTLINE))
-STAGE_BUILD := $(if $(filter rsc,$(LAYOUT_OUTLINE)),$(BUILD),$(BUILD)/$(LAYOUT_OUTLINE))
-LAYOUT_STAMPS := $(if $(filter rsc,$(LAYOUT_OUTLINE)),$(STAMPS),$(STAGE_BUILD)/stamps)
+LAYOUT_OUTLINE := $(if $(filter rsc_lp,$(OUTLINE)),rsc,rsc_compact)
+OUTLINE_BUILD := $(BUILD)/$(OUTLINE)
+STAGE_BUILD := $(OUTLINE_BUILD)
+LAYOUT_STAMPS := $(STAGE_BUILD)/stamps
 LAYOUT_BUILD := $(OUTLINE_BUILD)/flow
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
@@ -31,23 +29,10 @@ SDC_FUNC := constraints/rsc_func.sdc
 SDC_SHIFT := constraints/rsc_shift.sdc
 SDC_ALL := constraints/rsc_common.sdc $(SDC_FUNC) $(SDC_SHIFT)
 
-# The ECO level's sources: make copies the frozen design's RTL, model, benches, case
-# generators and cases into ECO_SRC and applies the patches of eco/ there, in name order,
-# and stops if one does not apply. eco/design.patch makes the copy's design.json name the
-# copied files by their path from the project's root, as sign-off reads them.
-ECO_BUILD := $(BUILD)/$(ECO_LEVEL)
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := design.json $(RTL) $(sort $(wildcard model/*.py tb/*.sv tests/*.py tests/cases/*))
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-
-# The patched bench's new run, and the frozen cases that the patches change
-ECO_BENCH_RUNS := unmatched_tag
-ECO_SET_CASES := unmatched_expect.hex
-
-# Sources that a level's benches and checks read: the frozen ones, or the ECO's copy
-SRC := $(if $(filter $(ECO_LEVEL),$(OUTLINE)),$(ECO_SRC)/)
-LEVEL_RTL := $(addprefix $(SRC),$(RTL))
+# The locked benches read their cases from release 3.1's copy of the sources, so the
+# cases are mirrored there before any run of those benches
+LOCKED_CASES := $(BUILD)/rsc_compact_eco/src/tests/cases
+CASES := $(sort $(wildcard tests/cases/*))
 
 # Horizontal taps; empty keeps the RTL's default
 H_TAPS ?=
@@ -95,26 +80,19 @@ $(TECH_DIR)/kit.tcl: $(STAMPS)/tech.sha256
 
 tech: $(TECH_DIR)/kit.tcl
 
-# The ECO level's patched copy. Its patches name the copy's files by their path from the
-# project's root, so the copy must lie in build/.
-$(STAMPS)/eco_src.sha256: FORCE
-	$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCHES),)
+# Cases where the locked benches read them, kept equal to tests/cases
+$(STAMPS)/cases.sha256: FORCE
+	$(call content_stamp,$(CASES),)
 
-$(ECO_SRC)/design.json: $(STAMPS)/eco_src.sha256
-	$(if $(filter build,$(BUILD)),,$(error the ECO level's copy lies in build/, and BUILD is $(BUILD)))
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-		echo "applying $$patch"; \
-		patch --quiet --forward --batch --no-backup-if-mismatch --reject-file=- -p1 -d $(ECO_SRC) < $$patch \
-			|| { echo "$$patch does not apply"; rm -rf $(ECO_SRC); exit 1; }; \
-	done
+$(LOCKED_CASES)/.mirrored: $(STAMPS)/cases.sha256
+	$(if $(filter build,$(BUILD)),,$(error the locked benches read build/, and BUILD is $(BUILD)))
+	rm -rf $(LOCKED_CASES)
+	mkdir -p $(LOCKED_CASES)
+	cp $(CASES) $(LOCKED_CASES)/
+	touch $@
 
-$(ECO_RTL) $(addprefix $(ECO_SRC)/,$(filter-out design.json $(RTL),$(ECO_SOURCES))): $(ECO_SRC)/design.json ;
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/design.json
+.PHONY: cases
+cases: $(LOCKED_CASES)/.mirrored
 
 # Synthesis, by the rules in tools/
 include tools/tools.mk
@@ -124,9 +102,6 @@ synth: $(SYNTH_NETLIST)
 # Floorplan, placement and later stages
 -include flow/flow.mk
 -include flow/route.mk
-ifeq ($(OUTLINE),$(ECO_LEVEL))
-include flow/eco.mk
-endif
 -include flow/handoff.mk
 -include flow/reports.mk
 
@@ -136,7 +111,7 @@ clean:
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(OUTLINE).toml
 SIGNOFF_JOBS ?= 8
-EARLY_OUT := $(SIGNOFF_OUT)/$(if $(filter rsc,$(OUTLINE)),early,early_$(OUTLINE))
+EARLY_OUT := $(SIGNOFF_OUT)/early_$(OUTLINE)
 
 .PHONY: ci model-test function early signoff signoff-outline base-layout
 
@@ -144,27 +119,11 @@ EARLY_OUT := $(SIGNOFF_OUT)/$(if $(filter rsc,$(OUTLINE)),early,early_$(OUTLINE)
 model-test:
 	$(PYTHON) -m unittest discover -s model -p "test_*.py"
 
-# Sign-off's function checks on the RTL, which both outlines share, and on the ECO level's
-# patched copy
+# Sign-off's function checks on the RTL, which both outlines share
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-function:
-	signoff run signoff/rsc.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
-
-eco-function: $(ECO_SRC)/design.json
-	signoff run signoff/$(ECO_LEVEL).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function_eco
-
-# The patched copy's model tests, and its cases with unmatched_interp clear against the
-# frozen ones, byte for byte
-ECO_CLEAR_CASES := $(filter-out $(addprefix tests/cases/,$(ECO_SET_CASES)),$(wildcard tests/cases/*))
-
-.PHONY: eco-function eco-model-test eco-cases-check
-eco-model-test: $(ECO_SRC)/design.json
-	$(PYTHON) -m unittest discover -s $(ECO_SRC)/model -p "test_*.py"
-
-eco-cases-check: $(ECO_SRC)/design.json
-	@for case in $(ECO_CLEAR_CASES); do cmp $$case $(ECO_SRC)/$$case || exit 1; done
-	@echo "$(words $(ECO_CLEAR_CASES)) cases with unmatched_interp clear equal release 3.0's"
+function: cases
+	signoff run signoff/rsc_lp.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 # Sign-off's constraint and tap checks on the placed design, in both modes
 early: $(FLOW_BUILD)/11_placed.odb
@@ -174,13 +133,9 @@ early: $(FLOW_BUILD)/11_placed.odb
 # netlist and the sign-off runs above, for the 46% outline and then the compact one
 LAYOUT_CI := place placed-checks flow-check port-registers-placed equiv early
 
-# The ECO level needs release 3.0's routed layout, so CI runs only its function checks
-ECO_CI := eco-model-test eco-cases-check ratio-bench-check eco-function bench-sim reset-phase
-
 ci: model-test ratio-bench-check function bench-sim reset-phase
-	$(MAKE) OUTLINE=rsc $(LAYOUT_CI)
-	$(MAKE) OUTLINE=rsc_compact $(LAYOUT_CI)
-	$(MAKE) OUTLINE=$(ECO_LEVEL) $(ECO_CI)
+	$(MAKE) OUTLINE=rsc_lp $(LAYOUT_CI)
+	$(MAKE) OUTLINE=rsc_lp_compact $(LAYOUT_CI)
 
 # Whole sign-off from a clean checkout. After set-up and synthesis, each outline's layout,
 # hand-off views, own checks and sign-off run go side by side, each logged in the sign-off
@@ -190,21 +145,13 @@ ci: model-test ratio-bench-check function bench-sim reset-phase
 # layout the stage margins and correlation, clock-tree slew, floorplan and scan targets,
 # port registers, scan shift, the four-state start of the final netlist, clock reports
 # and pins.
-# The ECO level's checks of the patched copy run in its own make, and its layout checks
-# leave out placement and the stage margins, which are release 3.0's.
 SIGNOFF_FLAGS ?=
 OUTLINE_JOBS ?= 5
 RTL_CHECKS := bench-sim bench-ratio reset-phase latency xprop
-LAYOUT_CHECKS := $(if $(SRC),eco-model-test eco-cases-check $(RTL_CHECKS) clock-slew eco-cone eco-base-layers,route-checks placed-checks) \
-	flow-check port-registers scan-sim xprop-final clock-reports pins-check
+LAYOUT_CHECKS := route-checks placed-checks flow-check port-registers scan-sim xprop-final clock-reports pins-check
 
-# Release 3.0's layout and parasitics, which the ECO level starts from and compares with,
-# are built before the levels go side by side.
-base-layout: $(LAYOUT_BUILD)/final.odb $(addprefix $(HANDOFF_DIR)/rsc_,$(addsuffix .spef,$(HANDOFF_CORNER_NAMES)))
-
-signoff: tech synth $(TECH_DIR)/decap.tsv
+signoff: tech synth cases $(TECH_DIR)/decap.tsv
 	@mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) OUTLINE=rsc_compact base-layout
 	status=0; pids=""; \
 	for outline in $(OUTLINES); do \
 		$(MAKE) OUTLINE=$$outline SIGNOFF_JOBS=$(OUTLINE_JOBS) signoff-outline > $(SIGNOFF_OUT)/$$outline.log 2>&1 & \
@@ -218,7 +165,7 @@ signoff: tech synth $(TECH_DIR)/decap.tsv
 	done; \
 	exit $$status
 
-signoff-outline: $(if $(SRC),$(ECO_SYNTH_NETLIST) $(LAYOUT_BUILD)/eco_area.png) handoff $(LAYOUT_BUILD)/final.png
+signoff-outline: cases handoff $(LAYOUT_BUILD)/final.png
 	status=0; \
 	$(MAKE) -k $(LAYOUT_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

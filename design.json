@@ -53,7 +53,8 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases/*"
+   "tests/cases/*",
+   "build/rsc_compact_eco/src/tests/cases/*"
   ],
   "seconds": 40,
   "plusargs": [
@@ -66,7 +67,8 @@
    "+test=malformed",
    "+test=sizes",
    "+test=stalls",
-   "+test=unmatched"
+   "+test=unmatched",
+   "+test=unmatched_tag"
   ]
  },
  "spec": "doc/spec.rst",

@@ -67,7 +67,7 @@ $(FLOW_BUILD)/placed.png: flow/picture.tcl $(FLOW_BUILD)/11_placed.odb
 		> $(FLOW_BUILD)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture.log; exit 1; }
 
 # Registers at the stream and halftoner ports against their edges, placed and final; an
-# outline with a reach set fails beyond it. The ECO level's final layout has a folder of its own.
+# outline with a reach set fails beyond it.
 define port_registers
 $(1)/reports/port_registers_%.txt: flow/port_registers.tcl $(1)/%.odb $(FLOW_COMMON)
 	@mkdir -p $(1)/reports
@@ -84,10 +84,8 @@ $(foreach folder,$(sort $(FLOW_BUILD) $(LAYOUT_BUILD)),$(eval $(call port_regist
 floorplan: $(FLOW_BUILD)/07_power_grid.odb
 place: $(FLOW_BUILD)/reports/placed.txt $(FLOW_BUILD)/reports/path_classes_placed.tsv $(FLOW_BUILD)/placed.png
 
-# The ECO level's cells are checked in its final layout, without the signal wires
-flow-check: $(FLOW_BUILD)/11_placed.odb $(if $(SRC),$(LAYOUT_BUILD)/final_placed.def)
-	OUTLINE=$(LAYOUT_OUTLINE) $(FLOW_VARIANT) $(PYTHON) flow/check_floorplan.py --build $(FLOW_BUILD) --tech $(TECH_DIR) \
-		$(if $(SRC),--placed $(LAYOUT_BUILD)/final_placed.def)
+flow-check: $(FLOW_BUILD)/11_placed.odb
+	OUTLINE=$(LAYOUT_OUTLINE) $(FLOW_VARIANT) $(PYTHON) flow/check_floorplan.py --build $(FLOW_BUILD) --tech $(TECH_DIR)
 
 # Landing checks on the placed design; a timer warning for a constraint that matches nothing fails too
 $(FLOW_BUILD)/reports/placed_checks.txt: flow/check_placed.tcl $(FLOW_BUILD)/11_placed.odb $(FLOW_COMMON)

@@ -70,27 +70,22 @@ $(HANDOFF_DIR)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/manifest.tsv
 
-# Pins of the hand-off LEF. Release 2.0 drops in for release 1.1, so its outline and every
-# pin equal release 1.1's. Another outline's pins are held to its own generated table, and
-# keep release 1.1's layers, sides, order and spacing.
+# Pins of the hand-off LEF. On the 46% outline the block drops in for releases 1.1 and 2.0,
+# so its outline and every pin equal release 1.1's. The compact outline's pins are held to
+# release 3.0's generated table, and keep release 1.1's layers, sides, order and spacing.
 RELEASE_1_1_PINS := flow/pins_release_1_1.tsv
-PIN_REFERENCE := $(if $(filter rsc,$(OUTLINE)),$(RELEASE_1_1_PINS),flow/pins_$(LAYOUT_OUTLINE).tsv)
+PIN_REFERENCE := $(if $(filter rsc,$(LAYOUT_OUTLINE)),$(RELEASE_1_1_PINS),flow/pins_$(LAYOUT_OUTLINE).tsv)
 
-.PHONY: pins-check pin-reference
+.PHONY: pins-check
 pins-check: flow/check_pins.py $(HANDOFF_DIR)/rsc.lef $(PIN_REFERENCE) $(RELEASE_1_1_PINS)
 	$(PYTHON) flow/check_pins.py check --lef $(HANDOFF_DIR)/rsc.lef --reference $(PIN_REFERENCE)
 	$(PYTHON) flow/check_pins.py order --lef $(HANDOFF_DIR)/rsc.lef --reference $(RELEASE_1_1_PINS)
 
-# The compact outline's table, made from its hand-off LEF and committed
-pin-reference: flow/check_pins.py $(HANDOFF_DIR)/rsc.lef
-	$(if $(filter rsc $(ECO_LEVEL),$(OUTLINE)),$(error the $(OUTLINE) level's pin table is not made again))
-	$(PYTHON) flow/check_pins.py table --lef $(HANDOFF_DIR)/rsc.lef --reference $(PIN_REFERENCE) \
-		--source "the $(OUTLINE) outline's hand-off LEF"
 
 # Committed copies of the small views, which sign-off's rebuilt check compares with these
-# Both outlines share the technology set-up, which release 2.0's folder holds.
-COMMITTED_DIR := $(if $(filter rsc,$(OUTLINE)),handoff,handoff/$(OUTLINE))
-COMMITTED_VIEWS := rsc.lef $(filter lib/% sdc/% $(if $(filter rsc,$(OUTLINE)),tech/%),$(HANDOFF_VIEWS))
+# Every level shares the technology set-up, which release 2.0's folder holds.
+COMMITTED_DIR := handoff/$(OUTLINE)
+COMMITTED_VIEWS := rsc.lef $(filter lib/% sdc/%,$(HANDOFF_VIEWS))
 
 .PHONY: handoff-copies
 handoff-copies: $(HANDOFF_DIR)/manifest.tsv

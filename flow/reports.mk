@@ -98,7 +98,7 @@ $(LAYOUT_REPORTS)/run_excerpts.rst: flow/path_excerpts.py $(RUN_EXCERPTS)
 run-excerpts: $(LAYOUT_REPORTS)/run_excerpts.rst
 
 # Pin tables of the integration notes, committed as doc/pins.rst and doc/pins_rsc_compact.rst
-PIN_TABLE_DOC := doc/$(if $(filter rsc,$(OUTLINE)),pins,pins_$(LAYOUT_OUTLINE)).rst
+PIN_TABLE_DOC := doc/$(if $(filter rsc,$(LAYOUT_OUTLINE)),pins,pins_$(LAYOUT_OUTLINE)).rst
 
 .PHONY: pin-table
 pin-table: flow/pin_table.py $(LAYOUT_BUILD)/final.def

@@ -78,7 +78,7 @@ $(FLOW_BUILD)/final.odb: $(FLOW_REPORTS)/antenna_15_antenna.txt
 # The final stage writes the DEF beside the database; the empty recipe makes make look at its date again.
 $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb ;
 
-# GDS and picture of a routed layout: the stages' and, for the ECO level, its own
+# GDS and picture of a routed layout
 define final_views
 $(1)/final.gds: flow/gds.py $(1)/final.def $(TECH_DIR)/kit.tcl
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(1)/final.def --tech $(TECH_DIR) \

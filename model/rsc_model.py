@@ -181,7 +181,7 @@ def output_pixel(frame, cfg, x, y):
     template = template_hit(frame, cfg, r, c)
     if template is None:
         if cfg.unmatched_interp:
-            return contone_value(frame, cfg, r, c, pv, ph), 1
+            return contone_value(frame, cfg, r, c, pv, ph), 0
         return source_pixel(frame, r, c), 1
     q = 2 * (pv >> 3) + (ph >> 3)
     if (cfg.quadrant[template] >> q) & 1:
@@ -297,7 +297,7 @@ class _LineTables:
             return self.contone(c, ph), 0
         if template is None:
             if self.cfg.unmatched_interp:
-                return self.contone(c, ph), 1
+                return self.contone(c, ph), 0
             return self.center[self.column(c)], 1
         q = 2 * (self.pv >> 3) + (ph >> 3)
         if (self.cfg.quadrant[template] >> q) & 1:

@@ -137,6 +137,7 @@ class Case:
     def __init__(self, name):
         self.name = name
         self.model = RscModel(H_TAPS)
+        self.models = [self.model]
         self.taken = 0
         self.segments = []
         self.groups = []
@@ -145,6 +146,7 @@ class Case:
     def restart_model(self):
         """A pixel reset: the configuration and every state start again from zero."""
         self.model = RscModel(H_TAPS)
+        self.models.append(self.model)
         self.taken = 0
 
     def segment(self, words, feed=True):
@@ -220,12 +222,18 @@ class Case:
             select_lines.append("%08x\n" % ((3 << 28) | (int(selects is None) << 16) | number))
         select_lines.append("%08x\n" % (4 << 28))
 
-        with open(os.path.join(CASES, self.name + "_stream.hex"), "w") as handle:
-            handle.writelines(stream_lines)
-        with open(os.path.join(CASES, self.name + "_expect.hex"), "w") as handle:
-            handle.writelines(expect_lines)
-        with open(os.path.join(CASES, self.name + "_selects.hex"), "w") as handle:
-            handle.writelines(select_lines)
+        # unmatched_interp moves only the expected beats of frames that have it set, so
+        # every other file must come out equal to the one it replaces
+        interpolating = any(record["config"].unmatched_interp for model in self.models for record in model.frames)
+        for suffix, lines in (("_stream.hex", stream_lines), ("_expect.hex", expect_lines),
+                              ("_selects.hex", select_lines)):
+            path = os.path.join(CASES, self.name + suffix)
+            text = "".join(lines)
+            if os.path.exists(path) and not (interpolating and suffix == "_expect.hex"):
+                with open(path) as handle:
+                    assert handle.read() == text, "%s would change" % os.path.relpath(path, ROOT)
+            with open(path, "w") as handle:
+                handle.write(text)
         beats = sum(len(beats) for beats, _ in self.groups)
         words = sum(len(words) for words in self.segments)
         print("%-15s %3d segments %6d words %3d groups %6d beats" % (
@@ -639,40 +647,101 @@ def unmatched_run(name, interpolate):
     return case, interpolated
 
 
+def unmatched_tag_run():
+    """Unmatched edge pixels in both lanes and in lane 0 of odd last beats, with
+    unmatched_interp set in groups 0 and 2 and clear in groups 1 and 3. Each clear
+    group repeats the frame before it with only the bit changed. At 1x the default
+    taps give P(r, c) itself, so groups 0 and 1 differ in the tag alone. Groups 2
+    and 3 are at 2x with every template disabled, so every edge pixel is unmatched."""
+    case = Case("unmatched_tag")
+    disabled = packets.config_packet(0x010, [0] * 64)
+
+    def thresholds(setting):
+        return (128, 64, 192, setting)
+
+    first = image(25, 6, 90)
+    case.segment(configuration(SCALE_1X, SCALE_1X, thresholds(1)) + frame(first, 25, 6))
+    case.group()
+    clear = packets.config_packet(0x000, [packets.thresholds_word(*thresholds(0))])
+    case.segment(packets.words([clear]) + frame(first, 25, 6))
+    case.group()
+
+    second = image(13, 5, 91)
+    for setting in (1, 0):
+        words = packets.words([thresholds_and_scale(SCALE_2X, SCALE_2X, thresholds(setting)), disabled])
+        case.segment(words + frame(second, 25, 10))
+        case.group()
+    return case
+
+
 def lane_pixels(beats):
+    """(lane, value, tag, odd last beat) of every pixel that m_keep marks."""
     pixels = []
     for beat in beats:
         for lane in range(2):
             if beat.keep >> lane & 1:
-                pixels.append((lane, (beat.data >> (8 * lane)) & 0xFF, (beat.tag >> (2 * lane)) & 3))
+                pixels.append((lane, (beat.data >> (8 * lane)) & 0xFF, (beat.tag >> (2 * lane)) & 3, beat.keep == 1))
     return pixels
+
+
+def unmatched_changes(what, beats, clear_beats, interpolating):
+    """Hold a group against the same stream with unmatched_interp clear. With the bit
+    set, every tag 1 of the clear stream becomes tag 0 and only those pixels may change
+    value. Returns the unmatched edge pixels per lane, those in lane 0 of an odd last
+    beat, and the changed values per lane."""
+    assert len(beats) == len(clear_beats), what
+    assert [(beat.keep, beat.last, beat.frame_last) for beat in beats] == \
+        [(beat.keep, beat.last, beat.frame_last) for beat in clear_beats], what
+    unmatched = [0, 0]
+    odd_last = 0
+    changed = [0, 0]
+    for (lane, value, tag, odd), (_, clear_value, clear_tag, _) in zip(lane_pixels(beats), lane_pixels(clear_beats)):
+        expected = 0 if interpolating and clear_tag == 1 else clear_tag
+        assert tag == expected, "%s: tag %d where %d is expected" % (what, tag, expected)
+        if clear_tag == 1:
+            unmatched[lane] += 1
+            odd_last += odd
+        if value != clear_value:
+            assert clear_tag == 1, "%s: a pixel of tag %d changed" % (what, clear_tag)
+            changed[lane] += 1
+    return unmatched, odd_last, changed
 
 
 def check_unmatched(interpolating, clear, interpolated):
     """Every group with the bit set must differ from the bit-clear model on the same
-    stream, in both lanes and in tag-1 pixels alone, and every other group must not."""
+    stream, in both lanes and in unmatched edge pixels alone, and every other group must not."""
     assert interpolated == [0, 2, 4, 6], interpolated
     assert len(interpolating.segments) == len(clear.segments) == len(interpolating.groups) == len(clear.groups)
     for number in range(len(interpolating.groups)):
         beats, status = interpolating.groups[number]
         clear_beats, clear_status = clear.groups[number]
-        assert status == clear_status and len(beats) == len(clear_beats), number
-        assert [(beat.keep, beat.tag, beat.last, beat.frame_last) for beat in beats] == \
-            [(beat.keep, beat.tag, beat.last, beat.frame_last) for beat in clear_beats], number
-        changed = [0, 0]
-        unmatched = 0
-        for (lane, value, tag), (_, clear_value, _) in zip(lane_pixels(beats), lane_pixels(clear_beats)):
-            unmatched += tag == 1
-            if value != clear_value:
-                assert tag == 1, "group %d: a pixel of tag %d changed" % (number, tag)
-                changed[lane] += 1
+        assert status == clear_status, number
+        what = "%s group %d" % (interpolating.name, number)
+        unmatched, _, changed = unmatched_changes(what, beats, clear_beats, number in interpolated)
         if number in interpolated:
-            assert min(changed) > 0, "group %d: unmatched_interp changes lanes %s of %d unmatched pixels" % (
-                number, changed, unmatched)
+            assert min(changed) > 0, "%s: unmatched_interp changes lanes %s of %s unmatched pixels" % (
+                what, changed, unmatched)
         else:
-            assert changed == [0, 0], "group %d has the bit clear but differs" % number
+            assert changed == [0, 0], "%s has the bit clear but differs" % what
         print("%-15s group %d: %4d unmatched edge pixels, %3d and %3d changed in lanes 0 and 1" % (
-            interpolating.name, number, unmatched, changed[0], changed[1]))
+            interpolating.name, number, sum(unmatched), changed[0], changed[1]))
+
+
+def check_unmatched_tag(case):
+    for number in (0, 2):
+        (beats, status), (clear_beats, clear_status) = case.groups[number], case.groups[number + 1]
+        assert status == clear_status, number
+        what = "%s groups %d and %d" % (case.name, number, number + 1)
+        unmatched, odd_last, changed = unmatched_changes(what, beats, clear_beats, True)
+        assert min(unmatched) > 0 and odd_last > 0, "%s: unmatched edge pixels %s, %d at odd last beats" % (
+            what, unmatched, odd_last)
+        if number == 0:
+            assert changed == [0, 0], "%s: values differ at 1x" % what
+        else:
+            assert min(changed) > 0, "%s: values change in lanes %s" % (what, changed)
+        print("%-15s groups %d and %d: %3d and %3d unmatched edge pixels in lanes 0 and 1, %d at odd last beats, "
+              "%3d and %3d values changed" % (case.name, number, number + 1, unmatched[0], unmatched[1], odd_last,
+                                               changed[0], changed[1]))
 
 
 def main():
@@ -691,7 +760,9 @@ def main():
     interpolating, interpolated = unmatched_run("unmatched", True)
     clear, _ = unmatched_run("unmatched_clear", False)
     check_unmatched(interpolating, clear, interpolated)
-    cases += [interpolating, clear]
+    tag = unmatched_tag_run()
+    check_unmatched_tag(tag)
+    cases += [interpolating, clear, tag]
     for case in cases:
         case.write()
 

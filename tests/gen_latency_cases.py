@@ -111,11 +111,17 @@ def main():
         stream_lines.append("%09x\n" % (int(last) << 32 | data))
     stream_lines.append("%09x\n" % (1 << 35))
 
+    # Every frame has unmatched_interp clear, so both files must come out equal to the ones they replace
+    assert not any(record["config"].unmatched_interp for record in model.frames)
     cases = os.path.join(ROOT, "tests", "cases")
-    with open(os.path.join(cases, "latency_stream.hex"), "w") as handle:
-        handle.writelines(stream_lines)
-    with open(os.path.join(cases, "latency_expect.hex"), "w") as handle:
-        handle.writelines(lines)
+    for name, content in (("latency_stream.hex", stream_lines), ("latency_expect.hex", lines)):
+        path = os.path.join(cases, name)
+        text = "".join(content)
+        if os.path.exists(path):
+            with open(path) as handle:
+                assert handle.read() == text, "tests/cases/%s would change" % name
+        with open(path, "w") as handle:
+            handle.write(text)
     print("%d stream words" % len(stream))
 
 
