@@ -219,6 +219,40 @@ layouts, the routed layout is drawn, parasitics are extracted at the slow, typic
 fast corners (one corner per session), and the hand-off views are written. The
 *Ilhabela-RSC integration notes* list those views.
 
+Release 4.0 plan
+----------------
+
+Release 4.0 keeps both outlines, their pins, floorplans, power grids and spare
+clusters, and changes the clock structure. The specification (section Power) gives the
+measures and their expected savings. In layout they need the following.
+
+*SRAM clock gates.* Each macro's ``clk0`` is driven by its own gate. The tree step
+today takes each macro's clock pin off the tree and hangs it, through a buffer of its
+own, on the leaf nearest the pin. With a gate in front, the gate's clock pin is handled
+that way instead, and the net from the gate to ``clk0`` is a single point-to-point net
+that needs no tree. The gate should sit beside its macro's pin, so that the select path
+and the short gated net both stay inside the macro's channel.
+
+*Gated banks.* The FIFO entry gates and the read-register gates each drive 23 to 33
+flip-flops, which the tree builder buffers behind the gate and balances against the
+free branches. The skew and insertion checks of our own include these branches, and
+hold is closed at the fast corner as before.
+
+*Clock tree for power.* The 46% outline's trees use twice the compact's buffers for the
+same sinks. The sink clusters, buffer sizes and level balancing are set from the trees'
+own reports so that the 46% outline comes near the compact's count, within the same
+skew, insertion and slew limits.
+
+*Judging the measures.* Each measure is judged at placement and at global routing with
+a power estimate of our own: the stage's netlist is simulated on the workload, its
+activity is read into the timer with the typical corner and estimated parasitics, and
+8 mW is added for each SRAM, as sign-off does. The estimate is correlated once with
+sign-off's figure on a routed layout, and the same estimate runs on the workload's
+frames at 1x, 1.5x, 2x and 4x alone, so that the saving is seen at each scale.
+
+*Spare cells.* The spare clusters stay as in releases 2.0 and 3.0, and their places are
+listed here once the layouts are final.
+
 Metal-only ECO
 --------------
 

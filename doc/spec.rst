@@ -536,6 +536,128 @@ the drop analysis feeds it.
 The static drop limit is 2% of the supply on each rail, 36 mV at 1.80 V, with 8 mW for
 each SRAM.
 
+Power
+-----
+
+The block is counted four times in the controller's budget, so release 4.0 cuts its
+power by at least 10% at the sign-off workload on both outlines: at most 92.0 mW on the
+compact outline (release 3.1 gives 102.4 mW) and 93.5 mW on the 46% outline (release
+2.0 gives 103.8 mW). Sign-off adds 8 mW for each SRAM, so 48 mW of either figure is
+fixed, and the cut must come from the other 54 to 56 mW.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's per-instance table of the release 3.1 run (run record 25), grouped by cell
+class, gives this on the compact outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Class
+     - Power
+     - Cells
+   * - Flip-flops
+     - 19.96 mW
+     - 7,482
+   * - SRAM view (without the 8 mW each)
+     - 15.37 mW
+     - 6
+   * - Clock buffers and inverters
+     - 10.38 mW
+     - 987
+   * - Other buffers and inverters
+     - 5.44 mW
+     - 10,451
+   * - Other logic
+     - 3.11 mW
+     - 19,111
+   * - Clock gates
+     - 0.16 mW
+     - 65
+
+The SRAM view charges 13.8 pJ for every edge of ``clk0``, selected or not, which is
+2.51 mW for each macro at 11.0 ns, and ``clk0`` runs in every cycle. In the workload
+buffers 0 to 5 are selected in 83, 83, 63, 61, 58 and 57% of the cycles. The 3,119
+configuration flip-flops behind the 65 clock gates draw 0.04 mW. The others see every
+edge, and three banks hold most of the time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 16
+
+   * - Bank
+     - Bits
+     - Output changes per bit and cycle
+     - Power
+   * - Input FIFO storage
+     - 528
+     - 0.004
+     - 2.43 mW
+   * - Output FIFO storage
+     - 368
+     - 0.016
+     - 1.78 mW
+   * - Line-buffer read registers
+     - 192
+     - 0.065
+     - 1.06 mW
+
+A FIFO entry takes a word once in 16 writes, and a read register takes one only in the
+cycle after its macro is read. The clock trees drive about 7,550 sinks with 987 buffers
+on the compact outline and 2,106 on the 46% outline, which draw 11.47 mW there.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 30 30
+
+   * - Measure
+     - Expected saving
+     - Cost
+     - Check
+   * - Each SRAM's ``clk0`` behind a clock gate opened by its select
+     - 4.9 mW
+     - 6 gates. The select path ends at the gate's latch, one gate delay before the
+       macro pin.
+     - Select counts of the top-level testbench, line by line. Gating testbench.
+   * - A clock gate for each FIFO entry, opened by that entry's write, in both FIFOs
+     - 3.8 mW of flip-flops, about 1 mW of leaf buffers
+     - 32 gates, and 896 multiplexers fewer
+     - Top-level testbench. Gating testbench through resets and scan.
+   * - A clock gate for each read register, opened in the cycle after its read
+     - 0.3 mW
+     - 6 gates
+     - As above
+   * - Clock tree built for power under the same skew and insertion budgets
+     - about 1 mW on the 46% outline
+     - None in cells
+     - Own skew, insertion and slew checks, sign-off's clocks and slack
+   * - Reserve: synthesis gates on the window's held registers (343 bits), spare
+       flip-flops off the clock, cells sized down where slack allows
+     - up to 1.5 mW
+     - Test pins of inferred gates wired to ``scan_en`` in layout
+     - Own check that every gate's test pin is on ``scan_en``
+
+The first three measures and the tree should give about 11 mW, which is 91.4 mW on the
+compact outline and 92.3 mW on the 46% one. The reserve is used only if a layout falls
+short. Reading a word only when the window needs a new one would save about 5 mW more,
+but the select schedule is part of this specification (section Memories), and the
+top-level testbench checks every macro's selects line by line against the reference
+model, so release 4.0 keeps the schedule.
+
+Every gate is an ``sdlclkp`` cell behind the clock gate wrapper, with its test enable on
+``scan_en``, so every flip-flop behind a gate stays on its chain and shifts. A macro is
+never selected while ``scan_mode`` is high, so its gate is shut in capture and open but
+harmless in shift. While ``rst_pix_n`` is asserted no macro is selected, so its clock
+stops. The gates change no function: a gated edge and a deselected one leave a macro
+alike, because the macro takes ``csb0`` on the same edge, and a register behind a gate
+takes a word exactly in the cycles in which its old enable was high. The FIFO storage
+and the read registers have no reset, and their words are read only as before.
+
 Test
 ----
 
