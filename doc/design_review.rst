@@ -17,7 +17,8 @@ read the same way, by a reader with only the requirements and the plan, and the 
 rows give that reading's findings, a finding on release 2.0's layout against the
 specification's floorplan, and what the compact layout's first runs found. Release 3.1's
 ECO plan was read by a reader who had no part in it, with the specification and the plan
-only, and the last nine rows give that reading's findings. Each finding below was worked
+only, and nine rows give that reading's findings. Release 4.0's power plan was read the
+same way, and the last twelve rows give its findings. Each finding below was worked
 through step by step and holds for the plan as it was then. The table gives the fix and
 the test or run that covers it. Test names are runs of the top-level testbench
 (``+test=NAME``) unless another bench is named.
@@ -474,3 +475,70 @@ the test or run that covers it. Test names are runs of the top-level testbench
      - The case generator asserts that every bit-clear group of ``unmatched`` equals
        the same group of ``unmatched_clear``, which is compared byte for byte.
      - The copy's case generator; ``make eco-cases-check``.
+   * - The plan's own figures leave the compact outline at about 92.5 mW against its
+       limit of 92.0: the tree saving counted only on the 46% outline, and 44 new gates
+       draw about 0.11 mW.
+     - High
+     - Totals recomputed. Gates on held registers (about 1.4 mW) and a placement that
+       prices the registers' clock pins were added. The first layout with the first
+       three measures gave 91.95 mW.
+     - Sign-off's ``power`` on ``rsc_lp_compact``.
+   * - The 46% outline's limit of 93.5 mW is not a cut of 10%, which is 93.41 mW.
+     - Medium
+     - Release 4.0 holds itself to 93.41 mW, and the README compares with both.
+     - Sign-off's ``power`` on ``rsc_lp``.
+   * - The 46% outline's 11.47 mW of clock buffers named no run, and sign-off's clock
+       figure there is 10.77 mW, so the claimed tree saving had no ground.
+     - Medium
+     - The specification gives both figures with their grouping and run.
+     - *Ilhabela-RSC specification*, section Power, from the power breakdown of the
+       release 2.0 and 3.1 sign-off tables.
+   * - The SRAM gate's saving depends on the workload's idle cycles. Streaming
+       full-width lines it saves 1.3 to 2.4 mW a scale, and the per-scale runs had no
+       threshold, so they could not fail.
+     - Medium
+     - Release 4.0 must draw less than release 3.1 at every scale alone, and the
+       specification says why the saving is smaller there.
+     - Power estimate at 1x, 1.5x, 2x and 4x against release 3.1's layouts.
+   * - An SRAM gate or read-register gate whose enable is tied to 1 changes no select
+       and no output, so the top-level testbench cannot catch it, and the saving is lost.
+     - Medium
+     - The gating testbench counts each macro's clock edges against its selects and
+       each gated bank's clock edges against its loads.
+     - Gating testbench.
+   * - The reserve broke two rules: gates inferred by synthesis do not stand behind the
+       clock gate wrapper, and spare flip-flops off the clock leave a metal-only ECO
+       without one.
+     - Medium
+     - Both are dropped. Every gate is a wrapper instance, and the spares stay clocked.
+     - Own check that every gate's test enable is on ``scan_en``.
+   * - No skew or insertion limit was given, and the clock report could not fail.
+       Each SRAM gate delays its macro's clock edge.
+     - Low
+     - The clock report fails above a skew of 0.30 ns or a latest arrival of 4.4 ns at
+       the slow corner, SRAM pins and gated branches included.
+     - ``make clock-reports``.
+   * - "A gated edge and a deselected one leave a macro alike" is not exact: a held
+       macro keeps its last select and read word, and its clock rests low.
+     - Low
+     - Reworded, with the reason it is harmless.
+     - Gating testbench: read, held cycles, write, read back.
+   * - "Opened in the cycle after its read" is one cycle late against the pipeline
+       table.
+     - Low
+     - Reworded: the read register's gate is opened by the registered read flag in the
+       cycle in which its word arrives, the load condition of release 3.1.
+     - Top-level testbench and latency bench.
+   * - Judging at placement cannot see the leaf-buffer savings or the tree.
+     - Low
+     - Measures are judged at global routing.
+     - Power estimate at global routing.
+   * - An SRAM gate cannot sit in a macro channel, whose soft blockages keep logic out.
+     - Low
+     - The tree step places each SRAM gate beside its macro's clock pin.
+     - Floorplan check and clock slew report.
+   * - The configuration flip-flops were counted as 3,119, 2,974 and 3,115 in different
+       sections.
+     - Low
+     - One figure, synthesis's 3,119, is given.
+     - Synthesis report of units.

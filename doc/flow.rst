@@ -230,21 +230,27 @@ measures and their expected savings. In layout they need the following.
 today takes each macro's clock pin off the tree and hangs it, through a buffer of its
 own, on the leaf nearest the pin. With a gate in front, the gate's clock pin is handled
 that way instead, and the net from the gate to ``clk0`` is a single point-to-point net
-that needs no tree. The gate should sit beside its macro's pin, so that the select path
-and the short gated net both stay inside the macro's channel.
+that needs no tree. The channels between macros carry soft blockages that keep placed
+logic out, and ``clk0`` lies on each macro's west edge, about 41 um from the band, so the
+tree step places each SRAM gate by script beside its macro's clock pin.
 
 *Gated banks.* The FIFO entry gates and the read-register gates each drive 23 to 33
 flip-flops, which the tree builder buffers behind the gate and balances against the
-free branches. The skew and insertion checks of our own include these branches, and
-hold is closed at the fast corner as before.
+free branches. The clock report of our own covers these branches, the SRAM pins and the
+spares, and fails if a clock's skew at the slow corner exceeds the tree's bound of
+0.30 ns or its latest arrival exceeds 4.4 ns (40% of the period). Hold is closed at the
+fast corner as before.
 
 *Clock tree for power.* The 46% outline's trees use twice the compact's buffers for the
 same sinks. The sink clusters, buffer sizes and level balancing are set from the trees'
 own reports so that the 46% outline comes near the compact's count, within the same
 skew, insertion and slew limits.
 
-*Judging the measures.* Each measure is judged at placement and at global routing with
-a power estimate of our own: the stage's netlist is simulated on the workload, its
+*Placement.* The placer prices the registers' clock pins, so that it lines up the
+registers of a clock for short leaf nets.
+
+*Judging the measures.* Each measure is judged at global routing, where the tree and the
+gated branches exist, with a power estimate of our own: the stage's netlist is simulated on the workload, its
 activity is read into the timer with the typical corner and estimated parasitics, and
 8 mW is added for each SRAM, as sign-off does. The estimate is correlated once with
 sign-off's figure on a routed layout, and the same estimate runs on the workload's

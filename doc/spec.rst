@@ -118,7 +118,7 @@ Frames and configuration
 
 The parser accepts a frame header or a configuration packet only while no frame is in
 progress, so the registers never change under pixels in flight and no shadow registers
-are needed (they would double the 2,974 configuration flip-flops). The stream stalls
+are needed (they would double the 3,119 configuration flip-flops that synthesis counts). The stream stalls
 behind a held packet, so the gap between frames grows when the configuration changes.
 A frame header, a configuration packet or a malformed line packet that arrives while a
 frame is open ends that frame early, so a frame one line short cannot hang the block.
@@ -580,7 +580,7 @@ class, gives this on the compact outline:
 The SRAM view charges 13.8 pJ for every edge of ``clk0``, selected or not, which is
 2.51 mW for each macro at 11.0 ns, and ``clk0`` runs in every cycle. In the workload
 buffers 0 to 5 are selected in 83, 83, 63, 61, 58 and 57% of the cycles. The 3,119
-configuration flip-flops behind the 65 clock gates draw 0.04 mW. The others see every
+configuration flip-flops that synthesis counts behind the 65 clock gates draw 0.04 mW. The others see every
 edge, and three banks hold most of the time:
 
 .. list-table::
@@ -606,7 +606,9 @@ edge, and three banks hold most of the time:
 
 A FIFO entry takes a word once in 16 writes, and a read register takes one only in the
 cycle after its macro is read. The clock trees drive about 7,550 sinks with 987 buffers
-on the compact outline and 2,106 on the 46% outline, which draw 11.47 mW there.
+on the compact outline and about 2,080 on the 46% outline. Grouped by cell, these draw
+10.38 and 11.43 mW, and sign-off's clock figure, which counts the clock nets, is 10.45
+and 10.77 mW.
 
 Measures
 ~~~~~~~~
@@ -621,42 +623,74 @@ Measures
      - Check
    * - Each SRAM's ``clk0`` behind a clock gate opened by its select
      - 4.9 mW
-     - 6 gates. The select path ends at the gate's latch, one gate delay before the
-       macro pin.
-     - Select counts of the top-level testbench, line by line. Gating testbench.
+     - 6 gates. The select path ends at the gate's latch, which closes one gate delay
+       and its setup before the macro's edge.
+     - Select counts of the top-level testbench, line by line. Gating testbench, which
+       also counts each macro's clock edges against its selects.
    * - A clock gate for each FIFO entry, opened by that entry's write, in both FIFOs
      - 3.8 mW of flip-flops, about 1 mW of leaf buffers
      - 32 gates, and 896 multiplexers fewer
      - Top-level testbench. Gating testbench through resets and scan.
-   * - A clock gate for each read register, opened in the cycle after its read
-     - 0.3 mW
+   * - A clock gate for each read register, opened by the registered read flag in the
+       cycle in which its word arrives
+     - 0.2 mW
      - 6 gates
      - As above
-   * - Clock tree built for power under the same skew and insertion budgets
-     - about 1 mW on the 46% outline
+   * - Clock gates on held registers: the parser's header, range and write registers,
+       the stepper's frame sizes, vertical position, write limit and row map, the
+       window's word history, the input FIFO's output word and the line-buffer write
+       register, each opened by the union of its loads
+     - 1.4 mW
+     - 17 gates. The registers keep their load conditions, so their function does not
+       depend on the gate.
+     - As above
+   * - Placement that prices the registers' clock pins, so that registers of one clock
+       are lined up for short leaf nets, and a clock tree built for power under the
+       same skew and insertion limits
+     - 0.5 to 1 mW
      - None in cells
      - Own skew, insertion and slew checks, sign-off's clocks and slack
-   * - Reserve: synthesis gates on the window's held registers (343 bits), spare
-       flip-flops off the clock, cells sized down where slack allows
-     - up to 1.5 mW
-     - Test pins of inferred gates wired to ``scan_en`` in layout
-     - Own check that every gate's test pin is on ``scan_en``
+   * - Cells sized down where slack allows, only if a layout falls short
+     - 
+     - 
+     - Sign-off's slack and power
 
-The first three measures and the tree should give about 11 mW, which is 91.4 mW on the
-compact outline and 92.3 mW on the 46% one. The reserve is used only if a layout falls
-short. Reading a word only when the window needs a new one would save about 5 mW more,
-but the select schedule is part of this specification (section Memories), and the
-top-level testbench checks every macro's selects line by line against the reference
-model, so release 4.0 keeps the schedule.
+The first four measures and the placement should give about 11.5 mW on the compact
+outline, about 90.9 mW, and a little more on the 46% outline, about 92.3 mW. On the 46%
+outline the cut of 10% is 93.41 mW, a little under the limit of 93.5 mW, and release 4.0
+holds itself to the cut.
+
+The SRAM gate saves only in cycles in which a macro is not selected, so its saving
+depends on the frames. A full-width line streams at most one output line of reads per
+``ceil(out_w / 2) + 2`` cycles on five buffers, and while it streams every read buffer is
+selected, so the saving of that measure at 1x, 1.5x, 2x and 4x alone is smaller than at
+the workload's mix. The FIFO, read-register and held-register gates save at every scale.
+The power estimate runs each scale alone, and release 4.0 must draw less than release
+3.1 at every scale.
+
+Reading a word only when the window needs a new one would save about 5 mW more, but the
+select schedule is part of this specification (section Memories), and the top-level
+testbench checks every macro's selects line by line against the reference model, so
+release 4.0 keeps the schedule. Gates that synthesis could infer on the window's shift
+registers are left out, because they would not stand behind the clock gate wrapper and
+hold only at 4x. The spare flip-flops stay on the clock, since a metal-only ECO cannot
+add a clock tree.
 
 Every gate is an ``sdlclkp`` cell behind the clock gate wrapper, with its test enable on
 ``scan_en``, so every flip-flop behind a gate stays on its chain and shifts. A macro is
 never selected while ``scan_mode`` is high, so its gate is shut in capture and open but
 harmless in shift. While ``rst_pix_n`` is asserted no macro is selected, so its clock
-stops. The gates change no function: a gated edge and a deselected one leave a macro
-alike, because the macro takes ``csb0`` on the same edge, and a register behind a gate
+stops. The gates change no function. A macro whose clock is held keeps its last inputs
+and its read word, and takes nothing until its next selected edge, exactly as a
+deselected macro does (the kit's model drives its read data unknown after every edge,
+but no register takes that data unless the macro was read). A register behind a gate
 takes a word exactly in the cycles in which its old enable was high. The FIFO storage
 and the read registers have no reset, and their words are read only as before.
+
+The gates on ``clk_pix`` are placed by their banks, and each SRAM gate beside its
+macro's clock pin. A gate's enable must settle before the gate's own clock edge, which
+comes earlier than that of its flip-flops by the buffers behind it, so the enables are
+registered or one level of logic from registers.
 
 Test
 ----
