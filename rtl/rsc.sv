@@ -65,6 +65,7 @@ module rsc #(
     .fab_rst_n  (fab_rst_n),
     .clk_pix    (clk_pix),
     .pix_rst_n  (pix_rst_n),
+    .scan_en    (scan_en),
     .s_data     (s_data),
     .s_valid    (s_valid),
     .s_last     (s_last),
@@ -102,6 +103,7 @@ module rsc #(
   rsc_parser parser (
     .clk             (clk_pix),
     .rst_n           (pix_rst_n),
+    .scan_en         (scan_en),
     .fifo_valid      (fifo_valid),
     .fifo_data       (fifo_data),
     .fifo_last       (fifo_last),
@@ -180,6 +182,7 @@ module rsc #(
   rsc_core #(.H_TAPS(H_TAPS)) core (
     .clk             (clk_pix),
     .rst_n           (pix_rst_n),
+    .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .frame_start     (frame_start),
     .frame_src_w     (frame_src_w),

@@ -4,6 +4,7 @@ module rsc_core #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          scan_mode,
 
   // Frame control
@@ -110,6 +111,7 @@ module rsc_core #(
   rsc_linebuf linebuf (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .frame_start     (frame_start),
     .frame_end       (frame_end),
@@ -134,6 +136,7 @@ module rsc_core #(
   rsc_stepper stepper (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .frame_start            (frame_start),
     .frame_src_w            (frame_src_w),
     .frame_out_w            (frame_out_w),
@@ -176,6 +179,7 @@ module rsc_core #(
     .H_TAPS (H_TAPS)
   ) window (
     .clk               (clk),
+    .scan_en           (scan_en),
     .cfg_bin_thr       (cfg_bin_thr),
     .row_words         (row_words),
     .extract_valid     (extract_valid),
@@ -256,6 +260,7 @@ module rsc_core #(
   rsc_output output_unit (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_last       (beat_last),
     .beat_frame_last (beat_frame_last),

@@ -8,6 +8,7 @@ module rsc_input (
   input  logic        fab_rst_n,
   input  logic        clk_pix,
   input  logic        pix_rst_n,
+  input  logic        scan_en,
 
   // Stream
   input  logic [31:0] s_data,
@@ -180,9 +181,19 @@ module rsc_input (
     stage_word <= {s_last, s_data};
   end
 
-  always_ff @(posedge clk_fab) begin
-    if (stage_valid) begin
-      storage[stage_index] <= stage_word;
+  // Each entry's clock runs only in the cycle that writes it
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : entries
+    logic entry_clock;
+
+    rsc_clock_gate write_gate (
+      .clk         (clk_fab),
+      .enable      (stage_valid && stage_index == INDEX_WIDTH'(entry)),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      storage[entry] <= stage_word;
     end
   end
 
@@ -252,10 +263,17 @@ module rsc_input (
     end
   end
 
-  always_ff @(posedge clk_pix) begin
-    if (load) begin
-      output_word <= storage[read_pointer[INDEX_WIDTH-1:0]];
-    end
+  logic output_clock;
+
+  rsc_clock_gate output_gate (
+    .clk         (clk_pix),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    output_word <= storage[read_pointer[INDEX_WIDTH-1:0]];
   end
 
   assign fifo_valid = output_valid;

@@ -6,6 +6,7 @@
 module rsc_linebuf (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic           scan_mode,
 
   // Frame and line writes
@@ -130,17 +131,25 @@ module rsc_linebuf (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_wvalid) begin
-      write_address <= line_waddr;
-      write_data <= line_wdata;
-    end
+  logic write_clock;
+
+  rsc_clock_gate write_gate (
+    .clk         (clk),
+    .enable      (line_wvalid),
+    .test_enable (scan_en),
+    .gclk        (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_address <= line_waddr;
+    write_data <= line_wdata;
   end
 
   // Macros
   for (genvar index = 0; index < BUFFERS; index++) begin : buffers
     rsc_sram sram (
       .clk       (clk),
+      .scan_en   (scan_en),
       .scan_mode (scan_mode),
       .csb       (!(read_enable[index] || write_enable[index])),
       .web       (!write_enable[index]),
@@ -159,11 +168,18 @@ module rsc_linebuf (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < BUFFERS; index++) begin
-      if (read_done[index] && !scan_mode) begin
-        read_data[index] <= macro_data[index];
-      end
+  for (genvar index = 0; index < BUFFERS; index++) begin : read_registers
+    logic read_clock;
+
+    rsc_clock_gate read_gate (
+      .clk         (clk),
+      .enable      (read_done[index] && !scan_mode),
+      .test_enable (scan_en),
+      .gclk        (read_clock)
+    );
+
+    always_ff @(posedge read_clock) begin
+      read_data[index] <= macro_data[index];
     end
   end
 

@@ -5,6 +5,7 @@
 module rsc_output (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // Beat, cycle 9
   input  logic            beat_valid,
@@ -79,9 +80,19 @@ module rsc_output (
   assign load = (count != 5'd0) && (!m_valid || m_ready);
   assign head = storage[read_index];
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      storage[write_index] <= beat;
+  // Each entry's clock runs only in the cycle that writes it
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : entries
+    logic entry_clock;
+
+    rsc_clock_gate write_gate (
+      .clk         (clk),
+      .enable      (beat_valid && write_index == 4'(entry)),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      storage[entry] <= beat;
     end
   end
 

@@ -6,6 +6,7 @@
 module rsc_parser (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Input FIFO
   input  logic        fifo_valid,
@@ -322,7 +323,16 @@ module rsc_parser (
   end
 
   // Header fields kept for the frame
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic header_clock;
+
+  rsc_clock_gate header_gate (
+    .clk         (clk),
+    .enable      (start_header || open_frame),
+    .test_enable (scan_en),
+    .gclk        (header_clock)
+  );
+
+  always_ff @(posedge header_clock or negedge rst_n) begin
     if (!rst_n) begin
       width_minus_one <= '0;
       height_minus_one <= '0;
@@ -345,7 +355,16 @@ module rsc_parser (
   end
 
   // Configuration range, written on the header
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic range_clock;
+
+  rsc_clock_gate range_gate (
+    .clk         (clk),
+    .enable      (start_config || config_write),
+    .test_enable (scan_en),
+    .gclk        (range_clock)
+  );
+
+  always_ff @(posedge range_clock or negedge rst_n) begin
     if (!rst_n) begin
       config_first <= '0;
       config_address <= '0;
@@ -362,7 +381,16 @@ module rsc_parser (
   end
 
   // The range end is latched once the check state has computed it
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic range_end_clock;
+
+  rsc_clock_gate range_end_gate (
+    .clk         (clk),
+    .enable      (state == CONFIG_CHECK),
+    .test_enable (scan_en),
+    .gclk        (range_end_clock)
+  );
+
+  always_ff @(posedge range_end_clock or negedge rst_n) begin
     if (!rst_n) begin
       config_last <= '0;
     end else if (state == CONFIG_CHECK) begin
@@ -403,14 +431,31 @@ module rsc_parser (
   end
 
   // Write data
-  always_ff @(posedge clk) begin
-    if (write_pixels) begin
-      line_waddr <= word_index;
-      line_wdata <= fifo_data;
-    end
-    if (write_config) begin
-      config_data <= fifo_data;
-    end
+  logic pixel_data_clock;
+
+  rsc_clock_gate pixel_data_gate (
+    .clk         (clk),
+    .enable      (write_pixels),
+    .test_enable (scan_en),
+    .gclk        (pixel_data_clock)
+  );
+
+  logic config_word_clock;
+
+  rsc_clock_gate config_word_gate (
+    .clk         (clk),
+    .enable      (write_config),
+    .test_enable (scan_en),
+    .gclk        (config_word_clock)
+  );
+
+  always_ff @(posedge pixel_data_clock) begin
+    line_waddr <= word_index;
+    line_wdata <= fifo_data;
+  end
+
+  always_ff @(posedge config_word_clock) begin
+    config_data <= fifo_data;
   end
 
 endmodule

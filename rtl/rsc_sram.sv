@@ -1,6 +1,7 @@
 // Line-buffer macro, port 0 only
 module rsc_sram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        csb,
   input  logic        web,
@@ -14,9 +15,21 @@ module rsc_sram (
 
   assign select_n = csb | scan_mode;
 
+  // The macro's clock runs only in cycles in which it is selected, since its view charges
+  // every clock edge a read's energy, selected or not. The macro takes csb0 on the same
+  // edge, so a gated edge and a deselected one leave it alike.
+  logic macro_clock;
+
+  rsc_clock_gate clock_gate (
+    .clk         (clk),
+    .enable      (!select_n),
+    .test_enable (scan_en),
+    .gclk        (macro_clock)
+  );
+
   // Port 1 is unused and tied off, clock included, because the macro samples csb1 on clk1
   sky130_sram_2kbyte_1rw1r_32x512_8 macro (
-    .clk0   (clk),
+    .clk0   (macro_clock),
     .csb0   (select_n),
     .web0   (web),
     .wmask0 (4'hF),

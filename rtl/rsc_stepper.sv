@@ -7,6 +7,7 @@
 module rsc_stepper (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Frame
   input  logic        frame_start,
@@ -223,7 +224,16 @@ module rsc_stepper (
   end
 
   // Frame sizes
-  always_ff @(posedge clk) begin
+  logic frame_size_clock;
+
+  rsc_clock_gate frame_size_gate (
+    .clk         (clk),
+    .enable      ((state == IDLE) && frame_start),
+    .test_enable (scan_en),
+    .gclk        (frame_size_clock)
+  );
+
+  always_ff @(posedge frame_size_clock) begin
     if ((state == IDLE) && frame_start) begin
       width_last <= 11'(frame_src_w - 12'd1);
       beats_last <= 13'((frame_out_w - 14'd1) >> 1);
@@ -235,6 +245,18 @@ module rsc_stepper (
   // Vertical position, advanced with the last beat of each line
   always_ff @(posedge clk) begin
     row_ahead <= {1'b0, row_fraction} + cfg_step_y;
+  end
+
+  logic position_clock;
+
+  rsc_clock_gate position_gate (
+    .clk         (clk),
+    .enable      (((state == IDLE) && frame_start) || issue_line_last),
+    .test_enable (scan_en),
+    .gclk        (position_clock)
+  );
+
+  always_ff @(posedge position_clock) begin
     if ((state == IDLE) && frame_start) begin
       row <= 14'd0;
       row_buffer <= 3'd0;
@@ -265,7 +287,16 @@ module rsc_stepper (
   // state, no earlier than the edge at which the last read of the line before reaches its
   // macro, and a write can follow only two edges later, through line_wready and the write
   // register.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic limit_clock;
+
+  rsc_clock_gate limit_gate (
+    .clk         (clk),
+    .enable      (((state == IDLE) && frame_start) || ((state == MAP) && (row >= 14'd2))),
+    .test_enable (scan_en),
+    .gclk        (limit_clock)
+  );
+
+  always_ff @(posedge limit_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_limit <= 14'd5;
     end else if ((state == IDLE) && frame_start) begin
@@ -276,8 +307,16 @@ module rsc_stepper (
   end
 
   // Row to buffer map, with replication past the top and bottom rows
+  logic map_clock;
 
-  always_ff @(posedge clk) begin
+  rsc_clock_gate map_gate (
+    .clk         (clk),
+    .enable      (state == MAP),
+    .test_enable (scan_en),
+    .gclk        (map_clock)
+  );
+
+  always_ff @(posedge map_clock) begin
     if (state == MAP) begin
       for (int offset = -2; offset <= 2; offset++) begin
         if ((offset == -2) && (row < 14'd2)) begin

@@ -10,6 +10,7 @@ module rsc_window #(
   localparam int SUMS = 2 - (H_TAPS - 1) / 2
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic [7:0]            cfg_bin_thr,
 
   // Rows, cycle 1
@@ -114,10 +115,17 @@ module rsc_window #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (extract_valid && extract_new) begin
-      prior_byte <= last_byte;
-    end
+  logic history_clock;
+
+  rsc_clock_gate history_gate (
+    .clk         (clk),
+    .enable      (extract_valid && extract_new),
+    .test_enable (scan_en),
+    .gclk        (history_clock)
+  );
+
+  always_ff @(posedge history_clock) begin
+    prior_byte <= last_byte;
   end
 
   assign prior_now = extract_new ? last_byte : prior_byte;
