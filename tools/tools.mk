@@ -134,6 +134,41 @@ $(addprefix reset-phase-,$(RESET_PHASE_PERIODS)): reset-phase-%: $(RTL) tb/rsc_r
 		> $(BENCH_DIR)/reset_phase_$*.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/reset_phase_$*.log | tail -20; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/reset_phase_$*.log,clk_pix|cases|BENCH)
 
+# Clock gates of the line buffers and of both FIFOs, one bench per unit: writes and reads
+# against a scoreboard across enable changes, resets, capture and shift. Each run's stimulus
+# comes from +seed (1 unless given), in the simulator four-state and in Verilator two-state
+# from random registers.
+GATING_UNITS := linebuf input output
+GATING_COMMON := tb/rsc_gating_tb.sv
+GATING_VERILATOR_DIR := $(BUILD)/gating_verilator
+
+.PHONY: gating gating-verilator $(addprefix gating-,$(GATING_UNITS))
+gating: $(addprefix gating-,$(GATING_UNITS))
+
+$(addprefix gating-,$(GATING_UNITS)): gating-%: $(RTL) $(GATING_COMMON) tb/rsc_gating_%_tb.sv $(SRAM_MODEL)
+	@mkdir -p $(BENCH_DIR)
+	$(SIM_RUN) $(GATING_COMMON) tb/rsc_gating_$*_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_gating_$*_tb \
+		> $(BENCH_DIR)/gating_$*.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/gating_$*.log | tail -20; exit 1; }
+	$(call bench_verdict,$(BENCH_DIR)/gating_$*.log,at least|BENCH)
+
+# The same benches built by the simulator as Verilator builds them, where a gated register
+# that took its ungated source's new value at the same edge would show as a lost word
+gating-verilator: $(RTL) $(GATING_COMMON) $(foreach unit,$(GATING_UNITS),tb/rsc_gating_$(unit)_tb.sv) $(SRAM_MODEL)
+	@mkdir -p $(BENCH_DIR)
+	@for unit in $(GATING_UNITS); do \
+		rm -rf $(GATING_VERILATOR_DIR)/$$unit; \
+		$(SIMULATOR) verilate --poppy-as-verilator --binary --timing -j 3 --x-assign unique --x-initial unique -Wno-fatal \
+			$(CELL_MODELS) $(GATING_COMMON) tb/rsc_gating_$${unit}_tb.sv $(SRAM_MODEL) $(RTL) \
+			--top-module rsc_gating_$${unit}_tb -Mdir $(GATING_VERILATOR_DIR)/$$unit \
+			> $(BENCH_DIR)/gating_verilator_$${unit}_build.log 2>&1 \
+			|| { tail -20 $(BENCH_DIR)/gating_verilator_$${unit}_build.log; exit 1; }; \
+		$(GATING_VERILATOR_DIR)/$$unit/Vrsc_gating_$${unit}_tb +verilator+rand+reset+2 +verilator+seed+1 \
+			> $(BENCH_DIR)/gating_verilator_$$unit.log 2>&1 || { tail -20 $(BENCH_DIR)/gating_verilator_$$unit.log; exit 1; }; \
+		grep -q "^BENCH PASS$$" $(BENCH_DIR)/gating_verilator_$$unit.log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/gating_verilator_$$unit.log \
+			|| { echo "$$unit: no BENCH PASS"; exit 1; }; \
+		echo "$$unit: BENCH PASS"; \
+	done
+
 # The top-level bench's runs in the simulator, four-state, as signoff runs them in Verilator
 BENCH_RUNS := workload reset_pix reset_fab reset_both config config_cut malformed sizes stalls unmatched \
 	unmatched_tag
