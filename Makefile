@@ -133,7 +133,7 @@ early: $(FLOW_BUILD)/11_placed.odb
 # netlist and the sign-off runs above, for the 46% outline and then the compact one
 LAYOUT_CI := place placed-checks flow-check port-registers-placed equiv early
 
-ci: model-test ratio-bench-check function bench-sim reset-phase
+ci: model-test ratio-bench-check function bench-sim reset-phase gating gating-verilator
 	$(MAKE) OUTLINE=rsc_lp $(LAYOUT_CI)
 	$(MAKE) OUTLINE=rsc_lp_compact $(LAYOUT_CI)
 
@@ -147,7 +147,7 @@ ci: model-test ratio-bench-check function bench-sim reset-phase
 # and pins.
 SIGNOFF_FLAGS ?=
 OUTLINE_JOBS ?= 5
-RTL_CHECKS := bench-sim bench-ratio reset-phase latency xprop
+RTL_CHECKS := bench-sim bench-ratio reset-phase latency xprop gating gating-verilator
 LAYOUT_CHECKS := route-checks placed-checks flow-check port-registers scan-sim xprop-final clock-reports pins-check
 
 signoff: tech synth cases $(TECH_DIR)/decap.tsv
