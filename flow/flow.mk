@@ -15,8 +15,8 @@ $(error $(FLOW_VARIANT) needs its own BUILD folder, not the main layout's)
 endif
 endif
 
-FLOW_ENV := $(strip OUTLINE=$(LAYOUT_OUTLINE) FLOW_BUILD=$(FLOW_BUILD) TECH_DIR=$(TECH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC_FUNC) ROUTER_HOOKS=$(ROUTER_HOOKS) $(FLOW_VARIANT))
-FLOW_COMMON := flow/settings.tcl flow/outline_$(LAYOUT_OUTLINE).tcl flow/load.tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl $(SDC_ALL) flow/pins_release_1_1.tsv $(ROUTER_HOOKS)
+FLOW_ENV := $(strip OUTLINE=$(LAYOUT_OUTLINE) FLOW_BUILD=$(FLOW_BUILD) TECH_DIR=$(TECH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC_FUNC) $(FLOW_VARIANT))
+FLOW_COMMON := flow/settings.tcl flow/outline_$(LAYOUT_OUTLINE).tcl flow/load.tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl $(SDC_ALL) flow/pins_release_1_1.tsv
 
 # Stage, script, previous stage
 FLOW_STAGES := \

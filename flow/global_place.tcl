@@ -46,10 +46,6 @@ set place_args {}
 if {[info exists place_routability_target]} {
   lappend place_args -routability_target_rc_metric $place_routability_target
 }
-
-# Clock pins are priced, so that registers of one clock sit together under short leaf nets
-source $::env(ROUTER_HOOKS)
-price_clock_pins
 global_placement -timing_driven -density $place_density {*}$place_args
 
 save_stage 08_global_place

@@ -4,8 +4,8 @@
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 HANDOFF_DIR := $(OUTLINE_BUILD)/handoff
 FLOW_REPORTS := $(FLOW_BUILD)/reports
-ROUTE_ENV := $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CTS_ARGS="$(CTS_ARGS)"
-ROUTE_COMMON := $(FLOW_COMMON) flow/slack.tcl $(TECH_DIR)/decap.tsv
+ROUTE_ENV := $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CTS_ARGS="$(CTS_ARGS)" ROUTER_HOOKS=$(ROUTER_HOOKS)
+ROUTE_COMMON := $(FLOW_COMMON) flow/slack.tcl $(ROUTER_HOOKS) $(TECH_DIR)/decap.tsv
 CORNER_COMMON := flow/corner.tcl flow/settings.tcl flow/outline_$(LAYOUT_OUTLINE).tcl flow/tech_files.tcl $(TECH_DIR)/kit.tcl
 CORNERS := slow fast
 STAGE_TIME := /usr/bin/time -f "Runtime: %e s wall, %M kB peak"
