@@ -5,9 +5,3 @@
 proc read_estimate_rules {rules} {
   set_extraction_rules_file $rules
 }
-
-# Placement and repairs price power as well as area, and the registers' clock pins by
-# their clocks, so that the placer lines up the registers of a clock for short leaf nets
-proc price_clock_pins {} {
-  set_opt_config -area_per_power 1
-}
