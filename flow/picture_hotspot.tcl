@@ -37,7 +37,7 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[string match {core.linebuf.read_data*} $name]} {
+  if {[string match {core.linebuf.read_registers*} $name]} {
     gui::highlight_inst $name 0
   } elseif {[string match {core.window.entering*} $name]} {
     gui::highlight_inst $name 1

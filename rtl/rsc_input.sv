@@ -181,9 +181,11 @@ module rsc_input (
     stage_word <= {s_last, s_data};
   end
 
-  // Each entry's clock runs only in the cycle that writes it
+  // Each entry's clock runs only in the cycle that writes it. The entries are registers of
+  // their own, since an array written under several clocks reads as a memory.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : entries
-    logic entry_clock;
+    logic                  entry_clock;
+    logic [WORD_WIDTH-1:0] word;
 
     rsc_clock_gate write_gate (
       .clk         (clk_fab),
@@ -193,8 +195,10 @@ module rsc_input (
     );
 
     always_ff @(posedge entry_clock) begin
-      storage[entry] <= stage_word;
+      word <= stage_word;
     end
+
+    assign storage[entry] = word;
   end
 
   // Pixel side

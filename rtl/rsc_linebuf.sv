@@ -169,7 +169,8 @@ module rsc_linebuf (
   end
 
   for (genvar index = 0; index < BUFFERS; index++) begin : read_registers
-    logic read_clock;
+    logic        read_clock;
+    logic [31:0] word;
 
     rsc_clock_gate read_gate (
       .clk         (clk),
@@ -179,8 +180,10 @@ module rsc_linebuf (
     );
 
     always_ff @(posedge read_clock) begin
-      read_data[index] <= macro_data[index];
+      word <= macro_data[index];
     end
+
+    assign read_data[index] = word;
   end
 
   // Rotation into window rows

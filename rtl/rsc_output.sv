@@ -80,9 +80,11 @@ module rsc_output (
   assign load = (count != 5'd0) && (!m_valid || m_ready);
   assign head = storage[read_index];
 
-  // Each entry's clock runs only in the cycle that writes it
+  // Each entry's clock runs only in the cycle that writes it. The entries are registers of
+  // their own, since an array written under several clocks reads as a memory.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : entries
-    logic entry_clock;
+    logic             entry_clock;
+    logic [WIDTH-1:0] word;
 
     rsc_clock_gate write_gate (
       .clk         (clk),
@@ -92,8 +94,10 @@ module rsc_output (
     );
 
     always_ff @(posedge entry_clock) begin
-      storage[entry] <= beat;
+      word <= beat;
     end
+
+    assign storage[entry] = word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

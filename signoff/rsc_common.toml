@@ -46,7 +46,7 @@ reason = "asynchronous assertion, release through the fabric domain's reset sync
 
 [[crossing]]
 scheme = "qualified"
-from = ["input_fifo.storage"]
+from = ["input_fifo.entries*"]
 to = ["input_fifo.output_word"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
 
