@@ -1,7 +1,7 @@
-# Release 2.0, the 46% outline
+# The 46% outline of releases 2.0 and 4.0
 
 set start_utilization [variant_setting START_UTILIZATION 0.46]
 
-# Release 2.0 is a drop-in for release 1.1, so the die keeps release 1.1's outline
+# Releases 2.0 and 4.0 drop in for release 1.1, so the die keeps release 1.1's outline
 # (width and height in um) in place of the one derived from the netlist's area.
 set die_size {2794.26 1752.64}
