@@ -128,6 +128,21 @@ def main():
         elif kind != "port" or source != args.scan_enable or inversions % 2:
             problems.append("%s: SCE comes from %s %s" % (name, kind, source))
 
+    # Every clock gate's test enable hangs on the scan enable port too, so that the
+    # flip-flops behind it shift, and every flip-flop is a scan flop
+    gates = sorted(name for name, (cell, pins) in instances.items() if re.search(r"__s?dlclkp_", cell))
+    for name in gates:
+        cell, pins = instances[name]
+        if "SCE" not in pins:
+            problems.append("clock gate %s (%s) has no test enable" % (name, cell))
+            continue
+        kind, source, pin, inversions = tracer.back(pins["SCE"])
+        if kind != "port" or source != args.scan_enable or inversions % 2:
+            problems.append("clock gate %s: SCE comes from %s %s" % (name, kind, source))
+    for name, (cell, pins) in sorted(instances.items()):
+        if re.search(r"__(s?e?df\w*|dfbb\w*)_\d+$", cell) and "SCD" not in pins:
+            problems.append("flip-flop %s (%s) is not a scan flop" % (name, cell))
+
     # Each chain, from its scan output back to its scan input
     chained = {}
     records = []
@@ -193,7 +208,8 @@ def main():
         first = flops[0] if flops else "-"
         last = flops[-1] if flops else "-"
         print("chain %d: %5d flops%s, %s to %s" % (chain, length, ", inverting" if parity else "", first, last))
-    print("%d scan flops, %d in chains, %d spares with scan enable tied low" % (len(scan_flops), len(chained), len(spares)))
+    print("%d scan flops, %d in chains, %d spares with scan enable tied low, %d clock gates with test enable on %s"
+          % (len(scan_flops), len(chained), len(spares), len(gates), args.scan_enable))
     for problem in problems:
         print("error: %s" % problem)
     if problems:
