@@ -159,7 +159,8 @@ module rsc_linebuf (
     );
   end
 
-  // Read registers hold while no read was made and in test mode
+  // Read registers hold while no read was made and in capture. In shift the enable leaves
+  // scan_mode out, as the macro gate's does, so that the timer sees their clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_done <= 6'd0;
@@ -174,7 +175,7 @@ module rsc_linebuf (
 
     rsc_clock_gate read_gate (
       .clk         (clk),
-      .enable      (read_done[index] && !scan_mode),
+      .enable      (read_done[index] && (scan_en || !scan_mode)),
       .test_enable (scan_en),
       .gclk        (read_clock)
     );

@@ -16,13 +16,14 @@ module rsc_sram (
   assign select_n = csb | scan_mode;
 
   // The macro's clock runs only in cycles in which it is selected, since its view charges
-  // every clock edge a read's energy, selected or not. The macro takes csb0 on the same
-  // edge, so a gated edge and a deselected one leave it alike.
+  // every clock edge a read's energy, selected or not. The gate is shut in capture. Its
+  // enable leaves scan_mode out while shifting, where the test enable opens it anyway,
+  // because the timer takes a gate whose enable is held low as stopped, test enable or not.
   logic macro_clock;
 
   rsc_clock_gate clock_gate (
     .clk         (clk),
-    .enable      (!select_n),
+    .enable      (!csb && (scan_en || !scan_mode)),
     .test_enable (scan_en),
     .gclk        (macro_clock)
   );
