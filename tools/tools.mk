@@ -63,6 +63,9 @@ CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v -v $(KI
 SRAM_MODEL := tb/sram_model.sv
 SIM_RUN = $(SIMULATOR) sim $(CELL_MODELS) --seed 1
 
+# Gate-level run that dumps every signal: $(1) top, $(2) dump file
+gate_sim_vcd = $(SIM_RUN) -nospecify -vcd $(2) --top $(1)
+
 # $(1) log, $(2) lines to show from it
 define bench_verdict
 	@grep -v "warning" $(1) | grep -E "$(2)" || true
