@@ -103,6 +103,7 @@ synth: $(SYNTH_NETLIST)
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/handoff.mk
+-include flow/power.mk
 -include flow/reports.mk
 
 clean:
