@@ -134,6 +134,31 @@ foreach site $spare_sites {
 puts "Spare cells: [expr {$cluster * [llength $spare_kinds] / 2}] in $cluster clusters"
 connect_supplies
 
+# Cells in the port-register strips
+# The legalizer keeps every cell that is not a member out of a strip. Global placement
+# leaves some of the ports' own logic there, and the port buffers stand at their pins,
+# so each cell inside a strip joins its group rather than being pushed 200 um inward.
+foreach region [$block getRegions] {
+  set group [$block findGroup [$region getName]]
+  if {$group eq "NULL"} {
+    continue
+  }
+  set joined 0
+  foreach box [$region getBoundaries] {
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![$inst isPlaced]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+  puts "Cells joined to [$region getName]: $joined"
+}
+
 # A tie cell abutting some cells breaks the kit's npc.2 rule
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
