@@ -133,8 +133,8 @@ Stages
 
 Each stage opens the database of the one before it, applies the set-up (excluded
 cells, layer RC, routing layers) and saves its own database and DEF in the outline's
-folder, ``build/flow`` for the 46% outline and ``build/rsc_compact/flow`` for the compact
-one. Settings are in ``flow/settings.tcl``, grouped by stage, and each outline's own in
+folder, ``build/rsc_lp/flow`` for the 46% outline and ``build/rsc_lp_compact/flow`` for
+the compact one. Settings are in ``flow/settings.tcl``, grouped by stage, and each outline's own in
 ``flow/outline_rsc.tcl`` and ``flow/outline_rsc_compact.tcl``.
 
 .. list-table::
@@ -146,9 +146,10 @@ one. Settings are in ``flow/settings.tcl``, grouped by stage, and each outline's
    * - ``01_floorplan``
      - Die, core and rows. The stage derives the outline from the synthesized netlist
        at the outline's starting utilization, as the specification's Floorplan section
-       does, and prints it. The compact outline keeps the derived die. Release 2.0
-       keeps release 1.1's outline (``die_size`` in its settings), which must leave
-       whole rows and sites and meet the macros' routing-cell rule
+       does, and prints it. Each outline then keeps the die of the release that it
+       drops in for (``die_size`` in its settings): release 1.1's on the 46% outline,
+       and the one that release 3.0 derived at 65% on the compact one. A fixed die
+       must leave whole rows and sites and meet the macros' routing-cell rule
        (``flow/floorplan.tcl``).
    * - ``02_macros``
      - Six SRAMs in two rows of three by query, with even spare width, 5 um
@@ -259,186 +260,13 @@ frames at 1x, 1.5x, 2x and 4x alone, so that the saving is seen at each scale.
 *Spare cells.* The spare clusters stay as in releases 2.0 and 3.0, and their places are
 listed here once the layouts are final.
 
-Metal-only ECO
---------------
+Earlier releases
+----------------
 
-A change that is asked for as an ECO goes in as a metal-only fix on the released
-layout, so that the masks below metal stay those of the release. The released design is
-then frozen. Its RTL, constraints, settings and stage scripts are not edited, so that
-make still rebuilds its routed database, ``build/flow/final.odb``, and the GDS whose
-SHA-256 its release notes give. Everything that belongs to the ECO is kept beside the
-frozen design:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
-
-   * - Part
-     - Form
-   * - RTL and test change
-     - Patches in ``eco/`` (RTL, model, case generator and cases, benches and the
-       copy's ``design.json``), which ``make eco-src`` applies to a copy of the
-       sources in ``build/rsc_compact_eco/src``, so the committed sources stay as they
-       are. Make stops if a patch does not apply. Synthesis of the patched copy gives
-       the reference netlist for the equivalence check.
-   * - ECO script
-     - ``flow/eco.tcl``, which opens the frozen ``build/rsc_compact/flow/final.odb``
-       and writes ``build/rsc_compact_eco/flow/final.odb`` and ``final.def``, with a
-       list of every moved pin and every rerouted net. The GDS merge, extraction and
-       the hand-off views of the fixed release then read that layout.
-   * - Sign-off configuration
-     - Its own file, ``signoff/rsc_compact_eco.toml``. It includes the frozen
-       release's limits under the ECO level's name, names the patched copy, its
-       synthesized netlist and the ECO layout, and has a ``[frozen]`` table.
-   * - Make targets
-     - ``OUTLINE=rsc_compact_eco`` selects the level, so that the frozen design's
-       targets still build and judge the frozen design. ``make signoff`` rebuilds the
-       frozen layout, runs the ECO and signs off every level.
-
-The ``[frozen]`` table starts from the frozen layout's ``final.def`` and keeps
-``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree``, ``placement`` and
-``base_layers``, with ``via4`` and ``met5`` as the layers that must stay unchanged. Its
-reason says what the ECO may change, which is spare-cell connections and the wires of
-the nets that they touch on met1 to met4 and the vias between them. Note that li1 is
-not in the list. The router puts li1 landing pads under new mcon vias on cell pins, and
-release 1.1's first frozen check failed on 17 of them when li1 was listed.
-
-No cell is added, removed or moved. Decap fills every free gap of three sites or more,
-so a cell other than a spare would have no room without moving decap, which the
-placement key forbids. The logic change is therefore built from the spare cells that
-the *Ilhabela-RSC integration notes* list as left. No tool makes the logic patch, so the
-script is written by hand from the patched copy's netlist and a trace of the frozen
-one. Release 1.1's script took these steps, and the next one starts from it:
-
-#. The frozen layout's global-route overflow markers are read for the report and
-   dropped, so that any marker left after the ECO's own global route is its own.
-#. An incremental global route session is opened.
-#. Spare cells are reconnected, pin by pin. Each pin comes off its tie net and goes to
-   an existing net or to a new ``eco_*`` net. A signal that lies behind buffers and
-   inverters is taken from the net of the right polarity that has a pin nearest to the
-   spare cell, leaving out nets with an x1 driver where another net carries the signal.
-   A gate whose new loads lie over 100 um away drives them through the cluster's
-   buffer. Each pin that the change moves is first checked to carry the signal and
-   polarity that the script expects, so a base that differs stops the stage.
-#. A new flip-flop, where the change has one, joins the scan chain link between two
-   flip-flops on the ungated pixel clock that adds the least wire, by its scan data and
-   scan enable. Release 3.1 adds none.
-#. Every net that gained or lost a pin loses its wires. The incremental global route
-   routes those nets alone, the stage stops on any overflow, and detailed routing
-   continues from the remaining wires.
-#. The stage stops on any router or antenna violation, and ends with a timing summary
-   on the global-route estimate.
-
-The stage margins and the correlation stay the frozen layout's own, measured with its
-own parasitics, since the ECO changes nothing that they measure. The rules that held in
-release 1.1 are to keep each logic change on the side of the cone that needs it (there
-the value and not the tag), to trace every use of a signal through buffers before
-moving pins, and to let sign-off's frozen, equiv and rtl checks judge the result.
-
-Release 1.1 was made differently. Its RTL change went into ``rtl/``, and release 1.0's
-four changed files were kept in ``rtl/release_1_0``, from which the base was
-synthesized and laid out. The current RTL was synthesized into ``build/synth_ref`` as
-the equivalence reference only. One sign-off configuration served both layouts, and its
-``layout`` variable switched it to release 1.0's layout. That ECO's scripts
-(``flow/eco.tcl``, ``flow/eco.mk``, ``flow/eco_paths.tcl``, ``flow/eco_paths.py`` and
-``flow/picture_eco.tcl``) and release 1.0's files are in commit ``394a36c``. They work
-on release 1.0's database only, so they were taken out of the tree for release 2.0.
-
-Release 3.1 plan
-~~~~~~~~~~~~~~~~
-
-Release 3.1 is the next ECO, on release 3.0's routed compact layout
-(``build/rsc_compact/flow/final.odb``, DEF SHA-256 ``5c7badde``). With
-``unmatched_interp`` set, an edge pixel that no template hits must leave with tag 0 in
-place of tag 1, and its value stays the interpolated one. Every other output is
-unchanged.
-
-*Logic change.* A lane's tag is ``{edge & hit, edge & (ink | ~hit)}``. Only bit 0 changes,
-to ``edge & (hit ? ink : ~unmatched_interp)``. That is bit 0's own gate with its edge
-input replaced by a masked edge flag, ``edge & (hit | ~unmatched_interp)``. With the
-flag, an unmatched edge pixel with the bit set gives 0, and every other case gives what
-it gave before. Bit 1 keeps the unmasked edge flag, so it stays ``edge & hit``. Traced
-from the storage flip-flops of FIFO bits 16 and 18 (lane 0 and lane 1 tag bit 0) back
-through buffers and inverters, release 3.0's netlist has these gates:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 30 30 30
-
-   * - Lane
-     - Tag bit 0 gate
-     - Inputs
-     - Pin that moves
-   * - 0
-     - ``a21boi_1``, ``Y = B1_N & ~(A1 & A2)``, then two inverters to 16 D pins
-     - ``A1`` ~ink, ``A2`` hit, ``B1_N`` edge
-     - ``B1_N``, from the edge flag (even polarity) to lane 0's masked flag
-   * - 1
-     - ``o211a_2``, ``X = (A1 | A2) & B1 & C1``, to the D pins directly
-     - ``A1`` ink, ``A2`` ~hit, ``B1`` beat pair, ``C1`` edge
-     - ``C1``, from the edge flag (even polarity) to lane 1's masked flag
-
-The masked flag is made from spare cells as in release 1.1: ``unmatched = NOR2(hit,
-~unmatched_interp)`` and ``masked = NOR2(~edge, unmatched)``. Each input is taken from the
-net of the named register (``lanes[N].match.hit``, ``lanes[N].segment.edge_pixel``,
-``config_registers.cfg_unmatched_interp``) in the stated polarity that has a pin nearest
-to the spare cell, behind buffers and inverters only, preferring nets whose driver is
-not of strength 1. The script finds the tag gate by the trace above, and stops unless
-exactly one of its pins lies on the edge flag in even polarity and its other pins carry
-the signals in the table. Each moved pin is checked for its signal and polarity before
-it moves. The value side is not touched, since it already takes the interpolated value.
-
-*Spare cells.* Each lane takes the two ``nor2_2`` of one cluster, chosen among the
-clusters with both free as the one with the least sum of distances to its source nets
-and its moved pin. Distances are taken between cell origins, along x plus along y.
-Clusters 27 to 29 stand round the output unit, with 08 and 17 of the grid beside it. A
-NOR2 output whose pin lies more than 100 um away drives it through the cluster's
-``buf_4``, as release 1.1's did. Lane 0's tag gate lies over 100 um from every free
-NOR2, so lane 0 always takes the buffer. The ECO therefore uses five or six of the 330
-spare cells and leaves at least 324, and at least 31 clusters untouched. The stage
-fails on any other spare kind or on a count outside four to six.
-
-*Rerouted nets.* Every net that gains or loses a pin is routed again, and nothing else.
-For each lane these are at most the two or three new ``eco_*`` nets, the three source
-nets, the edge flag net that loses the moved pin and the cluster's tie net, eight in
-all. The bound for both lanes is therefore 16 nets. Both lanes take the inverted
-``unmatched_interp`` from the same net where it is nearest, so 15 is the highest count
-expected, and other shared source nets make it lower.
-
-*Frozen.* ``[frozen]`` compares with release 3.0's ``final.def``. It keeps ``ports``,
-``pins``, ``pin_order`` and ``outline`` (the integrator's view), ``clock_tree`` (no
-flip-flop is added, so no sink either), ``placement`` (no cell moves or goes) and
-``base_layers`` (the same cells in the same places, fill and decap too), with ``via4``
-and ``met5`` unchanged, since those are the chip grid's side. met1 to met4, the vias
-between them and li1 under new mcon vias may change, and only on the rerouted nets.
-``except`` is empty. Since li1 is left out of the layers and ``base_layers`` compares
-cells, our own check compares release 3.0's GDS and DEF with the ECO's. Every cell
-definition, every instance of a cell with shapes outside li1 to met4, every top-cell
-shape outside li1 to met4 and the supply nets' wiring must be equal, so li1 changes only
-inside the router's via cells. The ECO stage starts only from a base DEF whose SHA-256
-is release 3.0's, so that ``[frozen]`` compares with the released layout and not with a
-changed rebuild.
-
-*Own targets.* ``cells_added``, ``cells_removed`` and ``cells_moved`` at most 0 and
-``nets_rerouted`` at most 16, as goals in ``signoff/rsc_compact_eco.toml``. Every limit
-of release 3.0 holds at 11.0 ns. The cone's worst setup and hold, through the moved pins
-and new nets, are reported before and after at each corner.
-
-*Patched copy.* The frozen design's sources are not edited. ``make eco-src`` copies the
-RTL, model, benches, case generators and cases into ``build/rsc_compact_eco/src`` and
-applies the patches of ``eco/`` (RTL, model, cases, benches and the copy's
-``design.json``). Synthesis of the copy, ``build/rsc_compact_eco/synth/rsc.v``, is the
-reference of sign-off's ``equiv`` check, and the copy's RTL that of ``rtl``. Sign-off's
-function checks, the 13.0 ns bench, latency, the four-state starts and the reset phases
-run on the copy. A check compares the copy's cases with ``unmatched_interp`` clear with
-release 3.0's, byte for byte.
-
-*Stage.* ``flow/eco.tcl`` reads release 3.0's routed database, reconnects the spare cells
-pin by pin, destroys the wires of the touched nets, routes them by incremental global
-routing and detailed routing, and checks antennas. It stops on overflow, router or
-antenna violations or negative slack, and writes ``build/rsc_compact_eco/flow/final.odb``
-with a list of moved pins and rerouted nets. No fill or decap moves, so the fill and the
-supplies are those of the base, connected again by ``global_connect``.
+Releases 3.1, 3.0 and 2.0 are built from commit ``d34c488``, whose flow holds release
+3.1's metal-only ECO stage and its plan (*Ilhabela-RSC release 3.1*). Release 4.0 starts
+again from the RTL, so main has no ECO stage, and a metal-only ECO on release 4.0 would
+follow the same form from its routed layout.
 
 Own checks
 ----------
@@ -491,8 +319,8 @@ Own checks
    * - ``flow/check_pins.py`` (``make pins-check``)
      - The outline and every pin shape of the hand-off LEF against the outline's pin
        table, in position, layer, side and order: release 1.1's for the 46% outline,
-       ``flow/pins_rsc_compact.tsv`` (generated from the compact hand-off LEF by
-       ``make OUTLINE=rsc_compact pin-reference``) for the compact one. Then every
+       ``flow/pins_rsc_compact.tsv`` (generated from release 3.0's hand-off LEF) for the
+       compact one. Then every
        signal pin against release 1.1's layer, side, direction and size, all moved by
        one offset along their edges, so that order and spacing hold. Any difference
        fails. The second comparison was seen to fail on a copy of the compact LEF with
@@ -516,70 +344,59 @@ How to run
 ----------
 
 The whole flow, from the set-up to the hand-off views and the checks after routing, for
-release 2.0's 46% outline and for the compact one::
+the 46% outline and for the compact one::
 
    make tech synth place route gds handoff route-checks
-   make OUTLINE=rsc_compact place route gds handoff route-checks
+   make OUTLINE=rsc_lp_compact place route gds handoff route-checks
 
 The checks that landing runs on the placed design::
 
    make placed-checks flow-check port-registers-placed
-   make OUTLINE=rsc_compact placed-checks flow-check port-registers-placed
+   make OUTLINE=rsc_lp_compact placed-checks flow-check port-registers-placed
 
 Make rebuilds a stage when its inputs change, and every stage writes its log to the
-outline's ``flow/logs`` folder.
+level's ``flow/logs`` folder.
 
 Outlines
 ~~~~~~~~
 
-``OUTLINE`` selects the outline, or release 3.1's ECO level on the compact outline. The
-outlines share the technology set-up and the synthesized netlist in ``build``, and each
-has its own stages, stamps, hand-off views, benches on its netlist and sign-off
-configuration. The ECO level takes the compact outline's stages and settings, and has
-its own patched sources, synthesis, layout, views and sign-off.
+``OUTLINE`` selects the level. Both levels share the technology set-up and the
+synthesized netlist in ``build``, and each has its own stages, stamps, hand-off views,
+benches on its netlist and sign-off configuration. The layout scripts see the outline's
+own name, ``rsc`` or ``rsc_compact``, which selects its settings.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 42 42
 
    * -
-     - ``OUTLINE=rsc`` (unset)
-     - ``OUTLINE=rsc_compact``
-     - ``OUTLINE=rsc_compact_eco``
+     - ``OUTLINE=rsc_lp`` (unset)
+     - ``OUTLINE=rsc_lp_compact``
    * - Release
-     - 2.0, the 46% outline
-     - 3.0, the compact derivative
-     - 3.1, the ECO on release 3.0
+     - 4.0 on the 46% outline, a drop-in for release 2.0
+     - 4.0 on the compact outline, a drop-in for release 3.0 and 3.1
    * - Settings
      - ``flow/outline_rsc.tcl``: 46%, release 1.1's die
-     - ``flow/outline_rsc_compact.tcl``: 65%, derived die, route target 0.9, port
-       register reach 250 um
-     - release 3.0's
-   * - Sources, synthesis
-     - ``rtl/`` and the rest, ``build/synth``
-     - the same
-     - ``build/rsc_compact_eco/src`` (patched by ``eco/``), ``build/rsc_compact_eco/synth``
+     - ``flow/outline_rsc_compact.tcl``: 65%, release 3.0's die, route target 0.9,
+       port register reach 250 um
    * - Layout, hand-off views
-     - ``build/flow``, ``build/handoff``
-     - ``build/rsc_compact/flow``, ``build/rsc_compact/handoff``
-     - ``build/rsc_compact_eco/flow``, ``build/rsc_compact_eco/handoff``
+     - ``build/rsc_lp/flow``, ``build/rsc_lp/handoff``
+     - ``build/rsc_lp_compact/flow``, ``build/rsc_lp_compact/handoff``
    * - Committed views
-     - ``handoff/``
-     - ``handoff/rsc_compact/``, with the set-up files of ``handoff/tech``
-     - ``handoff/rsc_compact_eco/``
+     - ``handoff/rsc_lp/``, with the set-up files of ``handoff/tech``
+     - ``handoff/rsc_lp_compact/``, with the same set-up files
    * - Pin table
      - ``flow/pins_release_1_1.tsv``
      - ``flow/pins_rsc_compact.tsv``
-     - ``flow/pins_rsc_compact.tsv``
    * - Sign-off
-     - ``signoff/rsc.toml``, ``build/signoff/rsc``
-     - ``signoff/rsc_compact.toml``, ``build/signoff/rsc_compact``
-     - ``signoff/rsc_compact_eco.toml``, ``build/signoff/rsc_compact_eco``
+     - ``signoff/rsc_lp.toml``, ``build/signoff/rsc_lp``
+     - ``signoff/rsc_lp_compact.toml``, ``build/signoff/rsc_lp_compact``
 
-``make signoff`` builds release 3.0's layout and parasitics first, since the ECO level
-starts from them, then runs the three levels side by side, each in a make of its own that
-logs to ``build/signoff/LEVEL.log``, and the frozen RTL's benches once. ``make ci``
-places both outlines and runs the ECO level's function checks.
+``make signoff`` runs the two levels side by side, each in a make of its own that logs
+to ``build/signoff/LEVEL.log``, and the RTL's benches once. ``make ci`` places both
+outlines. The locked top-level benches read their cases from
+``build/rsc_compact_eco/src/tests/cases``, the folder of release 3.1's patched copy, so
+``make cases`` mirrors ``tests/cases`` there before any of their runs.
 
 Layout variants
 ~~~~~~~~~~~~~~~

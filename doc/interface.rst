@@ -510,4 +510,5 @@ Requests that meet
    * - A packet cut by a reset
      - See Resets.
    * - ``scan_mode`` high
-     - No line buffer is selected, so scan shifting never writes a line.
+     - No line buffer is selected, so scan shifting never writes a line. After a test
+       both resets must be applied before the next frame.

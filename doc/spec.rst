@@ -386,8 +386,12 @@ The line buffers are six ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, 683.1 by 
 um each, and the five buffers of an output line are read in every step. Read data
 follows the falling edge, which leaves about 4 ns to the read register beside the
 macro. Port 1 is not used: ``csb1`` is tied high, ``clk1`` low and ``addr1`` to zero.
-While ``scan_mode`` is high every ``csb0`` is high, so shifting never writes a line,
-and the read registers hold, so no unknown from a macro enters a chain. The macros
+While ``scan_mode`` is high every ``csb0`` is high, so shifting never writes a line.
+Each macro's ``clk0`` comes through its own clock gate, opened by the select, so the
+macro sees an edge only in a cycle in which it is read or written, and in shift, where
+the gate's test enable lets the clock through to a deselected macro. In capture the
+read registers hold, and in shift they take the chain's data, so no unknown from a
+macro enters a chain. The macros
 have only a typical Liberty view, so their timing is an estimate, held with a 10%
 derate. Their address and mask pins carry a 0.04 ns slew limit that no cell meets, so
 the flow uses a run-time copy of the view without it and the constraints hold those
@@ -644,9 +648,8 @@ Measures
      - 17 gates. The registers keep their load conditions, so their function does not
        depend on the gate.
      - As above
-   * - Placement that prices the registers' clock pins, so that registers of one clock
-       are lined up for short leaf nets, and a clock tree built for power under the
-       same skew and insertion limits
+   * - A clock tree built for power under the same skew and insertion limits, with the
+       gated branches balanced against the free ones
      - 0.5 to 1 mW
      - None in cells
      - Own skew, insertion and slew checks, sign-off's clocks and slack
@@ -655,8 +658,12 @@ Measures
      - 
      - Sign-off's slack and power
 
-The first four measures and the placement should give about 11.5 mW on the compact
-outline, about 90.9 mW, and a little more on the 46% outline, about 92.3 mW. On the 46%
+The first four measures and the tree should give about 11.5 mW on the compact outline,
+about 90.9 mW, and a little more on the 46% outline, about 92.3 mW. A placement that
+priced the registers' clock pins, so that the registers of a clock were lined up for
+short leaf nets, saved about 0.5 mW of clock power in a trial layout, but took the placed
+setup slack to 0.60 ns on the 46% outline and 0.21 ns on the compact one, under the
+0.88 ns placement margin, so it was left out. On the 46%
 outline the cut of 10% is 93.41 mW, a little under the limit of 93.5 mW, and release 4.0
 holds itself to the cut.
 
@@ -676,6 +683,56 @@ registers are left out, because they would not stand behind the clock gate wrapp
 hold only at 4x. The spare flip-flops stay on the clock, since a metal-only ECO cannot
 add a clock tree.
 
+Synthesis of release 3.1's RTL gives 29,196 standard cells, 7,416 flip-flops and 65
+clock gates (the unit table of the synthesis report). Release 4.0 synthesizes to 29,353
+cells with the same flip-flops and 121 gates, 157 cells more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Release 3.1
+     - Release 4.0
+     - Change
+   * - Clock gate wrappers
+     - 65
+     - 167
+     - +102
+   * - Input FIFO
+     - 1,111
+     - 1,102
+     - -9
+   * - Output FIFO and path choice
+     - 832
+     - 804
+     - -28
+   * - Line buffers
+     - 426
+     - 413
+     - -13
+   * - Parser
+     - 736
+     - 770
+     - +34
+   * - Stepper
+     - 1,461
+     - 1,462
+     - +1
+   * - Window
+     - 2,777
+     - 2,757
+     - -20
+   * - Other units
+     - 21,788
+     - 21,878
+     - +90
+
+The 56 new gates and the enable logic that synthesis keeps inside their wrappers add
+102 cells. The FIFO entries lose their write multiplexers, and the held registers keep
+their load conditions, so theirs stay. The other units have no change of their own,
+and their 90 cells show how far one synthesis moves from the next.
+
 Every gate is an ``sdlclkp`` cell behind the clock gate wrapper, with its test enable on
 ``scan_en``, so every flip-flop behind a gate stays on its chain and shifts. A macro is
 never selected while ``scan_mode`` is high, so its gate is shut in capture and open but
@@ -690,7 +747,7 @@ and the read registers have no reset, and their words are read only as before.
 The gates on ``clk_pix`` are placed by their banks, and each SRAM gate beside its
 macro's clock pin. A gate's enable must settle before the gate's own clock edge, which
 comes earlier than that of its flip-flops by the buffers behind it, so the enables are
-registered or one level of logic from registers.
+drawn from registers through short logic, and their setup is timed with the tree built.
 
 Test
 ----
@@ -701,7 +758,10 @@ is needed. Flip-flops are swapped to their scan twins after the floorplan and st
 by location after global placement, west to east, and no chain ends on a
 synchronizer's first stage. In the recorded run chain 0 has 598 flip-flops and chains
 1 to 7 have 974 each. Clock gates are ``sdlclkp`` cells with their test enable
-on ``scan_en``. ``scan_out`` is gated by ``scan_mode``, so it is constant in functional
+on ``scan_en``, so every flip-flop behind a gate shifts. Shift and capture leave the
+FIFOs, the window and every state machine with the chain's data, so both resets must be
+applied after a test before the block is used again. The line buffers keep their
+contents through a test. ``scan_out`` is gated by ``scan_mode``, so it is constant in functional
 mode.
 
 Sizing
