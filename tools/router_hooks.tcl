@@ -5,3 +5,12 @@
 proc read_estimate_rules {rules} {
   set_extraction_rules_file $rules
 }
+
+# An edit that can be taken back, wires and all
+proc start_trial {} {
+  begin_trial
+}
+
+proc undo_trial {} {
+  end_trial -undo
+}
