@@ -134,3 +134,25 @@ if {[llength [all_clocks]] == 0 || [llength $empty] > 0 || [llength $missing] > 
   puts "Clock report fails: [llength $empty] clocks without sinks ($empty), [llength $missing] pins without an arrival; see $report_file"
   exit 1
 }
+
+# Limits at the slow corner, over every sink of a clock, gated branches and SRAM pins included
+if {$corner eq "slow"} {
+  set over {}
+  dict for {clock rows} $arrivals {
+    set late [lmap row $rows {lindex $row 1}]
+    set skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
+    set latest [tcl::mathfunc::max {*}$late]
+    if {$skew > $clock_skew_limit} {
+      lappend over [format "%s skew %.3f ns over %.2f" $clock $skew $clock_skew_limit]
+    }
+    if {$latest > $clock_arrival_limit} {
+      lappend over [format "%s latest arrival %.3f ns over %.2f" $clock $latest $clock_arrival_limit]
+    }
+  }
+  if {[llength $over] > 0} {
+    puts "Clock report fails: [join $over {, }]"
+    exit 1
+  }
+  puts [format "Clock report %s: every clock within a skew of %.2f ns and a latest arrival of %.2f ns" \
+    $mode $clock_skew_limit $clock_arrival_limit]
+}

@@ -86,6 +86,13 @@ set chain_column_width 40.0
 # Placement
 set place_density 0.5
 
+# Clock trees
+# The skew limit is the tree builder's bound, and the latest arrival is 40% of the
+# pixel period, so that the chip's tree can balance against it. The clock report holds
+# both at the slow corner, over registers, gated branches, spares and SRAM pins.
+set clock_skew_limit 0.30
+set clock_arrival_limit 4.4
+
 # Global route estimate
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
