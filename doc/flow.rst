@@ -193,10 +193,18 @@ the compact one. Settings are in ``flow/settings.tcl``, grouped by stage, and ea
        and not the core, because clusters at the band's empty ends stood far from any
        register and the tree reached their flip-flops ahead of every register. The
        gates keep dont_touch, and the flip-flops are left free of it so that the tree
-       builder clocks them.
+       builder clocks them. Cells inside a port-register strip join its group
+       before legalization, which would otherwise push them out of it.
    * - ``12_cts``
-     - Clock trees with a skew bound, SRAM clock pins hung on the register tree,
-       the constraints read again on the built tree, then setup and hold repair.
+     - Clock trees with a skew bound. Each SRAM's clock gate is taken off its net
+       before the trees are built and hung on the register tree after, through a
+       buffer beside the nearest leaf, which moves up the tree while the macro is
+       late by over half a level. The net from the gate to ``clk0`` gets no tree.
+       Each gated branch is brought toward its clock's free registers by the sizes of
+       its gate and of the buffers behind it, which switch only while it is open, and
+       a small bank that is still late has its gate drive its registers directly.
+       Free leaves far from the mean are resized. Then the constraints are read again
+       on the built tree, with setup and hold repair.
    * - ``13_grt``
      - Global route on met1 to met4 with layer adjustments, repair on the routes where
        a margin is missed, and antenna repair with a 30% ratio margin.
@@ -302,7 +310,36 @@ Own checks
      - Clock insertion delay and skew of both clocks at every register, spare
        flip-flop and SRAM clock pin, for each mode at each corner, from the hand-off
        parasitics, with the spare flip-flops counted apart. It fails on a clock without
-       sinks and on a pin without an arrival.
+       sinks and on a pin without an arrival, and at the slow corner on a clock whose
+       skew over all its sinks, gated branches and SRAM pins included, exceeds 0.30 ns
+       or whose latest arrival exceeds 4.4 ns. It was seen to fail on a trial layout
+       whose SRAM gates hung where the macro pins used to (skew 0.796 ns).
+   * - ``flow/scan_chains.py`` and ``tb/rsc_scan_tb.sv`` (``make scan-sim``)
+     - The eight chains traced in the final netlist from each ``scan_out`` gate back to
+       its ``scan_in``, then shifted end to end in the simulator. The trace fails on a
+       flip-flop that is not a scan flop or lies in no chain, on a scan enable or a
+       clock gate's test enable that does not come from ``scan_en``, and on a spare
+       flip-flop in a chain. The gate check was seen to fail on a netlist with one
+       gate's test enable cut.
+   * - ``tb/rsc_gating_*_tb.sv`` (``make gating``, ``make gating-verilator``)
+     - The line buffers and both FIFOs, each on its own, with writes and reads against
+       a scoreboard across enable changes, pixel and fabric resets, capture pulses and
+       entries to and exits from shift, four-state in the simulator and two-state in
+       its Verilator build from random registers. A probe counts each gate's clock
+       edges against the loads that it must pass, checks that the test enable is
+       ``scan_en`` and that the clock passes every edge in shift. Each bench fails if
+       fewer checks than its floor ran. All 26 hand-made mutants of the gates (wrong
+       entry, late or early enable, enable held open, test enable low, ``scan_mode``
+       left out) fail the bench of their unit.
+   * - ``flow/power_estimate.tcl``, ``flow/power_breakdown.py`` (``make power-estimate``,
+       ``power-breakdown``, ``power-signoff-breakdown``)
+     - Our own power estimate of a layout stage: the stage's netlist simulated on the
+       workload or on its frames of one scale, its dump read into the timer with the
+       stage's parasitics at the typical corner, and 8 mW added for each SRAM. It fails
+       if under 95% of the pins are annotated. The breakdown groups sign-off's or the
+       estimate's per-instance table by class and unit, and gives each SRAM's select
+       duty, the clock tree by branch and each register bank's clock and output
+       activity.
    * - ``tests/ratio_bench.py`` (``make ratio-bench-check``, ``make bench-ratio``)
      - Generates the top-level testbench for ``clk_pix`` at 11.0 ns from the 13.0 ns
        one and fails if the output differs from the committed ``tb/rsc_ratio_tb.sv``,
