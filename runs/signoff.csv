@@ -47,3 +47,35 @@ rsc_compact_eco,setup_slack_ns,1.34535
 rsc_compact_eco,synth_cells,29196
 rsc_compact_eco,timed_endpoints,40282
 rsc_compact_eco,wire_length_um,1.96891e+06
+rsc_lp,bench_cycles,52600
+rsc_lp,bench_frame_gap_cycles,773
+rsc_lp,bench_line_overhead_cycles,4
+rsc_lp,cell_area_um2,462800
+rsc_lp,core_area_um2,4.68183e+06
+rsc_lp,die_area_um2,4.89733e+06
+rsc_lp,excepted_endpoints,7086
+rsc_lp,exceptions,8
+rsc_lp,hold_slack_ns,0.084923
+rsc_lp,max_delays_ns,51
+rsc_lp,period_ns,11
+rsc_lp,power_mw,92.1487
+rsc_lp,setup_slack_ns,1.87733
+rsc_lp,synth_cells,29353
+rsc_lp,timed_endpoints,38040
+rsc_lp,wire_length_um,2.08493e+06
+rsc_lp_compact,bench_cycles,52600
+rsc_lp_compact,bench_frame_gap_cycles,773
+rsc_lp_compact,bench_line_overhead_cycles,4
+rsc_lp_compact,cell_area_um2,460509
+rsc_lp_compact,core_area_um2,3.27241e+06
+rsc_lp_compact,die_area_um2,3.45311e+06
+rsc_lp_compact,excepted_endpoints,7086
+rsc_lp_compact,exceptions,8
+rsc_lp_compact,hold_slack_ns,0.081305
+rsc_lp_compact,max_delays_ns,51
+rsc_lp_compact,period_ns,11
+rsc_lp_compact,power_mw,90.4633
+rsc_lp_compact,setup_slack_ns,1.5334
+rsc_lp_compact,synth_cells,29353
+rsc_lp_compact,timed_endpoints,38040
+rsc_lp_compact,wire_length_um,1.96588e+06
