@@ -188,8 +188,9 @@ the compact one. Settings are in ``flow/settings.tcl``, grouped by stage, and ea
        inverters, two NAND2, two NOR2, a MUX2, a buffer and two scan flip-flops, on
        one tie cell) are placed by ``flow/detail_place.tcl``: a grid at a pitch of
        about 210 um over the band, spanning the 2nd to 98th percentile of the
-       registers' x, and three each round the output unit and the stepper. The 46%
-       outline gets 8 by 4 and 38 clusters, the compact one 9 by 3 and 33. The grid spans the logic
+       registers' x, and three each round the output unit and the stepper. In release
+       4.0 the 46% outline gets 7 by 4 and 34 clusters, the compact one 9 by 3 and 33
+       (section Spare cells). The grid spans the logic
        and not the core, because clusters at the band's empty ends stood far from any
        register and the tree reached their flip-flops ahead of every register. The
        gates keep dont_touch, and the flip-flops are left free of it so that the tree
@@ -267,6 +268,35 @@ frames at 1x, 1.5x, 2x and 4x alone, so that the saving is seen at each scale.
 
 *Spare cells.* The spare clusters stay as in releases 2.0 and 3.0, and their places are
 listed here once the layouts are final.
+
+Spare cells
+-----------
+
+The spare clusters of release 4.0 stand at these points, from the placement logs of
+the recorded run (run record *Release 4.0 signed off*). Detailed placement moves each
+cell to a legal site near its cluster's point, and every cluster is unused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Clusters
+     - 46% outline (um)
+     - Compact outline (um)
+   * - Band grid
+     - 00 to 27: x = 651.0, 871.1, 1,091.2, 1,311.3, 1,531.4, 1,751.5 and 1,971.6, at
+       y = 561.3, 775.5, 989.8 and 1,204.0, west to east and then south to north
+     - 00 to 26: x = 357.0, 560.8, 764.6, 968.5, 1,172.3, 1,376.1, 1,579.9, 1,783.7 and
+       1,987.5, at y = 549.9, 741.2 and 932.5, west to east and then south to north
+   * - Output unit
+     - 28 to 30: (2,071.1, 933.4), (2,026.1, 959.4), (2,026.1, 907.5)
+     - 27 to 29: (2,082.1, 706.2), (2,037.1, 732.2), (2,037.1, 680.3)
+   * - Stepper
+     - 31 to 33: (1,124.6, 1,043.8), (1,079.6, 1,069.8), (1,079.6, 1,017.8)
+     - 30 to 32: (808.5, 579.2), (763.5, 605.2), (763.5, 553.2)
+   * - Cells
+     - 340 in 34 clusters
+     - 330 in 33 clusters
 
 Earlier releases
 ----------------
