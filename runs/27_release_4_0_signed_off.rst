@@ -126,9 +126,11 @@ release 3.1's recorded run on the compact outline and release 2.0's on the 46% o
      - 103.79
      - 92.15 (-11.2%)
 
-On the 46% outline the class of clock buffers and inverters holds 1,038 cells, of which
-the trees hold about 730. The rest are repair buffers of the data paths that the tree
-step's timing repair sized to clock-buffer cells.
+The trees' ungated part, which switches in every cycle, holds 448 cells and draws 9.10 mW
+on the 46% outline (release 2.0: 437 cells, 10.60 mW) and 281 cells and 8.22 mW on the
+compact one (release 3.1: 409 cells, 10.29 mW). The branches behind the gates hold 590
+and 437 cells, which switch only while their gates are open and draw 0.51 and 0.36 mW.
+Of the 7,416 flip-flops, 4,582 (61.8%) now sit behind a gate, against 3,110 (41.9%).
 
 Our own estimate of the final layouts, from a four-state run of the same workload, read
 92.41 mW on the 46% outline and 90.80 mW on the compact one, 0.28% and 0.37% over
