@@ -479,9 +479,10 @@ the test or run that covers it. Test names are runs of the top-level testbench
        limit of 92.0: the tree saving counted only on the 46% outline, and 44 new gates
        draw about 0.11 mW.
      - High
-     - Totals recomputed. Gates on held registers (about 1.4 mW) and a placement that
-       prices the registers' clock pins were added. The first layout with the first
-       three measures gave 91.95 mW.
+     - Totals recomputed. Gates on held registers (about 1.4 mW) were added. A
+       placement that priced the registers' clock pins was tried and dropped for its
+       placed slack. The first layout with the first three measures gave 91.95 mW, the
+       release 90.46 mW.
      - Sign-off's ``power`` on ``rsc_lp_compact``.
    * - The 46% outline's limit of 93.5 mW is not a cut of 10%, which is 93.41 mW.
      - Medium

@@ -5,7 +5,8 @@ The resolution converter ``rsc`` takes 8-bit contone pixels from the strip DMA o
 32-bit valid/ready stream and sends two output pixels per pixel-clock cycle to the
 halftoner, each with a 2-bit rendering tag. This document gives what is seen at the
 ports and at the configuration registers, exactly enough to build a model or a
-testbench from. The specification gives the reasons and the derivations.
+testbench from. The specification gives the reasons and the derivations. It describes
+release 4.0, whose ports and behaviour are those of release 3.1.
 
 Ports
 -----
@@ -342,8 +343,8 @@ the lower right.
 Above 1x, ``P(r, c)`` repeats one source pixel over every output pixel that falls in
 it. Setting ``unmatched_interp`` lets firmware choose the interpolated value for edge
 pixels that no template hits instead. Up to release 3.0 the tag stays 1 either way. In
-release 3.1 such a pixel carries tag 0 with the bit set, so that the halftoner screens
-the interpolated value as contone. The other cases, the latency and the rate do not
+releases 3.1 and 4.0 such a pixel carries tag 0 with the bit set, so that the halftoner
+screens the interpolated value as contone. The other cases, the latency and the rate do not
 change. With the bit clear every output is that of release 1.0. At 1x only phase 0 is used, and when its coefficients are 128 on
 the taps of row r and column c and 0 on the others, ``contone`` equals ``P(r, c)``, so
 the setting then makes no difference.

@@ -733,6 +733,16 @@ The 56 new gates and the enable logic that synthesis keeps inside their wrappers
 their load conditions, so theirs stay. The other units have no change of their own,
 and their 90 cells show how far one synthesis moves from the next.
 
+Release 4.0's recorded sign-off gives 90.46 mW on the compact outline and 92.15 mW on
+the 46% one, 11.7% and 11.2% under releases 3.1 and 2.0 (run record *Release 4.0 signed
+off*). By unit against those releases, the SRAM gates saved 4.89 mW of the SRAM view on
+either outline, the input FIFO 2.43 and 2.47 mW, the output FIFO 1.62 and 1.64 mW, the
+parser 0.73 mW, the stepper 0.41 and 0.40 mW, and the line buffers' own registers 0.31
+and 0.37 mW. The clock trees' ungated part fell from 10.29 to 8.22 mW on the compact
+outline and from 10.60 to 9.10 mW on the 46% one, and the branches behind the gates
+draw 0.36 and 0.51 mW. The 121 gates themselves draw 0.41 and 0.43 mW. Each scale alone
+draws 11% to 12.5% less by our own estimate.
+
 Every gate is an ``sdlclkp`` cell behind the clock gate wrapper, with its test enable on
 ``scan_en``, so every flip-flop behind a gate stays on its chain and shifts. A macro is
 never selected while ``scan_mode`` is high, so its gate is shut in capture and open but
