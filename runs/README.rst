@@ -311,9 +311,52 @@ the runs that changed the design or the flow are beside this file.
      - 0
      - the same as the recorded run
 
+   * - Release 4.0, gated RTL with clock-pin pricing in placement, scratch checkout
+     - ``527b2b1`` RTL
+     - sign-off's power and slack only, 89.64 mW (compact) and 91.33 mW (46%)
+     - 1.164 ns (compact), 1.662 ns (46%) sign-off
+     - 0
+     - 0.098 and 0.082 ns sign-off
+     - 
+     - 0
+     - 29,359
+   * - Release 4.0, first whole trial, scratch checkout (``27_release_4_0_signed_off``)
+     - ``1c704ad``
+     - sign-off, SIGNOFF FAIL: rtl could not read the RTL, ``scan_out[3]``
+       unconstrained in shift, SRAM clock slew 2.11 ns, placed slack under its margin
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 29,365
+   * - Release 4.0, trial sign-off (``27_release_4_0_signed_off``)
+     - ``c55748e``
+     - sign-off, SIGNOFF FAIL on rebuilt and record only (views not committed, no row
+       yet); every own check passed
+     - 1.533 ns (compact), 1.877 ns (46%) sign-off
+     - 0
+     - 0.081 and 0.085 ns sign-off
+     - 1 and 15
+     - 0
+     - 29,353
+   * - Release 4.0 signed off (``27_release_4_0_signed_off``)
+     - ``0c822ca``
+     - sign-off, SIGNOFF PASS for ``rsc_lp_compact`` and ``rsc_lp``, power 90.46 and
+       92.15 mW
+     - 1.533 ns (compact), 1.877 ns (46%) sign-off
+     - 0
+     - 0.081 and 0.085 ns sign-off
+     - 1 and 15
+     - 0
+     - 29,353; 460,509 and 462,800 um2
+
 ``eco_area_rsc_compact_eco.png`` shows release 3.1's rerouted nets and the cells whose
 pins moved, drawn by ``flow/picture_eco.tcl`` from the ECO layout of the recorded run of
 ``e79038e``.
+``layout_rsc_lp_compact.png`` and ``layout_rsc_lp.png`` are release 4.0's routed
+layouts, drawn by ``flow/picture_final.tcl`` (its small copy) from the final DEFs of the
+recorded run of ``0c822ca``.
 ``layout_rsc_compact.png`` is release 3.0's routed layout, drawn by
 ``flow/picture_final.tcl`` (its small copy) from the final DEF of the recorded run of
 ``3182a11``.
