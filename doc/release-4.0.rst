@@ -12,8 +12,10 @@ outline and ``rsc_lp_compact`` on release 3.0's compact outline.
 Release 4.0 is **signed off**. ``make signoff SIGNOFF_FLAGS=--record`` of commit
 ``0c822ca`` ended in SIGNOFF PASS for both levels, 30 checks each with the power goals,
 and every check of our own passed on both layouts (run record *Release 4.0 signed off*).
-A clean checkout run with ``--release`` is recorded in run record *Release 4.0, run from
-a clean checkout*. The figures below come from the recorded run unless a row names
+A clean checkout of ``3a72597`` run with ``--release``, an empty build folder and an
+empty ``HOME`` ended in SIGNOFF PASS for both levels, record 18 of 18 each, and gave the
+same DEFs, GDS files, hand-off manifests and figures byte for byte (run record *Release
+4.0, run from a clean checkout*). The figures below come from the recorded run unless a row names
 another.
 
 What changed

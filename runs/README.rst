@@ -351,6 +351,16 @@ the runs that changed the design or the flow are beside this file.
      - 0
      - 29,353; 460,509 and 462,800 um2
 
+   * - Release 4.0, run from a clean checkout (``28_release_4_0_run``)
+     - ``3a72597``
+     - sign-off with --release, SIGNOFF PASS for both, record 18 of 18 each
+     - the same as the recorded run
+     - 0
+     - the same as the recorded run
+     - 1 and 15
+     - 0
+     - the same as the recorded run
+
 ``eco_area_rsc_compact_eco.png`` shows release 3.1's rerouted nets and the cells whose
 pins moved, drawn by ``flow/picture_eco.tcl`` from the ECO layout of the recorded run of
 ``e79038e``.
