@@ -118,15 +118,23 @@ def main():
     scan_flops = {name for name, (cell, pins) in instances.items() if "SCD" in pins}
     problems = []
 
-    # Every scan enable pin hangs on the scan enable port, through buffers only. Spare
-    # flops hold theirs low on a tie cell until an ECO takes them, and stay off the chains.
+    def check_scan_enable(label, traced):
+        """A scan or test enable pin, traced back, must hang on the scan enable port
+        through buffers only."""
+        kind, source, pin, inversions = traced
+        if kind != "port" or source != args.scan_enable or inversions % 2:
+            problems.append("%s: SCE comes from %s %s" % (label, kind, source))
+
+    # Every scan enable pin hangs on the scan enable port. Spare flops hold theirs low on
+    # a tie cell until an ECO takes them, and stay off the chains.
     spares = set()
     for name in sorted(scan_flops):
-        kind, source, pin, inversions = tracer.back(instances[name][1]["SCE"])
+        traced = tracer.back(instances[name][1]["SCE"])
+        kind, source, pin, inversions = traced
         if kind == "cell" and re.search(r"__conb_", instances[source][0]) and pin == "LO" and inversions % 2 == 0:
             spares.add(name)
-        elif kind != "port" or source != args.scan_enable or inversions % 2:
-            problems.append("%s: SCE comes from %s %s" % (name, kind, source))
+        else:
+            check_scan_enable(name, traced)
 
     # Every clock gate's test enable hangs on the scan enable port too, so that the
     # flip-flops behind it shift, and every flip-flop is a scan flop
@@ -136,9 +144,7 @@ def main():
         if "SCE" not in pins:
             problems.append("clock gate %s (%s) has no test enable" % (name, cell))
             continue
-        kind, source, pin, inversions = tracer.back(pins["SCE"])
-        if kind != "port" or source != args.scan_enable or inversions % 2:
-            problems.append("clock gate %s: SCE comes from %s %s" % (name, kind, source))
+        check_scan_enable("clock gate " + name, tracer.back(pins["SCE"]))
     for name, (cell, pins) in sorted(instances.items()):
         if re.search(r"__(s?e?df\w*|dfbb\w*)_\d+$", cell) and "SCD" not in pins:
             problems.append("flip-flop %s (%s) is not a scan flop" % (name, cell))
