@@ -96,6 +96,7 @@ puts $report [format "%-8s %-10s %6s  %8s %8s %8s %8s  %8s %8s %8s %8s" clock si
 
 set empty {}
 set summary {}
+set late_spans {}
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   set rows [expr {[dict exists $arrivals $clock] ? [dict get $arrivals $clock] : {}}]
   if {[llength $rows] == 0} {
@@ -113,9 +114,11 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
       [spread $members 1] [spread $members 2]]
   }
   set ordered [lsort -real -index 1 $rows]
+  set latest [lindex $ordered end 1]
+  set skew [expr {$latest - [lindex $ordered 0 1]}]
+  dict set late_spans $clock [list $skew $latest]
   lappend summary [format "%s %s: late arrivals %.3f to %.3f ns, skew %.3f ns, on %d pins (earliest %s, latest %s)" \
-    $clock $corner_name [lindex $ordered 0 1] [lindex $ordered end 1] \
-    [expr {[lindex $ordered end 1] - [lindex $ordered 0 1]}] [llength $rows] \
+    $clock $corner_name [lindex $ordered 0 1] $latest $skew [llength $rows] \
     [lindex $ordered 0 3] [lindex $ordered end 3]]
 }
 puts $report ""
@@ -138,10 +141,8 @@ if {[llength [all_clocks]] == 0 || [llength $empty] > 0 || [llength $missing] > 
 # Limits at the slow corner, over every sink of a clock, gated branches and SRAM pins included
 if {$corner eq "slow"} {
   set over {}
-  dict for {clock rows} $arrivals {
-    set late [lmap row $rows {lindex $row 1}]
-    set skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
-    set latest [tcl::mathfunc::max {*}$late]
+  dict for {clock span} $late_spans {
+    lassign $span skew latest
     if {$skew > $clock_skew_limit} {
       lappend over [format "%s skew %.3f ns over %.2f" $clock $skew $clock_skew_limit]
     }
