@@ -29,9 +29,6 @@ SDC_FUNC := constraints/rsc_func.sdc
 SDC_SHIFT := constraints/rsc_shift.sdc
 SDC_ALL := constraints/rsc_common.sdc $(SDC_FUNC) $(SDC_SHIFT)
 
-# The locked benches read their cases from release 3.1's copy of the sources, so the
-# cases are mirrored there before any run of those benches
-LOCKED_CASES := $(BUILD)/rsc_compact_eco/src/tests/cases
 CASES := $(sort $(wildcard tests/cases/*))
 
 # Horizontal taps; empty keeps the RTL's default
@@ -80,20 +77,6 @@ $(TECH_DIR)/kit.tcl: $(STAMPS)/tech.sha256
 
 tech: $(TECH_DIR)/kit.tcl
 
-# Cases where the locked benches read them, kept equal to tests/cases
-$(STAMPS)/cases.sha256: FORCE
-	$(call content_stamp,$(CASES),)
-
-$(LOCKED_CASES)/.mirrored: $(STAMPS)/cases.sha256
-	$(if $(filter build,$(BUILD)),,$(error the locked benches read build/, and BUILD is $(BUILD)))
-	rm -rf $(LOCKED_CASES)
-	mkdir -p $(LOCKED_CASES)
-	cp $(CASES) $(LOCKED_CASES)/
-	touch $@
-
-.PHONY: cases
-cases: $(LOCKED_CASES)/.mirrored
-
 # Synthesis, by the rules in tools/
 include tools/tools.mk
 
@@ -123,7 +106,7 @@ model-test:
 # Sign-off's function checks on the RTL, which both outlines share
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-function: cases
+function:
 	signoff run signoff/rsc_lp.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 # Sign-off's constraint and tap checks on the placed design, in both modes
@@ -151,7 +134,7 @@ OUTLINE_JOBS ?= 5
 RTL_CHECKS := bench-sim bench-ratio reset-phase latency xprop gating gating-verilator
 LAYOUT_CHECKS := route-checks placed-checks flow-check port-registers scan-sim xprop-final clock-reports pins-check
 
-signoff: tech synth cases $(TECH_DIR)/decap.tsv
+signoff: tech synth $(TECH_DIR)/decap.tsv
 	@mkdir -p $(SIGNOFF_OUT)
 	status=0; pids=""; \
 	for outline in $(OUTLINES); do \
@@ -166,7 +149,7 @@ signoff: tech synth cases $(TECH_DIR)/decap.tsv
 	done; \
 	exit $$status
 
-signoff-outline: cases handoff $(LAYOUT_BUILD)/final.png
+signoff-outline: handoff $(LAYOUT_BUILD)/final.png
 	status=0; \
 	$(MAKE) -k $(LAYOUT_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

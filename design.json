@@ -53,8 +53,7 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases/*",
-   "build/rsc_compact_eco/src/tests/cases/*"
+   "tests/cases/*"
   ],
   "seconds": 40,
   "plusargs": [

@@ -81,7 +81,7 @@ module rsc_ratio_tb;
   );
 
   // Vectors
-  localparam string CASES = "build/rsc_compact_eco/src/tests/cases/";
+  localparam string CASES = "tests/cases/";
   logic [35:0] stream_memory [0:STREAM_WORDS-1];
   logic [27:0] expect_memory [0:EXPECT_BEATS-1];
   int segment_start [0:MAX_SEGMENTS-1];
