@@ -177,7 +177,7 @@ BENCH_RUNS := workload reset_pix reset_fab reset_both config config_cut malforme
 	unmatched_tag
 
 .PHONY: bench-sim
-bench-sim: $(RTL) tb/rsc_tb.sv $(SRAM_MODEL) $(LOCKED_CASES)/.mirrored
+bench-sim: $(RTL) tb/rsc_tb.sv $(SRAM_MODEL) $(CASES)
 	@mkdir -p $(BENCH_DIR)
 	@for run in $(BENCH_RUNS); do \
 		$(SIM_RUN) tb/rsc_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_tb +test=$$run +period_ns=13.0 \
@@ -201,7 +201,7 @@ ratio-bench-check: tests/ratio_bench.py tb/rsc_tb.sv
 	@cmp $(RATIO_REMADE) $(RATIO_BENCH) && echo "$(RATIO_BENCH): equal to the bench made again" \
 		|| { diff $(RATIO_REMADE) $(RATIO_BENCH) | head -20; echo "$(RATIO_BENCH) differs from the bench made again"; exit 1; }
 
-bench-ratio: ratio-bench-check $(RATIO_BENCH) $(RTL) $(SRAM_MODEL) $(LOCKED_CASES)/.mirrored
+bench-ratio: ratio-bench-check $(RATIO_BENCH) $(RTL) $(SRAM_MODEL) $(CASES)
 	@start=$$(date +%s); \
 	$(SIM_RUN) $(RATIO_BENCH) $(SRAM_MODEL) $(RTL) --top rsc_ratio_tb +test=workload +period_ns=$(RATIO_PERIOD_NS) \
 		> $(BENCH_DIR)/ratio_workload.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/ratio_workload.log | tail -20; exit 1; }; \
