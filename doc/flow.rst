@@ -269,6 +269,43 @@ frames at 1x, 1.5x, 2x and 4x alone, so that the saving is seen at each scale.
 *Spare cells.* The spare clusters stay as in releases 2.0 and 3.0, and their places are
 listed here once the layouts are final.
 
+Release 5.0 plan
+----------------
+
+Release 5.0 takes the flow to a second macro. The narrow derivative (level
+``rsc_narrow``) uses ``sky130_sram_1kbyte_1rw1r_32x256_8`` where release 4.0 uses
+``sky130_sram_2kbyte_1rw1r_32x512_8``, and later blocks will bring macros of their own,
+so no flow script names a macro or its size.
+
+*The macro from the settings.* Each outline's settings (``flow/outline_*.tcl``) name the
+macro as ``sram_master``, and make reads the name from there. The technology set-up
+writes run-time views for every macro that a level uses (``--macro`` once for each):
+the Liberty copy without the 0.04 ns pin slew limit, and the LEF copy with a gate area
+on every input pin for the antenna check. ``kit.tcl`` and ``kit.json`` list them by
+macro name, and the layout scripts, synthesis, the GDS merge and the power tables take
+the level's macro from there. Its size comes from its LEF, its keep-out from
+``macro_halo``, and its pin and supply layers from the LEF's shapes, which the macro
+grid joins to the met5 straps. The constraints derate the kit's SRAM cells by a pattern,
+and each sign-off configuration names its level's macro, model and LEF copy.
+
+*The RTL variant.* The narrow level is synthesized with ``RSC_NARROW`` defined, into
+its own folder, and its benches and sign-off run from a root folder of its own (see How
+to run), because the locked benches read their cases from ``tests/cases`` and the
+narrow level needs the narrow counterparts of the wider cases there.
+
+*Outline and floorplan.* The specification (section Floorplan of the derivative) gives
+the outline, the macro columns and channels, the band, the port-register strips, the
+grid and the pins. The stages are release 4.0's, with the narrow outline's settings.
+The pin table of the narrow outline is generated from its first routed layout, as the
+compact outline's was, and the pin check holds later layouts to it.
+
+*Judging.* Each floorplan is judged at placement and global routing: the placed setup
+margin of 8% of the period (0.88 ns), the global route's overflow, the correlation
+figures and the placed and routed pictures. Detailed routing starts only with no
+overflow and the slack near its margins. Where global routing overflows, its cause is
+read from the congestion map and the tightest gcells, and at most three attempts at
+that cause are made, each in a run record, before the overflow is listed as open.
+
 Spare cells
 -----------
 

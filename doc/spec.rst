@@ -759,6 +759,131 @@ macro's clock pin. A gate's enable must settle before the gate's own clock edge,
 comes earlier than that of its flip-flops by the buffers behind it, so the enables are
 drawn from registers through short logic, and their setup is timed with the tree built.
 
+Narrow derivative
+-----------------
+
+Release 5.0 adds a narrow derivative of the block, level ``rsc_narrow``, for a
+lower-cost controller whose strip DMA cuts a page into strips of at most 1,024 source
+pixels. A line then fits in 256 words, so each line buffer is a
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macro (479.78 by 397.5 um, the ports of the
+2-kbyte macro with 8-bit addresses, and a typical timing view only). Six of them take
+1.14 mm2, where release 4.0's take 1.71 mm2. Release 4.0's two levels stay as they are
+beside it.
+
+Variant
+~~~~~~~
+
+Both releases are one RTL. The package ``rsc_pkg`` holds the line-buffer depth
+``LINE_WORDS``, 512 by default and 256 when the macro ``RSC_NARROW`` is defined, and
+every word address, word count and column count takes its width from it. The SRAM
+wrapper instantiates the macro that matches the depth, under the same instance name,
+so the two netlists differ only where the depth reaches. The ports, packets, register
+map, arithmetic, clocks, modes and reset behaviour are release 4.0's. Release 4.0's
+synthesis of ``rsc`` must not change with the parameter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 4.0
+     - Narrow derivative
+   * - Source width W
+     - 1 to 2,048
+     - 1 to 1,024
+   * - Words in a line buffer, and in a line packet after its header
+     - 512, at most 512
+     - 256, at most 256
+   * - Word address
+     - 9 bits
+     - 8 bits
+   * - Source height H, ``out_w``, ``out_h``, line numbers, configuration range
+     - as the interface gives them
+     - unchanged
+
+A frame header whose width field (bits 10:0 of word 0, W - 1) is 1,024 or more is
+malformed in the derivative, as a header of the wrong length is: ``st_malformed`` is
+set, the packet is dropped up to its ``s_last`` and no frame opens. Its line packets
+then find no frame open and are malformed and dropped too, and the next frame header
+is taken as usual. W = 1,024 (field 1,023) is the widest frame that opens. Every other
+field keeps its range and meaning. ``out_w`` may still be up to 8,192, and an output
+line that reaches past column W - 1 repeats that column, as on release 4.0, so a
+frame of 1,024 pixels at 4x fills 4,096 output pixels and any wider ``out_w`` repeats
+the edge. Height, line numbers (0 to H - 1 of up to 4,096 rows) and configuration
+addresses do not depend on the depth, because the buffers hold one line each and the
+configuration lies in registers.
+
+The select schedule is release 4.0's at the new depth. The writer selects the
+buffer of the line being received once per word, at most 256 times a line. Each step
+of an output line selects every buffer that holds one of its five rows once, so each
+of those buffers is read ``ceil(out_w / 2) + 2`` times in the line. For example,
+output line 0 of a 1,024-pixel frame at 1x reads buffers 0, 1 and 2 in each of 514
+steps, and row 3 costs 256 writes to buffer 3. The word address of a read is
+``column >> 2`` of the newest column, clamped to ``(W - 1) >> 2``, which is at most 255.
+
+Throughput of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative runs at release 4.0's grade, 11.0 ns, and keeps its rate of two output
+pixels a cycle less at most 8 cycles a line. Counted as release 1.1 was sized, a page
+of 134.6 Mpixel at 65 pages per minute needs 145.9 Mpixel/s, and 181.8 Mpixel/s leaves
+24.7% over that for strip and line overhead. Narrower strips spend more of that share.
+A letter page at 1200 dpi and 1x takes ten strips (nine of 1,024 pixels and one of
+984), each a frame of 13,200 lines. A page line is then 5,100 beats and at most 80
+cycles of line overhead, 1.6% (0.8% for five strips of 2,048 pixels). Ten frame gaps
+of about 800 cycles add 0.01%. The derivative therefore sustains 65 pages per minute
+at 11.0 ns with 23% of the need still to spare for the strip DMA and the engine, where
+release 4.0 keeps 24%. With no allowance at all the block alone would finish a page in
+5,180 by 13,200 cycles, 0.752 s, or 79.7 pages per minute. At 2x and above the line
+overhead is a smaller share, because an output line of the same strip has more beats.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has its own outline at 46% starting utilization, 1.6:1 wide, derived by
+the floorplan stage from its own netlist and the six 1-kbyte macros with release 2.0's
+rules (see Floorplan). With release 4.0's cell area, about 381,000 um2 with every
+flip-flop as its scan twin, and 1,144,276 um2 of macros, the core needs about
+3,396,000 um2, and the row and routing-cell rules give a die of about 2,370 by 1,490 um,
+3.53 mm2. Sign-off holds the die between 3.50 and 3.70 mm2.
+
+The macro arrangement follows the data flow as on release 4.0, because the 1-kbyte
+macro has the same pin plan. Port 0's data, mask and clock pins lie on one long edge
+(x 29 to 335 um of the 480 um edge, on met4), and its select, write enable and five of
+its address pins on the short edge beside it (met3). Two rows of three face a central
+band with those edges: north macros R0 flush with the north core edge, south macros MX
+flush with the south one. Consecutive lines share a column, even lines north. The
+band holds all logic in data-flow order from the stream pins in the west to the
+halftoner pins in the east, with each column's read registers beside its two macros.
+
+The sizes change with the smaller macros. Three columns take 1,439.34 um of a core
+about 2,330 um wide, so about 890 um is spread over the west space, the two channels
+and the east end, about 222 um each, well above the 60 um that the control pins'
+wires need. Two macro rows take 795 um of a core about 1,457 um high, so the band is
+about 660 um high, between release 4.0's 867 um and the compact outline's 584 um. Its
+placeable rows hold the cells at about 25% of their area, and its east-west wires have
+about three quarters of the 46% outline's tracks. We therefore take over both measures
+of the compact outline. The registers at the stream and halftoner ports are held in
+200 um strips across the band at the west and east edges (the port-register check then
+holds them within 250 um of their pins), and the placer swells cells where its route
+estimate passes 0.9 of the capacity. Keep-outs of 5 um and soft blockages over the
+channels and the west space follow the rules of release 2.0, and both macro rows keep
+their top edges 0.65 to 1.5 um above a 6.9 um routing-cell edge.
+
+The pins keep release 1.1's layers, sides, order and spacing and their distance from the
+band's middle, as on the compact outline. The east pins stand at the die's east edge.
+
+The grid is release 4.0's: met1 rails, vertical met4 straps at 27.14 um and the chip
+grid's horizontal met5 straps at 27.2 um across the whole die. A 1-kbyte macro is 397.5
+um high, so 14 or 15 met5 straps of each net cross it, and the macro grid joins each of
+them to the macro's met4 supply stripes by via4, where a 2-kbyte macro had 15 or 16.
+The macros draw less at the same 8 mW allowance per macro over a smaller die, so the
+static drop should stay near release 4.0's 0.05% of the 2% limit.
+
+Spare cells are placed by release 4.0's rule, clusters of ten on a grid of about 210
+um over the band's logic and three each round the output unit and the stepper, and
+their places are listed in *Ilhabela-RSC flow*, section Spare cells.
+
 Test
 ----
 
