@@ -79,14 +79,14 @@ module rsc #(
 
   // Parser
   logic        frame_start;
-  logic [11:0] frame_src_w;
+  logic [rsc_pkg::WIDTH_BITS-1:0] frame_src_w;
   logic [12:0] frame_src_h;
   logic [13:0] frame_out_w;
   logic [13:0] frame_out_h;
   logic        frame_end;
   logic        frame_busy;
   logic        line_wvalid;
-  logic [8:0]  line_waddr;
+  logic [rsc_pkg::ADDRESS_BITS-1:0] line_waddr;
   logic [31:0] line_wdata;
   logic        line_commit;
   logic        line_wready;

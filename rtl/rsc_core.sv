@@ -1,5 +1,5 @@
 // Pixel core with the line buffers, stepper, window, both paths and the output
-module rsc_core #(
+module rsc_core import rsc_pkg::*; #(
   parameter int H_TAPS = 4
 ) (
   input  logic                          clk,
@@ -9,7 +9,7 @@ module rsc_core #(
 
   // Frame control
   input  logic                          frame_start,
-  input  logic [11:0]                   frame_src_w,
+  input  logic [WIDTH_BITS-1:0]         frame_src_w,
   input  logic [12:0]                   frame_src_h,
   input  logic [13:0]                   frame_out_w,
   input  logic [13:0]                   frame_out_h,
@@ -18,7 +18,7 @@ module rsc_core #(
 
   // Line writes
   input  logic                          line_wvalid,
-  input  logic [8:0]                    line_waddr,
+  input  logic [ADDRESS_BITS-1:0]       line_waddr,
   input  logic [31:0]                   line_wdata,
   input  logic                          line_commit,
   output logic                          line_wready,
@@ -54,7 +54,7 @@ module rsc_core #(
   logic [2:0]           newest_buffer;
 
   // Read side
-  logic [8:0]           read_address;
+  logic [ADDRESS_BITS-1:0] read_address;
   logic [5:0]           read_enable;
   logic [14:0]          rotate_select;
   logic [4:0][31:0]     row_words;

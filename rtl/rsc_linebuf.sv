@@ -3,7 +3,7 @@
 // past the oldest row that the stepper still reads (the write limit), so a buffer is never
 // read and written in one cycle. The stepper reads one word address in every buffer that
 // holds one of the window's rows, and the rows are then rotated into window order.
-module rsc_linebuf (
+module rsc_linebuf import rsc_pkg::*; (
   input  logic           clk,
   input  logic           rst_n,
   input  logic           scan_en,
@@ -12,10 +12,10 @@ module rsc_linebuf (
   // Frame and line writes
   input  logic           frame_start,
   input  logic           frame_end,
-  input  logic [11:0]    frame_src_w,
+  input  logic [WIDTH_BITS-1:0] frame_src_w,
   input  logic [12:0]    frame_src_h,
   input  logic           line_wvalid,
-  input  logic [8:0]     line_waddr,
+  input  logic [ADDRESS_BITS-1:0] line_waddr,
   input  logic [31:0]    line_wdata,
   input  logic           line_commit,
   output logic           line_wready,
@@ -28,7 +28,7 @@ module rsc_linebuf (
   output logic [2:0]     newest_buffer,
 
   // Read side
-  input  logic [8:0]     read_address,
+  input  logic [ADDRESS_BITS-1:0] read_address,
   input  logic [5:0]     read_enable,
   input  logic [14:0]    rotate_select,
   output logic [4:0][31:0] row_words
@@ -40,13 +40,13 @@ module rsc_linebuf (
   logic        lines_ended;
   logic        lines_all;
   logic [12:0] committed_next;
-  logic [8:0]  word_last;
+  logic [ADDRESS_BITS-1:0] word_last;
   logic        line_written;
   logic        line_done;
   logic        line_free;
 
   logic [5:0]  write_enable;
-  logic [8:0]  write_address;
+  logic [ADDRESS_BITS-1:0] write_address;
   logic [31:0] write_data;
 
   logic [5:0]  read_done;
@@ -58,7 +58,7 @@ module rsc_linebuf (
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
-      word_last <= 9'((frame_src_w - 12'd1) >> 2);
+      word_last <= ADDRESS_BITS'((frame_src_w - WIDTH_BITS'(1)) >> 2);
     end
   end
 

@@ -3,7 +3,7 @@
 // writer or the configuration registers, or drops them up to s_last. A frame
 // header or configuration packet that meets a frame in progress first ends the
 // open frame, then waits unpopped until the core reports the frame finished.
-module rsc_parser (
+module rsc_parser import rsc_pkg::*; (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -17,7 +17,7 @@ module rsc_parser (
 
   // Frame control to the core
   output logic        frame_start,
-  output logic [11:0] frame_src_w,
+  output logic [WIDTH_BITS-1:0] frame_src_w,
   output logic [12:0] frame_src_h,
   output logic [13:0] frame_out_w,
   output logic [13:0] frame_out_h,
@@ -26,7 +26,7 @@ module rsc_parser (
 
   // Line writes to the core
   output logic        line_wvalid,
-  output logic [8:0]  line_waddr,
+  output logic [ADDRESS_BITS-1:0] line_waddr,
   output logic [31:0] line_wdata,
   output logic        line_commit,
   input  logic        line_wready,
@@ -65,10 +65,10 @@ module rsc_parser (
 
   logic        frame_open;
   logic        drop_frame;
-  logic [10:0] width_minus_one;
+  logic [COLUMN_BITS-1:0] width_minus_one;
   logic [11:0] height_minus_one;
   logic [11:0] next_line;
-  logic [8:0]  word_index;
+  logic [ADDRESS_BITS-1:0] word_index;
   logic [8:0]  config_remaining;
   logic        header_last;
 
@@ -81,6 +81,7 @@ module rsc_parser (
   logic [9:0]  config_end;
   logic        line_number_ok;
   logic        last_word;
+  logic        width_over;
 
   assign header_type = fifo_data[31:28];
   assign is_frame = (header_type == TYPE_FRAME);
@@ -89,7 +90,11 @@ module rsc_parser (
   assign in_progress = frame_open | frame_busy;
   assign config_end = {1'b0, config_first} + {1'b0, config_remaining};
   assign line_number_ok = (fifo_data[11:0] == next_line);
-  assign last_word = (word_index == width_minus_one[10:2]);
+  assign last_word = (word_index == width_minus_one[COLUMN_BITS-1:2]);
+
+  // A source width beyond the line buffers is malformed. The header field holds up to
+  // 2,048, so this never fires with 512-word buffers.
+  assign width_over = {1'b0, fifo_data[10:0]} >= 12'(MAX_SOURCE_WIDTH);
 
   // Pop rule per state
   always_comb begin
@@ -150,6 +155,9 @@ module rsc_parser (
                 start_header = 1'b1;
                 if (fifo_last) begin
                   bad_packet = 1'b1;
+                end else if (width_over) begin
+                  bad_packet = 1'b1;
+                  state_next = DROP;
                 end else begin
                   state_next = FRAME_WORD;
                 end
@@ -342,7 +350,7 @@ module rsc_parser (
       frame_out_h <= '0;
     end else begin
       if (start_header) begin
-        width_minus_one <= fifo_data[10:0];
+        width_minus_one <= fifo_data[COLUMN_BITS-1:0];
         height_minus_one <= fifo_data[27:16];
       end
       if (open_frame) begin

@@ -1,11 +1,11 @@
 // Line-buffer macro, port 0 only
-module rsc_sram (
+module rsc_sram import rsc_pkg::*; (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        csb,
   input  logic        web,
-  input  logic [8:0]  addr,
+  input  logic [ADDRESS_BITS-1:0] addr,
   input  logic [31:0] wdata,
   output logic [31:0] rdata
 );
@@ -28,8 +28,14 @@ module rsc_sram (
     .gclk        (macro_clock)
   );
 
-  // Port 1 is unused and tied off, clock included, because the macro samples csb1 on clk1
+  // Port 1 is unused and tied off, clock included, because the macro samples csb1 on clk1.
+  // The macro is chosen by the define rather than by a generate block on LINE_WORDS,
+  // because a generate block would add its own name to the instance path (sram.macro).
+`ifdef RSC_NARROW
+  sky130_sram_1kbyte_1rw1r_32x256_8 macro (
+`else
   sky130_sram_2kbyte_1rw1r_32x512_8 macro (
+`endif
     .clk0   (macro_clock),
     .csb0   (select_n),
     .web0   (web),
@@ -39,7 +45,7 @@ module rsc_sram (
     .dout0  (rdata),
     .clk1   (1'b0),
     .csb1   (1'b1),
-    .addr1  (9'd0),
+    .addr1  (ADDRESS_BITS'(0)),
     // Port 1 read data is left open
     /* verilator lint_off PINCONNECTEMPTY */
     .dout1  ()

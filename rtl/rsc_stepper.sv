@@ -4,14 +4,14 @@
 // step advances the window by 0, 1 or 2 source columns and reads, in all five rows, the
 // word that holds its newest column, so every step's newest column comes from its own
 // read. The decisions then travel down a delay pipeline to the unit that uses each of them.
-module rsc_stepper (
+module rsc_stepper import rsc_pkg::*; (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
   // Frame
   input  logic        frame_start,
-  input  logic [11:0] frame_src_w,
+  input  logic [WIDTH_BITS-1:0] frame_src_w,
   input  logic [13:0] frame_out_w,
   input  logic [13:0] frame_out_h,
   input  logic [12:0] cfg_step_x,
@@ -29,7 +29,7 @@ module rsc_stepper (
   input  logic        credit_return,
 
   // Read port, taken by the macros at the next edge
-  output logic [8:0]  read_address,
+  output logic [ADDRESS_BITS-1:0] read_address,
   output logic [5:0]  read_enable,
 
   // Rotation and column extraction, cycle 1
@@ -87,7 +87,7 @@ module rsc_stepper (
   state_type state;
 
   // Frame sizes
-  logic [10:0] width_last;
+  logic [COLUMN_BITS-1:0] width_last;
   logic [12:0] beats_last;
   logic [13:0] lines_last;
   logic        width_odd;
@@ -133,10 +133,10 @@ module rsc_stepper (
 
   // Address stage
   logic [4:0]  lane1_position;
-  logic [10:0] newest_clamped;
-  logic [10:0] older_clamped;
-  logic [8:0]  newest_word;
-  logic [8:0]  last_word;
+  logic [COLUMN_BITS-1:0] newest_clamped;
+  logic [COLUMN_BITS-1:0] older_clamped;
+  logic [ADDRESS_BITS-1:0] newest_word;
+  logic [ADDRESS_BITS-1:0] last_word;
   logic        word_new;
 
   // Delay pipeline
@@ -235,7 +235,7 @@ module rsc_stepper (
 
   always_ff @(posedge frame_size_clock) begin
     if ((state == IDLE) && frame_start) begin
-      width_last <= 11'(frame_src_w - 12'd1);
+      width_last <= COLUMN_BITS'(frame_src_w - WIDTH_BITS'(1));
       beats_last <= 13'((frame_out_w - 14'd1) >> 1);
       width_odd <= frame_out_w[0];
       lines_last <= frame_out_h - 14'd1;
@@ -415,22 +415,22 @@ module rsc_stepper (
 
   always_comb begin
     if (newest < 15'sd0) begin
-      newest_clamped = 11'd0;
-    end else if (newest > signed'({4'd0, width_last})) begin
+      newest_clamped = '0;
+    end else if (newest > signed'(15'(width_last))) begin
       newest_clamped = width_last;
     end else begin
-      newest_clamped = newest[10:0];
+      newest_clamped = newest[COLUMN_BITS-1:0];
     end
     if (older < 15'sd0) begin
-      older_clamped = 11'd0;
-    end else if (older > signed'({4'd0, width_last})) begin
+      older_clamped = '0;
+    end else if (older > signed'(15'(width_last))) begin
       older_clamped = width_last;
     end else begin
-      older_clamped = older[10:0];
+      older_clamped = older[COLUMN_BITS-1:0];
     end
   end
 
-  assign newest_word = newest_clamped[10:2];
+  assign newest_word = newest_clamped[COLUMN_BITS-1:2];
   assign word_new = issue_first || (newest_word != last_word);
 
   always_ff @(posedge clk) begin
@@ -474,7 +474,7 @@ module rsc_stepper (
   always_ff @(posedge clk) begin
     pipe_new[0] <= word_new;
     pipe_newest[0] <= newest_clamped[1:0];
-    pipe_prior[0] <= older_clamped[10:2] != newest_word;
+    pipe_prior[0] <= older_clamped[COLUMN_BITS-1:2] != newest_word;
     pipe_older[0] <= older_clamped[1:0];
     pipe_select[0] <= issue_select;
     pipe_vertical_phase[0] <= issue_vertical_phase;
