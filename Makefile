@@ -4,17 +4,21 @@ BUILD := build
 STAMPS := $(BUILD)/stamps
 SIGNOFF_OUT := $(BUILD)/signoff
 
-# Level: rsc_lp is release 4.0 on release 2.0's 46% outline and rsc_lp_compact release 4.0
-# on release 3.0's compact outline. Each has its own sign-off configuration and layout
-# folder, and both share set-up and synthesis. LAYOUT_OUTLINE is the outline that a level's
-# layout scripts see (rsc or rsc_compact), and FLOW_BUILD (flow/flow.mk) the folder of its
-# stages. Releases 3.1, 3.0 and 2.0 are built from their own commit (README).
-OUTLINES := rsc_lp rsc_lp_compact
+# Level: rsc_lp is release 4.0 on release 2.0's 46% outline, rsc_lp_compact release 4.0
+# on release 3.0's compact outline, and rsc_narrow release 5.0, the narrow derivative, on
+# its own outline. Each has its own sign-off configuration and layout folder. The two
+# release 4.0 levels share one synthesis. LAYOUT_OUTLINE is the outline that a level's
+# layout scripts see, and FLOW_BUILD (flow/flow.mk) the folder of its stages. Releases
+# 3.1, 3.0 and 2.0 are built from their own commit (README).
+OUTLINES := rsc_lp rsc_lp_compact rsc_narrow
 OUTLINE ?= rsc_lp
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE is '$(OUTLINE)', not one of $(OUTLINES))
 endif
-LAYOUT_OUTLINE := $(if $(filter rsc_lp,$(OUTLINE)),rsc,rsc_compact)
+layout_outline_rsc_lp := rsc
+layout_outline_rsc_lp_compact := rsc_compact
+layout_outline_rsc_narrow := rsc_narrow
+LAYOUT_OUTLINE := $(layout_outline_$(OUTLINE))
 OUTLINE_BUILD := $(BUILD)/$(OUTLINE)
 STAGE_BUILD := $(OUTLINE_BUILD)
 LAYOUT_STAMPS := $(STAGE_BUILD)/stamps
@@ -25,11 +29,34 @@ PDK_ROOT ?= /opt/pdk
 # Sources
 RTL := rtl/rsc_pkg.sv $(filter-out rtl/rsc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# RTL variant of a level: the narrow derivative's line buffers are 256 words deep
+rtl_define_rsc_narrow := RSC_NARROW
+RTL_DEFINE := $(rtl_define_$(OUTLINE))
+VARIANT_SUFFIX := $(if $(RTL_DEFINE),_narrow)
+
+# The SRAM macro of each outline, from its settings
+macro_of = $(shell sed -n 's/^set sram_master \([a-z0-9_]*\)$$/\1/p' flow/outline_$(1).tcl)
+SRAM_MASTER := $(call macro_of,$(LAYOUT_OUTLINE))
+ALL_MACROS := $(sort $(foreach outline,$(sort $(foreach level,$(OUTLINES),$(layout_outline_$(level)))),$(call macro_of,$(outline))))
+ifneq ($(words $(SRAM_MASTER)),1)
+$(error flow/outline_$(LAYOUT_OUTLINE).tcl names no SRAM macro)
+endif
+
 SDC_FUNC := constraints/rsc_func.sdc
 SDC_SHIFT := constraints/rsc_shift.sdc
 SDC_ALL := constraints/rsc_common.sdc $(SDC_FUNC) $(SDC_SHIFT)
 
-CASES := $(sort $(wildcard tests/cases/*))
+CASES := $(sort $(wildcard tests/cases/*.hex))
+NARROW_CASES := $(sort $(wildcard tests/cases/narrow/*.hex))
+
+# The locked benches read their cases from tests/cases below the folder that they run in.
+# The narrow level therefore runs its benches and sign-off in a root folder of its own, in
+# which every entry links to the checkout except tests/cases. There each case file is the
+# narrow one where tests/cases/narrow has it and the common one otherwise.
+LEVEL_ROOT := $(if $(RTL_DEFINE),$(abspath $(OUTLINE_BUILD))/root,$(CURDIR))
+ROOT_ENTRIES := Makefile README.rst constraints design.json design_narrow.json doc flow handoff model rtl runs signoff tb tools
+ROOT_READY := $(if $(RTL_DEFINE),$(LEVEL_ROOT)/.made)
+CASE_DIR := $(LEVEL_ROOT)/tests/cases
 
 # Horizontal taps; empty keeps the RTL's default
 H_TAPS ?=
@@ -65,22 +92,40 @@ KIT_CELLS := $(KIT)/libs.ref/sky130_fd_sc_hd
 KIT_FILES := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(KIT_CELLS)/lib/sky130_fd_sc_hd__$(corner).lib) \
 	$(KIT_CELLS)/lef/sky130_fd_sc_hd.lef $(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef \
 	$(foreach rc,min nom max,$(KIT)/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre) \
-	$(KIT)/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
-	$(KIT)/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+	$(foreach macro,$(ALL_MACROS),$(wildcard $(KIT)/libs.ref/sky130_sram_macros/lib/$(macro)_TT_*.lib) \
+		$(KIT)/libs.ref/sky130_sram_macros/lef/$(macro).lef)
 TECH_INPUTS := flow/tech/setup.py flow/tech/cell_rules.tsv flow/tech/stage_margins.tsv $(KIT_FILES)
 
 $(STAMPS)/tech.sha256: FORCE
-	$(call content_stamp,$(TECH_INPUTS),PDK_ROOT=$(PDK_ROOT))
+	$(call content_stamp,$(TECH_INPUTS),PDK_ROOT=$(PDK_ROOT) $(ALL_MACROS))
 
 $(TECH_DIR)/kit.tcl: $(STAMPS)/tech.sha256
-	$(PYTHON) flow/tech/setup.py --pdk-root $(PDK_ROOT) --out $(TECH_DIR)
+	$(PYTHON) flow/tech/setup.py --pdk-root $(PDK_ROOT) $(addprefix --macro ,$(ALL_MACROS)) --out $(TECH_DIR)
 
 tech: $(TECH_DIR)/kit.tcl
+
+# The narrow level's root folder
+$(STAMPS)/root_cases.sha256: FORCE
+	$(call content_stamp,$(CASES) $(NARROW_CASES),$(ROOT_ENTRIES))
+
+$(abspath $(BUILD))/rsc_narrow/root/.made: $(STAMPS)/root_cases.sha256
+	rm -rf $(@D)
+	mkdir -p $(@D)/tests/cases
+	for entry in $(ROOT_ENTRIES); do ln -s $(CURDIR)/$$entry $(@D)/$$entry; done
+	ln -s $(abspath $(BUILD)) $(@D)/build
+	for name in $(sort $(notdir $(CASES) $(NARROW_CASES))); do \
+		source=tests/cases/narrow/$$name; [ -e $$source ] || source=tests/cases/$$name; \
+		ln -s $(CURDIR)/$$source $(@D)/tests/cases/$$name; \
+	done
+	touch $@
+
+.PHONY: root
+root: $(if $(RTL_DEFINE),$(LEVEL_ROOT)/.made)
 
 # Synthesis, by the rules in tools/
 include tools/tools.mk
 
-synth: $(SYNTH_NETLIST)
+synth: $(SYNTH_NETLISTS)
 
 # Floorplan, placement and later stages
 -include flow/flow.mk
@@ -90,7 +135,7 @@ synth: $(SYNTH_NETLIST)
 -include flow/reports.mk
 
 clean:
-	rm -rf $(STAMPS) $(TECH_DIR) $(SYNTH_DIR)
+	rm -rf $(STAMPS) $(TECH_DIR) $(dir $(SYNTH_NETLISTS))
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(OUTLINE).toml
@@ -103,23 +148,30 @@ EARLY_OUT := $(SIGNOFF_OUT)/early_$(OUTLINE)
 model-test:
 	$(PYTHON) -m unittest discover -s model -p "test_*.py"
 
-# Sign-off's function checks on the RTL, which both outlines share
+# Sign-off's function checks on an RTL variant: release 4.0's, which both of its outlines
+# share, or the narrow derivative's (make OUTLINE=rsc_narrow function)
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+FUNCTION_CONFIG := signoff/$(if $(RTL_DEFINE),$(OUTLINE),rsc_lp).toml
 
-function:
-	signoff run signoff/rsc_lp.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+function: $(ROOT_READY)
+	cd $(LEVEL_ROOT) && signoff run $(FUNCTION_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
+		--out $(abspath $(SIGNOFF_OUT))/function$(VARIANT_SUFFIX)
 
 # Sign-off's constraint and tap checks on the placed design, in both modes
-early: $(FLOW_BUILD)/11_placed.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/11_placed.def -j $(SIGNOFF_JOBS) --out $(EARLY_OUT)
+early: $(ROOT_READY) $(FLOW_BUILD)/11_placed.odb
+	cd $(LEVEL_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(abspath $(FLOW_BUILD))/11_placed.def -j $(SIGNOFF_JOBS) \
+		--out $(abspath $(EARLY_OUT))
 
 # Landing checks: the flow through placement with its checks, equivalence of the placed
-# netlist and the sign-off runs above, for the 46% outline and then the compact one
+# netlist and the sign-off runs above, for each level in turn, and the narrow RTL's
+# function checks and benches
 LAYOUT_CI := place placed-checks flow-check port-registers-placed equiv early
+NARROW_CI := function bench-sim reset-phase gating gating-verilator
 
 ci: model-test ratio-bench-check function bench-sim reset-phase gating gating-verilator
 	$(MAKE) OUTLINE=rsc_lp $(LAYOUT_CI)
 	$(MAKE) OUTLINE=rsc_lp_compact $(LAYOUT_CI)
+	$(MAKE) OUTLINE=rsc_narrow $(NARROW_CI) $(LAYOUT_CI)
 
 # Whole sign-off from a clean checkout. After set-up and synthesis, each outline's layout,
 # hand-off views, own checks and sign-off run go side by side, each logged in the sign-off
@@ -130,7 +182,7 @@ ci: model-test ratio-bench-check function bench-sim reset-phase gating gating-ve
 # port registers, scan shift, the four-state start of the final netlist, clock reports
 # and pins.
 SIGNOFF_FLAGS ?=
-OUTLINE_JOBS ?= 5
+OUTLINE_JOBS ?= 4
 RTL_CHECKS := bench-sim bench-ratio reset-phase latency xprop gating gating-verilator
 LAYOUT_CHECKS := route-checks placed-checks flow-check port-registers scan-sim xprop-final clock-reports pins-check
 
@@ -142,6 +194,7 @@ signoff: tech synth $(TECH_DIR)/decap.tsv
 		pids="$$pids $$!"; \
 	done; \
 	$(MAKE) -k $(RTL_CHECKS) || status=1; \
+	$(MAKE) -k OUTLINE=rsc_narrow $(RTL_CHECKS) || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for outline in $(OUTLINES); do \
 		grep -h "^SIGNOFF [A-Z]* " $(SIGNOFF_OUT)/$$outline.log || echo "$$outline: no sign-off verdict"; \
@@ -149,9 +202,9 @@ signoff: tech synth $(TECH_DIR)/decap.tsv
 	done; \
 	exit $$status
 
-signoff-outline: handoff $(LAYOUT_BUILD)/final.png
+signoff-outline: $(ROOT_READY) handoff $(LAYOUT_BUILD)/final.png
 	status=0; \
 	$(MAKE) -k $(LAYOUT_CHECKS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	(cd $(LEVEL_ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) || status=1; \
 	$(MAKE) -k run-excerpts clock-slacks || status=1; \
 	exit $$status

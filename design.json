@@ -53,7 +53,7 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases/*"
+   "tests/cases/*.hex"
   ],
   "seconds": 40,
   "plusargs": [

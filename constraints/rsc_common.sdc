@@ -55,9 +55,10 @@ set_load 0.010 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM has only a typical view, so its delays get twice the derate of the cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+# The SRAMs have only a typical view, so their delays get twice the derate of the cells.
+# The pattern takes whichever of the kit's line-buffer macros the level uses.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 
 # Design rules
 # The SRAM's own slew limit of 0.04 ns on address and mask is met by no cell, so its pins are held to

@@ -504,7 +504,7 @@ def main():
                   + ": utilization, aspect ratio and macro order are held to the variant's settings")
         layers = tcl_settings(Path(args.tech) / "layers.tcl")
         kit = tcl_settings(Path(args.tech) / "kit.tcl")
-        masters = read_lef([kit["kit_cell_lef"], kit["kit_sram_lef"]])
+        masters = read_lef([kit["kit_cell_lef"], kit[f"kit_macro_lef({settings['sram_master']})"]])
         placed_path = Path(args.placed or Path(args.build) / "11_placed.def")
         placed = read_def(placed_path)
         start = read_def(args.start or Path(args.build) / "07_power_grid.def")

@@ -57,14 +57,18 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--tech", required=True, help="folder of the technology set-up")
     parser.add_argument("--map", required=True, help="the kit's LEF/DEF layer map for KLayout")
+    parser.add_argument("--macro", required=True, help="the SRAM macro that the layout places")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     kit = json.loads((Path(args.tech) / "kit.json").read_text())
     cell_lef = Path(kit["cell_lef"])
     cell_gds = Path(kit.get("cell_gds", cell_lef.parent.parent / "gds" / (cell_lef.stem + ".gds")))
-    lefs = [Path(kit["tech_lef"]).resolve(), cell_lef.resolve(), Path(kit["sram_lef"]).resolve()]
-    libraries = [cell_gds, Path(kit["sram_gds"])]
+    if args.macro not in kit["macros"]:
+        sys.exit(f"gds.py: the technology set-up has no views of {args.macro}")
+    macro = kit["macros"][args.macro]
+    lefs = [Path(kit["tech_lef"]).resolve(), cell_lef.resolve(), Path(macro["lef"]).resolve()]
+    libraries = [cell_gds, Path(macro["gds"])]
     for path in lefs + libraries + [Path(args.map), Path(args.def_path)]:
         if not path.is_file():
             sys.exit(f"gds.py: {path} is missing")

@@ -5,6 +5,7 @@
 # derived die comes to 3.45 mm2 after the row rules. At 64% the die passes 3.50 mm2, and
 # at 66% the channels come to the 60 um that the control pins' wires need.
 set start_utilization [variant_setting START_UTILIZATION 0.65]
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 
 # Release 4.0 drops in for release 3.0, so the die keeps the outline that release 3.0
 # derived at 65% (width and height in um), in place of one derived from the new netlist.

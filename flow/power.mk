@@ -26,7 +26,12 @@ $(SCALE_CASES) &: tests/gen_scale_cases.py tests/gen_cases.py model/rsc_model.py
 stage_folder = $(if $(filter final,$(1)),$(LAYOUT_BUILD),$(FLOW_BUILD))
 power_folder = $(call stage_folder,$(1))/power
 power_run = $(call power_folder,$(1))/run_$(1)_$(2)
-power_case = tests/cases/workload$(if $(filter-out workload,$(1)),_$(1))
+power_case = $(CASE_DIR)/workload$(if $(filter-out workload,$(1)),_$(1))
+
+# The narrow level's cases lie in its root folder
+ifneq ($(RTL_DEFINE),)
+$(CASE_DIR)/%.hex: $(ROOT_READY) ;
+endif
 
 # Netlist of a stage, for its own simulation
 define power_netlist
@@ -66,7 +71,7 @@ $(call power_folder,$(1))/estimate_$(1)_$(2).txt: flow/power_estimate.tcl $(call
 $(call power_folder,$(1))/breakdown_$(1)_$(2)/summary.txt: flow/power_breakdown.py $(call power_folder,$(1))/estimate_$(1)_$(2).txt
 	$(PYTHON) flow/power_breakdown.py run --instances $(call power_folder,$(1))/estimate_$(1)_$(2)_instances.tsv \
 		--activity $(call power_folder,$(1))/estimate_$(1)_$(2)_activity.tsv --netlist $(call power_folder,$(1))/$(1).v \
-		--tech $(TECH_DIR) --sram-mw $(SRAM_MW) --out $$(@D) > /dev/null
+		--tech $(TECH_DIR) --macro $(SRAM_MASTER) --sram-mw $(SRAM_MW) --out $$(@D) > /dev/null
 endef
 
 $(foreach stage,$(sort $(POWER_STAGES)),$(eval $(call power_netlist,$(stage))))
@@ -77,7 +82,7 @@ POWER_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/$(OUTLINE)
 
 $(call power_folder,final)/breakdown_signoff/summary.txt: flow/power_breakdown.py $(call power_folder,final)/final.v FORCE
 	$(PYTHON) flow/power_breakdown.py run $(POWER_SIGNOFF_RUN) --netlist $(call power_folder,final)/final.v \
-		--tech $(TECH_DIR) --sram-mw $(SRAM_MW) --out $(@D) > /dev/null
+		--tech $(TECH_DIR) --macro $(SRAM_MASTER) --sram-mw $(SRAM_MW) --out $(@D) > /dev/null
 
 .PHONY: power-estimate power-estimates power-breakdown power-signoff-breakdown power-cases
 power-cases: $(SCALE_CASES)

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import json
 import math
 import re
 import sys
@@ -97,17 +98,12 @@ def is_repeater(cell):
     return function in (inputs[0], "!" + inputs[0], inputs[0] + "'")
 
 
-def kit_libraries(tech_dir):
-    """The typical cell and SRAM Liberty that the set-up's kit.tcl names."""
-    kit = Path(tech_dir) / "kit.tcl"
-    names = {}
-    for line in kit.read_text().splitlines():
-        match = re.match(r"set (kit_liberty_typical|kit_sram_liberty) (\S+)$", line)
-        if match:
-            names[match.group(1)] = match.group(2)
-    if len(names) != 2:
-        fail("%s names no typical cell or SRAM Liberty" % kit)
-    return [names["kit_liberty_typical"], names["kit_sram_liberty"]]
+def kit_libraries(tech_dir, macro):
+    """The typical cell Liberty and the macro's Liberty that the set-up's kit.json names."""
+    kit = json.loads((Path(tech_dir) / "kit.json").read_text())
+    if "liberty_typical" not in kit or macro not in kit.get("macros", {}):
+        fail("%s names no typical cell Liberty or no view of %s" % (Path(tech_dir) / "kit.json", macro))
+    return [kit["liberty_typical"], kit["macros"][macro]["liberty"]]
 
 
 # Netlist
@@ -511,7 +507,7 @@ def breakdown(arguments):
     instances_path, activity_path = run_files(arguments)
     rows = read_instances(instances_path)
     activity = read_activity(activity_path)
-    cells = liberty_cells(arguments.liberty or kit_libraries(arguments.tech))
+    cells = liberty_cells(arguments.liberty or kit_libraries(arguments.tech, arguments.macro))
     netlist, ports = read_netlist(arguments.netlist)
     design = Design(netlist, ports, cells)
     network, sinks = design.trace_clocks()
@@ -703,7 +699,8 @@ def main():
     one.add_argument("--instances", help="per-instance power table")
     one.add_argument("--activity", help="per-pin activity: sign-off's activity.tcl or an estimate's .tsv")
     one.add_argument("--netlist", required=True, help="Verilog netlist of the same layout")
-    one.add_argument("--tech", default="build/tech", help="technology set-up folder, whose kit.tcl names the Liberty")
+    one.add_argument("--tech", default="build/tech", help="technology set-up folder, whose kit.json names the Liberty")
+    one.add_argument("--macro", help="the SRAM macro whose Liberty the set-up names")
     one.add_argument("--liberty", action="append", help="Liberty files in place of the set-up's")
     one.add_argument("--sram-mw", type=float, default=8.0, help="allowance added to each SRAM")
     one.add_argument("--out", required=True, help="folder for the tables")

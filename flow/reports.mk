@@ -97,7 +97,8 @@ $(LAYOUT_REPORTS)/run_excerpts.rst: flow/path_excerpts.py $(RUN_EXCERPTS)
 .PHONY: run-excerpts
 run-excerpts: $(LAYOUT_REPORTS)/run_excerpts.rst
 
-# Pin tables of the integration notes, committed as doc/pins.rst and doc/pins_rsc_compact.rst
+# Pin tables of the integration notes, committed as doc/pins.rst, doc/pins_rsc_compact.rst
+# and doc/pins_rsc_narrow.rst
 PIN_TABLE_DOC := doc/$(if $(filter rsc,$(LAYOUT_OUTLINE)),pins,pins_$(LAYOUT_OUTLINE)).rst
 
 .PHONY: pin-table

@@ -81,7 +81,7 @@ $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb ;
 # GDS and picture of a routed layout
 define final_views
 $(1)/final.gds: flow/gds.py $(1)/final.def $(TECH_DIR)/kit.tcl
-	$(KLAYOUT_PYTHON) flow/gds.py --def $(1)/final.def --tech $(TECH_DIR) \
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(1)/final.def --tech $(TECH_DIR) --macro $(SRAM_MASTER) \
 		--map $(KIT)/libs.tech/klayout/tech/$(notdir $(KIT)).map --out $$@
 
 $(1)/final.png: flow/picture_final.tcl $(1)/final.def

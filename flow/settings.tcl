@@ -17,19 +17,6 @@ proc variant_setting {name default} {
 set die_aspect [variant_setting DIE_ASPECT 1.6]
 set die_margin 20.0
 
-# Starting utilization, die size and pin plan of the outline
-set outline [variant_setting OUTLINE rsc]
-set outline_settings [file join [file dirname [info script]] outline_$outline.tcl]
-if {![file exists $outline_settings]} {
-  error "no settings for outline '$outline' ($outline_settings)"
-}
-source $outline_settings
-
-# A variant that sets DIE_ASPECT or START_UTILIZATION derives its own outline
-if {[variant_setting DIE_ASPECT ""] ne "" || [variant_setting START_UTILIZATION ""] ne ""} {
-  set die_size {}
-}
-
 set site_name unithd
 
 # Global routing cells are 15 met2 tracks (6.9 um) from the die origin. SRAMs whose
@@ -39,7 +26,7 @@ set gcell_pitch 6.9
 set macro_top_window {0.65 1.5}
 
 # Macros
-set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+# The outline's settings name the SRAM macro (sram_master).
 set sram_count 6
 set north_lines [variant_setting NORTH_LINES even]
 set macro_spacing 60.0
@@ -52,6 +39,9 @@ set south_orient MX
 set pin_hor_layer met3
 set pin_ver_layer met2
 set pin_mid_window 120.0
+# Middle of the band on release 1.1's outline, between its macro rows (449.18 and
+# 1,316.10 um), from which the pin table's ports keep their distance
+set pin_table_band_middle 882.64
 
 # Tie cells
 set tie_master sky130_fd_sc_hd__conb_1
@@ -100,3 +90,17 @@ set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 # Estimates on global routes take the kit's worst-case extraction rules, which the slow
 # corner is extracted with. The correlation record gives the figures.
 set global_route_rules max
+
+# The outline's own settings: starting utilization, die size, macro and any setting above
+# that the outline changes
+set outline [variant_setting OUTLINE rsc]
+set outline_settings [file join [file dirname [info script]] outline_$outline.tcl]
+if {![file exists $outline_settings]} {
+  error "no settings for outline '$outline' ($outline_settings)"
+}
+source $outline_settings
+
+# A variant that sets DIE_ASPECT or START_UTILIZATION derives its own outline
+if {[variant_setting DIE_ASPECT ""] ne "" || [variant_setting START_UTILIZATION ""] ne ""} {
+  set die_size {}
+}

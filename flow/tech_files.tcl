@@ -7,8 +7,8 @@ source [file join $tech_dir margins.tcl]
 
 set tech_lef $kit_tech_lef
 set cell_lef $kit_cell_lef
-set sram_lef $kit_sram_lef
-set sram_lib $kit_sram_liberty
+set sram_lef $kit_macro_lef($sram_master)
+set sram_lib $kit_macro_liberty($sram_master)
 set slow_cell_lib $kit_liberty_slow
 set fast_cell_lib $kit_liberty_fast
 

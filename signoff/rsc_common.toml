@@ -1,4 +1,5 @@
-# Both outlines' implementation; each configuration places the files by its [vars]
+# Every level's implementation; each configuration places the files by its [vars] and
+# names its line-buffer macro
 
 design = "$design"
 patience = 3
@@ -15,14 +16,6 @@ sdc = ["constraints/rsc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rsc_shift.sdc"]
-
-# Line buffers; the bench's model of the macro drops the kit model's print of every access.
-# The technology set-up's copy of the LEF gives each input pin a gate area, which the
-# kit's LEF lacks, so that the antenna check covers the nets into the SRAMs.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-model = ["tb/sram_model.sv"]
-lef = "build/tech/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # Clock-domain crossings
 [[crossing]]

@@ -11,7 +11,6 @@ import sys
 from pathlib import Path
 
 LIBRARY = "sky130_fd_sc_hd"
-SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 CORNERS = {
     "slow": ("ss_100C_1v60", "max"),
     "typical": ("tt_025C_1v80", "nom"),
@@ -262,7 +261,7 @@ def tcl_list(values):
     return "{" + " ".join(values) + "}"
 
 
-def kit_views(pdk_root):
+def kit_views(pdk_root, macros):
     kit = Path(pdk_root) / "sky130A"
     cells_ref = kit / "libs.ref" / LIBRARY
     sram_ref = kit / "libs.ref" / "sky130_sram_macros"
@@ -274,11 +273,16 @@ def kit_views(pdk_root):
                   for corner, (_, rc) in CORNERS.items()},
         "tech_lef": cells_ref / "techlef" / f"{LIBRARY}__nom.tlef",
         "cell_lef": cells_ref / "lef" / f"{LIBRARY}.lef",
-        "sram_lib": find_one(sram_ref / "lib", f"{SRAM}_TT_*.lib"),
-        "sram_lef": sram_ref / "lef" / f"{SRAM}.lef",
-        "sram_gds": sram_ref / "gds" / f"{SRAM}.gds",
+        "macros": {},
     }
-    for path in [*views["liberty"].values(), views["tech_lef"], views["cell_lef"], views["sram_lef"], views["sram_gds"]]:
+    for name in macros:
+        views["macros"][name] = {
+            "lib": find_one(sram_ref / "lib", f"{name}_TT_*.lib"),
+            "lef": sram_ref / "lef" / f"{name}.lef",
+            "gds": sram_ref / "gds" / f"{name}.gds",
+        }
+    macro_files = [path for macro in views["macros"].values() for path in (macro["lef"], macro["gds"])]
+    for path in [*views["liberty"].values(), views["tech_lef"], views["cell_lef"], *macro_files]:
         if not path.is_file():
             raise SetupError(f"missing {path}")
     return views
@@ -290,11 +294,12 @@ def main():
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     parser.add_argument("--rules", type=Path, default=here / "cell_rules.tsv")
     parser.add_argument("--margins", type=Path, default=here / "stage_margins.tsv")
+    parser.add_argument("--macro", action="append", required=True, help="an SRAM macro that a level uses")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
     # The set-up is written beside the output and moved into place whole, so a failed run leaves no mix.
-    views = kit_views(args.pdk_root)
+    views = kit_views(args.pdk_root, sorted(set(args.macro)))
     work = args.out.with_name(args.out.name + ".partial")
     shutil.rmtree(work, ignore_errors=True)
     (work / "sram").mkdir(parents=True)
@@ -385,25 +390,35 @@ def write_setup(args, views, work):
     (work / "margins.json").write_text(json.dumps({**generated, **margins}, indent=2) + "\n")
 
     # SRAM and cell views for the flow
-    removed = sram_liberty(views["sram_lib"], work / "sram" / views["sram_lib"].name)
-    added = sram_lef(views["sram_lef"], work / "sram" / views["sram_lef"].name)
+    final = args.out.resolve()
+    macro_paths = {}
+    macro_counts = {}
+    for name, macro in views["macros"].items():
+        removed = sram_liberty(macro["lib"], work / "sram" / macro["lib"].name)
+        added = sram_lef(macro["lef"], work / "sram" / macro["lef"].name)
+        macro_counts[name] = (removed, added)
+        macro_paths[name] = {"liberty": final / "sram" / macro["lib"].name,
+                             "lef": final / "sram" / macro["lef"].name, "gds": macro["gds"]}
     (work / "cells").mkdir(exist_ok=True)
     antenna_removed = cell_lef(views["cell_lef"], work / "cells" / views["cell_lef"].name)
 
     # Paths for the flow and synthesis
-    final = args.out.resolve()
     paths = {
         "liberty_slow": liberty_files["slow"], "liberty_typical": liberty_files["typical"],
         "liberty_fast": liberty_files["fast"], "tech_lef": tech_lef, "cell_lef": final / "cells" / views["cell_lef"].name,
         "cell_gds": views["cell_lef"].parent.parent / "gds" / (views["cell_lef"].stem + ".gds"),
-        "sram_liberty": final / "sram" / views["sram_lib"].name, "sram_lef": final / "sram" / views["sram_lef"].name,
-        "sram_gds": views["sram_gds"],
     }
     with open(work / "kit.tcl", "w") as tcl:
         tcl.write("# Written by flow/tech/setup.py\n")
         for key, path in paths.items():
             tcl.write(f"set kit_{key} {path}\n")
-    (work / "kit.json").write_text(json.dumps({key: str(path) for key, path in paths.items()}, indent=2) + "\n")
+        for name, views_of_macro in macro_paths.items():
+            for kind, path in views_of_macro.items():
+                tcl.write(f"set kit_macro_{kind}({name}) {path}\n")
+    kit_json = {key: str(path) for key, path in paths.items()}
+    kit_json["macros"] = {name: {kind: str(path) for kind, path in views_of_macro.items()}
+                          for name, views_of_macro in macro_paths.items()}
+    (work / "kit.json").write_text(json.dumps(kit_json, indent=2) + "\n")
 
     # Summary
     counts = {status: sum(1 for cell in cells if cell[1] == status) for status in ("kept", "excluded", "physical")}
@@ -413,7 +428,8 @@ def write_setup(args, views, work):
     for row in rc_rows:
         print(f"rc {row[0]:8} {row[1]}: {row[4]:.4f} ohm/um {row[5]:.4f} fF/um")
     print("margins: " + ", ".join(f"{stage} {margins[stage]['share']:.0%}" for stage in STAGES))
-    print(f"sram: {removed} pin slew limits of 0.04 ns removed, {added} input pins given ANTENNAGATEAREA")
+    for name, (removed, added) in macro_counts.items():
+        print(f"{name}: {removed} pin slew limits of 0.04 ns removed, {added} input pins given ANTENNAGATEAREA")
     print(f"cells: {antenna_removed} antenna cell gate areas left out of the cell views")
 
 
