@@ -1,16 +1,18 @@
-# Synthesis of rsc with gatesyn: gatesyn tools/synth.tcl tech=DIR out=DIR sdc=FILE [H_TAPS=N] SOURCES..
+# Synthesis of rsc with gatesyn: gatesyn tools/synth.tcl tech=DIR out=DIR sdc=FILE macro=SRAM [define=NAME] [H_TAPS=N] SOURCES..
 set parameters {}
 set sources {}
 foreach word $argv {
-    if {[regexp {^(tech|out|sdc)=(.+)$} $word -> name value]} {
+    if {[regexp {^(tech|out|sdc|macro)=(.+)$} $word -> name value]} {
         set option($name) $value
+    } elseif {[regexp {^define=([A-Z_]+)$} $word -> name]} {
+        lappend parameters -define $name=1
     } elseif {[regexp {^([A-Z_]+)=(.+)$} $word -> name value]} {
         lappend parameters -parameter $name=$value
     } else {
         lappend sources $word
     }
 }
-foreach name {tech out sdc} {
+foreach name {tech out sdc macro} {
     if {![info exists option($name)]} { error "synth.tcl: $name= is missing" }
 }
 set out $option(out)
@@ -19,10 +21,10 @@ file mkdir $out
 # Libraries: the slow corner first, since the first sets the units, and the SRAM's run-time view last
 source $option(tech)/kit.tcl
 read_liberty $kit_liberty_slow
-read_liberty $kit_sram_liberty
+read_liberty $kit_macro_liberty($option(macro))
 read_lef $kit_tech_lef
 read_lef $kit_cell_lef
-read_lef $kit_sram_lef
+read_lef $kit_macro_lef($option(macro))
 flow_source $option(tech)/rc_max.tcl
 
 # Aim short of the period by the placement stage's margin and a guard band of 7% more.
