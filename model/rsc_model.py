@@ -24,6 +24,12 @@ TEMPLATE_COUNT = 32
 PHASES = 16
 VERTICAL_TAPS = 4
 LINE_BUFFERS = 6
+PIXELS_PER_WORD = 4
+
+# Words per line buffer: 512 in release 4.0 (2,048 source pixels), 256 in the
+# narrow derivative (1,024 source pixels)
+LINE_WORDS = 512
+NARROW_LINE_WORDS = 256
 
 
 def clamp(value, low, high):
@@ -364,10 +370,14 @@ DISCARD = "discard"
 
 class RscModel:
 
-    def __init__(self, h_taps=4):
+    def __init__(self, h_taps=4, line_words=LINE_WORDS):
         if h_taps not in (3, 4, 5):
             raise ValueError("h_taps must be 3, 4 or 5")
+        if line_words not in (LINE_WORDS, NARROW_LINE_WORDS):
+            raise ValueError("line_words must be %d or %d" % (LINE_WORDS, NARROW_LINE_WORDS))
         self.h_taps = h_taps
+        self.line_words = line_words
+        self.max_width = PIXELS_PER_WORD * line_words
         self.beats = []
         self.frames = []
         self.resets = []
@@ -391,7 +401,7 @@ class RscModel:
         self.config_count = 0
         self.config_taken = 0
         self.line_pixels = []
-        self.line_words = 0
+        self.line_word_count = 0
 
     def status(self):
         return {
@@ -475,7 +485,9 @@ class RscModel:
             self.dropping_frame = False
 
         if kind == TYPE_FRAME:
-            if last:
+            # A source width beyond the line buffers is malformed on the header word
+            # itself, like a bad type, so a cut after it still leaves st_malformed set
+            if last or (data & 0x7FF) + 1 > self.max_width:
                 self._malformed(last)
                 return
             self.header = data
@@ -507,7 +519,7 @@ class RscModel:
                 self._malformed(last)
                 return
             self.line_pixels = []
-            self.line_words = (self.open_frame.width + 3) // 4
+            self.line_word_count = (self.open_frame.width + PIXELS_PER_WORD - 1) // PIXELS_PER_WORD
             self.line_writes.append([number % LINE_BUFFERS, 0])
             self.state = LINE_DATA
         else:
@@ -563,7 +575,7 @@ class RscModel:
         self.line_writes[-1][1] += 1
         for shift in (0, 8, 16, 24):
             self.line_pixels.append((data >> shift) & 0xFF)
-        complete = len(self.line_pixels) >= 4 * self.line_words
+        complete = len(self.line_pixels) >= PIXELS_PER_WORD * self.line_word_count
         if not complete:
             if last:
                 self._end_frame_early()

@@ -10,7 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from packets import (config_packet, default_configuration, frame_header, frame_packets,
                      horizontal_coefficients, line_packet, packet, scale_word,
                      template_words, thresholds_word, vertical_coefficients, words)
-from rsc_model import Config, Frame, RscModel, output_pixel, render_frame, render_frame_literal
+from rsc_model import (NARROW_LINE_WORDS, Config, Frame, RscModel, output_pixel, render_frame,
+                       render_frame_literal)
 
 NO_EDGE = (128, 255, 1530)
 
@@ -23,8 +24,8 @@ CORNER_IMAGE = [
 EDGE_IMAGE = [[0, 0, 0, 0, 255, 255, 255, 255] for _ in range(5)]
 
 
-def configured(h_taps=4, step_x=4096, step_y=4096, thresholds=(128, 64, 192)):
-    model = RscModel(h_taps)
+def configured(h_taps=4, step_x=4096, step_y=4096, thresholds=(128, 64, 192), line_words=512):
+    model = RscModel(h_taps, line_words)
     model.feed(words(default_configuration(step_x, step_y, h_taps, thresholds)))
     return model
 
@@ -500,6 +501,13 @@ class LineBufferSelects(unittest.TestCase):
         self.assertEqual(model.line_reads[3], (0b111110, 1026))
         self.assertEqual(model.line_reads[7], (0b000011 | 0b100000, 1026))
 
+    def test_narrow_line_at_1x(self):
+        model = configured(line_words=NARROW_LINE_WORDS)
+        model.feed(words(frame_packets(flat(7, 1024, 4), 1024, 4)))
+        self.assertEqual(model.line_writes, [[row % 6, 256] for row in range(4)])
+        self.assertEqual(model.line_reads[0], (0b000111, 514))
+        self.assertEqual(model.line_reads[3], (0b001110, 514))
+
     def test_early_end_reads_the_last_row_again(self):
         model = configured(step_x=2048, step_y=2048)
         stream = frame_packets(flat(5, 8, 6), 16, 12)
@@ -522,6 +530,74 @@ class LineBufferSelects(unittest.TestCase):
         dropped = RscModel(4)
         dropped.feed(words(frame_packets(flat(5, 12, 3), 12, 3)))
         self.assertEqual((dropped.line_writes, dropped.line_reads), ([], []))
+
+
+
+class NarrowLineBuffers(unittest.TestCase):
+
+    def ramp(self, width, height, seed):
+        return [[(7 * x + 13 * y + seed) % 256 for x in range(width)] for y in range(height)]
+
+    def alone(self, rows, out_width, out_height):
+        model = configured(step_x=2048, line_words=NARROW_LINE_WORDS)
+        model.feed(words(frame_packets(rows, out_width, out_height)))
+        return model.beats
+
+    def test_widths_up_to_a_buffer_are_taken(self):
+        for width in (1023, 1024):
+            model = configured(step_x=2048, line_words=NARROW_LINE_WORDS)
+            model.feed(words(frame_packets(self.ramp(width, 2, width), 2 * width, 2)))
+            self.assertEqual(len(model.frames), 1)
+            self.assertEqual(len(model.beats), 2 * width)
+            self.assertEqual(model.line_writes, [[0, 256], [1, 256]])
+            self.assertFalse(model.status()["st_malformed"])
+
+    def test_wider_headers_are_malformed(self):
+        after = self.ramp(9, 3, 1)
+        expected = self.alone(after, 18, 3)
+        for width in (1025, 2048):
+            model = configured(step_x=2048, line_words=NARROW_LINE_WORDS)
+            model.feed(words(frame_packets(self.ramp(width, 3, width), width, 3)))
+            self.assertEqual(model.status(), {
+                "st_malformed": True, "st_config_cut": False,
+                "st_frame_dropped": False, "st_config_valid": True,
+            })
+            self.assertEqual((model.frames, model.beats, model.line_writes, model.line_reads), ([], [], [], []))
+
+            # the frame that follows comes out as if it were alone
+            model.feed(words(frame_packets(after, 18, 3)))
+            self.assertEqual(model.beats, expected)
+            self.assertEqual(model.line_writes, [[0, 3], [1, 3], [2, 3]])
+
+    def test_wider_header_ends_an_open_frame(self):
+        first = self.ramp(8, 4, 2)
+        model = configured(step_x=2048, line_words=NARROW_LINE_WORDS)
+        model.feed(words(frame_packets(first, 16, 4)[:3]))
+        model.feed(frame_header(1025, 2, 1025, 2))
+        self.assertEqual(model.beats, self.alone(first[:2], 16, 4))
+        self.assertTrue(model.status()["st_malformed"])
+
+    def test_cut_after_a_wide_header_word(self):
+        model = configured(line_words=NARROW_LINE_WORDS)
+        model.feed(frame_header(1025, 2, 1025, 2)[:1])
+        model.fabric_reset_cut()
+        self.assertTrue(model.status()["st_malformed"])
+
+        model = configured(line_words=NARROW_LINE_WORDS)
+        model.feed(frame_header(1024, 2, 1024, 2)[:1])
+        model.fabric_reset_cut()
+        self.assertFalse(model.status()["st_malformed"])
+
+    def test_release_4_takes_every_width(self):
+        for width in (1025, 2048):
+            model = configured(step_x=2048)
+            model.feed(words(frame_packets(self.ramp(width, 1, width), width, 1)))
+            self.assertEqual(len(model.frames), 1)
+            self.assertFalse(model.status()["st_malformed"])
+
+    def test_only_two_depths(self):
+        with self.assertRaises(ValueError):
+            RscModel(4, 128)
 
 
 if __name__ == "__main__":

@@ -43,8 +43,11 @@ module rsc_gating_linebuf_tb;
   import rsc_gating_pkg::*;
 
   localparam int BUFFERS = 6;
-  localparam int WORDS = 512;
+  localparam int WORDS = rsc_pkg::LINE_WORDS;
+  localparam int ADDRESS_BITS = rsc_pkg::ADDRESS_BITS;
   localparam real RESET_MIN_NS = 88.9;
+
+  typedef logic [ADDRESS_BITS-1:0] address_t;
 
   real period_ns = 11.0;
   int unsigned seed = 1;
@@ -76,10 +79,10 @@ module rsc_gating_linebuf_tb;
   // Writer and stepper sides
   logic              frame_start = 1'b0;
   logic              frame_end = 1'b0;
-  logic [11:0]       frame_src_w = 12'd2048;
+  logic [rsc_pkg::WIDTH_BITS-1:0] frame_src_w = rsc_pkg::WIDTH_BITS'(rsc_pkg::MAX_SOURCE_WIDTH);
   logic [12:0]       frame_src_h = 13'd4096;
   logic              line_wvalid = 1'b0;
-  logic [8:0]        line_waddr = '0;
+  address_t          line_waddr = '0;
   logic [31:0]       line_wdata = '0;
   logic              line_commit = 1'b0;
   logic              line_wready;
@@ -88,7 +91,7 @@ module rsc_gating_linebuf_tb;
   logic [12:0]       lines_committed;
   logic              lines_final;
   logic [2:0]        newest_buffer;
-  logic [8:0]        read_address = '0;
+  address_t          read_address = '0;
   logic [5:0]        read_enable = '0;
   logic [14:0]       rotate_select = '0;
   logic [4:0][31:0]  row_words;
@@ -187,10 +190,10 @@ module rsc_gating_linebuf_tb;
     bit          scan_en;
     bit          write;
     int          buffer;
-    logic [8:0]  address;
+    address_t    address;
     logic [31:0] data;
     bit   [5:0]  read;
-    logic [8:0]  read_address;
+    address_t    read_address;
     logic [14:0] rotate;
     bit          readback;
   } cycle_t;
@@ -374,7 +377,7 @@ module rsc_gating_linebuf_tb;
 
   task automatic draw_phase();
     int unsigned densities [4] = '{3, 30, 70, 100};
-    int unsigned spans [3] = '{4, 16, 512};
+    int unsigned spans [3] = '{4, 16, WORDS};
     write_percent = densities[2'(random.below(4))];
     read_percent = densities[2'(random.below(4))];
     commit_percent = random.chance(50) ? 1 : 10;
@@ -383,8 +386,8 @@ module rsc_gating_linebuf_tb;
     phase_left = random.between(50, 400);
   endtask
 
-  function automatic logic [8:0] draw_address();
-    return 9'((address_base + random.below(address_span)) % WORDS);
+  function automatic address_t draw_address();
+    return ADDRESS_BITS'((address_base + random.below(address_span)) % WORDS);
   endfunction
 
   // Test mode: a queue of steps, each with scan_en and a length in cycles
@@ -394,7 +397,7 @@ module rsc_gating_linebuf_tb;
   } scan_step_t;
 
   scan_step_t scan_steps [$];
-  logic [8:0] readback_addresses [$];
+  address_t   readback_addresses [$];
   int         readback_repeat;
 
   task automatic plan_scan();
@@ -421,15 +424,15 @@ module rsc_gating_linebuf_tb;
 
   // Read back a sample of the written addresses in every buffer
   task automatic plan_readback(int limit);
-    logic [8:0] written [$];
+    address_t written [$];
     for (int address = 0; address < WORDS; address++) begin
       if (address_written[address]) begin
-        written.push_back(9'(address));
+        written.push_back(ADDRESS_BITS'(address));
       end
     end
     for (int index = written.size() - 1; index > 0; index--) begin
       int other;
-      logic [8:0] swap;
+      address_t swap;
       other = random.below(index + 1);
       swap = written[index];
       written[index] = written[other];
@@ -466,7 +469,7 @@ module rsc_gating_linebuf_tb;
     frame_start = start;
     line_commit = commit;
     line_wvalid = drive.write;
-    line_waddr = drive.write ? drive.address : 9'(random.below(WORDS));
+    line_waddr = drive.write ? drive.address : ADDRESS_BITS'(random.below(WORDS));
     line_wdata = drive.write ? drive.data : random.next();
     read_enable = drive.read;
     read_address = drive.read_address;

@@ -258,7 +258,7 @@ module rsc_latency_tb;
   // of its five rows.
   logic [5:0] macro_read;
   logic [5:0] macro_unknown;
-  logic [8:0] macro_address [6];
+  logic [rsc_pkg::ADDRESS_BITS-1:0] macro_address [6];
 
   for (genvar index = 0; index < 6; index++) begin : macros
     assign macro_read[index] = (dut.core.linebuf.buffers[index].sram.macro.csb0 === 1'b0)

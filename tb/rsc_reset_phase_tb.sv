@@ -7,6 +7,9 @@ module rsc_reset_phase_tb;
   localparam real FAB_PERIOD_NS = 11.111;
   localparam int ROUNDS = 6;
   localparam int LENGTHS = 8;
+  localparam int STAGGERS = 4;
+  localparam int STREAM_WORDS = 2048;
+  localparam int EXPECT_BEATS = 1024;
 
   real pix_period_ns = 13.0;
   real reset_ns;
@@ -16,6 +19,9 @@ module rsc_reset_phase_tb;
   logic clk_fab = 1'b0;
   logic rst_pix_n = 1'b1;
   logic rst_fab_n = 1'b1;
+  logic [31:0] s_data = '0;
+  logic s_valid = 1'b0;
+  logic s_last = 1'b0;
   wire s_ready;
   wire [15:0] m_data;
   wire [3:0] m_tag;
@@ -34,9 +40,9 @@ module rsc_reset_phase_tb;
     .clk_fab(clk_fab),
     .rst_pix_n(rst_pix_n),
     .rst_fab_n(rst_fab_n),
-    .s_data(32'h0000_0000),
-    .s_valid(1'b0),
-    .s_last(1'b0),
+    .s_data(s_data),
+    .s_valid(s_valid),
+    .s_last(s_last),
     .s_ready(s_ready),
     .m_data(m_data),
     .m_tag(m_tag),
@@ -197,6 +203,10 @@ module rsc_reset_phase_tb;
   int acknowledge_fall_edge = 0;
   int ready_edge = 0;
 
+  // Set while a frame is sent after the resets, when s_ready follows the FIFO's fill
+  // level and the output runs
+  bit stream_on = 1'b0;
+
   always @(posedge clk_pix) begin
     if (model_on) begin
       take_snapshot();
@@ -204,7 +214,7 @@ module rsc_reset_phase_tb;
       #0.01;
 
       // No word is sent, so the output stays idle
-      if (m_valid !== 1'b0) begin
+      if (!stream_on && m_valid !== 1'b0) begin
         fail("m_valid is not low with no stream word sent");
       end
     end
@@ -232,7 +242,7 @@ module rsc_reset_phase_tb;
         ready_edge = fab_edges_after_release;
       end
       #0.01;
-      if (s_ready !== expected_ready) begin
+      if (!stream_on && s_ready !== expected_ready) begin
         fail($sformatf("s_ready is %b after clk_fab edge %0d from the fabric release, the flush timing rules give %b",
                        s_ready, fab_edges_after_release, expected_ready));
       end
@@ -360,6 +370,248 @@ module rsc_reset_phase_tb;
              flushed_fall_edge, acknowledge_fall_edge, ready_edge);
   endtask
 
+  // Overlapping resets
+  //
+  // When a fabric reset and a pixel reset overlap, the pixel side can raise its
+  // acknowledge of the fabric request twice, once before its own reset and once after,
+  // so fab_cut pulses twice. A pulse that comes after the pixel reset finds the parser
+  // idle, and the parser must ignore it. Each case starts with the configuration and
+  // frame B of the reset runs in flight, cut after a number of words, and sends them
+  // whole after the flush, where the beats must equal the model's.
+
+  logic [35:0] stream_memory [0:STREAM_WORDS-1];
+  logic [27:0] expect_memory [0:EXPECT_BEATS-1];
+  int stream_length = 0;
+  int expect_length = 0;
+  logic [3:0] expect_status;
+
+  task automatic load_frame();
+    $readmemh("tests/cases/reset_pix_stream.hex", stream_memory);
+    $readmemh("tests/cases/reset_pix_expect.hex", expect_memory);
+    while (stream_length < STREAM_WORDS && stream_memory[stream_length][35] !== 1'b1) begin
+      stream_length++;
+    end
+    while (expect_length < EXPECT_BEATS && expect_memory[expect_length][27] !== 1'b1) begin
+      expect_length++;
+    end
+    if (stream_length == 0 || stream_length >= STREAM_WORDS || expect_length == 0 || expect_length >= EXPECT_BEATS) begin
+      fail("tests/cases/reset_pix_stream.hex or reset_pix_expect.hex holds no first segment or group");
+    end
+    expect_status = expect_memory[expect_length][19:16];
+    $display("frame after the resets: %0d stream words, %0d beats", stream_length, expect_length);
+  endtask
+
+  // Stream source
+  bit driving = 1'b0;
+  int drive_index = 0;
+
+  always @(posedge clk_fab) begin
+    if (driving) begin
+      if (s_valid && s_ready === 1'b1) begin
+        drive_index++;
+      end
+      if (drive_index < stream_length) begin
+        s_valid <= 1'b1;
+        s_data <= stream_memory[drive_index][31:0];
+        s_last <= stream_memory[drive_index][32];
+      end
+      else begin
+        s_valid <= 1'b0;
+        s_last <= 1'b0;
+      end
+    end
+  end
+
+  task automatic start_stream();
+    drive_index = 0;
+    driving = 1'b1;
+  endtask
+
+  task automatic stop_stream();
+    driving = 1'b0;
+    s_valid <= 1'b0;
+    s_last <= 1'b0;
+  endtask
+
+  // Output beats against group 0
+  bit beats_on = 1'b0;
+  int beats_seen = 0;
+
+  always @(posedge clk_pix) begin
+    logic [23:0] beat;
+    beat = {m_frame_last, m_last, m_keep, m_tag, m_data};
+    if (beats_on && m_valid === 1'b1) begin
+      if (beats_seen >= expect_length) begin
+        fail($sformatf("beat %0d after the frame's %0d: %h", beats_seen, expect_length, beat));
+      end
+      else if (beat !== expect_memory[beats_seen][23:0]) begin
+        fail($sformatf("beat %0d is %h, the model gives %h", beats_seen, beat, expect_memory[beats_seen][23:0]));
+      end
+      beats_seen++;
+    end
+  end
+
+  // Cut pulses, classed by whether the pixel reset of the case came before them
+  bit cut_watch = 1'b0;
+  bit pixel_reset_seen = 1'b0;
+  int cuts_before_pixel_reset = 0;
+  int cuts_in_packet = 0;
+  int cuts_after_pixel_reset = 0;
+  int quiet_cycles = 0;
+  logic [2:0] cut_state;
+
+  always @(posedge clk_pix) begin
+    if (cut_watch) begin
+      if (quiet_cycles > 0) begin
+        quiet_cycles--;
+        if (dut.parser.state !== cut_state || {dut.frame_start, dut.frame_end, dut.line_wvalid, dut.line_commit,
+            dut.config_write, dut.config_complete, dut.config_cut, dut.malformed, dut.frame_dropped} !== '0) begin
+          fail($sformatf("the parser acted on a cut while idle: state %0d, frame start %b end %b, line write %b commit %b, configuration write %b complete %b cut %b, malformed %b, dropped %b",
+                         dut.parser.state, dut.frame_start, dut.frame_end, dut.line_wvalid, dut.line_commit,
+                         dut.config_write, dut.config_complete, dut.config_cut, dut.malformed, dut.frame_dropped));
+        end
+      end
+      if (dut.fab_cut === 1'b1) begin
+        if (pixel_reset_seen) begin
+          cuts_after_pixel_reset++;
+          cut_state = dut.parser.state;
+          if (cut_state !== dut.parser.IDLE) begin
+            fail($sformatf("fab_cut after the pixel reset finds the parser in state %0d", cut_state));
+          end
+          quiet_cycles = 4;
+        end
+        else begin
+          cuts_before_pixel_reset++;
+          if (dut.parser.state !== dut.parser.IDLE) begin
+            cuts_in_packet++;
+          end
+        end
+      end
+    end
+  end
+
+  int overlap_cases = 0;
+  int double_cut_cases = 0;
+  int double_cuts_in_packet = 0;
+  int cut_counts [3][3];
+
+  // first: 0 pixel reset first, 1 fabric reset first, 2 together. last: 0 pixel reset
+  // ends first, 1 fabric reset ends first, 2 together. Each reset is held for at least
+  // the minimum length.
+  task automatic overlapping_resets(int first, int last, real start_lag_ns, real end_lag_ns, int cut_word);
+    string first_names [3];
+    string last_names [3];
+    int cuts;
+    first_names = '{"pixel first", "fabric first", "together"};
+    last_names = '{"pixel ends first", "fabric ends first", "ending together"};
+
+    stream_on = 1'b1;
+    start_stream();
+    while (drive_index < cut_word) begin
+      @(posedge clk_fab);
+    end
+    cuts_before_pixel_reset = 0;
+    cuts_in_packet = 0;
+    cuts_after_pixel_reset = 0;
+    pixel_reset_seen = 1'b0;
+    cut_watch = 1'b1;
+
+    // A pixel reset alone leaves the source offering its word, and the fabric reset
+    // then drops it
+    if (first == 0) begin
+      assert_pix();
+      pixel_reset_seen = 1'b1;
+      #(start_lag_ns);
+      assert_fab();
+      stop_stream();
+    end
+    else if (first == 1) begin
+      assert_fab();
+      stop_stream();
+      #(start_lag_ns);
+      assert_pix();
+      pixel_reset_seen = 1'b1;
+    end
+    else begin
+      stop_stream();
+      step_off_edges();
+      rst_pix_n = 1'b0;
+      rst_fab_n = 1'b0;
+      reset_side(pixel_side);
+      reset_side(fabric_side);
+      pixel_reset_seen = 1'b1;
+    end
+    stream_on = 1'b0;
+
+    #(reset_ns);
+    if (last == 0) begin
+      release_pix();
+      #(end_lag_ns);
+      release_fab();
+    end
+    else if (last == 1) begin
+      release_fab();
+      #(end_lag_ns);
+      release_pix();
+    end
+    else begin
+      step_off_edges();
+      rst_pix_n = 1'b1;
+      rst_fab_n = 1'b1;
+      pixel_side.in_reset = 1'b0;
+      fabric_side.in_reset = 1'b0;
+      fab_edges_after_release = 0;
+      flushed_fall_edge = 0;
+      acknowledge_fall_edge = 0;
+      ready_edge = 0;
+    end
+    wait_flush_over("after the overlapping resets");
+    repeat (20) @(posedge clk_fab);
+    cut_watch = 1'b0;
+    if (quiet_cycles > 0) begin
+      fail("a cut came too close to the end of the flush to be followed");
+    end
+
+    cuts = cuts_before_pixel_reset + cuts_after_pixel_reset;
+    overlap_cases++;
+    if (cuts_after_pixel_reset == 0) begin
+      fail("no fab_cut came after the pixel reset");
+    end
+    if (cuts >= 2) begin
+      double_cut_cases++;
+      if (cuts_in_packet > 0) begin
+        double_cuts_in_packet++;
+      end
+    end
+    if (cut_counts[first][last] < cuts) begin
+      cut_counts[first][last] = cuts;
+    end
+    if ({st_config_valid, st_frame_dropped, st_config_cut, st_malformed} !== 4'b0000) begin
+      fail($sformatf("status %b%b%b%b after the resets, where the pixel reset clears it",
+                     st_config_valid, st_frame_dropped, st_config_cut, st_malformed));
+    end
+
+    // The whole frame again
+    stream_on = 1'b1;
+    beats_seen = 0;
+    beats_on = 1'b1;
+    start_stream();
+    while (drive_index < stream_length || beats_seen < expect_length) begin
+      @(posedge clk_pix);
+    end
+    stop_stream();
+    repeat (200) @(posedge clk_pix);
+    beats_on = 1'b0;
+    if ({st_config_valid, st_frame_dropped, st_config_cut, st_malformed} !== expect_status) begin
+      fail($sformatf("status %b%b%b%b after the frame, the model gives %b",
+                     st_config_valid, st_frame_dropped, st_config_cut, st_malformed, expect_status));
+    end
+    stream_on = 1'b0;
+    $display("%0.3f ns: resets %s and %s, %0.3f and %0.3f ns apart, after word %0d: %0d cuts before the pixel reset (%0d in a packet), %0d after it; frame exact",
+             $realtime, first_names[first], last_names[last], start_lag_ns, end_lag_ns, cut_word,
+             cuts_before_pixel_reset, cuts_in_packet, cuts_after_pixel_reset);
+  endtask
+
   initial begin
     #0.001;
     reset_ns = 8.0 * (pix_period_ns > FAB_PERIOD_NS ? pix_period_ns : FAB_PERIOD_NS);
@@ -402,13 +654,35 @@ module rsc_reset_phase_tb;
     if (pix_period_ns > FAB_PERIOD_NS && stale_return_cases == 0) begin
       fail("no case reached the phase where the pixel request's return sets the s_ready edge");
     end
+
+    // Every order of the two resets, at several staggers and cut points
+    load_frame();
+    for (int first = 0; first < 3; first++) begin
+      for (int last = 0; last < 3; last++) begin
+        for (int stagger = 0; stagger < STAGGERS; stagger++) begin
+          repeat (5 + 3 * stagger) @(posedge clk_pix);
+          overlapping_resets(first, last, first == 2 ? 0.0 : 3.0 + 27.0 * stagger,
+                             last == 2 ? 0.0 : 4.0 + 23.0 * stagger, 20 + 61 * stagger);
+        end
+      end
+    end
+    $display("%0d cases of overlapping resets, %0d with two cuts, %0d of them with the first in a packet",
+             overlap_cases, double_cut_cases, double_cuts_in_packet);
+    for (int first = 0; first < 3; first++) begin
+      $display("most cuts with %s: %0d, %0d and %0d with the pixel reset, the fabric reset and neither ending first",
+               first == 0 ? "the pixel reset first" : first == 1 ? "the fabric reset first" : "both together",
+               cut_counts[first][0], cut_counts[first][1], cut_counts[first][2]);
+    end
+    if (double_cut_cases == 0 || double_cuts_in_packet == 0) begin
+      fail("no case of overlapping resets gave two cuts with the first in a packet");
+    end
     $display("BENCH PASS");
     $finish;
   end
 
   initial begin
-    #200000.0;
-    fail("watchdog: the run did not end within 200 us");
+    #2000000.0;
+    fail("watchdog: the run did not end within 2 ms");
   end
 
 endmodule
