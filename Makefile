@@ -108,11 +108,12 @@ tech: $(TECH_DIR)/kit.tcl
 $(STAMPS)/root_cases.sha256: FORCE
 	$(call content_stamp,$(CASES) $(NARROW_CASES),$(ROOT_ENTRIES))
 
+# The folder is updated in place, since a run may be working in it.
 $(abspath $(BUILD))/rsc_narrow/root/.made: $(STAMPS)/root_cases.sha256
-	rm -rf $(@D)
 	mkdir -p $(@D)/tests/cases
-	for entry in $(ROOT_ENTRIES); do ln -s $(CURDIR)/$$entry $(@D)/$$entry; done
-	ln -s $(abspath $(BUILD)) $(@D)/build
+	for entry in $(ROOT_ENTRIES); do ln -sfn $(CURDIR)/$$entry $(@D)/$$entry; done
+	ln -sfn $(abspath $(BUILD)) $(@D)/build
+	rm -f $(@D)/tests/cases/*
 	for name in $(sort $(notdir $(CASES) $(NARROW_CASES))); do \
 		source=tests/cases/narrow/$$name; [ -e $$source ] || source=tests/cases/$$name; \
 		ln -s $(CURDIR)/$$source $(@D)/tests/cases/$$name; \

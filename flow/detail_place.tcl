@@ -134,6 +134,36 @@ foreach site $spare_sites {
 puts "Spare cells: [expr {$cluster * [llength $spare_kinds] / 2}] in $cluster clusters"
 connect_supplies
 
+# SRAM gates at the macros' clock pins
+# Where the outline asks for it, each SRAM's clock gate moves into the band in front of
+# its macro's clk0, so that the gate's wire to the macro is short and the macro's arrival
+# follows the tree. Legalization then puts it on the nearest free site.
+if {[info exists sram_gate_at_pin] && $sram_gate_at_pin} {
+  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+  foreach macro [srams] {
+    set pin [$macro findITerm clk0]
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || ![regexp {sdlclkp} [[$gate getMaster] getName]]} {
+      error "[$macro getName]/clk0 is not driven by a clock gate"
+    }
+    set pin_box [$pin getBBox]
+    set macro_box [$macro getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$macro getOrient] eq $north_orient} {
+      set y [expr {[$macro_box yMin] - [dbu [expr {$macro_halo + 2 * $row_height}]]}]
+    } else {
+      set y [expr {[$macro_box yMax] + [dbu [expr {$macro_halo + $row_height}]]}]
+    }
+    $gate setLocation $x $y
+    puts [format "%s moved to %.1f %.1f um, in front of %s/clk0" [$gate getName] [um $x] [um $y] [$macro getName]]
+  }
+}
+
 # Cells in the port-register strips
 # The legalizer keeps every cell that is not a member out of a strip. Global placement
 # leaves some of the ports' own logic there, and the port buffers stand at their pins,

@@ -48,19 +48,4 @@ if {[info exists place_routability_target]} {
 }
 global_placement -timing_driven -density $place_density {*}$place_args
 
-# Strips of limited density guide the placer only. Legalization takes them as hard and
-# would fail on the taps under them, so they go once the cells are placed. The macros'
-# keep-outs are hard blockages with no density and stay.
-set strips 0
-foreach blockage [[ord::get_db_block] getBlockages] {
-  set density [$blockage getMaxDensity]
-  if {![$blockage isSoft] && $density > 0.0 && $density < 100.0} {
-    odb::dbBlockage_destroy $blockage
-    incr strips
-  }
-}
-if {$strips > 0} {
-  puts "Density strips taken off after placement: $strips"
-}
-
 save_stage 08_global_place

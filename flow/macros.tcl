@@ -69,25 +69,6 @@ foreach inst $macros {
     [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
 }
 
-# Strips along the port-0 edges, where an outline sets them, take cells only up to a
-# density, so that the wires from the macros' data pins leave the edge among fewer cells.
-if {[info exists pin_edge_strip]} {
-  lassign $pin_edge_strip depth density
-  foreach inst $macros {
-    set box [$inst getBBox]
-    set halo [dbu $macro_halo]
-    if {[$inst getOrient] eq $north_orient} {
-      set strip_low [expr {[$box yMin] - $halo - [dbu $depth]}]
-      set strip_high [expr {[$box yMin] - $halo}]
-    } else {
-      set strip_low [expr {[$box yMax] + $halo}]
-      set strip_high [expr {[$box yMax] + $halo + [dbu $depth]}]
-    }
-    set strip [odb::dbBlockage_create $block [$box xMin] $strip_low [$box xMax] $strip_high]
-    $strip setMaxDensity $density
-  }
-}
-
 # Channels between macros and beside the westmost ones carry the control pins' wires.
 # Soft blockages keep the placer's logic out of them and their mouths, while repair
 # buffers may still go there.
