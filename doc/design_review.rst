@@ -18,9 +18,11 @@ rows give that reading's findings, a finding on release 2.0's layout against the
 specification's floorplan, and what the compact layout's first runs found. Release 3.1's
 ECO plan was read by a reader who had no part in it, with the specification and the plan
 only, and nine rows give that reading's findings. Release 4.0's power plan was read the
-same way, and the last twelve rows give its findings. Each finding below was worked
-through step by step and holds for the plan as it was then. The table gives the fix and
-the test or run that covers it. Test names are runs of the top-level testbench
+same way, and twelve rows give its findings. Release 5.0's plan, the narrow derivative,
+was read the same way by a reader with the specification and the plan only, and the
+last twelve rows give its findings. Each finding below was worked through step by step
+and holds for the plan as it was then. The table gives the fix and the test or run that
+covers it. Test names are runs of the top-level testbench
 (``+test=NAME``) unless another bench is named.
 
 .. list-table::
@@ -543,3 +545,114 @@ the test or run that covers it. Test names are runs of the top-level testbench
      - Low
      - One figure, synthesis's 3,119, is given.
      - Synthesis report of units.
+   * - Sizing every word address, word count and column count from ``LINE_WORDS``
+       breaks counts that do not follow the depth: a 384-word configuration packet is
+       taken as cut, the newest column 1,025 of a 1,024-pixel line at 1x wraps to 1,
+       and a line's 256 pixel words read as 0.
+     - High
+     - The Variant section lists the widths that follow the depth (the word address
+       and the parser's word index in 8 bits, W - 1 and the clamp column in 10 bits, W
+       in 11 bits) and those that do not (the header's width field and its check, the
+       9-bit configuration count, the stepper's 15-bit signed column counters, beat
+       counts, H and line numbers). The parser compares its word index with
+       ``(W - 1) >> 2``, so 8 bits hold every index of a 256-word line.
+     - ``+test=sizes`` on ``rsc_narrow``: 1,024-pixel lines at 1x put the newest
+       column past W - 1, and W = 1,024 with ``out_w`` = 8,192 at 4x puts it near
+       2,050. Not covered: no case has a configuration packet over 128 words.
+   * - The interface, the reference for verification, gives W up to 2,048 for every
+       level, so a testbench written from it expects 2,048-pixel lines from
+       ``rsc_narrow``, which drops them as malformed.
+     - Medium
+     - The interface has a section for ``rsc_narrow``: W 1 to 1,024, the wide header's
+       outcome, line packets of at most 257 words, all else unchanged. Its W range is
+       marked as release 4.0's, and the specification excepts the source width.
+     - ``+test=sizes`` on ``rsc_narrow``: headers of 1,025 and 2,048 pixels with their
+       lines, each followed by a frame, and ``st_malformed`` from the first of them
+       on.
+   * - The order of the width check and the invalid-configuration drop is not defined:
+       a wide header with no valid configuration sets either ``st_malformed`` or
+       ``st_frame_dropped``, and a wide header in a dropped frame's discard either
+       ends it or is discarded.
+     - Medium
+     - The width is checked on word 0 and the configuration on word 1, so a wide header
+       is malformed whatever the configuration and sets only ``st_malformed``. Like
+       any frame header it ends a frame in progress, waits until that frame is no
+       longer in progress, and ends a dropped frame's discard. A fabric reset after
+       word 0 leaves ``st_malformed`` set. Both documents state this.
+     - None. The narrow ``sizes`` case sends its wide headers with a valid
+       configuration and no frame in progress, so the order against an invalid
+       configuration, a frame in progress, a discard or a fabric reset is not
+       covered.
+   * - No planned case exercises the width rule or the depth's edges, so a narrow RTL
+       without the width check, or one that stores the 11-bit field in 10 bits,
+       passes every planned run.
+     - Medium
+     - The narrow ``sizes`` case carries the width case: frames of W = 1,023 and
+       1,024, frames of W = 1,025 and 2,048 that are malformed with their lines, each
+       followed by a 1,024-pixel frame, and W = 1,024 with ``out_w`` = 8,192 at 4x.
+     - ``+test=sizes`` on ``rsc_narrow``. Not covered: W = 1,021, a header field of
+       1,027 followed by 2-word lines, a 384-word configuration packet, and W = 1,024
+       with ``out_w`` = 8,192 at 1x.
+   * - The planned die of about 2,370 by 1,490 um leaves out the 20 um north margin and
+       holds a core 1.4% short of the need.
+     - Low
+     - The specification gives the outline from the floorplan stage of the narrow
+       outline's first layout: die 2,386.24 by 1,469.76 um (1.624:1, 3.507 mm2), core
+       2,346.00 by 1,425.28 um at 46.64%.
+     - Floorplan check (``make OUTLINE=rsc_narrow flow-check``) and sign-off's die
+       area window on ``rsc_narrow``.
+   * - Release 2.0's bottom margin of 32.64 um puts the 397.5 um macro's top edge
+       2.34 um above a routing-cell edge, and the least legal margin with a width taken
+       from the area misses the aspect bound at 524 rows.
+     - Medium
+     - The stage steps the margin to the first that meets the rule, 24.48 um (9 rows),
+       takes 524 rows, 8 fewer than the ideal, and takes the width halfway between the
+       area's and the aspect's, so the die is 1.5% off 1.6:1 at 46.64%. The
+       specification gives these figures and the macro edges.
+     - Floorplan check (``make OUTLINE=rsc_narrow flow-check``): aspect, utilization
+       and macro top edges.
+   * - The routing-cell rule places the north row's pin edge, its bottom, by the macro's
+       height only, at a position where pins were never routed.
+     - Medium
+     - The specification gives the north row's bottom edge at 1,052.26 um, 3.46 um
+       above a routing-cell edge against 5.10 and 5.12 um on earlier outlines, as a new
+       position that the detailed route judges.
+     - The detailed route's router violations and sign-off's drc on ``rsc_narrow``.
+   * - The met5 straps change phase against the die origin: the first ``vssd1`` strap
+       moves from 19.04 um to 10.88 um mod 27.2, so a die placed by release 4.0's rule
+       misses the chip grid.
+     - Medium
+     - The specification states the phase (first ``vssd1`` strap at die y 38.08 um),
+       and the integration notes give the narrow die's strap positions.
+     - None. No block check compares the straps with the chip grid, whose phase is
+       set at integration.
+   * - The 1-kbyte macro's pin plan is not the 2-kbyte's: ``clk0`` is on met4 on the
+       long edge, seven address pins lie on the short edge, and the macro has 57
+       input pins.
+     - Low
+     - The specification gives both macros' pins in a table and says that the clock
+       step finds ``clk0`` by name and the LEF copy reads the pins from the macro's
+       own view.
+     - Clock reports on ``rsc_narrow`` (``make OUTLINE=rsc_narrow clock-reports``),
+       with SRAM pins in the skew and arrival limits. The pin figures themselves are
+       read from the kit's LEF and no check holds them.
+   * - The page rate makes each strip one frame of 13,200 lines, which the header
+       cannot express, and rounds 79.77 pages per minute to 79.7.
+     - Low
+     - The specification counts frames of at most 4,096 lines, so 40 frame gaps of
+       about 800 cycles add 0.05%. It gives 79.8 pages per minute for the lines alone
+       and 79.7 with the gaps, and the 23% to spare holds.
+     - ``make OUTLINE=rsc_narrow bench-ratio`` for the line overhead and frame gap.
+       The page figure is arithmetic on those and is not run.
+   * - The power-grid text says the narrow macros draw less, but the drop analysis
+       charges each macro 8 mW whatever its size.
+     - Low
+     - Reworded: the load per macro is the same, and each strap and via4 over a macro
+       carries about 7% more current, with 14 or 15 straps of each net against 15 or
+       16.
+     - Sign-off's ir on ``rsc_narrow``.
+   * - The flow document's How to run, Outlines and Spare cells sections, which the
+       plan points to, do not hold the narrow level.
+     - Low
+     - The fix is in *Ilhabela-RSC flow*, sections How to run, Outlines and Spare cells.
+     - The narrow level's make targets (``make OUTLINE=rsc_narrow``).

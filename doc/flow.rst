@@ -116,11 +116,14 @@ recorded run, as ``stage_margins.txt`` reports it:
      - 0.330 ns, 1.552 ns
      - 0.333 ns, 2.042 ns
 
-Two run-time copies of the SRAM views complete the set-up. The Liberty copy drops the
-0.04 ns slew limit on the address and mask buses (three statements), which no cell of
-the kit meets and which would stop the flow's repair. The constraints hold those pins
-to the design limit instead. The LEF copy gives each of the macro's 59 input pins a
-gate area of 0.06 um2, so that antenna repair also protects the nets into the macros.
+Run-time copies of the SRAM views complete the set-up, one pair for each macro that a
+level uses (``--macro``, given by make from the outlines' settings). The Liberty copy
+drops the 0.04 ns slew limit on the address and mask buses (three statements in either
+macro's view), which no cell of the kit meets and which would stop the flow's repair.
+The constraints hold those pins to the design limit instead. The LEF copy gives each
+input pin a gate area of 0.06 um2 (59 pins of the 2-kbyte macro, 57 of the 1-kbyte
+one), so that antenna repair also protects the nets into the macros. ``kit.tcl`` and
+``kit.json`` list the copies and the kit's GDS by macro name.
 
 A run-time copy of the cell LEF leaves out the antenna diode's gate area. The kit gives
 ``sky130_fd_sc_hd__diode_2`` an ``ANTENNAGATEAREA`` as large as its diffusion, so the
@@ -242,7 +245,12 @@ own, on the leaf nearest the pin. With a gate in front, the gate's clock pin is 
 that way instead, and the net from the gate to ``clk0`` is a single point-to-point net
 that needs no tree. The channels between macros carry soft blockages that keep placed
 logic out, and ``clk0`` lies on each macro's west edge, about 41 um from the band, so the
-tree step places each SRAM gate by script beside its macro's clock pin.
+plan was for the tree step to place each SRAM gate by script beside its macro's clock
+pin. No script does so. The placer puts each gate among its enable logic, 56 to 656 um
+from its macro's ``clk0`` in release 4.0's recorded layouts. The tree step reports that
+distance, hangs the gate's clock pin on the register tree and leaves the wire to
+``clk0`` as one net, and the clock report holds the macro's pin within the skew and
+arrival limits.
 
 *Gated banks.* The FIFO entry gates and the read-register gates each drive 23 to 33
 flip-flops, which the tree builder buffers behind the gate and balances against the
@@ -448,15 +456,21 @@ How to run
 ----------
 
 The whole flow, from the set-up to the hand-off views and the checks after routing, for
-the 46% outline and for the compact one::
+the 46% outline, the compact one and the narrow derivative::
 
    make tech synth place route gds handoff route-checks
    make OUTLINE=rsc_lp_compact place route gds handoff route-checks
+   make OUTLINE=rsc_narrow place route gds handoff route-checks
 
 The checks that landing runs on the placed design::
 
    make placed-checks flow-check port-registers-placed
    make OUTLINE=rsc_lp_compact placed-checks flow-check port-registers-placed
+   make OUTLINE=rsc_narrow placed-checks flow-check port-registers-placed
+
+The benches and sign-off's function checks of the narrow RTL::
+
+   make OUTLINE=rsc_narrow function bench-sim bench-ratio reset-phase latency xprop gating
 
 Make rebuilds a stage when its inputs change, and every stage writes its log to the
 level's ``flow/logs`` folder.
@@ -464,43 +478,65 @@ level's ``flow/logs`` folder.
 Outlines
 ~~~~~~~~
 
-``OUTLINE`` selects the level. Both levels share the technology set-up and the
-synthesized netlist in ``build``, and each has its own stages, stamps, hand-off views,
-benches on its netlist and sign-off configuration. The layout scripts see the outline's
-own name, ``rsc`` or ``rsc_compact``, which selects its settings.
+``OUTLINE`` selects the level. The levels share the technology set-up, release 4.0's
+two levels share the synthesized netlist in ``build/synth``, and the narrow derivative
+has its own in ``build/synth_narrow``, synthesized with ``RSC_NARROW`` defined. Each
+level has its own stages, stamps, hand-off views, benches on its netlist and sign-off
+configuration. The layout scripts see the outline's own name, ``rsc``, ``rsc_compact``
+or ``rsc_narrow``, which selects its settings and its SRAM macro.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 13 29 29 29
 
    * -
      - ``OUTLINE=rsc_lp`` (unset)
      - ``OUTLINE=rsc_lp_compact``
+     - ``OUTLINE=rsc_narrow``
    * - Release
      - 4.0 on the 46% outline, a drop-in for release 2.0
      - 4.0 on the compact outline, a drop-in for release 3.0 and 3.1
+     - 5.0, the narrow derivative, on its own 46% outline
    * - Settings
-     - ``flow/outline_rsc.tcl``: 46%, release 1.1's die
-     - ``flow/outline_rsc_compact.tcl``: 65%, release 3.0's die, route target 0.9,
-       port register reach 250 um
+     - ``flow/outline_rsc.tcl``: 46%, release 1.1's die, the 2-kbyte macro
+     - ``flow/outline_rsc_compact.tcl``: 65%, release 3.0's die, the 2-kbyte macro,
+       route target 0.9, port register reach 250 um
+     - ``flow/outline_rsc_narrow.tcl``: 46%, a derived die, the 1-kbyte macro, route
+       target 0.8, port register reach 250 um
+   * - Netlist
+     - ``build/synth/rsc.v``
+     - ``build/synth/rsc.v``
+     - ``build/synth_narrow/rsc.v``
    * - Layout, hand-off views
      - ``build/rsc_lp/flow``, ``build/rsc_lp/handoff``
      - ``build/rsc_lp_compact/flow``, ``build/rsc_lp_compact/handoff``
+     - ``build/rsc_narrow/flow``, ``build/rsc_narrow/handoff``
    * - Committed views
      - ``handoff/rsc_lp/``, with the set-up files of ``handoff/tech``
      - ``handoff/rsc_lp_compact/``, with the same set-up files
+     - ``handoff/rsc_narrow/``, with the same set-up files
    * - Pin table
      - ``flow/pins_release_1_1.tsv``
      - ``flow/pins_rsc_compact.tsv``
+     - ``flow/pins_rsc_narrow.tsv``
    * - Sign-off
      - ``signoff/rsc_lp.toml``, ``build/signoff/rsc_lp``
      - ``signoff/rsc_lp_compact.toml``, ``build/signoff/rsc_lp_compact``
+     - ``signoff/rsc_narrow.toml``, ``build/signoff/rsc_narrow``, run in the level's
+       root folder
 
-``make signoff`` runs the two levels side by side, each in a make of its own that logs
-to ``build/signoff/LEVEL.log``, and the RTL's benches once. ``make ci`` places both
-outlines. The locked top-level benches read their cases from
-``build/rsc_compact_eco/src/tests/cases``, the folder of release 3.1's patched copy, so
-``make cases`` mirrors ``tests/cases`` there before any of their runs.
+``make signoff`` runs the three levels side by side, each in a make of its own that logs
+to ``build/signoff/LEVEL.log``, and the benches of each RTL variant once. ``make ci``
+places all three outlines and runs the narrow RTL's function checks and benches.
+
+The locked top-level benches read their cases from ``tests/cases`` below the folder that
+they run in. Release 4.0's levels run them in the checkout. The narrow level runs its
+benches and sign-off in ``build/rsc_narrow/root``, a folder that make builds (``make
+OUTLINE=rsc_narrow root``), in which every entry links to the checkout except
+``tests/cases``. There each case file is the narrow counterpart from
+``tests/cases/narrow`` where one exists and the common case otherwise. Sign-off's lock
+check compares the checkout with the locked files, so it runs on release 4.0's levels.
+In the narrow level's root folder it has nothing to compare and reports N/A.
 
 Layout variants
 ~~~~~~~~~~~~~~~

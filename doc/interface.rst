@@ -6,7 +6,8 @@ The resolution converter ``rsc`` takes 8-bit contone pixels from the strip DMA o
 halftoner, each with a 2-bit rendering tag. This document gives what is seen at the
 ports and at the configuration registers, exactly enough to build a model or a
 testbench from. The specification gives the reasons and the derivations. It describes
-release 4.0, whose ports and behaviour are those of release 3.1.
+release 4.0, whose ports and behaviour are those of release 3.1. Section Narrow
+derivative gives what differs in level ``rsc_narrow`` of release 5.0.
 
 Ports
 -----
@@ -149,8 +150,8 @@ the word that has ``s_last`` high. Words are counted from the header as word 0.
        in the last word are ignored.
 
 Bits of a header word that the table does not name are ignored. Source width W is 1 to
-2,048, source height H is 1 to 4,096, output width ``out_w`` is 1 to 8,192 and output
-height ``out_h`` is 1 to 8,192.
+2,048 in release 4.0, source height H is 1 to 4,096, output width ``out_w`` is 1 to
+8,192 and output height ``out_h`` is 1 to 8,192.
 
 A packet is malformed when its type is 0 or 4 to 15, when its length is not the one
 above (``s_last`` early, or not on the last word), when a configuration packet's
@@ -513,3 +514,54 @@ Requests that meet
    * - ``scan_mode`` high
      - No line buffer is selected, so scan shifting never writes a line. After a test
        both resets must be applied before the next frame.
+
+Narrow derivative
+-----------------
+
+Level ``rsc_narrow`` of release 5.0 has line buffers of 256 words. Its ports, packets,
+configuration, output pixels, throughput, latency and resets are those given above,
+except for the source width and the frame headers that exceed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``rsc`` (release 4.0)
+     - ``rsc_narrow``
+   * - Source width W
+     - 1 to 2,048
+     - 1 to 1,024
+   * - Line packet, header included
+     - at most 513 words
+     - at most 257 words
+   * - Frame header with a width field (bits 10:0 of word 0) of 1,024 to 2,047
+     - opens a frame as usual
+     - malformed, see below
+
+The width field keeps its 11 bits, and ``out_w`` is still 1 to 8,192, so output
+columns past W - 1 repeat column W - 1 as the clamp in Output pixels gives. A header
+whose width field is 1,024 or more is called wide below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - Outcome
+   * - Wide frame header while no frame is in progress
+     - Malformed, whatever the configuration's validity. ``st_malformed`` is set when
+       word 0 is taken, ``st_frame_dropped`` is not set, and the packet is dropped up
+       to its ``s_last``. No frame opens.
+   * - Line packets after a wide frame header
+     - No frame is open, so each is malformed and dropped.
+   * - Wide frame header while a frame is in progress
+     - As for any frame header, the frame ends early if it is still open, and the
+       header waits until the frame is no longer in progress. It is then malformed.
+   * - Wide frame header while a dropped frame's line packets are discarded
+     - The discard ends, as at any frame header, and the header is malformed. The line
+       packets after it are then malformed, not discarded.
+   * - Fabric reset that cuts a wide frame header after word 0
+     - ``st_malformed`` stays set, because word 0 set it. No frame opens. For every
+       other frame header the rule in Configuration holds, and a cut sets no status
+       bit.

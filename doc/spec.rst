@@ -754,8 +754,11 @@ but no register takes that data unless the macro was read). A register behind a 
 takes a word exactly in the cycles in which its old enable was high. The FIFO storage
 and the read registers have no reset, and their words are read only as before.
 
-The gates on ``clk_pix`` are placed by their banks, and each SRAM gate beside its
-macro's clock pin. A gate's enable must settle before the gate's own clock edge, which
+The gates on ``clk_pix`` are placed by their banks. An SRAM gate stands among its
+enable logic, up to 656 um from its macro's clock pin in release 4.0's layouts. The tree
+step hangs the gate's clock pin on the register tree and leaves the wire from the gate
+to ``clk0`` as one net, and the clock report holds the macro's pin within the skew and
+arrival limits. A gate's enable must settle before the gate's own clock edge, which
 comes earlier than that of its flip-flops by the buffers behind it, so the enables are
 drawn from registers through short logic, and their setup is timed with the tree built.
 
@@ -775,43 +778,75 @@ Variant
 
 Both releases are one RTL. The package ``rsc_pkg`` holds the line-buffer depth
 ``LINE_WORDS``, 512 by default and 256 when the macro ``RSC_NARROW`` is defined, and
-every word address, word count and column count takes its width from it. The SRAM
+derives from it the widths that depend on how much of a line a buffer holds. The SRAM
 wrapper instantiates the macro that matches the depth, under the same instance name,
-so the two netlists differ only where the depth reaches. The ports, packets, register
-map, arithmetic, clocks, modes and reset behaviour are release 4.0's. Release 4.0's
-synthesis of ``rsc`` must not change with the parameter.
+so the two netlists differ only where the depth reaches. Release 4.0's synthesis of
+``rsc`` must not change with the parameter.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 25 25
 
-   * - Figure
+   * - Follows the depth
      - Release 4.0
      - Narrow derivative
-   * - Source width W
-     - 1 to 2,048
-     - 1 to 1,024
-   * - Words in a line buffer, and in a line packet after its header
-     - 512, at most 512
-     - 256, at most 256
-   * - Word address
+   * - Words in a line buffer (``LINE_WORDS``), and the most pixel words in a line
+       packet
+     - 512
+     - 256
+   * - Buffer word address, write and read address, and the parser's word index
+       within a line packet (``ADDRESS_BITS``)
      - 9 bits
      - 8 bits
-   * - Source height H, ``out_w``, ``out_h``, line numbers, configuration range
-     - as the interface gives them
-     - unchanged
+   * - Widest source line (``MAX_SOURCE_WIDTH``)
+     - 2,048 pixels
+     - 1,024 pixels
+   * - W - 1 as stored, and the clamp column W - 1 (``COLUMN_BITS``)
+     - 11 bits
+     - 10 bits
+   * - W as stored (``WIDTH_BITS``)
+     - 12 bits
+     - 11 bits
 
-A frame header whose width field (bits 10:0 of word 0, W - 1) is 1,024 or more is
-malformed in the derivative, as a header of the wrong length is: ``st_malformed`` is
-set, the packet is dropped up to its ``s_last`` and no frame opens. Its line packets
-then find no frame open and are malformed and dropped too, and the next frame header
-is taken as usual. W = 1,024 (field 1,023) is the widest frame that opens. Every other
-field keeps its range and meaning. ``out_w`` may still be up to 8,192, and an output
-line that reaches past column W - 1 repeats that column, as on release 4.0, so a
-frame of 1,024 pixels at 4x fills 4,096 output pixels and any wider ``out_w`` repeats
-the edge. Height, line numbers (0 to H - 1 of up to 4,096 rows) and configuration
-addresses do not depend on the depth, because the buffers hold one line each and the
-configuration lies in registers.
+The parser counts a line's pixel words from 0 and compares the index with
+``(W - 1) >> 2``, so 8 bits hold every index of a 256-word line. The widths below do
+not follow the depth and are the same in both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Does not follow the depth
+     - Width
+   * - Width field of the frame header, and the width check
+     - 11 bits (bits 10:0 of word 0)
+   * - Word count of a configuration packet
+     - 9 bits, up to 384 words
+   * - The stepper's newest and older column counters
+     - 15 bits, signed, sized for the output width
+   * - Beats of an output line, ``out_w``, ``out_h``, H and line numbers
+     - as the interface gives them
+
+Because the column counters follow the output width, a newest column past W - 1 is
+clamped to W - 1 and never wraps. On the last beat of a 1,024-pixel line at 1x, for
+example, the newest column is 1,025 and the read goes to word 255. ``out_w`` may still
+be up to 8,192, so a frame of 1,024 pixels at 4x fills 4,096 output pixels and any
+wider ``out_w`` repeats the edge, as on release 4.0. Height, line numbers and
+configuration addresses do not depend on the depth, because the buffers hold one line
+each and the configuration lies in registers.
+
+A frame header whose width field (W - 1) is 1,024 or more is malformed in the
+derivative. The parser checks the width on word 0 and the configuration's validity
+only on word 1, so such a header sets ``st_malformed`` whatever the configuration and
+never ``st_frame_dropped``. It is dropped up to its ``s_last`` and no frame opens, and its
+line packets then find no frame open and are malformed too. Like any frame header it
+first ends a frame in progress and waits until that frame is no longer in progress, and
+it ends the discard of a dropped frame's lines. Because ``st_malformed`` is set at word
+0, a fabric reset that cuts such a header leaves the bit set. W = 1,024 (field 1,023)
+is the widest frame that opens. With 512 words the check can never fire. Apart from
+the source width and this header, the ports, packets, register map, arithmetic,
+clocks, modes and reset behaviour are release 4.0's, and *Ilhabela-RSC interface*
+(section Narrow derivative) gives the outcomes.
 
 The select schedule is release 4.0's at the new depth. The writer selects the
 buffer of the line being received once per word, at most 256 times a line. Each step
@@ -828,57 +863,139 @@ The derivative runs at release 4.0's grade, 11.0 ns, and keeps its rate of two o
 pixels a cycle less at most 8 cycles a line. Counted as release 1.1 was sized, a page
 of 134.6 Mpixel at 65 pages per minute needs 145.9 Mpixel/s, and 181.8 Mpixel/s leaves
 24.7% over that for strip and line overhead. Narrower strips spend more of that share.
-A letter page at 1200 dpi and 1x takes ten strips (nine of 1,024 pixels and one of
-984), each a frame of 13,200 lines. A page line is then 5,100 beats and at most 80
-cycles of line overhead, 1.6% (0.8% for five strips of 2,048 pixels). Ten frame gaps
-of about 800 cycles add 0.01%. The derivative therefore sustains 65 pages per minute
-at 11.0 ns with 23% of the need still to spare for the strip DMA and the engine, where
-release 4.0 keeps 24%. With no allowance at all the block alone would finish a page in
-5,180 by 13,200 cycles, 0.752 s, or 79.7 pages per minute. At 2x and above the line
+
+A letter page at 1200 dpi and 1x takes ten strips, nine of 1,024 pixels and one of
+984. A strip of 13,200 lines is at least four frames, because H is at most 4,096
+(three frames of 4,096 lines and one of 912), so a page has at least 40 frames. A page
+line is then 5,100 beats and at most 80 cycles of line overhead, 1.6% (0.8% for five
+strips of 2,048 pixels). The lines of a page take 5,180 by 13,200 cycles, 0.7521 s at
+11.0 ns, so the block alone would print 79.8 pages per minute. Forty frame gaps of
+about 800 cycles (the workload of release 4.0's recorded sign-off measured 773) add
+32,000 cycles, 0.05%, which makes 0.7525 s and 79.7 pages per minute. Against the
+0.923 s that 65 pages per minute allow, the derivative keeps 23% of the need to spare
+for the strip DMA and the engine, where release 4.0 keeps 24%. At 2x and above the line
 overhead is a smaller share, because an output line of the same strip has more beats.
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative has its own outline at 46% starting utilization, 1.6:1 wide, derived by
-the floorplan stage from its own netlist and the six 1-kbyte macros with release 2.0's
-rules (see Floorplan). With release 4.0's cell area, about 381,000 um2 with every
-flip-flop as its scan twin, and 1,144,276 um2 of macros, the core needs about
-3,396,000 um2, and the row and routing-cell rules give a die of about 2,370 by 1,490 um,
-3.53 mm2. Sign-off holds the die between 3.50 and 3.70 mm2.
+The derivative has its own outline at 46% starting utilization, 1.6:1 wide, which the
+floorplan stage derives from the narrow netlist and the six 1-kbyte macros with release
+2.0's rules (see Floorplan). The figures here are those of the floorplan stage of the
+narrow outline's first layout. The cells take 379,298 um2 with their 7,407 flip-flops
+as scan twins, the macros 1,144,275 um2 and the taps 1.64% of the rows outside the
+macros, so the core needs 3,392,405 um2.
 
-The macro arrangement follows the data flow as on release 4.0, because the 1-kbyte
-macro has the same pin plan. Port 0's data, mask and clock pins lie on one long edge
-(x 29 to 335 um of the 480 um edge, on met4), and its select, write enable and five of
-its address pins on the short edge beside it (met3). Two rows of three face a central
-band with those edges: north macros R0 flush with the north core edge, south macros MX
-flush with the south one. Consecutive lines share a column, even lines north. The
+Release 2.0's bottom margin of 32.64 um would put the south row's top edge at 430.14
+um, 2.34 um above a routing-cell edge and outside the rule's window. The stage therefore
+steps the margin up from 20 um to the first that meets the rule, 24.48 um (9 rows).
+The row count nearest the ideal that also puts the north row's top edge in the window
+is 524, 8 fewer than the ideal. The stage then takes the core width halfway between
+the width that keeps the area and the width that keeps 1.6:1, so the core is 1.4%
+smaller than the need. The die is 1.5% off 1.6:1 and the starting utilization 0.64
+points over 46%, inside the floorplan check's 3% and 1 point, and its area lies inside
+sign-off's window of 3.50 to 3.70 mm2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Die
+     - 2,386.24 by 1,469.76 um (1.624:1), 3.507 mm2
+   * - Core
+     - 20.24, 24.48 to 2,366.24, 1,449.76 um (2,346.00 by 1,425.28 um, 524 rows)
+   * - Starting utilization
+     - 46.64%
+   * - Macro top edges
+     - 421.98 and 1,449.76 um, 1.08 and 0.76 um above a routing-cell edge
+   * - Band between the macro rows
+     - 421.98 to 1,052.26 um, 630.28 um high, middle at 737.12 um
+   * - Macro columns
+     - x 246.56, 952.66 and 1,658.76 um, north row at y 1,052.26 um
+
+The macro arrangement follows the data flow as on release 4.0. The 1-kbyte macro's
+port 0 has the 2-kbyte macro's pins with one address bit fewer, but they are placed
+differently, as the kit's LEF views give them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Pin
+     - 2-kbyte macro
+     - 1-kbyte macro
+   * - ``clk0``
+     - met3, short edge, y 41.48 um
+     - met4, long edge, x 29.24 um
+   * - ``addr0`` on the long edge (met4)
+     - ``addr0[0]`` and ``addr0[1]``
+     - ``addr0[0]``, x 77.52 um
+   * - ``addr0`` on the short edge (met3)
+     - ``addr0[2]`` to ``addr0[8]``
+     - ``addr0[1]`` to ``addr0[7]``, y 128.52 to 171.06 um
+   * - ``csb0`` and ``web0``
+     - met3, short edge
+     - met3, short edge, y 27.88 and 36.04 um
+   * - Input pins
+     - 59
+     - 57
+
+Port 0's clock, data, mask and lowest address pins thus lie on one long edge (x 29 to
+334 um of the 480 um edge), and its select, write enable and seven address pins on the
+short edge beside it. Two rows of three face a central band with those long edges:
+north macros R0 flush with the north core edge, south macros MX flush with the south
+one. Column k holds line 2k in the north row and line 2k + 1 in the south row, and the
 band holds all logic in data-flow order from the stream pins in the west to the
 halftoner pins in the east, with each column's read registers beside its two macros.
+Each macro's ``clk0`` is reached from the band near the macro's west corner, where on
+release 4.0 it lay on the west short edge. The clock step finds every ``clk0`` by name
+and reports each SRAM gate's distance from it, and the set-up's run-time LEF copy marks
+the input pins that it reads in the macro's own view.
 
-The sizes change with the smaller macros. Three columns take 1,439.34 um of a core
-about 2,330 um wide, so about 890 um is spread over the west space, the two channels
-and the east end, about 222 um each, well above the 60 um that the control pins'
-wires need. Two macro rows take 795 um of a core about 1,457 um high, so the band is
-about 660 um high, between release 4.0's 867 um and the compact outline's 584 um. Its
-placeable rows hold the cells at about 25% of their area, and its east-west wires have
-about three quarters of the 46% outline's tracks. We therefore take over both measures
-of the compact outline. The registers at the stream and halftoner ports are held in
-200 um strips across the band at the west and east edges (the port-register check then
-holds them within 250 um of their pins), and the placer swells cells where its route
-estimate passes 0.9 of the capacity. Keep-outs of 5 um and soft blockages over the
-channels and the west space follow the rules of release 2.0, and both macro rows keep
-their top edges 0.65 to 1.5 um above a 6.9 um routing-cell edge.
+Three columns take 1,439.34 um of the 2,346.00 um core width. The 906.66 um left is
+shared as on release 2.0, 226.32 um (492 sites) to the west space and to each channel
+and 227.70 um to the east end, well above the 60 um that the control pins' wires need.
+The band is 630.28 um high, between release 4.0's 867 um and the compact outline's 584
+um. Its placeable rows hold the cells at about 26% of their area, and its east-west
+wires have about three quarters of the 46% outline's tracks. We therefore take over
+both measures of the compact outline. The registers at the stream and halftoner ports
+are held in 200 um strips across the band at the west and east edges (the port-register
+check then holds them within 250 um of their pins), and the placer swells cells where
+its route estimate passes a share of the capacity. At the compact outline's 0.9 global
+routing overflowed five gcell edges here, and at 0.8 none, so the narrow outline takes
+0.8 (run record *Narrow outline, judged at placement and global route*). Keep-outs of
+5 um and soft blockages over the channels and the west space follow the rules of
+release 2.0.
+
+The routing-cell rule places the south row's pin edge, which is its top. The north
+row's pin edge is its bottom, at 1,052.26 um, 3.46 um above a routing-cell edge, where
+it stood 5.10 um above one on release 2.0's outline and 5.12 um on the compact one.
+That is a new position for the port-0 pins. The detailed route of ``rsc_narrow`` judges
+it (the router's violations and sign-off's DRC), and the level's run record gives the
+result.
 
 The pins keep release 1.1's layers, sides, order and spacing and their distance from the
-band's middle, as on the compact outline. The east pins stand at the die's east edge.
+band's middle, which lies 145.52 um (214 met3 tracks) lower than on the 46% outline.
+The east pins stand at the die's east edge. In the first layout the 53 west pins span y
+572.75 to 864.09 um and the 34 east pins y 654.35 to 786.57 um, all inside the band.
 
 The grid is release 4.0's: met1 rails, vertical met4 straps at 27.14 um and the chip
-grid's horizontal met5 straps at 27.2 um across the whole die. A 1-kbyte macro is 397.5
-um high, so 14 or 15 met5 straps of each net cross it, and the macro grid joins each of
-them to the macro's met4 supply stripes by via4, where a 2-kbyte macro had 15 or 16.
-The macros draw less at the same 8 mW allowance per macro over a smaller die, so the
-static drop should stay near release 4.0's 0.05% of the 2% limit.
+grid's horizontal met5 straps at 27.2 um across the whole die, the first ``vssd1``
+strap 13.6 um above the core's lower edge. With the bottom margin of 24.48 um that
+strap lies at die y 38.08 um, 10.88 um mod 27.2, where release 4.0's outlines have it
+at 46.24 um (19.04 um mod 27.2). The narrow die therefore meets the chip grid only when
+it is placed to that phase, and *Ilhabela-RSC integration notes* give its strap
+positions. The first layout carries 52 straps of each net.
+
+A 1-kbyte macro is 397.5 um high, so 14 or 15 met5 straps of each net cross it, where a
+2-kbyte macro had 15 or 16, and the macro grid joins each of them to the macro's met4
+supply stripes by via4. The drop analysis charges each macro 8 mW whatever its size, so
+the six macros load the grid as release 4.0's do, and each strap and via4 over a macro
+carries about 7% more current. Release 4.0's recorded sign-off gave at most 0.91 mV of
+static drop (run record *Release 4.0 signed off*). The narrow figure is sign-off's ir
+on ``rsc_narrow``.
 
 Spare cells are placed by release 4.0's rule, clusters of ten on a grid of about 210
 um over the band's logic and three each round the output unit and the stepper, and
@@ -898,6 +1015,60 @@ FIFOs, the window and every state machine with the chain's data, so both resets 
 applied after a test before the block is used again. The line buffers keep their
 contents through a test. ``scan_out`` is gated by ``scan_mode``, so it is constant in functional
 mode.
+
+Cases by level
+~~~~~~~~~~~~~~
+
+Both RTL variants run the same top-level testbench, in Verilator under sign-off and in
+the simulator at 13.0 ns as our own check, on the cases in ``tests/cases``. The cases
+come from ``tests/gen_cases.py`` and ``tests/gen_scale_cases.py`` with the reference
+model. A case whose frames are all at most 1,024 pixels wide runs unchanged on every
+level. A case with wider frames belongs to release 4.0's function, so it runs on
+release 4.0's levels, and the narrow level runs a counterpart that the generators
+write into ``tests/cases/narrow`` with ``--narrow``: the same content mix and scales
+at 1,024 pixels. The narrow level runs its benches from a folder whose
+``tests/cases`` holds the counterparts over the common cases, because the testbench
+reads its cases from ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Case
+     - Widest W
+     - Narrow level
+   * - ``workload``
+     - 2,048
+     - Counterpart. Its 1x frames become 1,024 pixels wide, and the 1.5x, 2x and 4x
+       frames (640, 500 and 256 pixels) stay as they are.
+   * - ``workload_1x``
+     - 2,048
+     - Counterpart, the narrow workload's 1x frames (for power at one scale).
+   * - ``workload_1_5x``, ``workload_2x``, ``workload_4x``
+     - 640, 500, 256
+     - Unchanged.
+   * - ``sizes``
+     - 2,048
+     - Counterpart at 1,024 pixels, which also carries the width case: frames of
+       1,024 and 1,023 pixels, and headers of 1,025 and 2,048 pixels with their line
+       packets, malformed, each followed by a frame.
+   * - ``reset_pix``, ``reset_fab``, ``reset_both``, ``config``, ``config_cut``,
+       ``malformed``, ``stalls``, ``unmatched``, ``unmatched_clear``,
+       ``unmatched_tag``, ``latency``
+     - 12 to 64
+     - Unchanged.
+
+Three mutants of sign-off's draw survive on both RTL variants, and no case at the
+ports can catch them. Two take away the reset of a configuration register
+(``cfg_grad_thr`` and ``templates[17].quadrant``). A pixel reset clears every valid
+bit, and a section becomes valid only through a complete packet that rewrites all of
+it, so no frame ever uses a configuration register's reset value. The third takes away
+the reset of the parser's ``commit_pending``, whose input is low while the parser is in
+reset. Every pixel reset lasts at least 8 cycles of a running ``clk_pix``, so the
+register is low at release with or without its reset. The existing reset runs assert
+the pixel reset while it is high (three times in ``reset_pix``, six in
+``reset_both``). The resets stay in the RTL, because a register that holds state
+across a reset should have a defined value whatever the clock does.
 
 Sizing
 ------
