@@ -32,6 +32,15 @@ def use_narrow():
     LINE_WORDS = rsc_model.NARROW_LINE_WORDS
 
 
+# The header's 11-bit width field reaches 2,048 pixels, so only a narrower level has
+# headers wider than its line buffers
+FIELD_WIDEST = 2048
+
+
+def narrow_level():
+    return widest() < FIELD_WIDEST
+
+
 SCALE_1X = 4096
 SCALE_1_5X = 2731
 SCALE_2X = 2048
@@ -146,6 +155,38 @@ def raw_packet(words_with_last):
     return [(word & 0xFFFFFFFF, bool(last)) for word, last in words_with_last]
 
 
+def wide_header(height=2, out_width=8, out_height=4):
+    """Frame header with a width field of 1,027. Its low 10 bits give 4 pixels."""
+    return packets.frame_header(1028, height, out_width, out_height)
+
+
+def wide_frame(seed):
+    """A wide header and two line packets of two words, which are a whole 4-pixel frame
+    of two lines to a parser that keeps 10 bits of the width field."""
+    rows = image(4, 2, seed)
+    return packets.words([wide_header(), line(rows, 0), line(rows, 1)])
+
+
+def whole_map():
+    """One packet from 0x000 to 0x17F: new thresholds and scale, the default templates,
+    bilinear taps on both axes, and ones at the addresses that the map does not name
+    and in the horizontal taps past H_TAPS."""
+    values = [0xFFFFFFFF] * (rsc_model.LAST_ADDRESS + 1)
+    values[0x000] = packets.thresholds_word(110, 48, 160)
+    values[0x001] = packets.scale_word(SCALE_1_5X, SCALE_2X)
+    templates = packets.default_configuration(SCALE_2X, SCALE_2X, H_TAPS)[1]
+    values[0x010:0x050] = [data for data, _ in templates[1:]]
+    values[0x080:0x0C0] = [data for data, _ in bilinear_vertical()[1:]]
+    middle = (H_TAPS - 1) // 2
+    for phase in range(16):
+        taps = [0] * H_TAPS
+        taps[middle] = 128 - 8 * phase
+        taps[middle + 1] = 8 * phase
+        values[0x100 + 8 * phase:0x100 + 8 * phase + H_TAPS] = taps
+    assert len(values) == 384
+    return packets.config_packet(0x000, values)
+
+
 # Case files
 
 class Case:
@@ -158,6 +199,8 @@ class Case:
         self.segments = []
         self.groups = []
         self.selects = []
+        # Content that only the narrow derivative's case carries
+        self.additions = False
 
     def restart_model(self):
         """A pixel reset: the configuration and every state start again from zero."""
@@ -264,9 +307,11 @@ class Case:
     def write_narrow(self):
         """Write the case into the narrow folder when it differs from release 4.0's.
 
-        A case whose frames are all at most a narrow line wide must come out equal to
-        release 4.0's and runs from its files. A case with a wider frame has a counterpart
-        of its own.
+        A case whose frames are all at most a narrow line wide, and which adds nothing
+        of its own, must come out equal to release 4.0's and runs from its files. A case
+        with a wider frame, or with additions (wide headers among them), has a
+        counterpart with release 4.0's counts of segments and groups, which the
+        testbench's runs fix.
         """
         texts = self.texts()
         same = True
@@ -274,9 +319,19 @@ class Case:
             with open(os.path.join(CASES, self.name + suffix)) as handle:
                 same = same and handle.read() == text
         widest_before = stream_widest(os.path.join(CASES, self.name + "_stream.hex"))
-        if same != (widest_before <= widest()):
-            sys.exit("gen_cases: %s has frames up to %d pixels wide, but its narrow case %s release 4.0's" % (
-                self.name, widest_before, "equals" if same else "differs from"))
+        widest_header = stream_widest_lines(texts["_stream.hex"].splitlines())
+        if widest_header > widest() and not self.additions:
+            sys.exit("gen_cases: %s has headers up to %d pixels wide that it does not mark as additions" % (
+                self.name, widest_header))
+        if same != (widest_before <= widest() and not self.additions):
+            sys.exit("gen_cases: %s has frames up to %d pixels wide%s, but its narrow case %s release 4.0's" % (
+                self.name, widest_before, " and additions" if self.additions else "",
+                "equals" if same else "differs from"))
+        counts = [marker_count(os.path.join(CASES, self.name + suffix), bit)
+                  for suffix, bit in (("_stream.hex", 35), ("_expect.hex", 27))]
+        if counts != [len(self.segments), len(self.groups)]:
+            sys.exit("gen_cases: %s has %d segments and %d groups, release 4.0's case %d and %d" % (
+                self.name, len(self.segments), len(self.groups), counts[0], counts[1]))
         if same:
             print("%-15s widest frame %4d, runs unchanged" % (self.name, widest_before))
         else:
@@ -291,19 +346,34 @@ class Case:
 
 def stream_widest(path):
     """Widest source width among the frame headers of a stream file."""
-    result = 0
-    at_header = True
+    with open(path) as handle:
+        return stream_widest_lines(handle)
+
+
+def marker_count(path, bit):
+    """Segments or groups of a stream or expected-beat file, by its marker lines."""
+    count = 0
     with open(path) as handle:
         for text in handle:
-            if text.startswith("//"):
-                continue
-            value = int(text, 16)
-            if value >> 35:
-                at_header = True
-                continue
-            if at_header and value >> 28 & 0xF == rsc_model.TYPE_FRAME:
-                result = max(result, (value & 0x7FF) + 1)
-            at_header = bool(value >> 32 & 1)
+            if not text.startswith("//") and int(text, 16) >> bit & 1 and not int(text, 16) >> (bit - 1) & 1:
+                count += 1
+    return count
+
+
+def stream_widest_lines(lines):
+    """Widest source width among the frame headers of a stream file's lines."""
+    result = 0
+    at_header = True
+    for text in lines:
+        if text.startswith("//"):
+            continue
+        value = int(text, 16)
+        if value >> 35:
+            at_header = True
+            continue
+        if at_header and value >> 28 & 0xF == rsc_model.TYPE_FRAME:
+            result = max(result, (value & 0x7FF) + 1)
+        at_header = bool(value >> 32 & 1)
     return result
 
 
@@ -470,6 +540,14 @@ def config_run():
         packets.config_packet(0x080 + 4 * 9 + 1, [0x070]),
     ])
     words += frame(every, 55, 10)
+
+    # The narrow derivative's case then takes the whole map in one packet of 384 words,
+    # whose count needs all 9 bits, and a frame that uses every section of it. Release
+    # 4.0's case is locked, so only the narrow one carries them.
+    if narrow_level():
+        words += packets.words([whole_map()])
+        words += frame(image(30, 6, 30), 45, 12)
+        case.additions = True
     case.segment(words)
     case.group()
 
@@ -514,7 +592,16 @@ def config_cut_run():
     case.segment(words)
     case.group()
 
-    case.segment(vertical + frame(image(12, 3, 33), 24, 6))
+    # On the narrow derivative a frame is dropped for the cut vertical section first,
+    # and a wide header ends the discard of its lines. It is malformed, and so are the
+    # lines behind it.
+    words = []
+    if narrow_level():
+        discarded = image(12, 3, 130)
+        words += packets.words([frame_header(discarded, 24, 6), line(discarded, 0), line(discarded, 1)])
+        words += wide_frame(131)
+        case.additions = True
+    case.segment(words + vertical + frame(image(12, 3, 33), 24, 6))
     case.group()
 
     templates = defaults[1]
@@ -548,8 +635,13 @@ def config_cut_run():
 
 
 def malformed_run():
+    """On the narrow derivative, wide headers come in group 0 before any configuration,
+    in group 3 with a valid configuration, and in group 8 while a frame is open."""
     case = Case("malformed")
-    case.segment(configuration(SCALE_2X, SCALE_2X) + frame(image(12, 3, 41), 24, 6))
+    narrow = narrow_level()
+    case.additions = narrow
+    words = wide_frame(140) if narrow else []
+    case.segment(words + configuration(SCALE_2X, SCALE_2X) + frame(image(12, 3, 41), 24, 6))
     case.group()
 
     bad_types = raw_packet([(0x00000005, False), (0x12345678, False), (0x9ABCDEF0, True)])
@@ -566,7 +658,10 @@ def malformed_run():
     words = packets.words([line(stray, 0)])
     words += raw_packet([(0x10020007, True)])
     words += raw_packet([(0x10020007, False), (0x000B0017, False), (0x00000000, True)])
-    case.segment(words + frame(image(12, 3, 45), 24, 6))
+    words += frame(image(12, 3, 45), 24, 6)
+    if narrow:
+        words += wide_frame(141) + frame(image(12, 3, 142), 24, 6)
+    case.segment(words)
     case.group()
 
     short_source = image(12, 4, 46)
@@ -600,7 +695,20 @@ def malformed_run():
     cut_source = image(12, 3, 54)
     words = packets.words([frame_header(cut_source, 24, 6), line(cut_source, 0), line(cut_source, 1)])
     words += raw_packet([(0x10020007, True)])
-    case.segment(words + frame(image(12, 3, 55), 24, 6))
+    words += frame(image(12, 3, 55), 24, 6)
+    if narrow:
+        # Wide headers after three lines of an open frame of six. The first is followed
+        # by a 4-pixel frame's two lines, the second by the open frame's line 3, which
+        # must find the frame ended.
+        for seed, behind in ((143, None), (145, 3)):
+            source = image(12, 6, seed)
+            words += packets.words([frame_header(source, 24, 12)] + [line(source, n) for n in range(3)])
+            if behind is None:
+                words += wide_frame(seed + 1)
+            else:
+                words += packets.words([wide_header(), line(source, behind)])
+        words += frame(image(12, 3, 147), 24, 6)
+    case.segment(words)
     case.group()
 
     one_word = image(12, 3, 56)
@@ -615,9 +723,12 @@ def malformed_run():
 
 def sizes_run(too_wide=True):
     """Frames from 1 pixel to a full line buffer, each in a group of its own. On the
-    narrow derivative groups 5 and 6 hold frames of 1,024 and 1,023 pixels, and
-    groups 8 and 10 begin with frames of 1,025 and 2,048 pixels, whose headers and
-    lines are malformed, before their own frame."""
+    narrow derivative groups 5 and 6 hold frames of 1,024 and 1,023 pixels, group 6
+    also one of 1,021 and group 7 one of 1,024 at 1x out to 8,192 columns. Groups 8
+    and 10 begin with frames of 1,025 and 2,048 pixels, whose headers and lines are
+    malformed, before their own frame. In group 8 a wide header then meets a
+    configuration that a template packet cut by an early s_last has made not valid,
+    and the templates are written again."""
     case = Case("sizes")
     schedule = [
         (SCALE_2X, (1, 1, 2, 2)),
@@ -639,8 +750,15 @@ def sizes_run(too_wide=True):
         ((SCALE_2X, SCALE_2X), (6, 7, 12, 14)),
         ((SCALE_1_5X, SCALE_4X), (3, 40, 5, 160)),
     ]
-    # The header's width field reaches 2,048, so only a narrower level has wider frames
-    wider = {8: widest() + 1, 10: 2048} if widest() < 2048 else {}
+    wider = {}
+    extra = {}
+    if narrow_level():
+        wider = {8: widest() + 1, 10: FIELD_WIDEST}
+        extra = {6: (widest() - 3, 3, widest() - 3, 3), 7: (widest(), 2, 8192, 2)}
+        case.additions = True
+    templates = packets.default_configuration(SCALE_2X, SCALE_2X, H_TAPS)[1]
+    short_templates = [(data, index == 20) for index, (data, _) in enumerate(templates[:21])]
+    thresholds = packets.config_packet(0x000, [packets.thresholds_word(128, 64, 192)])
     for number, (scale, (width, height, out_width, out_height)) in enumerate(schedule):
         words = []
         if number == 0:
@@ -651,7 +769,15 @@ def sizes_run(too_wide=True):
             words += packets.words([thresholds_and_scale(scale, scale)])
         if too_wide and number in wider:
             words += frame(image(wider[number], height, 160 + number), wider[number], out_height)
+        if too_wide and number == 8 and wider:
+            # The valid bit falls two cycles after the cut, so a complete thresholds packet
+            # comes between. A parser that judged the configuration on word 0 would then
+            # see it not valid and drop the frame.
+            words += short_templates + thresholds + wide_frame(170) + templates
         words += frame(image(width, height, 60 + number), out_width, out_height)
+        if number in extra:
+            source_width, source_height, extra_width, extra_height = extra[number]
+            words += frame(image(source_width, source_height, 180 + number), extra_width, extra_height)
         case.segment(words)
         case.group()
     if too_wide and LINE_WORDS != rsc_model.LINE_WORDS:
@@ -661,15 +787,19 @@ def sizes_run(too_wide=True):
 
 def check_too_wide(case, plain):
     """Frames wider than a line buffer open no frame, write no line, leave every beat
-    as without them and set st_malformed from their group on."""
+    as without them and set st_malformed from their group on. The cut template packet
+    beside them sets st_config_cut from the same group, and no frame is dropped."""
     if len(case.model.frames) != len(plain.model.frames) or case.model.line_writes != plain.model.line_writes:
         sys.exit("gen_cases: a frame wider than a line buffer opened a frame or wrote a line")
     for number, ((beats, status), (plain_beats, plain_status)) in enumerate(zip(case.groups, plain.groups)):
         if beats != plain_beats:
             sys.exit("gen_cases: sizes group %d differs after a frame wider than a line buffer" % number)
-        if status["st_malformed"] != (number >= 8) or plain_status["st_malformed"]:
-            sys.exit("gen_cases: sizes group %d ends with st_malformed %s" % (number, status["st_malformed"]))
-        plain_status = dict(plain_status, st_malformed=status["st_malformed"])
+        for bit in ("st_malformed", "st_config_cut"):
+            if status[bit] != (number >= 8) or plain_status[bit]:
+                sys.exit("gen_cases: sizes group %d ends with %s %s" % (number, bit, status[bit]))
+        if status["st_frame_dropped"] or not status["st_config_valid"]:
+            sys.exit("gen_cases: sizes group %d ends with a frame dropped or no valid configuration" % number)
+        plain_status = dict(plain_status, st_malformed=status["st_malformed"], st_config_cut=status["st_config_cut"])
         if status != plain_status:
             sys.exit("gen_cases: sizes group %d ends with another status" % number)
 
