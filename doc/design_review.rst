@@ -557,8 +557,11 @@ covers it. Test names are runs of the top-level testbench
        counts, H and line numbers). The parser compares its word index with
        ``(W - 1) >> 2``, so 8 bits hold every index of a 256-word line.
      - ``+test=sizes`` on ``rsc_narrow``: 1,024-pixel lines at 1x put the newest
-       column past W - 1, and W = 1,024 with ``out_w`` = 8,192 at 4x puts it near
-       2,050. Not covered: no case has a configuration packet over 128 words.
+       column past W - 1, and W = 1,024 with ``out_w`` = 8,192 at 1x and 4x puts it
+       far past (a stepper with 13-bit column counters fails it). ``+test=config`` on
+       ``rsc_narrow``: a 384-word packet writes the whole map (a parser with an 8-bit
+       count fails it). The common ``config`` case is locked, so release 4.0's levels
+       do not run the 384-word packet.
    * - The interface, the reference for verification, gives W up to 2,048 for every
        level, so a testbench written from it expects 2,048-pixel lines from
        ``rsc_narrow``, which drops them as malformed.
@@ -579,10 +582,11 @@ covers it. Test names are runs of the top-level testbench
        any frame header it ends a frame in progress, waits until that frame is no
        longer in progress, and ends a dropped frame's discard. A fabric reset after
        word 0 leaves ``st_malformed`` set. Both documents state this.
-     - None. The narrow ``sizes`` case sends its wide headers with a valid
-       configuration and no frame in progress, so the order against an invalid
-       configuration, a frame in progress, a discard or a fabric reset is not
-       covered.
+     - On ``rsc_narrow``: ``+test=malformed`` sends a wide header before any
+       configuration and inside an open frame, ``+test=config_cut`` one in a dropped
+       frame's discard, and ``+test=sizes`` one after a cut template packet. A parser
+       that checks validity before width fails the first and the last. Not covered: a
+       fabric reset that cuts a wide header.
    * - No planned case exercises the width rule or the depth's edges, so a narrow RTL
        without the width check, or one that stores the 11-bit field in 10 bits,
        passes every planned run.
@@ -590,9 +594,12 @@ covers it. Test names are runs of the top-level testbench
      - The narrow ``sizes`` case carries the width case: frames of W = 1,023 and
        1,024, frames of W = 1,025 and 2,048 that are malformed with their lines, each
        followed by a 1,024-pixel frame, and W = 1,024 with ``out_w`` = 8,192 at 4x.
-     - ``+test=sizes`` on ``rsc_narrow``. Not covered: W = 1,021, a header field of
-       1,027 followed by 2-word lines, a 384-word configuration packet, and W = 1,024
-       with ``out_w`` = 8,192 at 1x.
+     - ``+test=sizes``, ``+test=malformed``, ``+test=config_cut`` and
+       ``+test=config`` on ``rsc_narrow``, with W = 1,021, a header field of 1,027
+       followed by 2-word lines, the 384-word packet and W = 1,024 with ``out_w`` =
+       8,192 at 1x. An RTL without the width check, or with the field kept in 10 bits,
+       fails ``malformed`` and ``config_cut`` on their status checks and ``sizes`` on
+       its selects. No mutant tried was caught by W = 1,021 alone.
    * - The planned die of about 2,370 by 1,490 um leaves out the 20 um north margin and
        holds a core 1.4% short of the need.
      - Low

@@ -1050,13 +1050,32 @@ reads its cases from ``tests/cases``.
    * - ``sizes``
      - 2,048
      - Counterpart at 1,024 pixels, which also carries the width case: frames of
-       1,024 and 1,023 pixels, and headers of 1,025 and 2,048 pixels with their line
-       packets, malformed, each followed by a frame.
-   * - ``reset_pix``, ``reset_fab``, ``reset_both``, ``config``, ``config_cut``,
-       ``malformed``, ``stalls``, ``unmatched``, ``unmatched_clear``,
-       ``unmatched_tag``, ``latency``
+       1,024, 1,023 and 1,021 pixels, 1,024 pixels to 8,192 output pixels at 1x, and
+       headers of 1,025 and 2,048 pixels with their line packets, malformed, each
+       followed by a frame, the first of them after a cut template packet.
+   * - ``malformed``
+     - 12
+     - Counterpart with additions: a wide header before any configuration
+       (``st_malformed`` and not ``st_frame_dropped``), a header field of 1,027 with
+       2-word line packets, and wide headers inside an open frame.
+   * - ``config_cut``
+     - 12
+     - Counterpart with a wide header in a dropped frame's discard added.
+   * - ``config``
+     - 40
+     - Counterpart with a 384-word packet that writes the whole map, and a frame on
+       it. The common case is locked, so release 4.0's levels run it without.
+   * - ``reset_pix``, ``reset_fab``, ``reset_both``, ``stalls``, ``unmatched``,
+       ``unmatched_clear``, ``unmatched_tag``, ``latency``
      - 12 to 64
      - Unchanged.
+
+The counterparts of ``malformed``, ``config_cut`` and ``config`` keep every group of
+the common case and add to it, so each still checks what the common case checks, with
+two exceptions. Status bits are sticky, so the narrow ``malformed`` sets
+``st_malformed`` before its group of bad packet types, and the narrow ``config_cut``
+before its template packet cut by an early ``s_last``. Those two groups still run, but
+their ``st_malformed`` is seen only on release 4.0's levels, on the same parser.
 
 Three mutants of sign-off's draw survive on both RTL variants, and no case at the
 ports can catch them. Two take away the reset of a configuration register
