@@ -192,8 +192,10 @@ the compact one. Settings are in ``flow/settings.tcl``, grouped by stage, and ea
        one tie cell) are placed by ``flow/detail_place.tcl``: a grid at a pitch of
        about 210 um over the band, spanning the 2nd to 98th percentile of the
        registers' x, and three each round the output unit and the stepper. In release
-       4.0 the 46% outline gets 7 by 4 and 34 clusters, the compact one 9 by 3 and 33
-       (section Spare cells). The grid spans the logic
+       4.0 the 46% outline gets 7 by 4 and 34 clusters, the compact one 9 by 3 and 33,
+       and in release 5.0 the narrow one 9 by 3 and 33 (section Spare cells). Where the
+       outline sets ``sram_gate_at_pin`` (the narrow one), each SRAM's clock gate is
+       first moved in front of its macro's ``clk0``. The grid spans the logic
        and not the core, because clusters at the band's empty ends stood far from any
        register and the tree reached their flip-flops ahead of every register. The
        gates keep dont_touch, and the flip-flops are left free of it so that the tree
@@ -318,29 +320,37 @@ Spare cells
 -----------
 
 The spare clusters of release 4.0 stand at these points, from the placement logs of
-the recorded run (run record *Release 4.0 signed off*). Detailed placement moves each
-cell to a legal site near its cluster's point, and every cluster is unused.
+the recorded run (run record *Release 4.0 signed off*), and those of release 5.0's
+narrow outline from its placement log of ``f790b6a``, which the recorded run of release
+5.0 rebuilds unchanged (run record *Release 5.0 signed off*). Detailed placement moves
+each cell to a legal site near its cluster's point, and every cluster is unused.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 13 29 29 29
 
    * - Clusters
      - 46% outline (um)
      - Compact outline (um)
+     - Narrow outline (um)
    * - Band grid
      - 00 to 27: x = 651.0, 871.1, 1,091.2, 1,311.3, 1,531.4, 1,751.5 and 1,971.6, at
        y = 561.3, 775.5, 989.8 and 1,204.0, west to east and then south to north
      - 00 to 26: x = 357.0, 560.8, 764.6, 968.5, 1,172.3, 1,376.1, 1,579.9, 1,783.7 and
        1,987.5, at y = 549.9, 741.2 and 932.5, west to east and then south to north
+     - 00 to 26: x = 414.0, 614.8, 815.6, 1,016.4, 1,217.2, 1,418.1, 1,618.9, 1,819.7
+       and 2,020.5, at y = 530.4, 737.1 and 943.9, west to east and then south to north
    * - Output unit
      - 28 to 30: (2,071.1, 933.4), (2,026.1, 959.4), (2,026.1, 907.5)
      - 27 to 29: (2,082.1, 706.2), (2,037.1, 732.2), (2,037.1, 680.3)
+     - 27 to 29: (2,106.5, 652.4), (2,061.5, 678.4), (2,061.5, 626.4)
    * - Stepper
      - 31 to 33: (1,124.6, 1,043.8), (1,079.6, 1,069.8), (1,079.6, 1,017.8)
      - 30 to 32: (808.5, 579.2), (763.5, 605.2), (763.5, 553.2)
+     - 30 to 32: (1,054.8, 552.9), (1,009.8, 578.9), (1,009.8, 526.9)
    * - Cells
      - 340 in 34 clusters
+     - 330 in 33 clusters
      - 330 in 33 clusters
 
 Earlier releases
