@@ -701,15 +701,17 @@ names and macro arrangement.
        Makefile
      - Constraints by mode. Synthesis and the layout stages read the functional
        file, and the checks after routing time both modes.
-   * - ``flow/settings.tcl``
+   * - ``flow/settings.tcl`` and an outline file ``flow/outline_NAME.tcl``
      - ``top_module`` and the block's values in the Floorplan, Macros, Pins, Scan and
-       Power grid sections. The outline (aspect ratio, starting utilization, die
-       margin, and ``die_size``, which a new block leaves empty) is in Floorplan, and
-       the macro master, count, spacing, halo and row orientations are in Macros.
-   * - ``SRAM`` in ``flow/tech/setup.py``, and the macro views in ``KIT_FILES`` in
-       the Makefile
-     - The macro list, that is the kit's macro whose Liberty and LEF the set-up
-       copies.
+       Power grid sections of the settings, and in the outline file the outline
+       (starting utilization and ``die_size``, which a new block leaves empty), the
+       macro master (``sram_master``) and any setting that the outline changes. The
+       macro count, spacing, halo and row orientations are in Macros. An outline file
+       is read last, so its values stand.
+   * - ``OUTLINES`` and the level tables at the top of the Makefile
+     - The levels, each with its outline and RTL variant. Make reads each outline's
+       macro from its file and gives every macro that a level uses to the set-up, which
+       copies its Liberty and LEF; no script names a macro or its size.
    * - ``flow/macros.tcl``, ``flow/pins.tcl`` and ``flow/ties.tcl``
      - The macro arrangement, the pin positions (here release 1.1's pin table) and the
        ties of the unused SRAM port. These are written for this block and are

@@ -9,9 +9,10 @@ needs to place, supply, clock, reset and test the block. The behaviour at the po
 *Ilhabela-RSC interface*, and the reasons behind the figures are in *Ilhabela-RSC
 specification*.
 
-These notes describe release 4.0 on the 46% outline of 2,794.26 by 1,752.64 um, and
+These notes describe release 4.0 on the 46% outline of 2,794.26 by 1,752.64 um,
 section Compact outline gives what differs on the compact outline of 2,349.44 by
-1,469.76 um. Release 4.0 has release 3.1's function and ports, runs ``clk_pix`` at
+1,469.76 um, and section Narrow derivative gives release 5.0's derivative for strips of
+at most 1,024 pixels on its own outline of 2,386.24 by 1,469.76 um. Release 4.0 has release 3.1's function and ports, runs ``clk_pix`` at
 11.0 ns (90.9 MHz), and draws less power through 56 more clock gates, 121 in all. Each
 SRAM's clock is gated by its select, each FIFO entry's by its write, each line-buffer
 read register's by its read flag, and the held registers' by the union of their loads
@@ -492,6 +493,104 @@ Release 4.0 has release 3.1's function in its RTL, so the tag change is synthesi
 the rest of the logic and uses no spare cell. Release 3.1 was a metal-only ECO on
 release 3.0's layout that took five of its spare cells, and that use does not carry
 over to release 4.0's new layout.
+
+Narrow derivative
+-----------------
+
+Release 5.0's narrow derivative (``OUTLINE=rsc_narrow``) is the block for strips of at
+most 1,024 source pixels, with six ``sky130_sram_1kbyte_1rw1r_32x256_8`` line buffers on
+its own die of 2,386.24 by 1,469.76 um (3.507 mm2, 1.624:1). Its ports, budgets, clocks,
+resets, scan chains, tie-offs and latency are those of release 4.0, and so are this
+document's sections on them, but a frame wider than 1,024 pixels is malformed
+(*Ilhabela-RSC interface*, section Narrow derivative). It replaces no earlier release:
+its outline, pin positions and supply straps are its own. Its views are built into
+``build/rsc_narrow/handoff``, and the LEF, Liberty and SDC are committed in
+``handoff/rsc_narrow``.
+
+At 11.0 ns the block sustains 65 pages per minute at 1200 dpi in strips of 1,024
+pixels, counted as release 1.1 was sized, with 23% of the need left for the strip DMA
+and the engine (*Ilhabela-RSC specification*, section Throughput of the derivative).
+The strip DMA must cut each strip into frames of at most 4,096 lines.
+
+Pins keep release 1.1's names, layers, sides, order and spacing, moved 145.52 um down
+with the band, whose middle lies at y 737.12 um, and the east pins stand at
+x 2,386.24 um. The table is generated from the narrow final DEF by ``make
+OUTLINE=rsc_narrow pin-table``, and ``make OUTLINE=rsc_narrow pins-check`` holds the LEF
+to ``flow/pins_rsc_narrow.tsv``.
+
+.. include:: pins_rsc_narrow.rst
+
+The met5 straps keep the chip grid's width (1.6 um) and pitch (27.2 um for each net),
+but not release 4.0's phase, because the narrow die's bottom margin is 24.48 um where
+release 4.0's is 32.64 um. There are 52 of ``vssd1`` centred at 38.08 + 27.2k um and 52
+of ``vccd1`` at 51.68 + 27.2k um (k = 0 to 51), from x 0 to 2,386.24 um. The block is
+placed at a y offset that puts 38.08 um on a ``vssd1`` strap centre of the chip grid,
+which is 10.88 um mod 27.2 in block coordinates, against 19.04 um for release 4.0. The
+chip grid must bring each rail to those straps, 48.2 mA at 1.80 V for the 86.68 mW of
+the narrow workload in the recorded run, with its own drop inside
+the chip's share of the limit. The block's own share, measured from the straps, is
+0.045% on ``vccd1`` and 0.047% on ``vssd1``.
+
+Each SRAM's clock gate stands in front of its macro's ``clk0``, 14 to 19 um from the
+pin. The narrow outline's clock trees give the figures below in the recorded run of
+release 5.0, in both modes, with 66 spare flip-flops.
+
+.. list-table:: Clock insertion delay and skew of release 5.0
+   :header-rows: 1
+   :widths: 12 16 22 14 18 18
+
+   * - Clock
+     - Corner
+     - Registers, min to max (mean)
+     - Registers, skew
+     - Spare flip-flops, min to max
+     - SRAM clock pins, min to max
+   * - clk_pix
+     - ss_100C_1v60
+     - 3.941 to 4.179 ns (4.061)
+     - 0.238 ns
+     - 3.952 to 4.128 ns
+     - 3.887 to 4.051 ns
+   * - clk_pix
+     - tt_025C_1v80
+     - 2.152 to 2.283 ns (2.222)
+     - 0.131 ns
+     - 2.173 to 2.272 ns
+     - 2.103 to 2.193 ns
+   * - clk_pix
+     - ff_n40C_1v95
+     - 1.425 to 1.518 ns (1.475)
+     - 0.092 ns
+     - 1.449 to 1.512 ns
+     - 1.386 to 1.445 ns
+   * - clk_fab
+     - ss_100C_1v60
+     - 2.009 to 2.113 ns (2.083)
+     - 0.104 ns
+     - none
+     - none
+   * - clk_fab
+     - tt_025C_1v80
+     - 1.100 to 1.150 ns (1.137)
+     - 0.050 ns
+     - none
+     - none
+   * - clk_fab
+     - ff_n40C_1v95
+     - 0.733 to 0.767 ns (0.756)
+     - 0.033 ns
+     - none
+     - none
+
+Over all ``clk_pix`` sinks the skew is 0.292 ns at ss_100C_1v60, 0.180 ns at
+tt_025C_1v80 and 0.132 ns at ff_n40C_1v95, within the clock report's limit of 0.30 ns,
+and the SRAM clock pins arrive up to 54 ps ahead of the earliest register at the slow
+corner. The mean arrival at the registers at ss_100C_1v60 is 4.061 ns on ``clk_pix`` and
+2.083 ns on ``clk_fab``.
+
+The narrow outline has 33 spare clusters, 330 cells, at the points that *Ilhabela-RSC
+flow*, section Spare cells, lists: a grid of 9 by 3 over the band's logic, three round
+the output unit and three round the stepper. All 330 are free.
 
 SRAM port 1
 -----------

@@ -361,9 +361,67 @@ the runs that changed the design or the flow are beside this file.
      - 0
      - the same as the recorded run
 
+   * - Narrow outline, plan's route target 0.9 (``29_narrow_outline``)
+     - ``f6cd209``
+     - global route
+     - 1.597 ns (estimate)
+     - 0
+     - 0.101 ns (estimate)
+     - 5
+     -
+     - 29,189
+   * - Narrow outline, attempts at the overflow (``29_narrow_outline``)
+     - ``f6cd209``
+     - global route
+     - 1.470 to 1.662 ns (estimate)
+     - 0
+     - 0.055 to 0.102 ns (estimate)
+     - 4, 1, 2 and 0
+     -
+     - 29,189
+   * - Narrow outline, route target 0.8, first routed layout (``29_narrow_outline``)
+     - ``f6cd209``
+     - routed, clock report
+     - 1.662 ns (estimate)
+     - 0
+     - 0.055 ns (estimate)
+     - 0
+     - 0
+     - clock skew 0.343 ns, over 0.30
+   * - Narrow outline, SRAM gates at their pins (``29_narrow_outline``)
+     - ``f790b6a``
+     - sign-off trial, 29 checks passed, ``record`` failed
+     - 1.645 ns sign-off
+     - 0
+     - 0.065 ns sign-off
+     - 1
+     - 0
+     - 29,189; 447,379 um2
+   * - Narrow outline, keep-outs of 10 um (``29_narrow_outline``)
+     - ``f790b6a`` and the keep-out
+     - routed, clock report
+     - 1.493 ns (estimate)
+     - 0
+     - 0.106 ns (estimate)
+     - 0
+     - 0
+     - clock skew 0.383 ns, over 0.30
+   * - Release 5.0 signed off (``30_release_5_0_signed_off``)
+     - ``71c041e``
+     - sign-off, SIGNOFF PASS for ``rsc_narrow``, ``rsc_lp`` and ``rsc_lp_compact``
+     - 1.645 ns (narrow), release 4.0's unchanged
+     - 0
+     - 0.065 ns (narrow)
+     - 1, 15 and 1
+     - 0
+     - 29,189; 447,379 um2 (narrow)
+
 ``eco_area_rsc_compact_eco.png`` shows release 3.1's rerouted nets and the cells whose
 pins moved, drawn by ``flow/picture_eco.tcl`` from the ECO layout of the recorded run of
 ``e79038e``.
+``layout_rsc_narrow.png`` is release 5.0's routed narrow layout, drawn by
+``flow/picture_final.tcl`` (its small copy) from the final DEF of the recorded run of
+``71c041e``.
 ``layout_rsc_lp_compact.png`` and ``layout_rsc_lp.png`` are release 4.0's routed
 layouts, drawn by ``flow/picture_final.tcl`` (its small copy) from the final DEFs of the
 recorded run of ``0c822ca``.

@@ -79,3 +79,19 @@ rsc_lp_compact,setup_slack_ns,1.5334
 rsc_lp_compact,synth_cells,29353
 rsc_lp_compact,timed_endpoints,38040
 rsc_lp_compact,wire_length_um,1.96588e+06
+rsc_narrow,bench_cycles,47728
+rsc_narrow,bench_frame_gap_cycles,773
+rsc_narrow,bench_line_overhead_cycles,4
+rsc_narrow,cell_area_um2,447379
+rsc_narrow,core_area_um2,3.34371e+06
+rsc_narrow,die_area_um2,3.5072e+06
+rsc_narrow,excepted_endpoints,7080
+rsc_narrow,exceptions,8
+rsc_narrow,hold_slack_ns,0.065403
+rsc_narrow,max_delays_ns,51
+rsc_narrow,period_ns,11
+rsc_narrow,power_mw,86.6841
+rsc_narrow,setup_slack_ns,1.64464
+rsc_narrow,synth_cells,29189
+rsc_narrow,timed_endpoints,37980
+rsc_narrow,wire_length_um,1.92546e+06
