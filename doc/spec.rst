@@ -848,6 +848,62 @@ the source width and this header, the ports, packets, register map, arithmetic,
 clocks, modes and reset behaviour are release 4.0's, and *Ilhabela-RSC interface*
 (section Narrow derivative) gives the outcomes.
 
+The first synthesis of the narrow RTL, of commit ``620174b``, gave these cells against
+release 4.0's synthesis of the same commit, which equals release 4.0's recorded netlist
+byte for byte:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - Release 4.0, cells (flip-flops)
+     - Narrow, cells (flip-flops)
+     - Change
+   * - Parser
+     - 770 (220)
+     - 753 (216)
+     - -17 (-4)
+   * - Line buffers
+     - 413 (277)
+     - 400 (275)
+     - -13 (-2)
+   * - Stepper
+     - 1,462 (479)
+     - 1,457 (476)
+     - -5 (-3)
+   * - Window
+     - 2,757 (699)
+     - 2,665 (699)
+     - -92
+   * - Matchers, both lanes
+     - 3,004 (126)
+     - 2,972 (126)
+     - -32
+   * - Output
+     - 804 (408)
+     - 776 (408)
+     - -28
+   * - Input
+     - 1,102 (630)
+     - 1,085 (630)
+     - -17
+   * - Other units
+     - 19,041 (4,577)
+     - 19,081 (4,577)
+     - +40
+   * - Total
+     - 29,353 (7,416)
+     - 29,189 (7,407)
+     - -164 (-9)
+
+The nine flip-flops fewer are the top bits of registers that hold a word address or a
+width, each one bit narrower: four in the parser, two in the line buffers and three in
+the stepper. The
+window, matchers, output and input have no change of their own in the RTL, and their
+cells move because synthesis optimises across the units' borders and times the reads
+against the other macro's view.
+
 The select schedule is release 4.0's at the new depth. The writer selects the
 buffer of the line being received once per word, at most 256 times a line. Each step
 of an output line selects every buffer that holds one of its five rows once, so each
