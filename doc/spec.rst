@@ -472,6 +472,9 @@ window and the halftoner interface above its lower edge. Release 2.0 gives every
 signal pin the position, layer and size that it has in release 1.1. The 20 um margin
 carries the port-1 tie wires and the pins.
 
+The narrow derivative of release 5.0 has a floorplan of its own for the 1-kbyte macros,
+given in section Floorplan of the derivative.
+
 Compact outline
 ~~~~~~~~~~~~~~~
 
