@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--hints", required=True, type=Path)
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--wall", type=int, default=1800)
+    parser.add_argument("--define", action="append", default=[], help="a macro of the RTL, defined to 1")
     arguments = parser.parse_args()
 
     # eqcheck refuses paths through a symbolic link and inputs in its own folder
@@ -44,6 +45,8 @@ def main():
                "--findings", str(inputs / "findings.txt")]
     for lib in libs:
         command += ["--lib", lib]
+    for name in arguments.define:
+        command += ["-D", f"{name}=1"]
     subprocess.run(command + arguments.rtl, check=True)
     without_scan_outputs(arguments.netlist, inputs / "netlist.v")
 

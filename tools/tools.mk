@@ -41,7 +41,7 @@ $(eval $(call synthesis,$(BUILD)/synth_narrow,$(RTL),synth_narrow,$(rtl_define_r
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_DIR := $(OUTLINE_BUILD)/equiv
-EQUIV_LIBS = $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(wildcard $(TECH_DIR)/sram/*.lib)
+EQUIV_LIBS = $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(wildcard $(TECH_DIR)/sram/$(SRAM_MASTER)_*.lib)
 
 $(EQUIV_DIR)/placed.v: flow/write_netlist.tcl $(LAYOUT_BUILD)/11_placed.odb
 	@mkdir -p $(EQUIV_DIR)
@@ -50,7 +50,7 @@ $(EQUIV_DIR)/placed.v: flow/write_netlist.tcl $(LAYOUT_BUILD)/11_placed.odb
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/placed.v $(SYNTH_NETLIST)
-	$(PYTHON) tools/equiv.py --netlist $< --rtl $(RTL) --libs $(EQUIV_LIBS) \
+	$(PYTHON) tools/equiv.py --netlist $< --rtl $(RTL) --libs $(EQUIV_LIBS) $(if $(RTL_DEFINE),--define $(RTL_DEFINE)) \
 		--hints $(SYNTH_DIR)/stages --work $(EQUIV_DIR)/work
 
 # ---------------------------------------------------------------------------
