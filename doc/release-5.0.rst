@@ -12,8 +12,11 @@ beside it with their layouts unchanged.
 Release 5.0 is **signed off**. ``make signoff SIGNOFF_FLAGS=--record`` of commit
 ``71c041e`` ended in SIGNOFF PASS for ``rsc_narrow``, ``rsc_lp`` and
 ``rsc_lp_compact``, and every check of our own passed on all three layouts (run record
-*Release 5.0 signed off*). The figures below come from that run unless a row names
-another.
+*Release 5.0 signed off*). A clean checkout of ``5b0dbd6`` run with ``--release``, an
+empty build folder and an empty ``HOME`` ended in SIGNOFF PASS for all three levels,
+record 18 of 18 each, and gave the same DEFs, GDS files, hand-off manifests and figures
+byte for byte (run record *Release 5.0, run from a clean checkout*). The figures below
+come from the recorded run unless a row names another.
 
 What the derivative is
 ----------------------

@@ -416,6 +416,16 @@ the runs that changed the design or the flow are beside this file.
      - 0
      - 29,189; 447,379 um2 (narrow)
 
+   * - Release 5.0, run from a clean checkout (``31_release_5_0_run``)
+     - ``5b0dbd6``
+     - sign-off with --release, SIGNOFF PASS for all three, record 18 of 18 each
+     - the same as the recorded run
+     - 0
+     - the same as the recorded run
+     - 1, 15 and 1
+     - 0
+     - the same as the recorded run
+
 ``eco_area_rsc_compact_eco.png`` shows release 3.1's rerouted nets and the cells whose
 pins moved, drawn by ``flow/picture_eco.tcl`` from the ECO layout of the recorded run of
 ``e79038e``.
