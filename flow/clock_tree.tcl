@@ -26,15 +26,6 @@ proc clock_root {net} {
   }
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 proc input_pin {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -55,15 +46,6 @@ proc output_pin {inst} {
 
 proc input_net {inst} {
   return [[input_pin $inst] getNet]
-}
-
-proc is_clock_gate {inst} {
-  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
-}
-
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc distance {a b} {

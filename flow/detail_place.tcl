@@ -142,18 +142,12 @@ if {[info exists sram_gate_at_pin] && $sram_gate_at_pin} {
   set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
   foreach macro [srams] {
     set pin [$macro findITerm clk0]
-    set gate ""
-    foreach iterm [[$pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set gate [$iterm getInst]
-      }
-    }
-    if {$gate eq "" || ![regexp {sdlclkp} [[$gate getMaster] getName]]} {
+    set gate [net_driver [$pin getNet]]
+    if {$gate eq "" || ![is_clock_gate $gate]} {
       error "[$macro getName]/clk0 is not driven by a clock gate"
     }
-    set pin_box [$pin getBBox]
     set macro_box [$macro getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set x [lindex [pin_center $pin] 0]
     if {[$macro getOrient] eq $north_orient} {
       set y [expr {[$macro_box yMin] - [dbu [expr {$macro_halo + 2 * $row_height}]]}]
     } else {

@@ -185,3 +185,23 @@ proc band_edges {} {
   set halo [dbu $::macro_halo]
   return [list [expr {$low + $halo}] [expr {$high - $halo}]]
 }
+
+# Instance that drives a net, or ""
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_clock_gate {inst} {
+  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+
+# Centre of a pin's shapes, in database units
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}

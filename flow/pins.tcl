@@ -33,22 +33,12 @@ close $table
 
 # Release 2.0 drops in for release 1.1, so on release 1.1's outline every port keeps its
 # shape. On another outline the ports keep their layers, sides, order and spacing and their
-# distance from the band's middle, in whole tracks. The band lies between the south
-# macros' top edges and the north macros' bottom edges. East ports move to the east edge.
+# distance from the band's middle, in whole tracks. East ports move to the east edge.
 set shift_x 0.0
 set shift_y 0.0
 if {abs($die_width - $table_width) > 0.001 || abs($die_height - $table_height) > 0.001} {
-  set band_low 0.0
-  set band_high $die_height
-  foreach inst [srams] {
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq $north_orient} {
-      set band_high [expr {min($band_high, [um [$box yMin]])}]
-    } else {
-      set band_low [expr {max($band_low, [um [$box yMax]])}]
-    }
-  }
-  set band_middle [expr {($band_low + $band_high) / 2.0}]
+  lassign [band_edges] band_low band_high
+  set band_middle [expr {[um [expr {$band_low + $band_high}]] / 2.0}]
   set shift_x [expr {$die_width - $table_width}]
   set track_pitch [um [[[[ord::get_db] getTech] findLayer $pin_hor_layer] getPitchY]]
   set shift_y [expr {round(($band_middle - $pin_table_band_middle) / $track_pitch) * $track_pitch}]
