@@ -256,6 +256,14 @@ module rsc_reset_phase_tb;
     reset_side(pixel_side);
   endtask
 
+  task automatic assert_both();
+    step_off_edges();
+    rst_pix_n = 1'b0;
+    rst_fab_n = 1'b0;
+    reset_side(pixel_side);
+    reset_side(fabric_side);
+  endtask
+
   task automatic release_pix();
     step_off_edges();
     rst_pix_n = 1'b1;
@@ -534,11 +542,7 @@ module rsc_reset_phase_tb;
     end
     else begin
       stop_stream();
-      step_off_edges();
-      rst_pix_n = 1'b0;
-      rst_fab_n = 1'b0;
-      reset_side(pixel_side);
-      reset_side(fabric_side);
+      assert_both();
       pixel_reset_seen = 1'b1;
     end
     stream_on = 1'b0;
@@ -619,11 +623,7 @@ module rsc_reset_phase_tb;
 
     // Power-on with both resets
     #1.0;
-    step_off_edges();
-    rst_pix_n = 1'b0;
-    rst_fab_n = 1'b0;
-    reset_side(pixel_side);
-    reset_side(fabric_side);
+    assert_both();
     model_on = 1'b1;
     #(reset_ns);
     release_pix();
