@@ -110,7 +110,7 @@ scan-sim: $(ROOT_READY) flow/scan_chains.py $(SCAN_NETLIST) tb/rsc_scan_tb.sv $(
 	$(call bench_verdict,$(LAYOUT_BENCH_DIR)/scan_sim.log,^chain|shifted|BENCH)
 
 # Four-state start of the RTL and of its synthesized netlist, and of the released layout's
-xprop: $(ROOT_READY) $(RTL) $(SYNTH_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) tests/cases/sizes_stream.hex
+xprop: $(ROOT_READY) $(RTL) $(SYNTH_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(CASE_DIR)/sizes_stream.hex
 	@mkdir -p $(BENCH_DIR)
 	$(SIM_IN_ROOT) $(SIM_RUN) tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_xprop_tb > $(BENCH_DIR)/xprop_rtl.log 2>&1 \
 		|| { grep -v "warning" $(BENCH_DIR)/xprop_rtl.log | tail -30; exit 1; }
@@ -119,7 +119,7 @@ xprop: $(ROOT_READY) $(RTL) $(SYNTH_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) te
 		> $(BENCH_DIR)/xprop_synth.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/xprop_synth.log | tail -30; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/xprop_synth.log,taken|BENCH)
 
-xprop-final: $(ROOT_READY) $(SCAN_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) tests/cases/sizes_stream.hex
+xprop-final: $(ROOT_READY) $(SCAN_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(CASE_DIR)/sizes_stream.hex
 	@mkdir -p $(LAYOUT_BENCH_DIR)
 	$(SIM_IN_ROOT) $(SIM_RUN) -nospecify tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(SCAN_NETLIST) --top rsc_xprop_tb \
 		> $(LAYOUT_BENCH_DIR)/xprop_final.log 2>&1 || { grep -v "warning" $(LAYOUT_BENCH_DIR)/xprop_final.log | tail -30; exit 1; }
