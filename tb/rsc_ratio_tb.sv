@@ -81,7 +81,8 @@ module rsc_ratio_tb;
   );
 
   // Vectors
-  localparam string CASES = "tests/cases/";
+  // A level whose cases differ from the common ones names their folder with +cases=.
+  string case_folder = "tests/cases/";
   logic [35:0] stream_memory [0:STREAM_WORDS-1];
   logic [27:0] expect_memory [0:EXPECT_BEATS-1];
   int segment_start [0:MAX_SEGMENTS-1];
@@ -149,9 +150,9 @@ module rsc_ratio_tb;
     int index;
     int start;
 
-    stream_file = {CASES, test_name, "_stream.hex"};
-    expect_file = {CASES, test_name, "_expect.hex"};
-    select_file = {CASES, test_name, "_selects.hex"};
+    stream_file = {case_folder, test_name, "_stream.hex"};
+    expect_file = {case_folder, test_name, "_expect.hex"};
+    select_file = {case_folder, test_name, "_selects.hex"};
     for (int i = 0; i < STREAM_WORDS; i++) begin
       stream_memory[i] = '0;
     end
@@ -1954,6 +1955,7 @@ module rsc_ratio_tb;
     realtime limit;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("period_ns=%f", period_ns));
     report_mismatches = $test$plusargs("report_mismatches");
     drive_random = drive_random ^ (seed * 32'h9e37_79b9);
