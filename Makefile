@@ -5,12 +5,13 @@ STAMPS := $(BUILD)/stamps
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # Level: rsc_lp is release 4.0 on release 2.0's 46% outline, rsc_lp_compact release 4.0
-# on release 3.0's compact outline, and rsc_narrow release 5.0, the narrow derivative, on
-# its own outline. Each has its own sign-off configuration and layout folder. The two
-# release 4.0 levels share one synthesis. LAYOUT_OUTLINE is the outline that a level's
-# layout scripts see, and FLOW_BUILD (flow/flow.mk) the folder of its stages. Releases
-# 3.1, 3.0 and 2.0 are built from their own commit (README).
-OUTLINES := rsc_lp rsc_lp_compact rsc_narrow
+# on release 3.0's compact outline, rsc_narrow release 5.0, the narrow derivative, on its
+# own outline, and rsc_fast release 6.0, release 4.0's block at the 10.0 ns grade on the
+# 46% outline. Each has its own sign-off configuration and layout folder. The two release
+# 4.0 levels share one synthesis. LAYOUT_OUTLINE is the outline that a level's layout
+# scripts see, and FLOW_BUILD (flow/flow.mk) the folder of its stages. Releases 3.1, 3.0
+# and 2.0 are built from their own commit (README).
+OUTLINES := rsc_lp rsc_lp_compact rsc_narrow rsc_fast
 OUTLINE ?= rsc_lp
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE is '$(OUTLINE)', not one of $(OUTLINES))
@@ -18,6 +19,7 @@ endif
 layout_outline_rsc_lp := rsc
 layout_outline_rsc_lp_compact := rsc_compact
 layout_outline_rsc_narrow := rsc_narrow
+layout_outline_rsc_fast := rsc_fast
 LAYOUT_OUTLINE := $(layout_outline_$(OUTLINE))
 OUTLINE_BUILD := $(BUILD)/$(OUTLINE)
 STAGE_BUILD := $(OUTLINE_BUILD)
@@ -34,6 +36,11 @@ rtl_define_rsc_narrow := RSC_NARROW
 RTL_DEFINE := $(rtl_define_$(OUTLINE))
 VARIANT_SUFFIX := $(if $(RTL_DEFINE),_narrow)
 
+# Pixel clock grade of a level; release 6.0 runs at 10.0 ns, every other level at 11.0 ns
+pixel_period_rsc_fast := 10.0
+PIXEL_PERIOD := $(or $(pixel_period_$(OUTLINE)),11.0)
+GRADE_SUFFIX := $(if $(filter 10.0,$(PIXEL_PERIOD)),_fast)
+
 # The SRAM macro of each outline, from its settings
 macro_of = $(shell sed -n 's/^set sram_master \([a-z0-9_]*\)$$/\1/p' flow/outline_$(1).tcl)
 SRAM_MASTER := $(call macro_of,$(LAYOUT_OUTLINE))
@@ -42,21 +49,23 @@ ifneq ($(words $(SRAM_MASTER)),1)
 $(error flow/outline_$(LAYOUT_OUTLINE).tcl names no SRAM macro)
 endif
 
-SDC_FUNC := constraints/rsc_func.sdc
+# Constraints of each mode at the level's grade
+sdc_func_of = constraints/rsc$(1)_func.sdc
+SDC_FUNC := $(call sdc_func_of,$(GRADE_SUFFIX))
 SDC_SHIFT := constraints/rsc_shift.sdc
 SDC_ALL := constraints/rsc_common.sdc $(SDC_FUNC) $(SDC_SHIFT)
+mode_sdc_func := $(SDC_FUNC)
+mode_sdc_shift := $(SDC_SHIFT)
 
 CASES := $(sort $(wildcard tests/cases/*.hex))
 NARROW_CASES := $(sort $(wildcard tests/cases/narrow/*.hex))
 
-# The locked benches read their cases from tests/cases below the folder that they run in.
-# The narrow level therefore runs its benches and sign-off in a root folder of its own, in
-# which every entry links to the checkout except tests/cases. There each case file is the
-# narrow one where tests/cases/narrow has it and the common one otherwise.
-LEVEL_ROOT := $(if $(RTL_DEFINE),$(abspath $(OUTLINE_BUILD))/root,$(CURDIR))
-ROOT_ENTRIES := Makefile README.rst constraints design.json design_narrow.json doc flow handoff model rtl runs signoff tb tools
-ROOT_READY := $(if $(RTL_DEFINE),$(LEVEL_ROOT)/.made)
-CASE_DIR := $(LEVEL_ROOT)/tests/cases
+# A level whose cases differ from the common ones names their folder with +cases=. The
+# narrow level's workload, configuration, malformed and sizes cases have counterparts in
+# tests/cases/narrow, and its other runs read the common ones.
+CASE_DIR := tests/cases$(if $(RTL_DEFINE),/narrow)
+NARROW_RUNS := workload config config_cut malformed sizes
+cases_arg = $(if $(and $(RTL_DEFINE),$(filter $(1),$(NARROW_RUNS))),+cases=$(CASE_DIR)/)
 
 # Horizontal taps; empty keeps the RTL's default
 H_TAPS ?=
@@ -104,25 +113,6 @@ $(TECH_DIR)/kit.tcl: $(STAMPS)/tech.sha256
 
 tech: $(TECH_DIR)/kit.tcl
 
-# The narrow level's root folder
-$(STAMPS)/root_cases.sha256: FORCE
-	$(call content_stamp,$(CASES) $(NARROW_CASES),$(ROOT_ENTRIES))
-
-# The folder is updated in place, since a run may be working in it.
-$(abspath $(BUILD))/rsc_narrow/root/.made: $(STAMPS)/root_cases.sha256
-	mkdir -p $(@D)/tests/cases
-	for entry in $(ROOT_ENTRIES); do ln -sfn $(CURDIR)/$$entry $(@D)/$$entry; done
-	ln -sfn $(abspath $(BUILD)) $(@D)/build
-	rm -f $(@D)/tests/cases/*
-	for name in $(sort $(notdir $(CASES) $(NARROW_CASES))); do \
-		source=tests/cases/narrow/$$name; [ -e $$source ] || source=tests/cases/$$name; \
-		ln -s $(CURDIR)/$$source $(@D)/tests/cases/$$name; \
-	done
-	touch $@
-
-.PHONY: root
-root: $(if $(RTL_DEFINE),$(LEVEL_ROOT)/.made)
-
 # Synthesis, by the rules in tools/
 include tools/tools.mk
 
@@ -149,23 +139,24 @@ EARLY_OUT := $(SIGNOFF_OUT)/early_$(OUTLINE)
 model-test:
 	$(PYTHON) -m unittest discover -s model -p "test_*.py"
 
-# Sign-off's function checks on an RTL variant: release 4.0's, which both of its outlines
-# share, or the narrow derivative's (make OUTLINE=rsc_narrow function)
-FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-FUNCTION_CONFIG := signoff/$(if $(RTL_DEFINE),$(OUTLINE),rsc_lp).toml
+# Sign-off's function checks on an RTL variant and grade: release 4.0's, which both of its
+# outlines share, the narrow derivative's (make OUTLINE=rsc_narrow function) or release
+# 6.0's at 10.0 ns (make OUTLINE=rsc_fast function)
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+FUNCTION_CONFIG := signoff/$(if $(filter rsc_lp_compact,$(OUTLINE)),rsc_lp,$(OUTLINE)).toml
 
-function: $(ROOT_READY)
-	cd $(LEVEL_ROOT) && signoff run $(FUNCTION_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
-		--out $(abspath $(SIGNOFF_OUT))/function$(VARIANT_SUFFIX)
+function:
+	signoff run $(FUNCTION_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/function$(VARIANT_SUFFIX)$(GRADE_SUFFIX)
 
 # Sign-off's constraint and tap checks on the placed design, in both modes
-early: $(ROOT_READY) $(FLOW_BUILD)/11_placed.odb
-	cd $(LEVEL_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(abspath $(FLOW_BUILD))/11_placed.def -j $(SIGNOFF_JOBS) \
-		--out $(abspath $(EARLY_OUT))
+early: $(FLOW_BUILD)/11_placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/11_placed.def -j $(SIGNOFF_JOBS) --out $(EARLY_OUT)
 
 # Landing checks: the flow through placement with its checks, equivalence of the placed
-# netlist and the sign-off runs above, for each level in turn, and the narrow RTL's
-# function checks and benches
+# netlist and the sign-off runs above, for each level in turn, the narrow RTL's function
+# checks and benches, and the 10.0 ns bench of release 6.0. Its RTL and bench source are
+# release 4.0's, whose coverage and mutants run at 11.0 ns.
 LAYOUT_CI := place placed-checks flow-check port-registers-placed equiv early
 NARROW_CI := function bench-sim reset-phase gating gating-verilator
 
@@ -173,12 +164,14 @@ ci: model-test ratio-bench-check function bench-sim reset-phase gating gating-ve
 	$(MAKE) OUTLINE=rsc_lp $(LAYOUT_CI)
 	$(MAKE) OUTLINE=rsc_lp_compact $(LAYOUT_CI)
 	$(MAKE) OUTLINE=rsc_narrow $(NARROW_CI) $(LAYOUT_CI)
+	$(MAKE) OUTLINE=rsc_fast FUNCTION_CHECKS=lock,design,bench function $(LAYOUT_CI)
 
 # Whole sign-off from a clean checkout. After set-up and synthesis, each outline's layout,
 # hand-off views, own checks and sign-off run go side by side, each logged in the sign-off
 # folder, while the RTL's benches run here. The checks of our own are the 13.0 ns bench,
-# the committed 11.0 ns bench against its generator with the line overhead at each scale,
-# the reset phases, latency and the four-state start of the RTL and netlist, then for each
+# the committed 11.0 and 10.0 ns benches against their generator with the line overhead at
+# each scale, the reset phases, latency and the four-state start of the RTL and of each
+# synthesized netlist, then for each
 # layout the stage margins and correlation, clock-tree slew, floorplan and scan targets,
 # port registers, scan shift, the four-state start of the final netlist, clock reports
 # and pins.
@@ -196,6 +189,7 @@ signoff: tech synth $(TECH_DIR)/decap.tsv
 	done; \
 	$(MAKE) -k $(RTL_CHECKS) || status=1; \
 	$(MAKE) -k OUTLINE=rsc_narrow $(RTL_CHECKS) || status=1; \
+	$(MAKE) -k OUTLINE=rsc_fast xprop || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for outline in $(OUTLINES); do \
 		grep -h "^SIGNOFF [A-Z]* " $(SIGNOFF_OUT)/$$outline.log || echo "$$outline: no sign-off verdict"; \
@@ -203,9 +197,9 @@ signoff: tech synth $(TECH_DIR)/decap.tsv
 	done; \
 	exit $$status
 
-signoff-outline: $(ROOT_READY) handoff $(LAYOUT_BUILD)/final.png
+signoff-outline: handoff $(LAYOUT_BUILD)/final.png
 	status=0; \
 	$(MAKE) -k $(LAYOUT_CHECKS) || status=1; \
-	(cd $(LEVEL_ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k run-excerpts clock-slacks || status=1; \
 	exit $$status

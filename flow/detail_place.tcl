@@ -183,6 +183,21 @@ foreach region [$block getRegions] {
   puts "Cells joined to [$region getName]: $joined"
 }
 
+# Setup repair to the placement margin
+# Where the outline asks for it, paths that global placement leaves under the stage's
+# margin are repaired before legalization. The tree stage repairs to its own margin.
+if {[info exists place_setup_repair] && $place_setup_repair} {
+  read_constraints
+  estimate_parasitics -placement
+  set shortest_period [tcl::mathfunc::min {*}[lmap clock [all_clocks] {get_property $clock period}]]
+  set setup_margin [format %.3f [expr {$stage_margin(place) * $shortest_period}]]
+  puts "Placement repair to a setup margin of $setup_margin ns"
+  report_worst_slack -max
+  repair_timing -setup -setup_margin $setup_margin
+  estimate_parasitics -placement
+  report_worst_slack -max
+}
+
 # A tie cell abutting some cells breaks the kit's npc.2 rule
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement

@@ -31,7 +31,7 @@ $(HANDOFF_DIR)/rsc.lef $(HANDOFF_DIR)/rsc.v $(HANDOFF_DIR)/rsc_pg.v &: $(HANDOFF
 
 # Constraints of each mode, standalone, with the port budgets' clock arrivals resolved on this layout
 $(HANDOFF_DIR)/sdc/rsc_%.sdc: $(HANDOFF_COMMON) $(SDC_ALL) $(HANDOFF_DIR)/rsc_slow.spef
-	$(LAYOUT_ENV) VIEW=constraints MODE=$* MODE_SDC=constraints/rsc_$*.sdc $(PNR) -exit flow/handoff.tcl \
+	$(LAYOUT_ENV) VIEW=constraints MODE=$* MODE_SDC=$(mode_sdc_$*) $(PNR) -exit flow/handoff.tcl \
 		> $(LAYOUT_BUILD)/logs/handoff_sdc_$*.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/logs/handoff_sdc_$*.log; exit 1; }
 
 # The same without port drivers, for the timing models
@@ -71,10 +71,19 @@ $(HANDOFF_DIR)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 handoff: $(HANDOFF_DIR)/manifest.tsv
 
 # Pins of the hand-off LEF. On the 46% outline the block drops in for releases 1.1 and 2.0,
-# so its outline and every pin equal release 1.1's. The compact outline's pins are held to
-# release 3.0's generated table, and keep release 1.1's layers, sides, order and spacing.
+# so its outline and every pin equal release 1.1's. Release 6.0 drops in for release 4.0
+# there, so its pins are held to a table made from release 4.0's committed LEF. The compact
+# outline's pins are held to release 3.0's generated table, and keep release 1.1's layers,
+# sides, order and spacing.
 RELEASE_1_1_PINS := flow/pins_release_1_1.tsv
-PIN_REFERENCE := $(if $(filter rsc,$(LAYOUT_OUTLINE)),$(RELEASE_1_1_PINS),flow/pins_$(LAYOUT_OUTLINE).tsv)
+RELEASE_4_0_LEF := handoff/rsc_lp/rsc.lef
+pin_reference_rsc := $(RELEASE_1_1_PINS)
+pin_reference_rsc_fast := $(OUTLINE_BUILD)/pins_release_4_0.tsv
+PIN_REFERENCE := $(or $(pin_reference_$(LAYOUT_OUTLINE)),flow/pins_$(LAYOUT_OUTLINE).tsv)
+
+$(OUTLINE_BUILD)/pins_release_4_0.tsv: flow/check_pins.py $(RELEASE_4_0_LEF)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/check_pins.py table --lef $(RELEASE_4_0_LEF) --reference $@ --source "release 4.0's LEF on the 46% outline"
 
 .PHONY: pins-check
 pins-check: flow/check_pins.py $(HANDOFF_DIR)/rsc.lef $(PIN_REFERENCE) $(RELEASE_1_1_PINS)

@@ -1,4 +1,4 @@
-# Power estimates of the layout stages from the 11.0 ns bench's workload, after flow/route.mk
+# Power estimates of the layout stages from the workload of the level's sign-off bench, after flow/route.mk
 # tools/tools.mk gives the simulator's gate-level run with a dump of every signal (gate_sim_vcd).
 
 POWER_STAGES := 11_placed 12_cts 13_grt final
@@ -26,12 +26,10 @@ $(SCALE_CASES) &: tests/gen_scale_cases.py tests/gen_cases.py model/rsc_model.py
 stage_folder = $(if $(filter final,$(1)),$(LAYOUT_BUILD),$(FLOW_BUILD))
 power_folder = $(call stage_folder,$(1))/power
 power_run = $(call power_folder,$(1))/run_$(1)_$(2)
-power_case = $(CASE_DIR)/workload$(if $(filter-out workload,$(1)),_$(1))
-
-# The narrow level's cases lie in its root folder
-ifneq ($(RTL_DEFINE),)
-$(CASE_DIR)/%.hex: $(ROOT_READY) ;
-endif
+# A level's own counterpart of a case where it has one, else the common case
+power_case_name = workload$(if $(filter-out workload,$(1)),_$(1))
+power_case = $(patsubst %_stream.hex,%,$(firstword $(wildcard $(CASE_DIR)/$(call power_case_name,$(1))_stream.hex) \
+	tests/cases/$(call power_case_name,$(1))_stream.hex))
 
 # Netlist of a stage, for its own simulation
 define power_netlist
@@ -42,20 +40,18 @@ $(call power_folder,$(1))/$(1).v: flow/write_netlist.tcl $(call stage_folder,$(1
 		|| { tail -5 $$(@D)/write_netlist_$(1).log; exit 1; }
 endef
 
-# One run of a stage: the bench reads its cases from a fixed path below the folder it runs
-# in and knows the workload run by name alone, so each run gets a folder of its own with
-# its case files under the workload's names. The dump is removed once it is read.
+# One run of a stage: the bench knows the workload run by name alone, so each run gets a
+# case folder of its own with its case files under the workload's names. The dump is
+# removed once it is read.
 define power_estimate
 $(call power_folder,$(1))/estimate_$(1)_$(2).txt: flow/power_estimate.tcl $(call power_folder,$(1))/$(1).v \
 		$(addprefix $(call power_case,$(2))_,stream.hex expect.hex selects.hex) $(RATIO_BENCH) $(SRAM_MODEL) \
 		$(if $(filter final,$(1)),$(HANDOFF_DIR)/rsc_typical.spef)
 	rm -rf $(call power_run,$(1),$(2))
-	cases=$$$$(sed -n 's/^ *localparam string CASES = "\(.*\)";/\1/p' $(RATIO_BENCH)); \
-	[ -n "$$$$cases" ] || { echo "$(RATIO_BENCH) names no case folder"; exit 1; }; \
-	mkdir -p $(call power_run,$(1),$(2))/$$$$cases; \
-	for kind in stream expect selects; do cp $(call power_case,$(2))_$$$$kind.hex $(call power_run,$(1),$(2))/$$$$cases/workload_$$$$kind.hex; done
+	mkdir -p $(call power_run,$(1),$(2))/cases
+	for kind in stream expect selects; do cp $(call power_case,$(2))_$$$$kind.hex $(call power_run,$(1),$(2))/cases/workload_$$$$kind.hex; done
 	cd $(call power_run,$(1),$(2)) && $$(call gate_sim_vcd,rsc_ratio_tb,dump.vcd) $$(abspath $(RATIO_BENCH) $(SRAM_MODEL) $(call power_folder,$(1))/$(1).v) \
-		+test=workload +period_ns=$(RATIO_PERIOD_NS) > simulation.log 2>&1 \
+		+test=workload +cases=cases/ +period_ns=$(RATIO_PERIOD_NS) > simulation.log 2>&1 \
 		|| { grep -v "warning" simulation.log | tail -20; exit 1; }
 	$$(call bench_verdict,$(call power_run,$(1),$(2))/simulation.log,FIGURE cycles|BENCH)
 	$(ROUTE_ENV) FLOW_BUILD=$(call stage_folder,$(1)) STAGE=$(1) SRAM_MW=$(SRAM_MW) RUN_NAME=$(2) \

@@ -15,7 +15,7 @@ $(foreach corner,$(REPORT_CORNERS),$(eval REPORT_SPEF_$(corner) ?= $(HANDOFF_DIR
 define clock_report
 $(LAYOUT_REPORTS)/clock_$(1)_$(2).txt: flow/clock_report.tcl $(LAYOUT_BUILD)/final.odb $(REPORT_SPEF_$(2)) $(CORNER_COMMON) $(SDC_ALL)
 	@mkdir -p $(REPORT_LOGS)
-	$(LAYOUT_ENV) MODE=$(1) CORNER=$(2) MODE_SDC=constraints/rsc_$(1).sdc SPEF=$(REPORT_SPEF_$(2)) REPORT=$$@ \
+	$(LAYOUT_ENV) MODE=$(1) CORNER=$(2) MODE_SDC=$(mode_sdc_$(1)) SPEF=$(REPORT_SPEF_$(2)) REPORT=$$@ \
 		$(PNR) -exit flow/clock_report.tcl > $(REPORT_LOGS)/clock_$(1)_$(2).log 2>&1 \
 		|| { tail -5 $(REPORT_LOGS)/clock_$(1)_$(2).log; exit 1; }
 	@grep -h "^Clock report" $(REPORT_LOGS)/clock_$(1)_$(2).log
@@ -99,7 +99,7 @@ run-excerpts: $(LAYOUT_REPORTS)/run_excerpts.rst
 
 # Pin tables of the integration notes, committed as doc/pins.rst, doc/pins_rsc_compact.rst
 # and doc/pins_rsc_narrow.rst
-PIN_TABLE_DOC := doc/$(if $(filter rsc,$(LAYOUT_OUTLINE)),pins,pins_$(LAYOUT_OUTLINE)).rst
+PIN_TABLE_DOC := doc/$(if $(filter rsc rsc_fast,$(LAYOUT_OUTLINE)),pins,pins_$(LAYOUT_OUTLINE)).rst
 
 .PHONY: pin-table
 pin-table: flow/pin_table.py $(LAYOUT_BUILD)/final.def

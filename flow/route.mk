@@ -95,7 +95,7 @@ $(foreach folder,$(sort $(FLOW_BUILD) $(LAYOUT_BUILD)),$(eval $(call final_views
 define clock_slew
 $(LAYOUT_REPORTS)/clock_slew_$(1)_$(2).txt: flow/clock_slew.tcl $(HANDOFF_DIR)/rsc_$(2).spef $(CORNER_COMMON) $(SDC_ALL)
 	@mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_BUILD)/logs
-	$(LAYOUT_ENV) MODE=$(1) CORNER=$(2) MODE_SDC=constraints/rsc_$(1).sdc $(PNR) -exit flow/clock_slew.tcl \
+	$(LAYOUT_ENV) MODE=$(1) CORNER=$(2) MODE_SDC=$(mode_sdc_$(1)) $(PNR) -exit flow/clock_slew.tcl \
 		> $(LAYOUT_BUILD)/logs/clock_slew_$(1)_$(2).log 2>&1 || { tail -5 $(LAYOUT_BUILD)/logs/clock_slew_$(1)_$(2).log; exit 1; }
 	@tail -1 $(LAYOUT_BUILD)/logs/clock_slew_$(1)_$(2).log
 endef

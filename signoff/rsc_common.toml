@@ -11,7 +11,7 @@ gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rsc_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
@@ -48,9 +48,6 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into eight chains after placement"
-
-[power]
-workload = "test=workload"
 
 # Macro pins whose Liberty slew limit no cell meets
 [[timing.macro_pin]]

@@ -7,6 +7,7 @@ synth = "build/synth/rsc.v"
 handoff = "build/rsc_lp/handoff"
 layout = "build/rsc_lp/flow"
 committed = "handoff/rsc_lp"
+func_sdc = "constraints/rsc_func.sdc"
 
 # Line buffers; the bench's model of the macro drops the kit model's print of every access.
 # The technology set-up's copy of the LEF gives each input pin a gate area, which the
@@ -15,3 +16,6 @@ committed = "handoff/rsc_lp"
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sram_model.sv"]
 lef = "build/tech/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[power]
+workload = "test=workload"

@@ -79,8 +79,8 @@ module rsc_reset_phase_tb;
   initial begin
     void'($value$plusargs("pix_period_ns=%f", pix_period_ns));
     pix_period_ps = longint'(pix_period_ns * 1000.0);
-    if (pix_period_ps % 2 != 0 || pix_period_ps < 11000) begin
-      fail($sformatf("clk_pix period of %0.3f ns is not an even number of picoseconds at or above 11.0 ns", pix_period_ns));
+    if (pix_period_ps % 2 != 0 || pix_period_ps < 10000) begin
+      fail($sformatf("clk_pix period of %0.3f ns is not an even number of picoseconds at or above 10.0 ns", pix_period_ns));
     end
     #(0.0005 * pix_period_ps);
     forever begin

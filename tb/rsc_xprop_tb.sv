@@ -85,13 +85,17 @@ module rsc_xprop_tb;
   logic [35:0] stream_memory [0:STREAM_WORDS-1];
   int stream_length = 0;
 
+  // A level whose sizes case differs from the common one names its folder with +cases=.
+  string case_folder = "tests/cases/";
+
   task automatic load_stream();
     int markers = 0;
     int index = 0;
+    void'($value$plusargs("cases=%s", case_folder));
     for (int i = 0; i < STREAM_WORDS; i++) begin
       stream_memory[i] = '0;
     end
-    $readmemh("tests/cases/sizes_stream.hex", stream_memory);
+    $readmemh({case_folder, "sizes_stream.hex"}, stream_memory);
     while (index < STREAM_WORDS && markers < SEGMENTS) begin
       if (stream_memory[index][35]) begin
         if (stream_memory[index][34]) break;
@@ -103,7 +107,7 @@ module rsc_xprop_tb;
       index++;
     end
     if (markers != SEGMENTS) begin
-      $display("BENCH FAIL: tests/cases/sizes_stream.hex holds fewer than %0d segments", SEGMENTS);
+      $display("BENCH FAIL: %ssizes_stream.hex holds fewer than %0d segments", case_folder, SEGMENTS);
       $fatal(1);
     end
   endtask
