@@ -16,28 +16,31 @@ ROUTER_HOOKS := tools/router_hooks.tcl
 ROUTER_TIGHTEST_LINE := GRT-9011
 OPENROAD := openroad
 
-# Each RTL variant has its own synthesis: release 4.0's in synth, the narrow derivative's in synth_narrow
-SYNTH_DIR := $(BUILD)/synth$(VARIANT_SUFFIX)
+# Each RTL variant and grade has its own synthesis: release 4.0's in synth, the narrow
+# derivative's in synth_narrow and release 6.0's, at the 10.0 ns grade, in synth_fast
+SYNTH_DIR := $(BUILD)/synth$(VARIANT_SUFFIX)$(GRADE_SUFFIX)
 SYNTH_NETLIST := $(SYNTH_DIR)/rsc.v
-SYNTH_NETLISTS := $(BUILD)/synth/rsc.v $(BUILD)/synth_narrow/rsc.v
-SYNTH_COMMON := $(SDC_ALL) tools/synth.tcl $(addprefix $(TECH_DIR)/,kit.tcl rc_max.tcl margins.tcl dont_use_synthesis.txt)
+SYNTH_NETLISTS := $(BUILD)/synth/rsc.v $(BUILD)/synth_narrow/rsc.v $(BUILD)/synth_fast/rsc.v
+synth_common = constraints/rsc_common.sdc $(1) $(SDC_SHIFT) tools/synth.tcl \
+	$(addprefix $(TECH_DIR)/,kit.tcl rc_max.tcl margins.tcl dont_use_synthesis.txt)
 
-# $(1) folder, $(2) sources, $(3) stamp name, $(4) define or empty, $(5) SRAM macro
+# $(1) folder, $(2) sources, $(3) stamp name, $(4) define or empty, $(5) SRAM macro, $(6) functional SDC
 define synthesis
 $(STAMPS)/$(3).sha256: $(TECH_DIR)/kit.tcl FORCE
-	$$(call content_stamp,$(2) $(SYNTH_COMMON) $(TECH_DIR)/sram/$(5)*,H_TAPS=$(H_TAPS) $(4) $$(shell $(SYNTHESIS) --version))
+	$$(call content_stamp,$(2) $(call synth_common,$(6)) $(TECH_DIR)/sram/$(5)*,H_TAPS=$(H_TAPS) $(4) $$(shell $(SYNTHESIS) --version))
 
 $(1)/rsc.v: $(STAMPS)/$(3).sha256
 	rm -rf $(1)
 	mkdir -p $(1)
-	$(SYNTHESIS) tools/synth.tcl tech=$(TECH_DIR) out=$(1) sdc=$(SDC_FUNC) macro=$(5) $(if $(4),define=$(4)) \
+	$(SYNTHESIS) tools/synth.tcl tech=$(TECH_DIR) out=$(1) sdc=$(6) macro=$(5) $(if $(4),define=$(4)) \
 		$(if $(H_TAPS),H_TAPS=$(H_TAPS)) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(1)/synth.log
 	@cat $(1)/units.txt
 endef
 
-$(eval $(call synthesis,$(BUILD)/synth,$(RTL),synth,,$(call macro_of,rsc)))
-$(eval $(call synthesis,$(BUILD)/synth_narrow,$(RTL),synth_narrow,$(rtl_define_rsc_narrow),$(call macro_of,rsc_narrow)))
+$(eval $(call synthesis,$(BUILD)/synth,$(RTL),synth,,$(call macro_of,rsc),$(call sdc_func_of,)))
+$(eval $(call synthesis,$(BUILD)/synth_narrow,$(RTL),synth_narrow,$(rtl_define_rsc_narrow),$(call macro_of,rsc_narrow),$(call sdc_func_of,)))
+$(eval $(call synthesis,$(BUILD)/synth_fast,$(RTL),synth_fast,,$(call macro_of,rsc_fast),$(call sdc_func_of,_fast)))
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_DIR := $(OUTLINE_BUILD)/equiv
@@ -58,10 +61,8 @@ equiv: $(EQUIV_DIR)/placed.v $(SYNTH_NETLIST)
 # Each run's log is in $(BENCH_DIR); a run passes only when the simulator exits 0
 # and the log holds BENCH PASS and no BENCH FAIL.
 
-# The narrow level's benches run in its root folder (LEVEL_ROOT), so their logs take absolute paths.
-BENCH_DIR := $(abspath $(BUILD))/benches$(VARIANT_SUFFIX)
+BENCH_DIR := $(abspath $(BUILD))/benches$(VARIANT_SUFFIX)$(GRADE_SUFFIX)
 LAYOUT_BENCH_DIR := $(abspath $(OUTLINE_BUILD))/benches
-SIM_IN_ROOT := $(if $(RTL_DEFINE),cd $(LEVEL_ROOT) &&)
 KIT_VERILOG := $(KIT_CELLS)/verilog
 CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 SRAM_MODEL := tb/sram_model.sv $(if $(RTL_DEFINE),tb/sram_1kbyte_model.sv)
@@ -83,12 +84,12 @@ $(LATENCY_VECTORS) &: tests/gen_latency_cases.py tests/gen_cases.py model/rsc_mo
 
 .PHONY: latency scan-sim xprop xprop-final reset-phase
 # With the halftoner always ready, then with random ready stalls
-latency: $(ROOT_READY) $(RTL) tb/rsc_latency_tb.sv $(SRAM_MODEL) $(LATENCY_VECTORS)
+latency: $(RTL) tb/rsc_latency_tb.sv $(SRAM_MODEL) $(LATENCY_VECTORS)
 	@mkdir -p $(BENCH_DIR)
-	$(SIM_IN_ROOT) $(SIM_RUN) tb/rsc_latency_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_latency_tb > $(BENCH_DIR)/latency.log 2>&1 \
+	$(SIM_RUN) tb/rsc_latency_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_latency_tb > $(BENCH_DIR)/latency.log 2>&1 \
 		|| { grep -v "warning" $(BENCH_DIR)/latency.log | tail -20; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/latency.log,^[0-9.]+x|path outputs|newest column|FIGURE|BENCH)
-	$(SIM_IN_ROOT) $(SIM_RUN) tb/rsc_latency_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_latency_tb +stalls \
+	$(SIM_RUN) tb/rsc_latency_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_latency_tb +stalls \
 		> $(BENCH_DIR)/latency_stalls.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/latency_stalls.log | tail -20; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/latency_stalls.log,credit|newest column|FIGURE|BENCH)
 
@@ -101,43 +102,44 @@ $(SCAN_DIR)/final.v: flow/write_netlist.tcl $(LAYOUT_BUILD)/final.odb
 	OUTLINE=$(LAYOUT_OUTLINE) STAGE=final NETLIST=$@ FLOW_BUILD=$(LAYOUT_BUILD) TECH_DIR=$(TECH_DIR) $(ROUTER) -exit flow/write_netlist.tcl \
 		> $(SCAN_DIR)/write_netlist.log 2>&1 || { tail -5 $(SCAN_DIR)/write_netlist.log; exit 1; }
 
-scan-sim: $(ROOT_READY) flow/scan_chains.py $(SCAN_NETLIST) tb/rsc_scan_tb.sv $(SRAM_MODEL)
+scan-sim: flow/scan_chains.py $(SCAN_NETLIST) tb/rsc_scan_tb.sv $(SRAM_MODEL)
 	@mkdir -p $(LAYOUT_BENCH_DIR)
 	$(PYTHON) flow/scan_chains.py $(SCAN_NETLIST) --out $(LAYOUT_BENCH_DIR)/scan_chains.hex
-	$(SIM_IN_ROOT) $(SIM_RUN) -nospecify tb/rsc_scan_tb.sv $(SRAM_MODEL) $(SCAN_NETLIST) --top rsc_scan_tb \
+	$(SIM_RUN) -nospecify tb/rsc_scan_tb.sv $(SRAM_MODEL) $(SCAN_NETLIST) --top rsc_scan_tb \
 		+chains=$(LAYOUT_BENCH_DIR)/scan_chains.hex > $(LAYOUT_BENCH_DIR)/scan_sim.log 2>&1 \
 		|| { grep -v "warning" $(LAYOUT_BENCH_DIR)/scan_sim.log | tail -30; exit 1; }
 	$(call bench_verdict,$(LAYOUT_BENCH_DIR)/scan_sim.log,^chain|shifted|BENCH)
 
 # Four-state start of the RTL and of its synthesized netlist, and of the released layout's
-xprop: $(ROOT_READY) $(RTL) $(SYNTH_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(CASE_DIR)/sizes_stream.hex
+xprop: $(RTL) $(SYNTH_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(CASE_DIR)/sizes_stream.hex
 	@mkdir -p $(BENCH_DIR)
-	$(SIM_IN_ROOT) $(SIM_RUN) tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_xprop_tb > $(BENCH_DIR)/xprop_rtl.log 2>&1 \
+	$(SIM_RUN) tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_xprop_tb +cases=$(CASE_DIR)/ > $(BENCH_DIR)/xprop_rtl.log 2>&1 \
 		|| { grep -v "warning" $(BENCH_DIR)/xprop_rtl.log | tail -30; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/xprop_rtl.log,taken|BENCH)
-	$(SIM_IN_ROOT) $(SIM_RUN) -nospecify tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(SYNTH_NETLIST) --top rsc_xprop_tb \
+	$(SIM_RUN) -nospecify tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(SYNTH_NETLIST) --top rsc_xprop_tb +cases=$(CASE_DIR)/ \
 		> $(BENCH_DIR)/xprop_synth.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/xprop_synth.log | tail -30; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/xprop_synth.log,taken|BENCH)
 
-xprop-final: $(ROOT_READY) $(SCAN_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(CASE_DIR)/sizes_stream.hex
+xprop-final: $(SCAN_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(CASE_DIR)/sizes_stream.hex
 	@mkdir -p $(LAYOUT_BENCH_DIR)
-	$(SIM_IN_ROOT) $(SIM_RUN) -nospecify tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(SCAN_NETLIST) --top rsc_xprop_tb \
+	$(SIM_RUN) -nospecify tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(SCAN_NETLIST) --top rsc_xprop_tb +cases=$(CASE_DIR)/ \
 		> $(LAYOUT_BENCH_DIR)/xprop_final.log 2>&1 || { grep -v "warning" $(LAYOUT_BENCH_DIR)/xprop_final.log | tail -30; exit 1; }
 	$(call bench_verdict,$(LAYOUT_BENCH_DIR)/xprop_final.log,taken|BENCH)
 
 # Fabric resets that land on the flush of a pixel reset, with s_ready held to the flush
 # timing rules at every clk_fab edge. Only with clk_pix slower than clk_fab can the pixel
-# request's return set the s_ready edge, so it runs at 13.0 ns and at sign-off's 11.0 ns.
+# request's return set the s_ready edge, so it runs at 13.0 ns, at sign-off's 11.0 ns and
+# at release 6.0's 10.0 ns, where clk_pix is the faster clock.
 # Registers start at zero, as in sign-off's bench runs, so that a register left unreset
 # shows in the behaviour and not as an unknown; the four-state starts are the xprop runs'.
-RESET_PHASE_PERIODS := 13.0 11.0
+RESET_PHASE_PERIODS := 13.0 11.0 10.0
 
 .PHONY: $(addprefix reset-phase-,$(RESET_PHASE_PERIODS))
 reset-phase: $(addprefix reset-phase-,$(RESET_PHASE_PERIODS))
 
-$(addprefix reset-phase-,$(RESET_PHASE_PERIODS)): reset-phase-%: $(ROOT_READY) $(RTL) tb/rsc_reset_phase_tb.sv $(SRAM_MODEL)
+$(addprefix reset-phase-,$(RESET_PHASE_PERIODS)): reset-phase-%: $(RTL) tb/rsc_reset_phase_tb.sv $(SRAM_MODEL)
 	@mkdir -p $(BENCH_DIR)
-	$(SIM_IN_ROOT) $(SIM_RUN) tb/rsc_reset_phase_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_reset_phase_tb --x-initial 0 +pix_period_ns=$* \
+	$(SIM_RUN) tb/rsc_reset_phase_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_reset_phase_tb --x-initial 0 +pix_period_ns=$* \
 		> $(BENCH_DIR)/reset_phase_$*.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/reset_phase_$*.log | tail -20; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/reset_phase_$*.log,clk_pix|cases|BENCH)
 
@@ -152,19 +154,19 @@ GATING_VERILATOR_DIR := $(abspath $(BUILD))/gating_verilator$(VARIANT_SUFFIX)
 .PHONY: gating gating-verilator $(addprefix gating-,$(GATING_UNITS))
 gating: $(addprefix gating-,$(GATING_UNITS))
 
-$(addprefix gating-,$(GATING_UNITS)): gating-%: $(ROOT_READY) $(RTL) $(GATING_COMMON) tb/rsc_gating_%_tb.sv $(SRAM_MODEL)
+$(addprefix gating-,$(GATING_UNITS)): gating-%: $(RTL) $(GATING_COMMON) tb/rsc_gating_%_tb.sv $(SRAM_MODEL)
 	@mkdir -p $(BENCH_DIR)
-	$(SIM_IN_ROOT) $(SIM_RUN) $(GATING_COMMON) tb/rsc_gating_$*_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_gating_$*_tb \
+	$(SIM_RUN) $(GATING_COMMON) tb/rsc_gating_$*_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_gating_$*_tb \
 		> $(BENCH_DIR)/gating_$*.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/gating_$*.log | tail -20; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/gating_$*.log,at least|BENCH)
 
 # The same benches built by the simulator as Verilator builds them, where a gated register
 # that took its ungated source's new value at the same edge would show as a lost word
-gating-verilator: $(ROOT_READY) $(RTL) $(GATING_COMMON) $(foreach unit,$(GATING_UNITS),tb/rsc_gating_$(unit)_tb.sv) $(SRAM_MODEL)
+gating-verilator: $(RTL) $(GATING_COMMON) $(foreach unit,$(GATING_UNITS),tb/rsc_gating_$(unit)_tb.sv) $(SRAM_MODEL)
 	@mkdir -p $(BENCH_DIR)
 	@for unit in $(GATING_UNITS); do \
 		rm -rf $(GATING_VERILATOR_DIR)/$$unit; \
-		$(SIM_IN_ROOT) $(SIMULATOR) verilate --poppy-as-verilator --binary --timing -j 3 --x-assign unique --x-initial unique -Wno-fatal \
+		$(SIMULATOR) verilate --poppy-as-verilator --binary --timing -j 3 --x-assign unique --x-initial unique -Wno-fatal \
 			$(CELL_MODELS) $(GATING_COMMON) tb/rsc_gating_$${unit}_tb.sv $(SRAM_MODEL) $(RTL) \
 			--top-module rsc_gating_$${unit}_tb -Mdir $(GATING_VERILATOR_DIR)/$$unit \
 			> $(BENCH_DIR)/gating_verilator_$${unit}_build.log 2>&1 \
@@ -181,33 +183,44 @@ BENCH_RUNS := workload reset_pix reset_fab reset_both config config_cut malforme
 	unmatched_tag
 
 .PHONY: bench-sim
-bench-sim: $(ROOT_READY) $(RTL) tb/rsc_tb.sv $(SRAM_MODEL) $(CASES)
+bench-sim: $(RTL) tb/rsc_tb.sv $(SRAM_MODEL) $(CASES)
 	@mkdir -p $(BENCH_DIR)
 	@for run in $(BENCH_RUNS); do \
-		$(SIM_IN_ROOT) $(SIM_RUN) tb/rsc_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_tb +test=$$run +period_ns=13.0 \
+		case " $(if $(RTL_DEFINE),$(NARROW_RUNS)) " in *" $$run "*) cases=+cases=$(CASE_DIR)/;; *) cases=;; esac; \
+		$(SIM_RUN) tb/rsc_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_tb +test=$$run $$cases +period_ns=13.0 \
 			> $(BENCH_DIR)/bench_$$run.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/bench_$$run.log | tail -20; exit 1; }; \
 		grep -q "^BENCH PASS$$" $(BENCH_DIR)/bench_$$run.log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/bench_$$run.log \
 			|| { echo "$$run: no BENCH PASS"; exit 1; }; \
 		echo "$$run: BENCH PASS"; \
 	done
 
-# The top-level bench at the 11.0 ns clk_pix, which sign-off runs, is generated from
-# tb/rsc_tb.sv and committed as tb/rsc_ratio_tb.sv. ratio-bench-check makes it again and
-# fails if the two differ. bench-ratio holds the workload's line overhead at each scale,
-# which sign-off's figure gives only as the worst of them.
-RATIO_PERIOD_NS := 11.0
-RATIO_BENCH := tb/rsc_ratio_tb.sv
-RATIO_REMADE := $(BENCH_DIR)/ratio/rsc_ratio_tb.sv
+# The top-level bench at sign-off's clk_pix periods, 11.0 ns and release 6.0's 10.0 ns, is
+# generated from tb/rsc_tb.sv and committed. ratio-bench-check makes each again and fails
+# if one differs. bench-ratio holds the workload's line overhead at each scale, which
+# sign-off's figure gives only as the worst of them, at each period of the RTL variant.
+ratio_bench_11.0 := tb/rsc_ratio_tb.sv
+ratio_bench_10.0 := tb/rsc_fast_tb.sv
+RATIO_PERIODS := 11.0 10.0
+VARIANT_PERIODS := 11.0 $(if $(RTL_DEFINE),,10.0)
+RATIO_PERIOD_NS := $(PIXEL_PERIOD)
+RATIO_BENCH := $(ratio_bench_$(RATIO_PERIOD_NS))
 
-.PHONY: ratio-bench-check bench-ratio
+.PHONY: ratio-bench-check bench-ratio $(addprefix bench-ratio-,$(RATIO_PERIODS))
 ratio-bench-check: tests/ratio_bench.py tb/rsc_tb.sv
-	$(PYTHON) tests/ratio_bench.py generate --period-ns $(RATIO_PERIOD_NS) --out $(RATIO_REMADE)
-	@cmp $(RATIO_REMADE) $(RATIO_BENCH) && echo "$(RATIO_BENCH): equal to the bench made again" \
-		|| { diff $(RATIO_REMADE) $(RATIO_BENCH) | head -20; echo "$(RATIO_BENCH) differs from the bench made again"; exit 1; }
+	@mkdir -p $(BENCH_DIR)/ratio
+	@for period in $(RATIO_PERIODS); do \
+		case $$period in 11.0) bench=$(ratio_bench_11.0);; 10.0) bench=$(ratio_bench_10.0);; esac; \
+		$(PYTHON) tests/ratio_bench.py generate --period-ns $$period --out $(BENCH_DIR)/ratio/remade_$$period.sv || exit 1; \
+		cmp $(BENCH_DIR)/ratio/remade_$$period.sv $$bench && echo "$$bench: equal to the bench made again" \
+			|| { diff $(BENCH_DIR)/ratio/remade_$$period.sv $$bench | head -20; echo "$$bench differs from the bench made again"; exit 1; }; \
+	done
 
-bench-ratio: $(ROOT_READY) ratio-bench-check $(RATIO_BENCH) $(RTL) $(SRAM_MODEL) $(CASES)
+bench-ratio: $(addprefix bench-ratio-,$(VARIANT_PERIODS))
+
+$(addprefix bench-ratio-,$(RATIO_PERIODS)): bench-ratio-%: ratio-bench-check $(RTL) $(SRAM_MODEL) $(CASES)
+	@mkdir -p $(BENCH_DIR)
 	@start=$$(date +%s); \
-	$(SIM_IN_ROOT) $(SIM_RUN) $(RATIO_BENCH) $(SRAM_MODEL) $(RTL) --top rsc_ratio_tb +test=workload +period_ns=$(RATIO_PERIOD_NS) \
-		> $(BENCH_DIR)/ratio_workload.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/ratio_workload.log | tail -20; exit 1; }; \
-	echo "workload: simulated in $$(( $$(date +%s) - start )) s"
-	$(PYTHON) tests/ratio_bench.py check --period-ns $(RATIO_PERIOD_NS) --rate $(BENCH_DIR)/ratio_workload.log
+	$(SIM_RUN) $(ratio_bench_$*) $(SRAM_MODEL) $(RTL) --top rsc_ratio_tb +test=workload $(call cases_arg,workload) +period_ns=$* \
+		> $(BENCH_DIR)/ratio_workload_$*.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/ratio_workload_$*.log | tail -20; exit 1; }; \
+	echo "workload at $* ns: simulated in $$(( $$(date +%s) - start )) s"
+	$(PYTHON) tests/ratio_bench.py check --period-ns $* --rate $(BENCH_DIR)/ratio_workload_$*.log
