@@ -299,9 +299,10 @@ grid joins to the met5 straps. The constraints derate the kit's SRAM cells by a 
 and each sign-off configuration names its level's macro, model and LEF copy.
 
 *The RTL variant.* The narrow level is synthesized with ``RSC_NARROW`` defined, into
-its own folder, and its benches and sign-off run from a root folder of its own (see How
-to run), because the locked benches read their cases from ``tests/cases`` and the
-narrow level needs the narrow counterparts of the wider cases there.
+its own folder. Release 5.0 ran its benches and sign-off from a root folder of links,
+because the benches then read their cases from ``tests/cases`` alone. Since release 6.0
+the benches take the case folder as ``+cases=``, and the narrow level's runs whose cases
+differ read ``tests/cases/narrow`` from the checkout.
 
 *Outline and floorplan.* The specification (section Floorplan of the derivative) gives
 the outline, the macro columns and channels, the band, the port-register strips, the
@@ -315,6 +316,36 @@ figures and the placed and routed pictures. Detailed routing starts only with no
 overflow and the slack near its margins. Where global routing overflows, its cause is
 read from the congestion map and the tightest gcells, and at most three attempts at
 that cause are made, each in a run record, before the overflow is listed as open.
+
+Release 6.0 plan
+----------------
+
+Release 6.0 (level ``rsc_fast``) closes release 4.0's block at a ``clk_pix`` period of
+10.0 ns on the 46% outline, as a drop-in for ``rsc_lp``. The specification (section The
+10.0 ns grade) gives the limits, the budget and the order of the fixes.
+
+*Constraints and synthesis.* ``constraints/rsc_fast_func.sdc`` sets the 10.0 ns period
+and shares every other line with the 11.0 ns grade. The RTL is release 4.0's, with no
+define, and synthesis runs at the grade into ``build/synth_fast``, so releases 4.0's and
+5.0's netlists are untouched.
+
+*Outline.* ``flow/outline_rsc_fast.tcl`` keeps release 4.0's die, macro rows and pin
+table. It differs in three settings, each from a report: the latest clock arrival of
+4.0 ns (40% of the period), a setup repair at placement to the placed margin, and the
+routability target of global placement. The pin check compares the hand-off LEF with a
+table made from release 4.0's committed LEF on the same outline.
+
+*Clock tree, spares and decap.* The tree builder, its skew bound, the gated branches
+and the SRAM gates are as on release 4.0's 46% layout, with the clock report's latest
+arrival at 4.0 ns. Spare clusters and decap are placed by the same stages.
+
+*Verification.* The locked 10.0 ns bench runs at sign-off on RTL and netlists. Our own
+checks add the workload's line overhead at each scale at 10.0 ns (``make
+bench-ratio``) and the reset-phase bench at 10.0 ns, where ``clk_pix`` is the faster
+clock.
+
+*Judging.* As for release 5.0: at placement and global routing, with at most three
+attempts at the cause of any overflow, each in a run record.
 
 Spare cells
 -----------

@@ -1060,6 +1060,171 @@ Spare cells are placed by release 4.0's rule, clusters of ten on a grid of about
 um over the band's logic and three each round the output unit and the stepper, and
 their places are listed in *Ilhabela-RSC flow*, section Spare cells.
 
+The 10.0 ns grade
+-----------------
+
+Release 6.0, level ``rsc_fast``, is release 4.0's block closed at a ``clk_pix`` period of
+10.0 ns (100 MHz) for the next engine, which prints 71 pages per minute at 1200 dpi. It
+keeps release 4.0's function, ports, the 46% outline of 2,794.26 by 1,752.64 um with every
+pin in place, the six ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and the latency of 10
+cycles, so that chip integration can swap its views for those of ``rsc_lp``. It is a
+synthesis and layout of its own at 10.0 ns from the same RTL. Releases 4.0 and 5.0 stay
+as they are beside it.
+
+Grade and rate
+~~~~~~~~~~~~~~
+
+Counted as release 1.1's sizing counted it, 71 pages of 134.6 Mpixel a minute need
+159.3 Mpixel/s for one plane. Two pixels a cycle at 100 MHz give 200 Mpixel/s, 25.6% over
+the need, against 24.7% at the 11.0 ns grade. The period that keeps 11.0 ns's share
+would be 11.0 ns times 65/71, 10.07 ns, and we round it down to 10.0 ns. ``clk_fab``
+stays at 11.111 ns, so the pixel clock is now the faster of the two.
+
+A page at 1x in five strips of 2,048 pixels has 5,100 beats a line and at most 40
+cycles of line overhead, 0.8%. Its 13,200 lines then take 5,140 by 13,200 cycles, 0.6785
+s at 10.0 ns, and 20 frame gaps of about 800 cycles add 0.2 ms, so the block alone
+would print 88.4 pages per minute. Against the 0.845 s that 71 pages per minute allow,
+it keeps 24.5% of the need to spare for the strip DMA and the engine. The rate at the
+new clock ratio is measured, not assumed (Throughput).
+
+Limits and margins
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 11.0 ns grade
+     - 10.0 ns grade
+   * - ``clk_pix`` setup uncertainty (3%)
+     - 0.33 ns
+     - 0.30 ns
+   * - Stage margins, 8%, 5% and 3% (placed, tree, routed)
+     - 0.88, 0.55, 0.33 ns
+     - 0.80, 0.50, 0.30 ns
+   * - Correlation of the 500 worst endpoints (4%)
+     - 0.44 ns
+     - 0.40 ns
+   * - Halftoner budget (5.2 ns) leaves inside the block
+     - 5.47 ns
+     - 4.50 ns
+   * - Stream budget (5.0 ns on ``clk_fab``) leaves
+     - 5.78 ns
+     - 5.78 ns
+   * - Crossings and reset assertion, bounded by the shorter period
+     - 11.0 ns
+     - 10.0 ns
+   * - Latest clock arrival at ss (40% of the pixel period)
+     - 4.4 ns
+     - 4.0 ns
+   * - Power at the bench's workload, typical corner, 8 mW per SRAM
+     - 93.5 mW
+     - 101.0 mW
+
+Wire capacitance must still correlate within 5%, and the clock tree's skew stays at
+0.30 ns. Note that the latest arrival follows the period, so the 10.0 ns tree has 0.4 ns
+less room than release 4.0's, whose latest arrival was 3.822 ns. The power limit keeps
+the energy per output pixel of release 4.0: its 92.15 mW at 11.0 ns, scaled by the
+clock, is 101.4 mW.
+
+Timing budget
+~~~~~~~~~~~~~
+
+Before any change we timed release 4.0's recorded 46% layout against the 10.0 ns
+constraints at each stage, with the stage-margin script of the flow (slow corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Stage
+     - ``clk_pix`` at 11.0 ns
+     - ``clk_pix`` at 10.0 ns
+     - Margin at 10.0 ns
+     - ``clk_fab``
+   * - Placed
+     - 1.410
+     - 0.440
+     - 0.800
+     - 2.838
+   * - Tree
+     - 1.759
+     - 0.789
+     - 0.500
+     - 0.625
+   * - Global route
+     - 1.798
+     - 0.828
+     - 0.300
+     - 1.077
+   * - Final, extracted
+     - 1.877
+     - 0.746
+     - 0
+     - 2.597
+
+Only the placed stage misses, by 0.36 ns. The tree and global-route stages of release
+4.0 run a setup repair to their margins and the placed stage does not, which is why its
+figure lies 0.35 ns below the tree's. The classes under 0.80 ns after placement were
+these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Class at placement
+     - Worst slack
+     - Endpoints under 0.80
+     - Cause in the path report
+   * - Horizontal filter, lane 1
+     - 0.440
+     - 8
+     - The product of a window pixel and a coefficient, through four full adders of
+       0.76 to 1.11 ns each at ss and the carry logic behind them
+   * - Segmentation, lane 0
+     - 0.717
+     - 2
+     - The gradient sum of ``gradient_x_third`` into ``gradient``
+   * - Vertical filter
+     - 0.729
+     - 2
+     - The tap products into the row sum
+   * - Horizontal filter, lane 0
+     - 0.778
+     - 3
+     - As lane 1
+   * - ``m_ready`` into the output unit's count
+     - 0.964
+     - 0
+     - 4.5 ns after the budget, through the port buffer, a long wire and six levels of
+       count logic into a reset flip-flop with 0.68 ns of setup
+
+Each class is worked at its cause, in this order, judged after placement and global
+route.
+
+#. Synthesis at the grade. Synthesis aims at 85% of the period, 8.5 ns in place of 9.35
+   ns, so the adder trees and the count logic are mapped for the shorter period. We
+   expect the filter and segmentation classes to gain the period's difference and more,
+   at a few hundred cells. This is a netlist of its own, so release 4.0's and 5.0's
+   netlists do not change.
+#. A setup repair at placement, to the placed margin, in the placement stage of this
+   outline alone. We expect it to close what synthesis leaves at the ports, where the
+   wire decides. The setting belongs to the ``rsc_fast`` outline, so release 4.0's and
+   5.0's layouts do not change.
+#. The RTL, only where a placed path report shows a stage that cannot close otherwise:
+   an extra register in the filter's product or the count, equal on both paths. This
+   would change release 4.0's and 5.0's netlists, which would then be laid out and
+   signed off again as releases 4.1 and 5.1, and a deeper pipeline would be stated in
+   *Ilhabela-RSC interface* as a change that the halftoner's screen phase must take up.
+
+The first placement at the grade took the first step alone. Synthesis gave 29,688
+cells (29,353 at 11.0 ns), and every internal class then stood at 1.09 ns or more after
+placement. Only ``m_ready`` into the count, 0.667 ns on 2 endpoints, stayed under the
+margin. With the second step the placed stage gave 1.290 ns, and 1.241 ns with the
+placement settings that global routing later asked for (run record *Release 6.0, budget
+and first layout*). No RTL change is needed, and the latency stays 10 cycles.
+
 Test
 ----
 
