@@ -382,6 +382,17 @@ proc bypass {repeaters} {
   }
 }
 
+# Worst slew at the clock pins that a gate drives, the slow corner's
+proc gated_slew {gate} {
+  set worst 0.0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] actual_rise_transition_max])}]
+    }
+  }
+  return $worst
+}
+
 # Sizes of one branch more than 0.1 ns from the free registers' mean that bring it
 # nearest; it returns the lateness and the buffers that remain. Branches nearer are left
 # alone, because every size change loads the nets above and moves their neighbours.
@@ -415,13 +426,18 @@ proc balance {entry} {
     replace_cell $gate $gate_size
     set direct_late [expr {[mean_arrival $sinks] - [dict get $::target $port]}]
     if {$direct eq "" || abs($direct_late) < abs([lindex $direct 0])} {
-      set direct [list $direct_late $gate_size]
+      set direct [list $direct_late $gate_size [gated_slew $cell]]
     }
   }
   undo_trial
   estimate_parasitics -placement
   lassign [branch $cell] sinks repeaters
   if {abs([lindex $direct 0]) >= abs($late)} {
+    return [list $late $repeaters]
+  }
+  if {[info exists ::gate_bypass_slew] && [lindex $direct 2] > $::gate_bypass_slew} {
+    puts [format "%s keeps its buffers: %.3f ns of slew at its registers when driving them itself" \
+      [$cell getName] [lindex $direct 2]]
     return [list $late $repeaters]
   }
   bypass $repeaters

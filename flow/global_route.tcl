@@ -26,6 +26,64 @@ global_route -congestion_iterations 100 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 timing_summary "Global route"
 
+# SRAM clock arrivals on the routes
+# Placement estimates of the long wires to the SRAMs miss the routed ones by up to 0.2 ns,
+# and on the global routes they come within 0.03 ns. Where the outline asks for it, each
+# SRAM's gate and the buffer in front of it take the sizes that bring its clk0 nearest the
+# middle of the pixel registers' arrivals, at the slow corner.
+if {[info exists sram_clock_trim] && $sram_clock_trim} {
+  set block [ord::get_db_block]
+  set register_arrivals {}
+  foreach pin [all_registers -clock $pixel_clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] name] ne $sram_master} {
+      lappend register_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}$register_arrivals]
+  set latest [tcl::mathfunc::max {*}$register_arrivals]
+  set aim [expr {($earliest + $latest) / 2.0}]
+  puts [format "SRAM clock trim: registers arrive %.3f to %.3f ns, aim %.3f ns" $earliest $latest $aim]
+
+  global_route -start_incremental
+  set gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+  set buffer_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  foreach macro [srams] {
+    set clock_pin [$macro findITerm clk0]
+    set gate [net_driver [$clock_pin getNet]]
+    if {$gate eq "" || ![is_clock_gate $gate]} {
+      continue
+    }
+    set buffer [net_driver [[$gate findITerm CLK] getNet]]
+    if {$buffer eq "" || ![is_repeater $buffer]} {
+      error "no buffer in front of [$gate getName]"
+    }
+    set pin [sta::db_to_sta_pin $clock_pin]
+    set before [get_property $pin arrival_max_rise]
+    set best ""
+    foreach gate_size $gate_sizes {
+      replace_cell [sta::db_to_sta_inst $gate] [get_lib_cells */$gate_size]
+      foreach buffer_size $buffer_sizes {
+        replace_cell [sta::db_to_sta_inst $buffer] [get_lib_cells */$buffer_size]
+        estimate_parasitics -global_routing
+        set arrival [get_property $pin arrival_max_rise]
+        if {$best eq "" || abs($arrival - $aim) < abs([lindex $best 0] - $aim)} {
+          set best [list $arrival $gate_size $buffer_size]
+        }
+      }
+    }
+    lassign $best arrival gate_size buffer_size
+    replace_cell [sta::db_to_sta_inst $gate] [get_lib_cells */$gate_size]
+    replace_cell [sta::db_to_sta_inst $buffer] [get_lib_cells */$buffer_size]
+    puts [format "%s/clk0: %.3f ns, %.3f ns with %s and %s" [$macro getName] $before $arrival $gate_size $buffer_size]
+  }
+  set_placement_padding -masters $tie_master -left 1 -right 1
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+  timing_summary "After SRAM clock trim"
+}
+
 # Timing repair on the routes where the stage margin or hold is missed
 set setup_margin [format %.3f [expr {$stage_margin(groute) * [shortest_period]}]]
 set hold_margin 0.1

@@ -23,3 +23,19 @@ set place_setup_repair 1
 # Release 6.0, budget and first layout).
 set place_density 0.4
 set place_routability_target 0.8
+
+# Clock gates
+# Each SRAM's clock gate is placed in front of its macro's clk0, at the corner of the edge
+# that faces the band. On the first routed layout the gate of buffers[4] drove its clk0
+# over 756 um of wire, with a slew of 0.857 ns at the slow corner against 0.75 ns.
+set sram_gate_at_pin 1
+
+# The placement estimate of the long wire to each moved gate missed the routed arrival by
+# up to 0.2 ns, and the macros then spread the clock by 0.349 ns. Their gates and buffers
+# are sized again on the global routes.
+set sram_clock_trim 1
+
+# Sign-off holds clock slew at the registers to 150 ps at the typical corner, about
+# 0.25 ns at the slow one. A gate of 14 registers that drove them itself reached 0.277 ns,
+# so a gate keeps its buffers where it would pass 0.22 ns.
+set gate_bypass_slew 0.22
