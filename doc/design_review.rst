@@ -19,8 +19,10 @@ specification's floorplan, and what the compact layout's first runs found. Relea
 ECO plan was read by a reader who had no part in it, with the specification and the plan
 only, and nine rows give that reading's findings. Release 4.0's power plan was read the
 same way, and twelve rows give its findings. Release 5.0's plan, the narrow derivative,
-was read the same way by a reader with the specification and the plan only, and the
-last twelve rows give its findings. Each finding below was worked through step by step
+was read the same way by a reader with the specification and the plan only, and
+twelve rows give its findings. Release 6.0's plan, the 10.0 ns grade, was read by a
+reader with the requirements, the specification, the interface, the limits, the
+constraints and the plan only, and the last eleven rows give its findings. Each finding below was worked through step by step
 and holds for the plan as it was then. The table gives the fix and the test or run that
 covers it. Test names are runs of the top-level testbench
 (``+test=NAME``) unless another bench is named.
@@ -663,3 +665,88 @@ covers it. Test names are runs of the top-level testbench
      - Low
      - The fix is in *Ilhabela-RSC flow*, sections How to run, Outlines and Spare cells.
      - The narrow level's make targets (``make OUTLINE=rsc_narrow``).
+   * - The power limit scales all of release 4.0's 92.15 mW by the clock to 101.4 mW, but 48 mW
+       of it is the fixed allowance for the SRAMs. Equal energy per output pixel is
+       (92.15 - 48) x 1.1 + 48 = 96.6 mW, so the limit of 101.0 mW allows about 9% more
+       energy per pixel in the logic.
+     - Medium
+     - The specification's limit stands. The specification states the parity figure, and
+       the release notes give the energy per output pixel against release 4.0's.
+     - Sign-off's power on ``rsc_fast`` and the energy per output pixel in the release
+       notes.
+   * - Our own checks are keyed to 11.0 ns: ``bench-ratio`` generates and checks the 11.0 ns
+       bench, the clock report's latest arrival is 4.4 ns, the correlation limit is
+       written as 0.44 ns and the reset-phase bench runs at 13.0 and 11.0 ns only.
+     - Medium
+     - ``make bench-ratio`` runs each grade's committed bench and checks it at its own
+       period; the clock report takes 4.0 ns from the outline's settings; the stage
+       margins and correlation are shares of each clock's period; ``reset-phase`` adds
+       10.0 ns.
+     - ``make bench-ratio`` (4 cycles a line at every scale at 10.0 ns), ``make
+       reset-phase`` and the clock report on ``rsc_fast``. The review's model of the
+       flush also gives the pixel request's return setting the ``s_ready`` edge in about
+       6% of phases at 10.0 ns. The bench saw it in none of its 48 cases at 10.0 ns and
+       requires it only with ``clk_pix`` slower than ``clk_fab``, and this stays open.
+   * - The interface gives ``clk_pix`` up to 90.9 MHz, and a window of 0.222 ns after f6 for
+       ``s_ready`` to return at f10, which is 2.222 ns at 10.0 ns (f10 in about 21% of
+       phases).
+     - Medium
+     - The interface gives 100 MHz for release 6.0 and both windows.
+     - ``make reset-phase`` at 10.0 ns, which saw ``s_ready`` high after f10 and after f11
+       in its 48 cases.
+   * - The plan does not say that ``make signoff`` and ``make ci`` take the new level, so a
+       clean run would give no verdict for release 6.0.
+     - Medium
+     - ``make signoff`` builds and signs off the four levels side by side, and ``make ci``
+       places ``rsc_fast`` and runs its 10.0 ns bench through sign-off's function
+       checks.
+     - The sign-off log ``build/signoff/rsc_fast.log`` and the CI log.
+   * - Synthesis aims at 85% of the period, but the port budgets do not shrink with it, so
+       a path from ``m_ready`` gets a smaller share; it was the one class that lost slack
+       (0.964 to 0.667 ns at placement).
+     - Low
+     - The specification says so. The setup repair at placement takes the class back (1.300
+       ns after placement on the kept layout).
+     - The placed path classes (``make OUTLINE=rsc_fast place``).
+   * - Both clocks must run 16 cycles after a release, but with the clocks phased so that the
+       flush's last bit falls at the 16th ``clk_pix`` edge at 10.0 ns, one late
+       synchronizer resolution on each crossing needs up to 20.
+     - Low
+     - The specification, interface and integration notes ask for 24 cycles of each clock.
+     - None. No bench counts the edges from the last release to the flush's end; the figure
+       is the review's arithmetic.
+   * - The budget's final row drops by 1.131 ns for a period 1.0 ns shorter, since its 11.0 ns
+       figure was sign-off's (1.877 ns) and its 10.0 ns figure the stage-margin script's.
+     - Low
+     - The row gives the stage-margin script's figures at both periods, 1.716 and 0.746 ns,
+       a drop of 0.970 ns as on the other rows.
+     - The stage-margin script on release 4.0's layout with both constraint sets (run record
+       *Release 6.0, budget and first layout*).
+   * - The page rate rounds 25.5% to 25.6% and counts frame gaps of about 800 cycles, where a
+       frame of 2,048 pixels needs its header and three line packets, about 1,712
+       cycles.
+     - Low
+     - The specification counts 1,712 cycles a gap, 0.34 ms a page, and gives 88.39 pages per
+       minute and 24.5% to spare.
+     - ``make bench-ratio`` for the line overhead and frame gap; the page figure is
+       arithmetic on them and is not run.
+   * - Figures stated for 11.0 ns are wrong at 10.0 ns (read data about 4 ns after the falling
+       edge, 90.9 Mword/s), and the plan said that ``clk_pix`` becomes the faster clock,
+       which it already was at 11.0 ns.
+     - Low
+     - The specification gives both grades' figures and says that the ratio of the clocks
+       grows from 1.010 to 1.111.
+     - None; text only.
+   * - The interface puts ``m_valid`` low from the first ``clk_pix`` edge of a reset, but
+       the constraints let the assertion take one period of the faster clock to reach
+       the register, so a beat can be taken at that edge.
+     - Low
+     - The interface says the first edge that the reset reaches, at most one period of the
+       faster clock after the assertion. This held for every earlier grade as well.
+     - Sign-off's timing of the reset assertion against its bound (10.0 ns).
+   * - In level ``rsc_fast``'s hand-off, ``rsc_fast.spef`` holds the ff corner's parasitics,
+       which an integrator can take for the level's own.
+     - Low
+     - None in the names, which every level shares and whose manifests are recorded. The
+       integration notes say that the SPEF files are named by corner.
+     - None.

@@ -330,14 +330,22 @@ define, and synthesis runs at the grade into ``build/synth_fast``, so releases 4
 5.0's netlists are untouched.
 
 *Outline.* ``flow/outline_rsc_fast.tcl`` keeps release 4.0's die, macro rows and pin
-table. It differs in three settings, each from a report: the latest clock arrival of
-4.0 ns (40% of the period), a setup repair at placement to the placed margin, and the
-routability target of global placement. The pin check compares the hand-off LEF with a
-table made from release 4.0's committed LEF on the same outline.
+table. Its other settings each come from a report: the latest clock arrival of 4.0 ns
+(40% of the period), a setup repair at placement to the placed margin, a placement
+density of 0.4 with a route target of 0.8 (run record *Release 6.0, budget and first
+layout*), and three settings of the clock tree (run record *Release 6.0, clock tree*).
+The pin check compares the hand-off LEF with a table made from release 4.0's committed
+LEF on the same outline.
 
-*Clock tree, spares and decap.* The tree builder, its skew bound, the gated branches
-and the SRAM gates are as on release 4.0's 46% layout, with the clock report's latest
-arrival at 4.0 ns. Spare clusters and decap are placed by the same stages.
+*Clock tree, spares and decap.* The tree builder, its skew bound and the gated branches
+are as on release 4.0's 46% layout, with the clock report's latest arrival at 4.0 ns.
+Each SRAM gate stands in front of its macro's ``clk0`` (``sram_gate_at_pin``), the
+global-route stage sizes each SRAM's gate and buffer again on the routes
+(``sram_clock_trim``), and a gate keeps its buffers where driving its registers itself
+would pass 0.22 ns of slew at ss (``gate_bypass_slew``). The narrow outline already
+places its gates at the pins, no other outline sets the last two, and the other layouts
+are unchanged. Spare clusters and decap are placed by the
+same stages.
 
 *Verification.* The locked 10.0 ns bench runs at sign-off on RTL and netlists. Our own
 checks add the workload's line overhead at each scale at 10.0 ns (``make
@@ -351,19 +359,23 @@ Spare cells
 -----------
 
 The spare clusters of release 4.0 stand at these points, from the placement logs of
-the recorded run (run record *Release 4.0 signed off*), and those of release 5.0's
-narrow outline from its placement log of ``f790b6a``, which the recorded run of release
-5.0 rebuilds unchanged (run record *Release 5.0 signed off*). Detailed placement moves
-each cell to a legal site near its cluster's point, and every cluster is unused.
+the recorded run (run record *Release 4.0 signed off*), those of release 5.0's narrow
+outline from its placement log of ``f790b6a``, which the recorded run of release 5.0
+rebuilds unchanged (run record *Release 5.0 signed off*), and those of release 6.0 from
+its placement log in the recorded run of release 6.0. Detailed placement moves each
+cell to a legal site near its cluster's point, and every cluster is unused. Release
+6.0's placement density of 0.4 spreads the logic over more of the band, so its grid has
+nine columns where release 4.0's has seven.
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 29 29 29
+   :widths: 12 22 22 22 22
 
    * - Clusters
      - 46% outline (um)
      - Compact outline (um)
      - Narrow outline (um)
+     - Release 6.0 (um)
    * - Band grid
      - 00 to 27: x = 651.0, 871.1, 1,091.2, 1,311.3, 1,531.4, 1,751.5 and 1,971.6, at
        y = 561.3, 775.5, 989.8 and 1,204.0, west to east and then south to north
@@ -371,18 +383,24 @@ each cell to a legal site near its cluster's point, and every cluster is unused.
        1,987.5, at y = 549.9, 741.2 and 932.5, west to east and then south to north
      - 00 to 26: x = 414.0, 614.8, 815.6, 1,016.4, 1,217.2, 1,418.1, 1,618.9, 1,819.7
        and 2,020.5, at y = 530.4, 737.1 and 943.9, west to east and then south to north
+     - 00 to 35: x = 564.5, 767.7, 971.0, 1,174.2, 1,377.4, 1,580.6, 1,783.8, 1,987.0
+       and 2,190.3, at y = 561.3, 775.5, 989.8 and 1,204.0, west to east and then south
+       to north
    * - Output unit
      - 28 to 30: (2,071.1, 933.4), (2,026.1, 959.4), (2,026.1, 907.5)
      - 27 to 29: (2,082.1, 706.2), (2,037.1, 732.2), (2,037.1, 680.3)
      - 27 to 29: (2,106.5, 652.4), (2,061.5, 678.4), (2,061.5, 626.4)
+     - 36 to 38: (2,277.1, 842.4), (2,232.1, 868.4), (2,232.1, 816.4)
    * - Stepper
      - 31 to 33: (1,124.6, 1,043.8), (1,079.6, 1,069.8), (1,079.6, 1,017.8)
      - 30 to 32: (808.5, 579.2), (763.5, 605.2), (763.5, 553.2)
      - 30 to 32: (1,054.8, 552.9), (1,009.8, 578.9), (1,009.8, 526.9)
+     - 39 to 41: (1,162.4, 1,079.5), (1,117.4, 1,105.5), (1,117.4, 1,053.5)
    * - Cells
      - 340 in 34 clusters
      - 330 in 33 clusters
      - 330 in 33 clusters
+     - 420 in 42 clusters
 
 Earlier releases
 ----------------
@@ -497,21 +515,24 @@ How to run
 ----------
 
 The whole flow, from the set-up to the hand-off views and the checks after routing, for
-the 46% outline, the compact one and the narrow derivative::
+the 46% outline, the compact one, the narrow derivative and the 10.0 ns grade::
 
    make tech synth place route gds handoff route-checks
    make OUTLINE=rsc_lp_compact place route gds handoff route-checks
    make OUTLINE=rsc_narrow place route gds handoff route-checks
+   make OUTLINE=rsc_fast place route gds handoff route-checks
 
 The checks that landing runs on the placed design::
 
    make placed-checks flow-check port-registers-placed
    make OUTLINE=rsc_lp_compact placed-checks flow-check port-registers-placed
    make OUTLINE=rsc_narrow placed-checks flow-check port-registers-placed
+   make OUTLINE=rsc_fast placed-checks flow-check port-registers-placed
 
-The benches and sign-off's function checks of the narrow RTL::
+The benches and sign-off's function checks of the narrow RTL, and the 10.0 ns bench::
 
    make OUTLINE=rsc_narrow function bench-sim bench-ratio reset-phase latency xprop gating
+   make OUTLINE=rsc_fast FUNCTION_CHECKS=lock,design,bench function
 
 Make rebuilds a stage when its inputs change, and every stage writes its log to the
 level's ``flow/logs`` folder.
@@ -520,64 +541,74 @@ Outlines
 ~~~~~~~~
 
 ``OUTLINE`` selects the level. The levels share the technology set-up, release 4.0's
-two levels share the synthesized netlist in ``build/synth``, and the narrow derivative
-has its own in ``build/synth_narrow``, synthesized with ``RSC_NARROW`` defined. Each
-level has its own stages, stamps, hand-off views, benches on its netlist and sign-off
-configuration. The layout scripts see the outline's own name, ``rsc``, ``rsc_compact``
-or ``rsc_narrow``, which selects its settings and its SRAM macro.
+two levels share the synthesized netlist in ``build/synth``, the narrow derivative has
+its own in ``build/synth_narrow``, synthesized with ``RSC_NARROW`` defined, and release
+6.0 its own in ``build/synth_fast``, synthesized against ``constraints/rsc_fast_func.sdc``.
+Each level has its own stages, stamps, hand-off views, benches on its netlist and
+sign-off configuration. The layout scripts see the outline's own name, ``rsc``,
+``rsc_compact``, ``rsc_narrow`` or ``rsc_fast``, which selects its settings and its SRAM
+macro.
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 29 29 29
+   :widths: 12 22 22 22 22
 
    * -
      - ``OUTLINE=rsc_lp`` (unset)
      - ``OUTLINE=rsc_lp_compact``
      - ``OUTLINE=rsc_narrow``
+     - ``OUTLINE=rsc_fast``
    * - Release
      - 4.0 on the 46% outline, a drop-in for release 2.0
      - 4.0 on the compact outline, a drop-in for release 3.0 and 3.1
      - 5.0, the narrow derivative, on its own 46% outline
+     - 6.0, the 10.0 ns grade on the 46% outline, a drop-in for ``rsc_lp``
    * - Settings
      - ``flow/outline_rsc.tcl``: 46%, release 1.1's die, the 2-kbyte macro
      - ``flow/outline_rsc_compact.tcl``: 65%, release 3.0's die, the 2-kbyte macro,
        route target 0.9, port register reach 250 um
      - ``flow/outline_rsc_narrow.tcl``: 46%, a derived die, the 1-kbyte macro, route
-       target 0.8, port register reach 250 um
+       target 0.8, port register reach 250 um, SRAM gates at the pins
+     - ``flow/outline_rsc_fast.tcl``: 46%, release 1.1's die, the 2-kbyte macro, latest
+       clock arrival 4.0 ns, setup repair at placement, density 0.4, route target 0.8,
+       SRAM gates at the pins and trimmed on the routes, gate bypass up to 0.22 ns of
+       slew
    * - Netlist
      - ``build/synth/rsc.v``
      - ``build/synth/rsc.v``
      - ``build/synth_narrow/rsc.v``
+     - ``build/synth_fast/rsc.v``
    * - Layout, hand-off views
      - ``build/rsc_lp/flow``, ``build/rsc_lp/handoff``
      - ``build/rsc_lp_compact/flow``, ``build/rsc_lp_compact/handoff``
      - ``build/rsc_narrow/flow``, ``build/rsc_narrow/handoff``
+     - ``build/rsc_fast/flow``, ``build/rsc_fast/handoff``
    * - Committed views
      - ``handoff/rsc_lp/``, with the set-up files of ``handoff/tech``
      - ``handoff/rsc_lp_compact/``, with the same set-up files
      - ``handoff/rsc_narrow/``, with the same set-up files
+     - ``handoff/rsc_fast/``, with the same set-up files
    * - Pin table
      - ``flow/pins_release_1_1.tsv``
      - ``flow/pins_rsc_compact.tsv``
      - ``flow/pins_rsc_narrow.tsv``
+     - made from ``handoff/rsc_lp/rsc.lef``
    * - Sign-off
      - ``signoff/rsc_lp.toml``, ``build/signoff/rsc_lp``
      - ``signoff/rsc_lp_compact.toml``, ``build/signoff/rsc_lp_compact``
-     - ``signoff/rsc_narrow.toml``, ``build/signoff/rsc_narrow``, run in the level's
-       root folder
+     - ``signoff/rsc_narrow.toml``, ``build/signoff/rsc_narrow``
+     - ``signoff/rsc_fast.toml``, ``build/signoff/rsc_fast``
 
-``make signoff`` runs the three levels side by side, each in a make of its own that logs
+``make signoff`` runs the four levels side by side, each in a make of its own that logs
 to ``build/signoff/LEVEL.log``, and the benches of each RTL variant once. ``make ci``
-places all three outlines and runs the narrow RTL's function checks and benches.
+places all four outlines, runs the narrow RTL's function checks and benches, and runs
+the 10.0 ns bench through sign-off's lock, design and bench checks.
 
-The locked top-level benches read their cases from ``tests/cases`` below the folder that
-they run in. Release 4.0's levels run them in the checkout. The narrow level runs its
-benches and sign-off in ``build/rsc_narrow/root``, a folder that make builds (``make
-OUTLINE=rsc_narrow root``), in which every entry links to the checkout except
-``tests/cases``. There each case file is the narrow counterpart from
-``tests/cases/narrow`` where one exists and the common case otherwise. Sign-off's lock
-check compares the checkout with the locked files, so it runs on release 4.0's levels.
-In the narrow level's root folder it has nothing to compare and reports N/A.
+The top-level benches read their cases from ``tests/cases`` unless a run names another
+folder with ``+cases=``. The narrow level's runs of the workload, configuration,
+configuration cut, malformed and sizes cases name ``tests/cases/narrow``, in its
+sign-off's bench data and in our own make targets, and every level runs from the
+checkout, so sign-off's lock check runs on every level.
 
 Layout variants
 ~~~~~~~~~~~~~~~

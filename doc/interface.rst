@@ -26,7 +26,8 @@ ports are active high unless the name ends in ``_n``.
    * - ``clk_pix``
      - in
      -
-     - Pixel clock, up to 90.9 MHz (11.0 ns) in functional mode, 25 MHz in scan shift.
+     - Pixel clock, up to 90.9 MHz (11.0 ns) in functional mode, and up to 100 MHz
+       (10.0 ns) in release 6.0 (``rsc_fast``). 25 MHz in scan shift.
    * - ``clk_fab``
      - in
      -
@@ -376,9 +377,10 @@ Resets
 ------
 
 Each reset asserts asynchronously and is released on its own clock through a
-synchronizer. Both clocks must run while either reset is asserted and for 16 cycles of
+synchronizer. Both clocks must run while either reset is asserted and for 24 cycles of
 each clock after its release. Each reset's minimum length is 8 cycles of the slower of
-the two clocks (88.9 ns with ``clk_pix`` at 11.0 ns, where ``clk_fab`` is the slower).
+the two clocks (88.9 ns with ``clk_pix`` at 11.0 or 10.0 ns, where ``clk_fab`` is the
+slower).
 Power-on needs both resets.
 
 .. list-table::
@@ -393,7 +395,8 @@ Power-on needs both resets.
        bits, the line buffers' state, the pipeline, the output and the sticky
        status. The stream words in the input FIFO are discarded. The fabric side
        then discards the rest of a packet that was cut, up to its ``s_last``.
-     - ``m_valid`` low from the first ``clk_pix`` edge of the reset. ``s_ready`` low
+     - ``m_valid`` low from the first ``clk_pix`` edge that the reset reaches, at most
+       one period of the faster clock after the assertion. ``s_ready`` low
        from the third ``clk_fab`` edge after the assertion until the FIFO flush is
        over after the release (see Flush timing).
    * - ``rst_fab_n`` alone
@@ -403,7 +406,7 @@ Power-on needs both resets.
        configuration is otherwise kept, and the output sends every beat of the rows
        that are complete.
      - ``s_ready`` low from the assertion until the FIFO flush is over after the
-       release, 10 or 11 ``clk_fab`` edges after it with ``clk_pix`` at 11.0 ns (see
+       release, 10 or 11 ``clk_fab`` edges after it with ``clk_pix`` at 11.0 or 10.0 ns (see
        Flush timing). The output keeps running.
    * - Both
      - Everything.
@@ -471,7 +474,9 @@ raises flushed at f5 and drops request at f6. The pixel side drops its acknowled
 the third ``clk_pix`` edge after f6, which we call p3, and ``s_ready`` is high after the
 third ``clk_fab`` edge after p3. With ``clk_pix`` at 11.0 ns that edge is f10 or f11,
 depending on the phase of the clocks, and it is f10 only where a ``clk_pix`` edge
-falls less than 0.222 ns after f6. With ``clk_pix`` at 13.0 ns it is f11 or f12. For
+falls less than 0.222 ns after f6. With ``clk_pix`` at 10.0 ns, where the pixel clock
+is the faster, it is also f10 or f11, and f10 where a ``clk_pix`` edge falls less than
+2.222 ns after f6. With ``clk_pix`` at 13.0 ns it is f11 or f12. For
 example, with ``clk_fab`` rising at 1 + 11.111k ns, ``clk_pix`` rising at 5.5 + 11k ns
 and the release at 510 ns, f6 is at 567.66 ns, p3 at 599.5 ns, and ``s_ready`` is high
 after the edge at 623.22 ns, which is f11. With ``clk_pix`` rising at 6.5 + 13k ns

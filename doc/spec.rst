@@ -40,8 +40,8 @@ bench still runs as a check of our own.
 The stream does not limit the rate. At 1x an output line of ``ceil(out_w / 2)`` beats
 needs one line packet of ``ceil(W / 4) + 1`` words, about half a word per ``clk_pix``
 cycle (45 Mword/s at 90.9 MHz) on a wide line, and the stream can deliver 90 Mword/s.
-Note that the pixel side can take a word in every cycle, 90.9 Mword/s, a little more
-than the stream gives. The stream therefore sets how fast the first source lines of a
+Note that the pixel side can take a word in every cycle, 90.9 Mword/s (100 Mword/s at
+the 10.0 ns grade), a little more than the stream gives. The stream therefore sets how fast the first source lines of a
 frame arrive, which only lengthens the gap between frames.
 
 Units and data flow
@@ -374,7 +374,8 @@ The minimum reset length is 8 cycles of the slower clock. With ``clk_pix`` at 11
 the slower clock is ``clk_fab``, so the length is 88.9 ns in functional mode (104 ns
 with ``clk_pix`` at 13.0 ns). Two cycles let the reset synchronizer capture the reset,
 four more let the request cross and return, and two are margin. Both clocks must keep
-running for 16 cycles of each after the release, which covers the handshake. What each
+running for 24 cycles of each after the release, which covers the handshake with one
+late synchronizer resolution on each crossing. What each
 reset clears is given in *Ilhabela-RSC interface*, section Resets. The top-level
 testbench runs every reset at 104 ns, and its copy derived for 11.0 ns runs them at
 exactly 88.888 ns.
@@ -385,7 +386,7 @@ Memories
 The line buffers are six ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, 683.1 by 416.54
 um each, and the five buffers of an output line are read in every step. Read data
 follows the falling edge, which leaves about 4 ns to the read register beside the
-macro. Port 1 is not used: ``csb1`` is tied high, ``clk1`` low and ``addr1`` to zero.
+macro (about 3.5 ns at the 10.0 ns grade). Port 1 is not used: ``csb1`` is tied high, ``clk1`` low and ``addr1`` to zero.
 While ``scan_mode`` is high every ``csb0`` is high, so shifting never writes a line.
 Each macro's ``clk0`` comes through its own clock gate, opened by the select, so the
 macro sees an edge only in a cycle in which it is read or written, and in shift, where
@@ -1075,17 +1076,20 @@ Grade and rate
 ~~~~~~~~~~~~~~
 
 Counted as release 1.1's sizing counted it, 71 pages of 134.6 Mpixel a minute need
-159.3 Mpixel/s for one plane. Two pixels a cycle at 100 MHz give 200 Mpixel/s, 25.6% over
+159.3 Mpixel/s for one plane. Two pixels a cycle at 100 MHz give 200 Mpixel/s, 25.5% over
 the need, against 24.7% at the 11.0 ns grade. The period that keeps 11.0 ns's share
 would be 11.0 ns times 65/71, 10.07 ns, and we round it down to 10.0 ns. ``clk_fab``
-stays at 11.111 ns, so the pixel clock is now the faster of the two.
+stays at 11.111 ns, so the ratio of the clocks grows from 1.010 to 1.111.
 
 A page at 1x in five strips of 2,048 pixels has 5,100 beats a line and at most 40
 cycles of line overhead, 0.8%. Its 13,200 lines then take 5,140 by 13,200 cycles, 0.6785
-s at 10.0 ns, and 20 frame gaps of about 800 cycles add 0.2 ms, so the block alone
-would print 88.4 pages per minute. Against the 0.845 s that 71 pages per minute allow,
-it keeps 24.5% of the need to spare for the strip DMA and the engine. The rate at the
-new clock ratio is measured, not assumed (Throughput).
+s at 10.0 ns. A frame of 2,048 pixels cannot start before its header and three line
+packets have crossed at the stream's rate, about 1,712 cycles, so 20 frame gaps add at
+most 0.34 ms (the workload at 10.0 ns measured gaps of 843 cycles). The block alone
+would then print 88.39 pages per minute. Against the 0.845 s that 71 pages per minute
+allow, it keeps 24.5% of the need to spare for the strip DMA and the engine. The
+workload's line overhead at 10.0 ns was measured at 4 cycles a line at 1x, 1.5x, 2x and
+4x (``make bench-ratio``).
 
 Limits and margins
 ~~~~~~~~~~~~~~~~~~
@@ -1124,9 +1128,12 @@ Limits and margins
 
 Wire capacitance must still correlate within 5%, and the clock tree's skew stays at
 0.30 ns. Note that the latest arrival follows the period, so the 10.0 ns tree has 0.4 ns
-less room than release 4.0's, whose latest arrival was 3.822 ns. The power limit keeps
-the energy per output pixel of release 4.0: its 92.15 mW at 11.0 ns, scaled by the
-clock, is 101.4 mW.
+less room than release 4.0's, whose latest arrival was 3.822 ns. The power limit is
+meant to keep release 4.0's energy per output pixel, and scales its 92.15 mW at 11.0 ns
+by the clock to 101.4 mW. But 48 mW of that figure is the fixed allowance of 8 mW for
+each SRAM, which does not scale with the clock, so equal energy per output pixel is
+(92.15 - 48) x 1.1 + 48 = 96.6 mW. We hold the layout to the limit of 101.0 mW and
+report the energy per output pixel against release 4.0's beside it.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -1159,12 +1166,14 @@ constraints at each stage, with the stage-margin script of the flow (slow corner
      - 0.300
      - 1.077
    * - Final, extracted
-     - 1.877
+     - 1.716
      - 0.746
      - 0
-     - 2.597
+     -
 
-Only the placed stage misses, by 0.36 ns. The tree and global-route stages of release
+Each figure is the stage-margin script's, in one analysis at both periods. Sign-off's
+own figure on the final layout at 11.0 ns is 1.877 ns. Only the placed stage misses, by
+0.36 ns. The tree and global-route stages of release
 4.0 run a setup repair to their margins and the placed stage does not, which is why its
 figure lies 0.35 ns below the tree's. The classes under 0.80 ns after placement were
 these.
@@ -1204,7 +1213,10 @@ Each class is worked at its cause, in this order, judged after placement and glo
 route.
 
 #. Synthesis at the grade. Synthesis aims at 85% of the period, 8.5 ns in place of 9.35
-   ns, so the adder trees and the count logic are mapped for the shorter period. We
+   ns, so the adder trees and the count logic are mapped for the shorter period. The
+   port budgets stay as they are, so a path from a port gets a smaller share of its
+   4.5 ns than an internal path gets of the period; we did not read how synthesis
+   treats them. We
    expect the filter and segmentation classes to gain the period's difference and more,
    at a few hundred cells. This is a netlist of its own, so release 4.0's and 5.0's
    netlists do not change.
@@ -1221,7 +1233,8 @@ route.
 The first placement at the grade took the first step alone. Synthesis gave 29,688
 cells (29,353 at 11.0 ns), and every internal class then stood at 1.09 ns or more after
 placement. Only ``m_ready`` into the count, 0.667 ns on 2 endpoints, stayed under the
-margin. With the second step the placed stage gave 1.290 ns, and 1.241 ns with the
+margin, 0.30 ns below its figure on release 4.0's netlist. With the second step the
+placed stage gave 1.290 ns, and 1.241 ns with the
 placement settings that global routing later asked for (run record *Release 6.0, budget
 and first layout*). No RTL change is needed, and the latency stays 10 cycles.
 
@@ -1337,5 +1350,6 @@ Synthesis is followed by our own layout stages, and the technology set-up is mad
 the installed kit at build time. Both are described in *Ilhabela-RSC flow*. Setup slack
 at the slow corner must be at least 8% of the period after placement, 5% after the
 clock tree and 3% after global routing. After global routing the 500 worst endpoints'
-estimated slack must lie within 4% of the period (0.44 ns on ``clk_pix``) of the
+estimated slack must lie within 4% of the period (0.44 ns on ``clk_pix`` at 11.0 ns,
+0.40 ns at 10.0 ns) of the
 extracted slack, and the total wire capacitance within 5%.
