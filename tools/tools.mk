@@ -129,7 +129,7 @@ xprop-final: $(SCAN_NETLIST) tb/rsc_xprop_tb.sv $(SRAM_MODEL) $(CASE_DIR)/sizes_
 # Fabric resets that land on the flush of a pixel reset, with s_ready held to the flush
 # timing rules at every clk_fab edge. Only with clk_pix slower than clk_fab can the pixel
 # request's return set the s_ready edge, so it runs at 13.0 ns, at sign-off's 11.0 ns and
-# at release 6.0's 10.0 ns, where clk_pix is the faster clock.
+# at release 6.0's 10.0 ns.
 # Registers start at zero, as in sign-off's bench runs, so that a register left unreset
 # shows in the behaviour and not as an unknown; the four-state starts are the xprop runs'.
 RESET_PHASE_PERIODS := 13.0 11.0 10.0
