@@ -11,8 +11,9 @@ specification*.
 
 These notes describe release 4.0 on the 46% outline of 2,794.26 by 1,752.64 um,
 section Compact outline gives what differs on the compact outline of 2,349.44 by
-1,469.76 um, and section Narrow derivative gives release 5.0's derivative for strips of
-at most 1,024 pixels on its own outline of 2,386.24 by 1,469.76 um. Release 4.0 has release 3.1's function and ports, runs ``clk_pix`` at
+1,469.76 um, section Narrow derivative gives release 5.0's derivative for strips of
+at most 1,024 pixels on its own outline of 2,386.24 by 1,469.76 um, and section The
+10.0 ns grade gives release 6.0, which replaces release 4.0 on the 46% outline. Release 4.0 has release 3.1's function and ports, runs ``clk_pix`` at
 11.0 ns (90.9 MHz), and draws less power through 56 more clock gates, 121 in all. Each
 SRAM's clock is gated by its select, each FIFO entry's by its write, each line-buffer
 read register's by its read flag, and the held registers' by the union of their loads
@@ -493,6 +494,69 @@ Release 4.0 has release 3.1's function in its RTL, so the tag change is synthesi
 the rest of the logic and uses no spare cell. Release 3.1 was a metal-only ECO on
 release 3.0's layout that took five of its spare cells, and that use does not carry
 over to release 4.0's new layout.
+
+The 10.0 ns grade
+-----------------
+
+Release 6.0 (``OUTLINE=rsc_fast``) is release 4.0's block closed at a ``clk_pix`` period
+of 10.0 ns (100 MHz), for an engine of 71 pages per minute at 1200 dpi, counted as
+release 1.1 was sized, with 24.5% of the need left for the strip DMA and the engine
+(*Ilhabela-RSC specification*, section The 10.0 ns grade). It drops in where release 4.0
+was placed on the 46% outline. The outline, every pin in position, layer, side and
+order, and the met5 straps are release 4.0's, and ``make OUTLINE=rsc_fast pins-check``
+compares the hand-off LEF with a table made from release 4.0's committed LEF. In the
+recorded run the outline and all 89 pins in 462 shapes matched. The function, ports,
+port budgets in ns, resets, scan chains, tie-offs and latency of 10 ``clk_pix`` cycles
+(100 ns at 10.0 ns) are release 4.0's, and so are this document's sections on them. The
+halftoner's budget of 5.2 ns now leaves 4.5 ns inside the block, and the minimum reset
+length stays 88.9 ns because ``clk_fab`` is still the slower clock.
+
+The integrator swaps the views of ``build/rsc_fast/handoff`` (the LEF, Liberty and SDC
+are committed in ``handoff/rsc_fast``) for those of ``rsc_lp``, times the chip again and
+balances its tree against the insertion delays below. Each level names its SPEF files
+by corner, so ``rsc_fast.spef`` in every level's folder holds the ff_n40C_1v95
+parasitics and not release 6.0's. The chip grid must bring each rail 53.0 mA at 1.80 V
+for the 95.44 mW of the 10.0 ns workload in the recorded run. The block's own share of
+the drop, measured from the straps, is 0.050% on each rail.
+
+Each SRAM's clock gate stands in front of its macro's ``clk0``, and the clock trees give
+the figures below in the recorded run of release 6.0, in both modes, with 84 spare
+flip-flops.
+
+.. list-table:: Clock insertion delay and skew of release 6.0
+   :header-rows: 1
+   :widths: 12 16 22 14 18 18
+
+   * - Clock
+     - Corner
+     - Registers, min to max (mean)
+     - Registers, skew
+     - Spare flip-flops, min to max
+     - SRAM clock pins, min to max
+   * - clk_pix
+     - ss_100C_1v60
+     - 3.409 to 3.683 ns (3.528)
+     - 0.274 ns
+     - 3.422 to 3.577 ns
+     - 3.498 to 3.585 ns
+   * - clk_pix
+     - tt_025C_1v80
+     - 1.882 to 2.019 ns (1.944)
+     - 0.137 ns
+     - 1.894 to 1.983 ns
+     - 1.926 to 1.958 ns
+   * - clk_pix
+     - ff_n40C_1v95
+     - 1.251 to 1.348 ns (1.297)
+     - 0.097 ns
+     - 1.265 to 1.329 ns
+     - 1.272 to 1.303 ns
+   * - clk_fab
+     - ss_100C_1v60
+     - 1.973 to 2.111 ns
+     - 0.138 ns
+     -
+     -
 
 Narrow derivative
 -----------------

@@ -50,23 +50,71 @@ How each release is built
 -------------------------
 
 Release 5.0 and release 4.0 are built and signed off from this commit by ``make
-signoff``, all three levels side by side. One level alone::
+signoff``, all three levels side by side. It runs the whole flow to GDS and the
+hand-off views of each level, our own checks on each layout (stage margins and
+correlation, clock-tree slew, floorplan and scan targets, port registers, scan shift
+with the gates' test enables, the four-state start of the final netlist, clock reports
+with their skew and arrival limits, and the pin check), then the whole sign-off, the run
+excerpts and the per-clock slacks. The benches of each RTL variant run once (the
+13.0 ns bench, the 11.0 ns bench against its generator and its line overhead at each
+scale, the reset phases, latency, four-state starts and the clock-gating benches). Each
+level logs to ``build/signoff/LEVEL.log``. One level alone::
 
    make OUTLINE=rsc_narrow place route gds handoff route-checks
    make OUTLINE=rsc_narrow function bench-sim bench-ratio reset-phase latency xprop gating
 
-The narrow level's benches and sign-off run in ``build/rsc_narrow/root``, which make
-builds, because the locked testbench reads its cases from ``tests/cases`` and the
-narrow level needs the counterparts of the wider cases there (*Ilhabela-RSC
-specification*, section Cases by level). Sign-off's lock check has nothing to compare
-in that folder and reports N/A; release 4.0's levels make it on the checkout, where all
-locked files, the narrow level's limits included, are compared.
+In release 5.0 the narrow level's benches and sign-off ran in ``build/rsc_narrow/root``,
+because the locked testbench then read its cases from ``tests/cases`` alone, and
+sign-off's lock check reported N/A there. Since release 6.0 the testbench takes its case
+folder from ``+cases=``, the narrow level runs from the checkout, and its lock check
+compares every locked file (*Ilhabela-RSC release 6.0*).
 
 Releases 3.1, 3.0 and 2.0 are built from commit ``d34c488``, where ``make signoff``
 builds all three levels; their locked limits stay in ``signoff/``. Sign-off at that
 commit compares the project with the lock in place, which now holds release 5.0's
 benches, so its lock check fails there. An older release's signed-off state is its own
 recorded and release runs.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Folder
+     - Content
+   * - ``rtl/``
+     - SystemVerilog, one module per file. ``rsc.sv`` is the top.
+   * - ``model/``
+     - The reference model and its tests.
+   * - ``tb/``, ``tests/``
+     - The top-level testbench at 13.0 ns and the 11.0 ns one generated from it, the
+       reset-phase, latency, scan, four-state and clock-gating benches, the models of
+       both SRAMs, the vector generators with their vectors in ``tests/cases`` and the
+       narrow counterparts in ``tests/cases/narrow``, and the generator of the bench
+       for another ``clk_pix`` period.
+   * - ``constraints/``
+     - The SDC of the functional and scan shift modes.
+   * - ``flow/``
+     - Technology set-up, layout stages, GDS merge, hand-off views, the power estimate
+       and our own checks.
+   * - ``tools/``
+     - Everything that names the team's tools: the make include, the synthesis
+       script, the router hooks and the equivalence job.
+   * - ``signoff/``
+     - The sign-off configuration of each level, the implementation they share, the
+       locked limits of every release and the list of open items.
+   * - ``doc/``
+     - Specification, interface, design review, integration notes, flow, correlation
+       record and the release notes.
+   * - ``runs/``
+     - The run table, the run records and the layout pictures.
+   * - ``handoff/``
+     - The committed small views of release 5.0 in ``handoff/rsc_narrow``, of release
+       4.0 in ``handoff/rsc_lp`` and ``handoff/rsc_lp_compact``, and of the earlier
+       releases in ``handoff/`` (release 2.0), ``handoff/rsc_compact`` and
+       ``handoff/rsc_compact_eco``.
 
 Hand-off views of release 5.0
 -----------------------------
@@ -220,9 +268,13 @@ output pixel.
      - 0.367 / 0.167 / 0.085 ns
      - 0.442 / 0.201 / 0.103 ns
      - sign-off, per clock
-   * - Scan shift setup at ss, ``clk_pix``
-     - 17.022 ns
-     - 16.930 ns
+   * - ``clk_pix`` shift setup, ss / tt / ff
+     - 17.022 / 17.619 / 17.844 ns
+     - 16.930 / 17.647 / 17.918 ns
+     - sign-off, per clock
+   * - ``clk_fab`` shift setup, ss / tt / ff
+     - 25.974 / 27.284 / 27.824 ns
+     - 26.069 / 27.363 / 27.886 ns
      - sign-off, per clock
    * - Power on the level's workload, typical
      - 92.15 mW over 578.6 us
@@ -256,6 +308,12 @@ output pixel.
      - 15 gcell edges (open)
      - 1 gcell edge (open)
      - global-route stage
+
+The per-clock rows are each clock's worst slack as sign-off timed each mode at each
+corner, which ``make clock-slacks`` collects after the run. Hold in shift equals hold in
+the functional mode on both levels. The same run timed release 4.0's compact level with
+the same per-clock slacks as release 4.0's recorded run (*Ilhabela-RSC release 4.0*,
+section Release 4.0 against releases 3.1 and 2.0).
 
 The SRAM figures are estimates, since both macros have only a typical view, held with a
 10% derate. The 1-kbyte macro's typical view gives a read 0.34 to 0.48 ns after the

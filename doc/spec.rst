@@ -1238,6 +1238,13 @@ placed stage gave 1.290 ns, and 1.241 ns with the
 placement settings that global routing later asked for (run record *Release 6.0, budget
 and first layout*). No RTL change is needed, and the latency stays 10 cycles.
 
+The period also tightens the clock tree. Its latest arrival at ss must stay under
+4.0 ns, and sign-off holds the slew at the registers to 150 ps at tt. On the first routed
+layout the SRAM gates drove long wires to their macros, and the macros spread the clock
+by 0.476 ns. The gates now stand in front of the macros' clock pins and are sized again
+on the global routes, and a gate drives its own registers only where their slew stays
+within 0.22 ns at ss (run record *Release 6.0, clock tree*).
+
 Test
 ----
 
@@ -1263,9 +1270,9 @@ model. A case whose frames are all at most 1,024 pixels wide runs unchanged on e
 level. A case with wider frames belongs to release 4.0's function, so it runs on
 release 4.0's levels, and the narrow level runs a counterpart that the generators
 write into ``tests/cases/narrow`` with ``--narrow``: the same content mix and scales
-at 1,024 pixels. The narrow level runs its benches from a folder whose
-``tests/cases`` holds the counterparts over the common cases, because the testbench
-reads its cases from ``tests/cases``.
+at 1,024 pixels. The testbench reads its cases from ``tests/cases`` unless a run names
+another folder with ``+cases=``, and the narrow level's runs of these cases name
+``tests/cases/narrow``. Release 6.0 runs release 4.0's cases at 10.0 ns.
 
 .. list-table::
    :header-rows: 1

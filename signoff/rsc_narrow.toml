@@ -18,4 +18,4 @@ model = ["tb/sram_model.sv", "tb/sram_1kbyte_model.sv"]
 lef = "build/tech/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [power]
-workload = "test=workload +cases=tests/cases/narrow/"
+workload = "test=workload,cases="
