@@ -197,9 +197,18 @@ signoff: tech synth $(TECH_DIR)/decap.tsv
 	done; \
 	exit $$status
 
+# Four sign-off runs at once outgrew the machine's 47 GB, and the out-of-memory killer
+# stopped a routing check, so each level waits for its slot and two run at a time.
+signoff_slot_rsc_lp := a
+signoff_slot_rsc_lp_compact := a
+signoff_slot_rsc_fast := b
+signoff_slot_rsc_narrow := b
+
 signoff-outline: handoff $(LAYOUT_BUILD)/final.png
+	@mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) -k $(LAYOUT_CHECKS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	flock $(SIGNOFF_OUT)/slot_$(signoff_slot_$(OUTLINE)).lock \
+		signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k run-excerpts clock-slacks || status=1; \
 	exit $$status
