@@ -75,11 +75,14 @@ recorded and release runs.
 Hand-off views of release 4.0
 -----------------------------
 
-The tables are the hand-off manifests of the recorded run. Each LEF equals release 2.0's
-or 3.0's in outline, pins, layers, sides and order, and differs only in its pins'
-antenna areas, which follow the new wiring inside. The technology set-up's files equal
-those committed in ``handoff/tech``. The LEF, Liberty and SDC are committed in
-``handoff/rsc_lp`` and ``handoff/rsc_lp_compact``.
+``make handoff`` writes the 46% outline's views into ``build/rsc_lp/handoff`` and ``make
+OUTLINE=rsc_lp_compact handoff`` the compact one's into ``build/rsc_lp_compact/handoff``,
+each with a manifest of sizes and SHA-256. The tables are the hand-off manifests of the
+recorded run. Each LEF equals release 2.0's or 3.0's in outline, pins, layers, sides and
+order, and differs only in its pins' antenna areas, which follow the new wiring inside.
+The technology set-up's files equal those committed in ``handoff/tech``. The LEF,
+Liberty and SDC are committed in ``handoff/rsc_lp`` and ``handoff/rsc_lp_compact``, and
+sign-off checks that each run rebuilds them equal.
 
 Compact outline, ``build/rsc_lp_compact/handoff``:
 
@@ -240,7 +243,8 @@ Release 4.0 on the compact outline is compared with release 3.1 (recorded run of
 ``e79038e``), and on the 46% outline with release 2.0 (the same run).
 
 Power by class and by unit, from sign-off's per-instance tables grouped by
-``flow/power_breakdown.py``:
+``flow/power_breakdown.py`` (``make power-signoff-breakdown``, which also groups them by
+SRAM, clock branch and register bank):
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +406,9 @@ release 3.0 stands in for release 3.1, whose layout differs by 14 nets):
      - 92.41
 
 The estimate reads 0.37% over sign-off on the compact outline and 0.28% on the 46% one.
+Our own estimate of a layout stage is made by ``make power-estimate STAGE=13_grt
+SCALE=1x``, with the stage ``11_placed``, ``12_cts``, ``13_grt`` or ``final`` and the
+scale ``1x``, ``1_5x``, ``2x`` or ``4x``, or ``SCALE`` unset for the whole workload.
 
 .. list-table::
    :header-rows: 1
@@ -487,8 +494,11 @@ Open in release 4.0
 
 - Global routing leaves 15 overflowed edges on the 46% outline and 1 on the compact one,
   which detailed routing clears (``signoff/pending``).
-- Three mutants survive, as listed in the README, and sign-off's register comparison
-  rests the horizontal filters' product registers on random cycles.
+- Three mutants survive: the reset values of ``cfg_grad_thr`` and
+  ``templates[17].quadrant``, and ``parser.commit_pending`` in control logic. No case
+  at the ports can catch them (*Ilhabela-RSC specification*, section Test).
+- Sign-off's register comparison rests 110 compare points, the horizontal filters'
+  product registers, on 20,000 random cycles rather than a proof.
 - The locked top-level benches read their cases from release 3.1's copy, which make
   mirrors from ``tests/cases``.
 - The SRAM views are typical only, so timing through them, power and IR drop are

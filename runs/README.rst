@@ -425,7 +425,55 @@ the runs that changed the design or the flow are beside this file.
      - 1, 15 and 1
      - 0
      - the same as the recorded run
+   * - Release 4.0's 46% layout timed at 10.0 ns (``32_release_6_0_budget``)
+     - ``611ab80``
+     - stage margins only, placed 0.440 ns against 0.800
+     - 0.746 ns
+     - 0
+     - 0.091 ns
+     - 15
+     -
+     - 29,353
+   * - Release 6.0, first layout (``32_release_6_0_budget``)
+     - before ``388546a``
+     - global route
+     - 1.190 ns
+     - 0
+     - 0.115 ns
+     - 4
+     -
+     - 29,688
+   * - Release 6.0, placement settings kept (``32_release_6_0_budget``)
+     - ``388546a``
+     - routed, sign-off failed clock slew and skew
+     - 0.895 ns at global route
+     - 0
+     - 0.098 ns at global route
+     - 1
+     - 0
+     - 29,688
+   * - Release 6.0, clock tree (``33_release_6_0_clock_tree``)
+     - ``5e4bf40``
+     - routed, clocks, slack and electrical checks passed
+     - 1.207 ns
+     - 0
+     - 0.095 ns
+     - 1
+     - 0
+     - 29,682
+   * - Release 6.0 signed off (``34_release_6_0_signed_off``)
+     - ``2988089``
+     - sign-off, SIGNOFF PASS for all four levels, ``rsc_lp_compact`` alone after the
+       four-level run lost a check to the out-of-memory killer
+     - 1.207 ns (``rsc_fast``), the others unchanged
+     - 0
+     - 0.095 ns (``rsc_fast``)
+     - 1, 15, 1 and 1
+     - 0
+     - 29,682; 456,787 um2 (``rsc_fast``)
 
+``layout_rsc_fast.png`` is release 6.0's routed layout, drawn by ``flow/picture_final.tcl``
+(its small copy) from the final DEF of the recorded run of ``2988089``.
 ``eco_area_rsc_compact_eco.png`` shows release 3.1's rerouted nets and the cells whose
 pins moved, drawn by ``flow/picture_eco.tcl`` from the ECO layout of the recorded run of
 ``e79038e``.

@@ -47,6 +47,22 @@ rsc_compact_eco,setup_slack_ns,1.34535
 rsc_compact_eco,synth_cells,29196
 rsc_compact_eco,timed_endpoints,40282
 rsc_compact_eco,wire_length_um,1.96891e+06
+rsc_fast,bench_cycles,52981
+rsc_fast,bench_frame_gap_cycles,843
+rsc_fast,bench_line_overhead_cycles,4
+rsc_fast,cell_area_um2,456787
+rsc_fast,core_area_um2,4.68183e+06
+rsc_fast,die_area_um2,4.89733e+06
+rsc_fast,excepted_endpoints,7086
+rsc_fast,exceptions,8
+rsc_fast,hold_slack_ns,0.095469
+rsc_fast,max_delays_ns,50
+rsc_fast,period_ns,10
+rsc_fast,power_mw,95.4414
+rsc_fast,setup_slack_ns,1.20718
+rsc_fast,synth_cells,29682
+rsc_fast,timed_endpoints,38040
+rsc_fast,wire_length_um,2.20428e+06
 rsc_lp,bench_cycles,52600
 rsc_lp,bench_frame_gap_cycles,773
 rsc_lp,bench_line_overhead_cycles,4
