@@ -349,6 +349,10 @@ Clocks and modes
      - 11.0 ns (90.9 MHz)
      - 0.33 ns (3%)
      - 0.88, 0.55, 0.33 ns
+   * - clk_pix, release 6.0
+     - 10.0 ns (100 MHz)
+     - 0.30 ns (3%)
+     - 0.80, 0.50, 0.30 ns
    * - clk_fab
      - 11.111 ns (90 MHz)
      - 0.333 ns (3%)
@@ -359,7 +363,8 @@ clocks are asynchronous, and every crossing goes through a synchronizer or the
 Gray-coded FIFO, bounded by the shorter period. Modes are ``func`` (``scan_en`` and
 ``scan_mode`` low) and ``shift`` (both high). Targets hold at ss_100C_1v60 with 5% OCV
 derates, 10% on the SRAMs, and hold also closes at ff_n40C_1v95. The stream's 5.0 ns
-input delay leaves 5.8 ns after uncertainty, and the halftoner's 5.2 ns leave 5.5 ns.
+input delay leaves 5.8 ns after uncertainty, and the halftoner's 5.2 ns leave 5.5 ns
+(4.5 ns at 10.0 ns).
 
 Resets
 ------
