@@ -13,7 +13,11 @@ Release 6.0 is **signed off**. ``make signoff SIGNOFF_FLAGS=--record`` of commit
 ``2988089`` ended in SIGNOFF PASS for ``rsc_fast``, ``rsc_lp`` and ``rsc_narrow``, and
 every check of our own passed on all four layouts. Its run of ``rsc_lp_compact`` lost
 its routing check to the out-of-memory killer, and that level passed again alone from
-the same commit (run record *Release 6.0 signed off*). The figures below come from that run unless a row names
+the same commit (run record *Release 6.0 signed off*). A clean checkout of ``bdf0e35``
+run with ``--release``, an empty build folder and an empty ``HOME`` ended in SIGNOFF PASS
+for all four levels in one run, 31 checks each with lock and record, and gave the same
+DEFs, GDS files and hand-off manifests (run record *Release 6.0, run from a clean
+checkout*). The figures below come from that run unless a row names
 another.
 
 What the grade is

@@ -471,6 +471,16 @@ the runs that changed the design or the flow are beside this file.
      - 1, 15, 1 and 1
      - 0
      - 29,682; 456,787 um2 (``rsc_fast``)
+   * - Release 6.0, run from a clean checkout (``35_release_6_0_run``)
+     - ``bdf0e35``
+     - sign-off with --release, SIGNOFF PASS for all four, lock 3 of 3 and record 18 of
+       18 each
+     - the same as the recorded run
+     - 0
+     - the same as the recorded run
+     - 1, 15, 1 and 1
+     - 0
+     - the same as the recorded run
 
 ``layout_rsc_fast.png`` is release 6.0's routed layout, drawn by ``flow/picture_final.tcl``
 (its small copy) from the final DEF of the recorded run of ``2988089``.
