@@ -461,6 +461,17 @@ the runs that changed the design or the flow are beside this file.
      - 1
      - 0
      - 29,682
+   * - First recorded run of release 6.0 (``34_release_6_0_signed_off``)
+     - ``692130c``
+     - sign-off, SIGNOFF PASS for ``rsc_fast``, ``rsc_lp`` and ``rsc_lp_compact``;
+       ``rsc_narrow``'s power and IR checks stopped on a workload name that matched no
+       bench run
+     - 1.207 ns (``rsc_fast``)
+     - 0
+     - 0.095 ns (``rsc_fast``)
+     - 1, 15, 1 and 1
+     - 0
+     - 29,682 (``rsc_fast``)
    * - Release 6.0 signed off (``34_release_6_0_signed_off``)
      - ``2988089``
      - sign-off, SIGNOFF PASS for all four levels, ``rsc_lp_compact`` alone after the
