@@ -137,11 +137,29 @@ RESET_PHASE_PERIODS := 13.0 11.0 10.0
 .PHONY: $(addprefix reset-phase-,$(RESET_PHASE_PERIODS))
 reset-phase: $(addprefix reset-phase-,$(RESET_PHASE_PERIODS))
 
-$(addprefix reset-phase-,$(RESET_PHASE_PERIODS)): reset-phase-%: $(RTL) tb/rsc_reset_phase_tb.sv $(SRAM_MODEL)
+$(addprefix reset-phase-,$(RESET_PHASE_PERIODS)): reset-phase-%: $(RTL) tb/rsc_flush_model.sv tb/rsc_reset_phase_tb.sv $(SRAM_MODEL)
 	@mkdir -p $(BENCH_DIR)
-	$(SIM_RUN) tb/rsc_reset_phase_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_reset_phase_tb --x-initial 0 +pix_period_ns=$* \
+	$(SIM_RUN) tb/rsc_flush_model.sv tb/rsc_reset_phase_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_reset_phase_tb --x-initial 0 +pix_period_ns=$* \
 		> $(BENCH_DIR)/reset_phase_$*.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/reset_phase_$*.log | tail -20; exit 1; }
 	$(call bench_verdict,$(BENCH_DIR)/reset_phase_$*.log,clk_pix|cases|BENCH)
+
+# Each reset alone and both, swept over the phase of the clocks and the times of the reset
+# pins at each period. The model's census at 200 phases of clk_pix picks the cases of the
+# full sweep (make signoff), a census at 40 phases those of the short one (make ci).
+RESET_SWEEP_full := +census_phases=200 +dut_stride=40
+RESET_SWEEP_short := +census_phases=40 +dut_stride=400
+RESET_SWEEPS := $(foreach depth,full short,$(addprefix reset-sweep-$(depth)-,$(RESET_PHASE_PERIODS)))
+
+.PHONY: reset-sweep reset-sweep-short $(RESET_SWEEPS)
+reset-sweep: $(filter reset-sweep-full-%,$(RESET_SWEEPS))
+reset-sweep-short: $(filter reset-sweep-short-%,$(RESET_SWEEPS))
+
+$(RESET_SWEEPS): reset-sweep-%: $(RTL) tb/rsc_flush_model.sv tb/rsc_reset_sweep_tb.sv $(SRAM_MODEL) tests/cases/reset_pix_stream.hex
+	@mkdir -p $(BENCH_DIR)
+	$(SIM_RUN) tb/rsc_flush_model.sv tb/rsc_reset_sweep_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_reset_sweep_tb --x-initial 0 \
+		+pix_period_ns=$(lastword $(subst -, ,$*)) $(RESET_SWEEP_$(firstword $(subst -, ,$*))) \
+		> $(BENCH_DIR)/reset_sweep_$*.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/reset_sweep_$*.log | tail -20; exit 1; }
+	$(call bench_verdict,$(BENCH_DIR)/reset_sweep_$*.log,clk_pix|census|window|most edges|BENCH)
 
 # Clock gates of the line buffers and of both FIFOs, one bench per unit: writes and reads
 # against a scoreboard across enable changes, resets, capture and shift. Each run's stimulus
