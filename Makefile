@@ -156,11 +156,12 @@ early: $(FLOW_BUILD)/11_placed.odb
 # Landing checks: the flow through placement with its checks, equivalence of the placed
 # netlist and the sign-off runs above, for each level in turn, the narrow RTL's function
 # checks and benches, and the 10.0 ns bench of release 6.0. Its RTL and bench source are
-# release 4.0's, whose coverage and mutants run at 11.0 ns.
+# release 4.0's, whose coverage and mutants run at 11.0 ns. The reset sweep runs short here
+# and in full under make signoff.
 LAYOUT_CI := place placed-checks flow-check port-registers-placed equiv early
-NARROW_CI := function bench-sim reset-phase gating gating-verilator
+NARROW_CI := function bench-sim reset-phase reset-sweep-short gating gating-verilator
 
-ci: model-test ratio-bench-check function bench-sim reset-phase gating gating-verilator
+ci: model-test ratio-bench-check function bench-sim reset-phase reset-sweep-short gating gating-verilator
 	$(MAKE) OUTLINE=rsc_lp $(LAYOUT_CI)
 	$(MAKE) OUTLINE=rsc_lp_compact $(LAYOUT_CI)
 	$(MAKE) OUTLINE=rsc_narrow $(NARROW_CI) $(LAYOUT_CI)
@@ -170,14 +171,13 @@ ci: model-test ratio-bench-check function bench-sim reset-phase gating gating-ve
 # hand-off views, own checks and sign-off run go side by side, each logged in the sign-off
 # folder, while the RTL's benches run here. The checks of our own are the 13.0 ns bench,
 # the committed 11.0 and 10.0 ns benches against their generator with the line overhead at
-# each scale, the reset phases, latency and the four-state start of the RTL and of each
-# synthesized netlist, then for each
-# layout the stage margins and correlation, clock-tree slew, floorplan and scan targets,
-# port registers, scan shift, the four-state start of the final netlist, clock reports
-# and pins.
+# each scale, the reset phases and the full reset sweep, latency and the four-state start
+# of the RTL and of each synthesized netlist, then for each layout the stage margins and
+# correlation, clock-tree slew, floorplan and scan targets, port registers, scan shift,
+# the four-state start of the final netlist, clock reports and pins.
 SIGNOFF_FLAGS ?=
 OUTLINE_JOBS ?= 4
-RTL_CHECKS := bench-sim bench-ratio reset-phase latency xprop gating gating-verilator
+RTL_CHECKS := bench-sim bench-ratio reset-phase reset-sweep latency xprop gating gating-verilator
 LAYOUT_CHECKS := route-checks placed-checks flow-check port-registers scan-sim xprop-final clock-reports pins-check
 
 signoff: tech synth $(TECH_DIR)/decap.tsv
