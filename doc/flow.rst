@@ -347,6 +347,69 @@ places its gates at the pins, no other outline sets the last two, and the other 
 are unchanged. Spare clusters and decap are placed by the
 same stages.
 
+*Clock insertion.* On the recorded layout of ``rsc_fast``, from the recorded sign-off run
+of release 6.0 (``2988089``), the latest arrival of ``clk_pix`` at ss is 3.683 ns, 37% of
+the period. We traced three of its paths on the final database with the slow extracted
+parasitics and the functional constraints, timed as the clock report times them (late
+arrivals, derate included). They lead to the latest register, the capture register of
+the worst setup path (lane 0's ``gradient[8]``) and the latest SRAM ``clk0``
+(``buffers[2]``). The root is the port's drive (0.143 ns from the constraints' driving
+cell) and two ``clkbuf_16``, one beside the west pin and one 665 um further east. They
+carry the clock to the tree's two second-level buffers, 1,342 and 1,445 um east of the
+pin near the middle of the band. Each cell of the table gives the levels and their
+delay in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Segment
+     - Latest register (``cfg_step_y[0]``)
+     - Capture of the worst path
+     - SRAM ``clk0``
+   * - Root, west pin to the second level
+     - 2, 1.020
+     - 2, 1.021
+     - 2, 1.020
+   * - Tree buffers
+     - 4, 1.293
+     - 5, 2.027
+     - 6, 1.792
+   * - Clock gate (``sdlclkp``)
+     - 1, 0.350
+     - none
+     - 1, 0.405
+   * - Buffers behind the gate
+     - 2, 0.708
+     - none
+     - none
+   * - Leaf, last buffer to the pin
+     - 1, 0.312
+     - 1, 0.362
+     - 1, 0.368
+   * - Arrival, late (early)
+     - 3.683 (3.332)
+     - 3.410 (3.086)
+     - 3.585 (3.244)
+   * - Wire delay in the arrival
+     - 0.068
+     - 0.072
+     - 0.061
+
+The SRAM's leaf is its own buffer, and its gate stands after that buffer and drives
+``clk0`` directly. No gate stands behind another, so every gated path has exactly one
+gate level. Sign-off's timer puts the worst path's launch at 3.408 ns and its capture at
+3.084 ns, within 0.007 ns of ours.
+
+The root cannot move while the pin keeps its place, and its wires cost only 0.04 ns, so
+a next layout gains most in depth. The tree has 719 leaves of a median 9 registers, and
+leaves of about twice as many registers would halve their number and take one level out
+of each path, about 0.25 ns by our estimate (a level costs 0.23 to 0.47 ns here, and
+the larger leaves would be a little slower). There are no gate levels to merge, but all
+458 pins later than the free registers' latest arrival of 3.601 ns lie behind gates, so
+holding the gated branches to it would gain a further 0.08 ns (also an estimate). No
+layout change is made for this now.
+
 *Verification.* The locked 10.0 ns bench runs at sign-off on RTL and netlists. Our own
 checks add the workload's line overhead at each scale at 10.0 ns (``make
 bench-ratio``) and the reset-phase bench at 10.0 ns, where ``clk_pix`` is the faster

@@ -1250,6 +1250,19 @@ by 0.476 ns. The gates now stand in front of the macros' clock pins and are size
 on the global routes, and a gate drives its own registers only where their slew stays
 within 0.22 ns at ss (run record *Release 6.0, clock tree*).
 
+Among the paths between registers, lane 0's gradient sum is the first limit of any
+faster grade. In the recorded sign-off run of release 6.0 (``2988089``, run record
+*Release 6.0 signed off*) it runs at ss from ``gradient_y_size[0]`` to ``gradient[8]``
+through seven ``fa_1`` carry stages of 0.90 to 0.98 ns each, 6.58 ns in all, and keeps
+1.291 ns of slack. Only the port path from ``m_ready`` into the output unit's count is
+tighter (1.207 ns), and the horizontal filter's product follows at 1.340 ns. The sum adds
+two operands, so a carry-save form gains nothing. Cycle 6 only copies the horizontal
+gradient's size and leaves 6.0 ns of slack on the vertical one, so the fix at the cause
+adds the lower six bits there, with the vertical gradient's sign entering as the carry,
+and leaves the upper five bits to cycle 7. That takes about three carry stages (2.8 ns,
+an estimate) off the path and keeps the latency at 10 cycles, where a register between
+the sums would cost a cycle of the 13 allowed. No change is made now.
+
 Test
 ----
 
