@@ -492,6 +492,51 @@ the runs that changed the design or the flow are beside this file.
      - 1, 15, 1 and 1
      - 0
      - the same as the recorded run
+   * - Reset sweep, full, on both RTL variants (``36_reset_sweep``)
+     - ``c8e7187``
+     - RTL simulation, 4,520 to 4,741 cases a period, every one passed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``rsc_lp`` overflow 1, release 6.0's settings (``37_overflow_46_outline``)
+     - ``5774568`` and settings
+     - global route, clock skew 0.346 ns over 0.30
+     - 1.508 ns (global route)
+     - 0
+     - 0.108 ns (global route)
+     - 0
+     -
+     - 2,211,902 um2 with the macros
+   * - ``rsc_lp`` overflow 2, density 0.4 and route target 0.8 (``37_overflow_46_outline``)
+     - ``5774568`` and settings
+     - global route, clock skew 0.358 ns over 0.30
+     - 1.523 ns (global route)
+     - 0
+     - 0.114 ns (global route)
+     - 0
+     -
+     - 2,225,474 um2 with the macros
+   * - ``rsc_lp`` overflow 3, the column at 50% density (``37_overflow_46_outline``)
+     - ``5774568`` and a scratch stage
+     - global route
+     - 1.729 ns (global route)
+     - 0
+     - 0.094 ns (global route)
+     - 13
+     -
+     - 2,217,294 um2 with the macros
+   * - ``rsc_fast`` overflow, the strap's column at 50% density (``37_overflow_46_outline``)
+     - ``5774568`` and a scratch stage
+     - global route, clock skew 0.313 ns over 0.30
+     - 1.050 ns (global route)
+     - 0
+     - 0.096 ns (global route)
+     - 0
+     -
+     -
 
 ``layout_rsc_fast.png`` is release 6.0's routed layout, drawn by ``flow/picture_final.tcl``
 (its small copy) from the final DEF of the recorded run of ``2988089``.
