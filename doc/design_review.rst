@@ -684,16 +684,20 @@ covers it. Test names are runs of the top-level testbench
        10.0 ns.
      - ``make bench-ratio`` (4 cycles a line at every scale at 10.0 ns), ``make
        reset-phase`` and the clock report on ``rsc_fast``. The review's model of the
-       flush also gives the pixel request's return setting the ``s_ready`` edge in about
-       6% of phases at 10.0 ns. The bench saw it in none of its 48 cases at 10.0 ns and
-       requires it only with ``clk_pix`` slower than ``clk_fab``, and this stays open.
+       flush also gave the pixel request's return setting the ``s_ready`` edge in about
+       6% of phases at 10.0 ns, where a fabric reset lands on a pixel flush. That model
+       was wrong: ``make reset-sweep`` found no such phase at 10.0 ns in 33,310 census
+       samples of the case, only the fabric side's own flush last (72.53%) or both at one
+       edge (27.47%), and 4.49% at 13.0 ns, where ``clk_pix`` is the slower clock (run
+       record *Reset crossings at every clock phase*).
    * - The interface gives ``clk_pix`` up to 90.9 MHz, and a window of 0.222 ns after f6 for
        ``s_ready`` to return at f10, which is 2.222 ns at 10.0 ns (f10 in about 21% of
        phases).
      - Medium
      - The interface gives 100 MHz for release 6.0 and both windows.
      - ``make reset-phase`` at 10.0 ns, which saw ``s_ready`` high after f10 and after f11
-       in its 48 cases.
+       in its 48 cases, and ``make reset-sweep``, whose census gave f10 in 22.07% of a
+       fabric reset alone at 10.0 ns and 2.05% at 11.0 ns.
    * - The plan does not say that ``make signoff`` and ``make ci`` take the new level, so a
        clean run would give no verdict for release 6.0.
      - Medium
@@ -713,8 +717,10 @@ covers it. Test names are runs of the top-level testbench
        synchronizer resolution on each crossing needs up to 20.
      - Low
      - The specification, interface and integration notes ask for 24 cycles of each clock.
-     - None. No bench counts the edges from the last release to the flush's end; the figure
-       is the review's arithmetic.
+     - ``make reset-sweep`` counts the edges of each clock from the last release to the
+       flush's end in every case and holds them to 24. The most were 16, of ``clk_pix`` at
+       10.0 ns and of ``clk_fab`` at 13.0 ns (run record *Reset crossings at every clock
+       phase*).
    * - The budget's final row drops by 1.131 ns for a period 1.0 ns shorter, since its 11.0 ns
        figure was sign-off's (1.877 ns) and its 10.0 ns figure the stage-margin script's.
      - Low

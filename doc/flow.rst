@@ -546,10 +546,20 @@ Own checks
        overhead line, or ``clk_pix`` not measured at 11.0 ns. The comparison was seen
        to fail on a scratch copy of the 13.0 ns bench with one limit changed.
    * - ``tb/rsc_reset_phase_tb.sv`` (``make reset-phase``)
-     - Fabric resets that land on a pixel reset's flush, at 13.0 and 11.0 ns, with
+     - Fabric resets that land on a pixel reset's flush, at 13.0, 11.0 and 10.0 ns, with
        ``s_ready`` held at every ``clk_fab`` edge to the flush timing rules of the
        interface. At 13.0 ns it fails unless the pixel request's return sets the
        ``s_ready`` edge in some case.
+   * - ``tb/rsc_reset_sweep_tb.sv`` (``make reset-sweep``, ``reset-sweep-short`` in
+       landing)
+     - Each reset alone and both, over 200 phases of ``clk_pix`` (40 in landing) and the
+       times of the pins, at 13.0, 11.0 and 10.0 ns. A census of the flush timing rules
+       picks the cases, one in every window of the rules at least. Each case holds both
+       sides' flush registers and ``s_ready`` to the rules at every edge, the words taken
+       to the words given, the next frame to the reference model and the edges after the
+       last release to 24. It fails where a window has no case. It was seen to fail on a
+       scratch RTL with a third flop on the fabric request (run record *Reset crossings
+       at every clock phase*).
    * - ``flow/check_pins.py`` (``make pins-check``)
      - The outline and every pin shape of the hand-off LEF against the outline's pin
        table, in position, layer, side and order: release 1.1's for the 46% outline,
@@ -594,7 +604,7 @@ The checks that landing runs on the placed design::
 
 The benches and sign-off's function checks of the narrow RTL, and the 10.0 ns bench::
 
-   make OUTLINE=rsc_narrow function bench-sim bench-ratio reset-phase latency xprop gating
+   make OUTLINE=rsc_narrow function bench-sim bench-ratio reset-phase reset-sweep latency xprop gating
    make OUTLINE=rsc_fast FUNCTION_CHECKS=lock,design,bench function
 
 Make rebuilds a stage when its inputs change, and every stage writes its log to the

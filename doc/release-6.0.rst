@@ -345,13 +345,17 @@ Open in release 6.0
 - Global routing ends with 1 overflowed gcell edge, one track over at x 1,097 to
   1,104 um and y 517 to 524 um, which detailed routing clears (0 violations), after the
   attempts in run records *Release 6.0, budget and first layout* and *Release 6.0,
-  clock tree*. It is listed in ``signoff/pending``.
+  clock tree*. It is listed in ``signoff/pending``. A later attempt, a density cap
+  beside the strap there, cleared it but gave a clock skew of 0.313 ns at global route
+  (run record *Global-route overflow on the 46% outline, worked at its cause*).
 - The specification's power limit of 101.0 mW scales all of release 4.0's 92.15 mW by
   the clock, but 48 mW of it is the fixed allowance for the SRAMs, so equal energy per
   output pixel would be 96.6 mW. Release 6.0 draws 95.44 mW, within both.
 - The review's model of the flush gives the pixel request's return setting the
   ``s_ready`` edge in about 6% of phases at 10.0 ns, which the reset-phase bench did not
-  reach in its 48 cases at that period.
+  reach in its 48 cases at that period. The reset sweep since showed the model wrong:
+  at 10.0 ns no phase has that window, and the flush ends within 16 edges of each clock
+  after the last release (run record *Reset crossings at every clock phase*).
 - Carried from earlier releases: three mutant survivors that no port case can catch,
   typical-only SRAM views, no test patterns, DRC density and the SRAMs' insides
   unchecked, and random-cycle compare points in ``rtl``.

@@ -380,10 +380,12 @@ the slower clock is ``clk_fab``, so the length is 88.9 ns in functional mode (10
 with ``clk_pix`` at 13.0 ns). Two cycles let the reset synchronizer capture the reset,
 four more let the request cross and return, and two are margin. Both clocks must keep
 running for 24 cycles of each after the release, which covers the handshake with one
-late synchronizer resolution on each crossing. What each
-reset clears is given in *Ilhabela-RSC interface*, section Resets. The top-level
+late synchronizer resolution on each crossing. Over every phase and pin time of the
+reset sweep the flush ended at most 16 edges of either clock after the last release, and
+late resolutions add up to 4 (run record *Reset crossings at every clock phase*). What
+each reset clears is given in *Ilhabela-RSC interface*, section Resets. The top-level
 testbench runs every reset at 104 ns, and its copy derived for 11.0 ns runs them at
-exactly 88.888 ns.
+exactly 88.888 ns. The reset sweep runs them from the minimum length of each period.
 
 Memories
 --------
