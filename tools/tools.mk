@@ -137,7 +137,7 @@ RESET_PHASE_PERIODS := 13.0 11.0 10.0
 .PHONY: $(addprefix reset-phase-,$(RESET_PHASE_PERIODS))
 reset-phase: $(addprefix reset-phase-,$(RESET_PHASE_PERIODS))
 
-$(addprefix reset-phase-,$(RESET_PHASE_PERIODS)): reset-phase-%: $(RTL) tb/rsc_flush_model.sv tb/rsc_reset_phase_tb.sv $(SRAM_MODEL)
+$(addprefix reset-phase-,$(RESET_PHASE_PERIODS)): reset-phase-%: $(RTL) tb/rsc_flush_model.sv tb/rsc_reset_bench.svh tb/rsc_reset_phase_tb.sv $(SRAM_MODEL)
 	@mkdir -p $(BENCH_DIR)
 	$(SIM_RUN) tb/rsc_flush_model.sv tb/rsc_reset_phase_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_reset_phase_tb --x-initial 0 +pix_period_ns=$* \
 		> $(BENCH_DIR)/reset_phase_$*.log 2>&1 || { grep -v "warning" $(BENCH_DIR)/reset_phase_$*.log | tail -20; exit 1; }
@@ -154,7 +154,7 @@ RESET_SWEEPS := $(foreach depth,full short,$(addprefix reset-sweep-$(depth)-,$(R
 reset-sweep: $(filter reset-sweep-full-%,$(RESET_SWEEPS))
 reset-sweep-short: $(filter reset-sweep-short-%,$(RESET_SWEEPS))
 
-$(RESET_SWEEPS): reset-sweep-%: $(RTL) tb/rsc_flush_model.sv tb/rsc_reset_sweep_tb.sv $(SRAM_MODEL) tests/cases/reset_pix_stream.hex
+$(RESET_SWEEPS): reset-sweep-%: $(RTL) tb/rsc_flush_model.sv tb/rsc_reset_bench.svh tb/rsc_reset_sweep_tb.sv $(SRAM_MODEL) tests/cases/reset_pix_stream.hex
 	@mkdir -p $(BENCH_DIR)
 	$(SIM_RUN) tb/rsc_flush_model.sv tb/rsc_reset_sweep_tb.sv $(SRAM_MODEL) $(RTL) --top rsc_reset_sweep_tb --x-initial 0 \
 		+pix_period_ns=$(lastword $(subst -, ,$*)) $(RESET_SWEEP_$(firstword $(subst -, ,$*))) \
