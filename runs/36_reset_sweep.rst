@@ -118,7 +118,7 @@ census samples of that group:
 A fabric reset alone returns ``s_ready`` after f10 in 22.07% of the census at 10.0 ns and
 2.05% at 11.0 ns, against the interface's windows of 2.222 ns in 10.0 and 0.222 ns in 11.0
 (22.2% and 2.0%). At 13.0 ns it returns after f11 or f12. The log of each run lists every
-window with its share and cases (``build/benches/reset_sweep_full_10.0.log`` and so on).
+window with its share and cases (``build/benches/reset_sweep_full-10.0.log`` and so on).
 
 Where the review's model is wrong
 ---------------------------------
