@@ -60,7 +60,9 @@ Results
 -------
 
 Both RTL variants gave the same counts and windows, and every case passed. Each full run
-took about a minute.
+took about a minute. After the two reset benches' shared ports, clock, flush state and
+frame checks moved into one include (``3c932fa``), the full sweep and the reset-phase
+bench gave the same logs again.
 
 .. list-table::
    :header-rows: 1
