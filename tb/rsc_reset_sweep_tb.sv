@@ -27,8 +27,8 @@ module rsc_reset_sweep_tb;
   longint pix_period_ps;
   longint reset_ps;
 
-  // Sweep density: phases per clk_pix period in the model's census, and how many census
-  // samples each DUT case stands for
+  // Phases per clk_pix period in the model's census, and how many census samples each
+  // case on the DUT stands for
   int census_phases = 200;
   int dut_stride = 40;
   bit verbose = 1'b0;
@@ -50,8 +50,8 @@ module rsc_reset_sweep_tb;
     return quotient;
   endfunction
 
-  // clk_fab rises at FAB_FIRST_PS + k periods. clk_pix rises at pix_grid_ps + k periods;
-  // moving pix_grid_ps stretches one low phase of clk_pix, which sets a new phase
+  // clk_fab rises at FAB_FIRST_PS + k periods and clk_pix at pix_grid_ps + k periods.
+  // Moving pix_grid_ps stretches one low phase of clk_pix, which sets a new phase
   // between the clocks.
   longint pix_grid_ps;
 
@@ -349,7 +349,7 @@ module rsc_reset_sweep_tb;
         c.fab_release_ps = clear_of_edges(first_ps + reset_ps + (longint'(u) * 1303) % FAB_PERIOD_PS, c.phase_ps);
       end
       BOTH_PIXEL_LAST, BOTH_FABRIC_LAST: begin
-        // Both assert within a clk_fab period, either first; the second release comes 0 to
+        // Both assert within a clk_fab period, either first, and the second release comes 0 to
         // 12 clk_fab periods after the first
         lag_ps = (longint'(u) * 557) % (12 * FAB_PERIOD_PS);
         second_ps = clear_of_edges(first_ps + (longint'(u) * 4441) % FAB_PERIOD_PS, c.phase_ps);
@@ -388,7 +388,7 @@ module rsc_reset_sweep_tb;
     return c;
   endfunction
 
-  // Windows of the model: name, census count, DUT count, one case for the DUT
+  // Windows of the model, by name, with their census and DUT counts and one case each
   int window_census [string];
   int window_dut [string];
   case_t window_case [string];
@@ -516,7 +516,7 @@ module rsc_reset_sweep_tb;
   logic [3:0] sticky_expect = '0;
 
   always @(posedge clk_fab) begin
-    // Scoreboard of the fabric side: the word staged at the last edge is written now
+    // The word staged at the last edge is written into its entry now
     if (dut.input_fifo.stage_valid === 1'b1) begin
       entry_sequence[dut.input_fifo.stage_index] = staged_sequence;
     end
@@ -598,7 +598,7 @@ module rsc_reset_sweep_tb;
   end
 
   // A fabric reset cuts the packet that the parser holds open when the pixel side
-  // acknowledges it; a configuration packet cut so sets st_config_cut
+  // acknowledges it, and a configuration packet cut so sets st_config_cut
   always @(posedge clk_pix) begin
     #0.02;
     if (model_on && pixel_before.acknowledge == 1'b0 && pixel_side.acknowledge == 1'b1 && !side_held(pixel_side)) begin
