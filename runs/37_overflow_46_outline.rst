@@ -25,7 +25,8 @@ each template bit fans out to the matcher of each lane, and the two matchers' ow
 cross between them. Eleven more are long single-fanout nets of repair buffers at x 608
 to 1,018 um, carrying read data to ``core.linebuf.read_registers[1]`` at x 1,250 to
 1,294 um. The placement map shows the logic in one body over the middle of the band,
-about 1,200 um of its 2,754 um with small groups either side, at the density of 0.5 that release 4.0 places with.
+about 1,200 um of its 2,754 um with small groups either side, at the density of 0.5 that
+release 4.0 places with.
 
 .. list-table::
    :header-rows: 1
