@@ -122,6 +122,11 @@ A fabric reset alone returns ``s_ready`` after f10 in 22.07% of the census at 10
 (22.2% and 2.0%). At 13.0 ns it returns after f11 or f12. The log of each run lists every
 window with its share and cases (``build/benches/reset_sweep_full-10.0.log`` and so on).
 
+``make signoff`` of ``78ec25d``, from the kept build folder with the full sweep among its
+own checks, ended in SIGNOFF PASS for all four levels, 31 checks each with record 18 of
+18, and make exit 0, in 80.5 minutes. The four final DEFs equal the recorded ones
+(``f05f6fff``, ``64cf27ca``, ``52e2e839`` and ``74d4d4b5``).
+
 Where the review's model is wrong
 ---------------------------------
 

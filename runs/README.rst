@@ -501,6 +501,16 @@ the runs that changed the design or the flow are beside this file.
      -
      -
      -
+   * - Sign-off with the full reset sweep (``36_reset_sweep``)
+     - ``78ec25d``
+     - sign-off from the kept build folder, SIGNOFF PASS for all four, record 18 of 18
+       each
+     - the same as the recorded run
+     - 0
+     - the same as the recorded run
+     - 1, 15, 1 and 1
+     - 0
+     - the same as the recorded run
    * - ``rsc_lp`` overflow 1, release 6.0's settings (``37_overflow_46_outline``)
      - ``5774568`` and settings
      - global route, clock skew 0.346 ns over 0.30
