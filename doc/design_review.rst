@@ -686,7 +686,7 @@ covers it. Test names are runs of the top-level testbench
        reset-phase`` and the clock report on ``rsc_fast``. The review's model of the
        flush also gave the pixel request's return setting the ``s_ready`` edge in about
        6% of phases at 10.0 ns, where a fabric reset lands on a pixel flush. That model
-       was wrong: ``make reset-sweep`` found no such phase at 10.0 ns in 33,310 census
+       was wrong. ``make reset-sweep`` found no such phase at 10.0 ns in 33,310 census
        samples of the case, only the fabric side's own flush last (72.53%) or both at one
        edge (27.47%), and 4.49% at 13.0 ns, where ``clk_pix`` is the slower clock (run
        record *Reset crossings at every clock phase*).
