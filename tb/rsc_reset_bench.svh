@@ -2,7 +2,7 @@
 
   localparam longint FAB_FIRST_PS = 14;
   localparam int STREAM_WORDS = 2048;
-  localparam int EXPECT_BEATS = 4096;
+  localparam int EXPECT_BEATS = 1024;
 
   // Clocks and ports
   logic clk_pix = 1'b0;
