@@ -716,7 +716,8 @@ covers it. Test names are runs of the top-level testbench
        flush's last bit falls at the 16th ``clk_pix`` edge at 10.0 ns, one late
        synchronizer resolution on each crossing needs up to 20.
      - Low
-     - The specification, interface and integration notes ask for 24 cycles of each clock.
+     - The specification, interface and integration notes ask for 24 cycles of the slower
+       clock.
      - ``make reset-sweep`` counts the edges of each clock from the last release to the
        flush's end in every case and holds them to 24. The most were 16, of ``clk_pix`` at
        10.0 ns and of ``clk_fab`` at 13.0 ns (run record *Reset crossings at every clock

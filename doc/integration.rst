@@ -668,14 +668,14 @@ connect.
 Resets
 ------
 
-Each domain has its own active-low reset, ``rst_pix_n`` and ``rst_fab_n``, which
-asserts asynchronously and is released through a synchronizer of that domain. At power
-on both must be asserted. Each must last at least 8 cycles of the slower clock (88.9 ns
-with ``clk_pix`` at 11.0 ns, 320 ns at 25 MHz), and both clocks must run while either is
-asserted and for 24 cycles of each clock after its release. Either reset may also be
-asserted alone, in mid-traffic. An engine slower than 65 pages per minute runs the block
-on a longer ``clk_pix`` period, and the minimum length then follows the slower clock
-(104 ns with ``clk_pix`` at 13.0 ns).
+Each domain has its own active-low reset, ``rst_pix_n`` and ``rst_fab_n``, which asserts
+asynchronously and is released through a synchronizer of that domain. At power on both
+must be asserted. Each must last at least 8 cycles of the slower clock (88.9 ns with
+``clk_pix`` at 11.0 ns, 320 ns at 25 MHz). Both clocks must run while either reset is
+asserted and for 24 cycles of the slower clock after its release. Either reset may also
+be asserted alone, in mid-traffic. An engine slower than 65 pages per minute runs the
+block on a longer ``clk_pix`` period, and the minimum length and the run-on then follow
+the slower clock (104 ns and 312 ns with ``clk_pix`` at 13.0 ns).
 
 A reset of either domain starts a flush of the input FIFO, a four-phase handshake
 between the two sides, and ``s_ready`` stays low until it is over. After a fabric

@@ -47,7 +47,7 @@ ports are active high unless the name ends in ``_n``.
    * - ``s_valid``
      - in
      - clk_fab
-     - Stream word valid.
+     - Stream word valid. May fall, or the word change, before the word is taken.
    * - ``s_last``
      - in
      - clk_fab
@@ -150,7 +150,7 @@ the word that has ``s_last`` high. Words are counted from the header as word 0.
        ceil(W / 4) + 1 words, where W is the frame's source width. Pixels beyond W
        in the last word are ignored.
 
-Bits of a header word that the table does not name are ignored. Source width W is 1 to
+Bits that the tables do not name are ignored, in every word. Source width W is 1 to
 2,048 in release 4.0, source height H is 1 to 4,096, output width ``out_w`` is 1 to
 8,192 and output height ``out_h`` is 1 to 8,192.
 
@@ -161,7 +161,8 @@ with a line number other than the next one expected, or when a frame header arri
 whose ``s_last`` is not on word 1. A malformed packet sets ``st_malformed`` and is
 dropped up to its ``s_last``: the words that follow, up to and including the one with
 ``s_last``, are taken from the stream and thrown away. Its effects are in the table
-below.
+below. A malformed frame header sets only ``st_malformed``, whatever the
+configuration's validity, and opens or drops no frame.
 
 Frames
 ------
@@ -178,21 +179,26 @@ it is known that it gives no output.
 
    * - Event
      - Outcome
-   * - Frame header while no frame is in progress and the configuration is valid
+   * - Frame header while no frame is open or in progress and the configuration is valid
      - The frame opens. Its sizes hold until it is no longer in progress.
-   * - Frame header while no frame is in progress and the configuration is not valid
+   * - Frame header while no frame is open or in progress and the configuration is not
+       valid
      - The frame is dropped: ``st_frame_dropped`` is set, and every line packet is
        taken and thrown away, with no check of its length or number, until the next
        frame header or configuration packet.
        The frame gives no output and is finished at once.
-   * - Frame header or configuration packet while a frame is in progress
+   * - Frame header or configuration packet while a frame is open or in progress
      - If the frame is still open, it ends early after the lines already complete.
        This holds for any header word of type 1 or 2, even one whose packet later
        proves malformed. The packet then waits
        in the parser, with the stream stalled behind it, until the frame is no
-       longer in progress, and is then taken as usual.
+       longer in progress, and is then taken as usual. A waiting packet has not been
+       taken, so a fabric reset loses it whole. The frame that its header ended stays
+       ended.
    * - Malformed line packet while a frame is open
      - The frame ends early. The packet is dropped.
+   * - Packet of type 0 or 4 to 15 while a frame is open
+     - Malformed and dropped. The frame stays open.
    * - Line packet with no frame open
      - Malformed. Dropped.
    * - Frame ends early after k complete lines, k of 1 or more
@@ -200,6 +206,8 @@ it is known that it gives no output.
        sizes and configuration. Source rows k and beyond are replaced by row k - 1.
    * - Frame ends early with no complete line
      - The frame gives no output and is finished at once.
+
+Lines that no output line needs are still taken and checked.
 
 A line is complete when its last pixel word is taken with ``s_last``. The line
 buffers hold six lines. The stream is stalled while the line being received has no
@@ -265,8 +273,9 @@ valid bit, and frames are accepted only while all five are set (``st_config_vali
 - A configuration packet whose range ends beyond ``0x17F`` is malformed and is
   dropped before anything is written. It changes no valid bit and sets only
   ``st_malformed``.
-- A fabric reset that cuts a frame header opens no frame and sets no status bit. A
-  fabric reset with no packet in flight changes nothing in the pixel domain.
+- A fabric reset that cuts a frame header opens no frame. A fabric reset that cuts a
+  frame header or a line packet sets no status bit. A fabric reset with no packet in
+  flight changes nothing in the pixel domain.
 
 Note that a ``grad_threshold`` above 1,530 turns the edge path off, and the scale
 registers read zero after a pixel reset until the scale section is written.
@@ -358,12 +367,12 @@ tag are zero.
 Throughput and latency
 ----------------------
 
-With ``m_ready`` high and the stream never starved, the output sends one beat per
-cycle within a line. Counting from the first beat of one output line to the first
-beat of the next, less ``ceil(out_w / 2)``, the gap is at most 8 cycles for every line
-after the first of a frame. The gap between frames is not bounded: a frame header
-waits until the previous frame has sent its last beat, and the first output line then
-waits for the first three source lines.
+With ``m_ready`` high and the pixel side never waiting for a stream word, the output
+sends one beat per cycle within a line. Counting from the first beat of one output line
+to the first beat of the next, less ``ceil(out_w / 2)``, the gap is at most 8 cycles for
+every line after the first of a frame. The gap between frames is not bounded: a frame
+header waits until the previous frame has sent its last beat, and the first output line
+then waits for the first three source lines.
 
 Every beat is made by one step of the window, and every step reads the line buffers
 once, for the word that holds its newest column. Latency counts from that read to the
@@ -378,9 +387,9 @@ Resets
 
 Each reset asserts asynchronously and is released on its own clock through a
 synchronizer. Both clocks must run while either reset is asserted and for 24 cycles of
-each clock after its release. Each reset's minimum length is 8 cycles of the slower of
-the two clocks (88.9 ns with ``clk_pix`` at 11.0 or 10.0 ns, where ``clk_fab`` is the
-slower).
+the slower clock after its release. Outside these windows either clock may stop. Each
+reset's minimum length is 8 cycles of the slower of the two clocks (88.9 ns with
+``clk_pix`` at 11.0 or 10.0 ns, where ``clk_fab`` is the slower).
 Power-on needs both resets.
 
 .. list-table::
@@ -395,10 +404,9 @@ Power-on needs both resets.
        bits, the line buffers' state, the pipeline, the output and the sticky
        status. The stream words in the input FIFO are discarded. The fabric side
        then discards the rest of a packet that was cut, up to its ``s_last``.
-     - ``m_valid`` low from the first ``clk_pix`` edge that the reset reaches, at most
-       one period of the faster clock after the assertion. ``s_ready`` low
-       from the third ``clk_fab`` edge after the assertion until the FIFO flush is
-       over after the release (see Flush timing).
+     - ``m_valid`` and the status low at most one period of the faster clock after the
+       assertion. ``s_ready`` low from the third ``clk_fab`` edge after the assertion
+       until the FIFO flush is over after the release (see Flush timing).
    * - ``rst_fab_n`` alone
      - The fabric side of the input FIFO. The words in the FIFO are discarded. The
        pixel side takes the packet in flight as cut: a line ends the frame early,
@@ -407,7 +415,8 @@ Power-on needs both resets.
        that are complete.
      - ``s_ready`` low from the assertion until the FIFO flush is over after the
        release, 10 or 11 ``clk_fab`` edges after it with ``clk_pix`` at 11.0 or 10.0 ns (see
-       Flush timing). The output keeps running.
+       Flush timing). The stream resumes with a packet's header word. The output
+       keeps running.
    * - Both
      - Everything.
      - ``s_ready`` and ``m_valid`` low.

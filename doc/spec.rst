@@ -37,12 +37,13 @@ bench-ratio``). The testbench was written for ``clk_pix`` at 13.0 ns.
 ``tests/ratio_bench.py`` generates the 11.0 ns copy that sign-off runs, and the 13.0 ns
 bench still runs as a check of our own.
 
-The stream does not limit the rate. At 1x an output line of ``ceil(out_w / 2)`` beats
-needs one line packet of ``ceil(W / 4) + 1`` words, about half a word per ``clk_pix``
-cycle (45 Mword/s at 90.9 MHz) on a wide line, and the stream can deliver 90 Mword/s.
-Note that the pixel side can take a word in every cycle, 90.9 Mword/s (100 Mword/s at
-the 10.0 ns grade), a little more than the stream gives. The stream therefore sets how fast the first source lines of a
-frame arrive, which only lengthens the gap between frames.
+The stream does not limit the rate while ``out_w`` is at least W. At 1x an output line
+of ``ceil(out_w / 2)`` beats needs one line packet of ``ceil(W / 4) + 1`` words, about
+half a word per ``clk_pix`` cycle (45 Mword/s at 90.9 MHz) on a wide line, and the
+stream can deliver 90 Mword/s. Note that the pixel side can take a word in every cycle,
+90.9 Mword/s (100 Mword/s at the 10.0 ns grade), a little more than the stream gives.
+The stream therefore sets how fast the first source lines of a frame arrive, which only
+lengthens the gap between frames.
 
 Units and data flow
 -------------------
@@ -378,12 +379,13 @@ from 10 to 0 would read as ten stale words).
 The minimum reset length is 8 cycles of the slower clock. With ``clk_pix`` at 11.0 ns
 the slower clock is ``clk_fab``, so the length is 88.9 ns in functional mode (104 ns
 with ``clk_pix`` at 13.0 ns). Two cycles let the reset synchronizer capture the reset,
-four more let the request cross and return, and two are margin. Both clocks must keep
-running for 24 cycles of each after the release, which covers the handshake with one
-late synchronizer resolution on each crossing. Over every phase and pin time of the
-reset sweep the flush ended at most 16 edges of either clock after the last release, and
-late resolutions add up to 4 (run record *Reset crossings at every clock phase*). What
-each reset clears is given in *Ilhabela-RSC interface*, section Resets. The top-level
+four more let the request cross and return, and two are margin. Both clocks must run
+while either reset is asserted and for 24 cycles of the slower clock after its release.
+The 24 cycles cover the handshake with one late synchronizer resolution on each
+crossing. Over every phase and pin time of the reset sweep, at 10.0, 11.0 and 13.0 ns,
+the flush ended at most 16 edges of either clock after the last release, and late
+resolutions add up to 4 (run record *Reset crossings at every clock phase*). What each
+reset clears is given in *Ilhabela-RSC interface*, section Resets. The top-level
 testbench runs every reset at 104 ns, and its copy derived for 11.0 ns runs them at
 exactly 88.888 ns. The reset sweep runs them from the minimum length of each period.
 
